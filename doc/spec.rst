@@ -1,0 +1,187 @@
+lse_slice specification
+=======================
+
+``lse_slice`` encrypts and authenticates memory flits for one share of a 400GbE port with AES-256-GCM, and drops replayed frames. Thirty-two slices share the port, with frames spread across them by peer. The block is one flat level on the ASAP7 kit at 1.0 GHz, built from the restricted cell list. The ports, registers and every externally visible rule are in ``doc/interface.rst``. This note gives the organisation behind them, the rates, memories, clocks and resets, the timing budget, the floorplan and the power grid.
+
+Units
+-----
+
+========================== =================== ==============================================================================
+Unit                       Module              Content
+========================== =================== ==============================================================================
+round unit, x N            lse_round_unit      two pipeline stages, its own 256x128 round-key store
+keystream ring             lse_keystream_ring  2N positions, inject and exit at every unit, key contexts, fetch and key-write tokens
+hash                       lse_ghash           128 x 32 digit-serial GF(2^128) multiplier shared by both directions
+framer                     lse_framer          numbering, encryption in place, hash, tag, MAC transmit with skid register
+deframer                   lse_deframer        header check, decryption, hash, tag compare, one-frame buffer, flit delivery
+sequence                   lse_sequence        transmit numbers, receive window, acknowledgement-only frames, peer commands
+replay                     lse_replay          replay entries and credits, retransmission, read-tag scoreboard
+registers                  lse_ahb_regs        AHB-Lite slave, crossings, register file, key loads
+wrappers                   lse_sram_256x128, lse_sram_256x64, lse_clock_gate, lse_sync, lse_reset_sync
+========================== =================== ==============================================================================
+
+``NUM_ROUND_UNITS`` (N) may be 3 or 4. It is 3 in this design, which meets the keystream rate and comes nearest the planned size.
+
+Keystream ring
+~~~~~~~~~~~~~~
+
+A round unit has two stages. Stage 1 is SubBytes on the 16 bytes, while the unit's key store is read. Stage 2 is ShiftRows, MixColumns (not in round 14), AddRoundKey with the word from the store, then the inject select and the register that feeds the next unit. A block visits the units in ring order and does one round at each. The key-store address for a pass is registered on the edge that starts stage 1, so it is formed in the previous unit's stage 2 from the block's slot and next round.
+
+The ring has 2N positions and moves one position a cycle. A block injected after unit u leaves after round 14 at unit u + 14 (mod N), and the exit collector passes it to its direction. Every unit has an inject select, so a position that a block has just left can take a new block at the next unit, and no empty position passes a waiting request. At most one block is injected in a cycle, so at most one leaves in a cycle and the exit collector is a one-hot select.
+
+The round-key store of every unit holds the same content. At address ``{slot, word}``, words 0 to 14 hold round keys 0 to 14 and word 15 holds the hash subkey H. Each pass reads one word, so round key 0 is applied at injection from a register, and H is needed by the hash unit outside the ring. Each direction has two key contexts. A context holds round key 0 and H of one slot, and a tag that names the slot. A frame fills one context with a key-fetch token, which occupies one ring position for two passes: it reads word 0 at its first unit and word 15 at the next, and the words are captured at the unit. The fetch is skipped when the context already holds the slot. A key write to a slot clears every context tag that names it, so a slot that was reloaded is always fetched again.
+
+Two contexts are needed because the keystream of frame k + 1 starts while frame k is still being hashed. With one context, the fetch for frame k + 1 would replace H under frame k's last blocks.
+
+A key-store write travels as a key-write token in the next free position and writes the same word at each unit in turn. A stall of the ring cannot replace it, because a store that writes in a cycle returns the written word and not the key that the block in stage 2 needs.
+
+Hash
+~~~~
+
+The hash unit is one 128 x 32 digit-serial multiplier, four cycles a block, with an accumulator and an H register for each direction. TX and RX take turns by block, and RX wins when both wait, so an uncontended receive frame reaches its verdict in a fixed time. A frame hashes its header, its 16 ciphertext blocks and the constant length block, 18 blocks or 72 cycles.
+
+Transmit
+~~~~~~~~
+
+Flits from ``flit_tx_`` are written as plaintext into a replay entry, two 64-bit beats to a 128-bit word. An entry has 18 words: header, 16 slot words and tag. The 28 entries fill 504 of the 512 words of the two replay buffers. Entries 0 to 26 hold data frames, and entry 27 is the scratch space in which acknowledgement-only frames are encrypted and hashed before they are sent, since those frames must also go out only once their tag is known. Up to four entries are open at once, one for each peer, so interleaved peers still fill frames.
+
+When an entry closes, the framer has it numbered by the sequence unit, fetches the key context, requests the tag mask and 16 keystream blocks, XORs each keystream block into the plaintext word and writes the ciphertext back, and hashes the header, ciphertext and length block. The tag is written into the entry's last word. The frame is then queued for the MAC, which reads it from the entry. A retransmission reads the same words again.
+
+A two-entry skid register at the west edge takes ``mac_tx_tready`` directly, since that input cannot be registered at the port without losing a beat.
+
+Receive
+~~~~~~~
+
+The deframer checks the header against ``NODE_ID``, the peer's enable and the slot's valid bit, with one lookup of the peer's window word for its domain. A frame that passes is hashed as it arrives, decrypted as keystream arrives, and written into a one-frame plaintext buffer. The tag is compared as soon as the length block has been hashed, and the verdict strobe follows. The window decision is then made in one read-modify-write of the peer's window word, and a passing, accepted frame releases its flits to ``flit_rx_``.
+
+``mac_rx_tready`` paces the stream to the hash unit and holds back the next frame while the buffer is in use. When the buffer holds a verified frame that waits for ``flit_rx_`` credit, the next frame is received and verified all the same, and its acknowledgement is applied. Its payload is discarded and its window left unchanged, so the peer sends it again. Without that rule, two ends whose buffers both wait for credit would never see the acknowledgements that free their replay entries.
+
+Sequence and window
+~~~~~~~~~~~~~~~~~~~
+
+The sequence unit owns the transmit-state and window memories and serves numbering, acknowledgement-only frames, header lookups, verdicts and AHB peer commands through one read-modify-write pipeline. A write that is still in the pipeline is forwarded to a following access of the same peer, so back-to-back frames of one peer see each other's update.
+
+Data frames are accepted only in order: the number must be exactly one more than the highest accepted. Duplicates are dropped and answered with an acknowledgement-only frame, and frames after a gap are discarded. This keeps the writes of one peer in order, and it makes a 64-frame bitmap unnecessary, since the highest accepted number alone tells a duplicate from a new frame.
+
+Acknowledgement-only frames carry their own number, taken from a per-peer counter, and the type bit in the header and IV. They are outside the data window and the cumulative acknowledgement. A receiver applies one only through its acknowledgement field, which releases nothing that was already released, so a lost, late or repeated acknowledgement-only frame does no harm.
+
+Replay and read tags
+~~~~~~~~~~~~~~~~~~~~
+
+The replay unit keeps, for each entry, its state, peer, packet number, slot, retry count and age. An acknowledgement releases every entry of the peer whose number is at most the acknowledged one. An entry that is being sent is released only when its last beat has been taken, because the next flit could otherwise overwrite the words that are still to be sent. The read-tag scoreboard holds 256 tags, each with a valid bit and the peer that the request went to.
+
+Frames and rates
+----------------
+
+Every frame has 36 beats: a 16-byte header, four 64-byte slots and a 16-byte tag. The fixed size makes every frame's tag mask ready long before its tag arrives, keeps replay entries one size, and makes the length block constant.
+
+=============================================== =====================================
+Quantity                                        Value at N = 3
+=============================================== =====================================
+ring passes a cycle                             N = 3
+keystream blocks a frame                        17 (tag mask and 16 payload blocks)
+ring passes a frame, fetch included             17 x 14 + 2 = 240
+cycles a frame                                  240 / 3 = 80
+keystream rate                                  17 x 128 bit / 80 ns = 27.2 Gb/s
+limit                                           27 Gb/s, 80.6 cycles a frame
+hash cycles a frame                             18 x 4 = 72
+full duplex, cycles a frame pair                160 (ring) against 144 (hash)
+=============================================== =====================================
+
+At N = 4 the ring needs 60 cycles a frame and the hash, at 144 cycles a frame pair, sets the rate at 30.2 Gb/s. Thirty-two slices at 27.2 Gb/s carry 870 Gb/s of keystream, which covers 800 Gb/s full duplex with the header and tag overhead of 32 bytes in 288.
+
+Receive alone runs slower than the ring, since the next header waits until the last frame's keystream and delivery are done. The sustained-load test is therefore full duplex, and the figure is taken over a steady window of at least 40 frame pairs with no key loads in it.
+
+The verdict follows the last beat by the last payload block's hash (four cycles), the length block (four more), the compare and the output register, about 10 cycles against the limit of 12.
+
+Memories
+--------
+
+================= ================= ====== =================================================================
+Instance          Macro             Words  Word layout
+================= ================= ====== =================================================================
+round-key store   fakeram_256x128   256    address {slot, word}, words 0 to 14 round keys, word 15 H
+TX state          fakeram_256x64    256    47:0 next packet number, 50:48 domain, 51 enable
+RX window         fakeram_256x128   256    47:0 highest accepted, 95:48 next acknowledgement number, 98:96 domain, 99 enable
+replay buffers    2 x fakeram_256x128 512  28 entries of 18 words
+================= ================= ====== =================================================================
+
+The kit's Liberty for these macros is typical only, so timing derates them by 10%, and every figure that rests on it is an estimate. The kit's simulation model ORs a write into the old word, so the RTL and netlist runs use our own model of each macro, in which a write replaces the word (``tb/macros``). Each macro's pins are on one vertical edge (M4), and it is placed so that its pins face the logic it serves.
+
+Clocks
+------
+
+``clk_core`` (1.0 GHz) clocks everything except the AHB slave and its side of the crossings, which run on ``clk_ahb`` (400 MHz). The two clocks are asynchronous. Crossings are request and acknowledge handshakes with held data, both ways, built from ``lse_sync``. Held crossing data has no reset.
+
+Clock gates are placed in the RTL through ``lse_clock_gate``, which holds the kit's ICG cell with ``scan_en`` as its test enable: ring positions, hash accumulators and H registers, the receive buffer, the read-tag scoreboard and the register banks. A gate's enable is its functional enable OR its domain's reset, so a synchronous reset reaches every flop behind a gate.
+
+Resets
+------
+
+Both resets are synchronous inside the block. Each raw reset passes through a two-flop reset synchronizer of its own domain, and its status is carried into the other domain by ``lse_sync``. The rules of each reset alone, and their minimum length, are given in ``doc/interface.rst``. The minimum length is derived from the slowest path that a reset must clear:
+
+* two cycles of the own clock to pass the reset synchronizer,
+* one cycle for the clock-gate latch to open with the reset in its enable,
+* two cycles of the other clock for the reset status to cross,
+* one request and acknowledge round trip, so that a transfer in flight is seen to end.
+
+With the core at 1 ns and the AHB clock at 2.5 ns this comes to 16 cycles of ``clk_core`` and 6 of ``clk_ahb``.
+
+Scan
+----
+
+Every flop is a mux-scan flop, and the chains are stitched after placement by location, in eight chains whose lengths differ by at most one flop. The kit's scan flops have no asynchronous reset and only an inverting output. The AHB-domain flops share one chain, entered behind a lockup latch. No chain ends on the first stage of a synchronizer. In the ``shift`` mode both clocks come from the tester at 100 MHz.
+
+Timing budget
+-------------
+
+At SS, 0.63 V, 100 C, the scan flop's clock to output (85 ps), its setup (33 ps), the uncertainty (30 ps) and the 5% derate leave about 800 ps of logic and wire in a 1 ns cycle.
+
+* Stage 1 of a round unit holds the S-box alone. A 16-level S-box takes about 705 ps in LVT and 567 ps in SLVT, so it uses SLVT cells where placed timing needs them.
+* Stage 2 starts from the key read, which arrives about 240 ps after the edge, and ends with MixColumns, AddRoundKey, the inject select and the link to the next unit, about 430 ps.
+* The hash multiplier is about 10 XOR levels a cycle.
+* Every input from a 350 ps or 500 ps port is registered at the port, and every such output comes from a flop.
+
+If placed timing misses by more than 5%, the round unit gets a third stage with the S-box split in two (3N positions and 42 cycles of block latency). Rate and verdict budget are unchanged by that.
+
+Floorplan
+---------
+
+The outline is a rectangle with a 1.6:1 aspect, the long side north-south, at 52% utilization (standard cells, taps and macros over the core area) on the placed design of the frozen RTL. The first estimate was 8,900 um2 of cells with scan and 9,130 um2 of macros, a core of about 34,600 um2, 150 um wide and 240 um tall.
+
+============== ====================================================================================
+Region         Content
+============== ====================================================================================
+north band     AHB slave, registers, key staging and crossings, AHB pins on the north edge
+north-east     12 x 12 um keep-out: no cells, and no signal routing below M6
+centre         the ring as a compact loop, each key store beside its unit with pins facing it
+west           MAC pins in the middle of the west edge, receive ingress, decryption, hash and transmit egress, the window and TX-state memories with pins facing the header logic
+east           flit and retire pins in the middle of the east edge below the keep-out, replay buffers between the flit ingress and the ring, receive buffer and scoreboard near ``flit_rx_``
+south          macros may stand on the south edge, which has no pins
+============== ====================================================================================
+
+Macros stand upright (R0 or MY), flush with the core edge or at least 14 um from it, with room in front of their pins for hold buffers. Signals use M1 to M7, and power M8 and M9.
+
+Power grid
+----------
+
+The grid reaches M9. Standard-cell rails on M1 and M2 join straps on the lower layers, and M8 and M9 straps carry the current from the bumps. Static IR drop is judged at feed points that model each rail's bumps on a 50 um pitch. The limit is 2.5% of the supply on each rail. For the IR analysis each round-key macro draws 3.0 mW and each other macro 1.5 mW. The ring is the hot spot, at about 1.6 W/mm2 against 1.2 W/mm2 for the block, so the M8 and M9 straps are sized for it.
+
+Cell budget
+-----------
+
+============================= =============
+Unit                          Cells (plan)
+============================= =============
+round units, 3                13,500
+keystream ring                2,500
+hash                          9,000
+framer                        4,000
+deframer                      7,000
+sequence                      2,500
+replay                        8,000
+registers                     2,500
+total                         49,000
+============================= =============
+
+Hold buffers (about five on each of the 902 macro inputs, and about 0.28 a flop for scan shift) and the clock tree add about 8,000 cells to the final netlist, which is reported beside the synthesized count.
