@@ -1,0 +1,951 @@
+// Receive path: header check, decryption, tag check and flit delivery.
+module lse_deframer (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic [7:0]   node_id,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [7:0]   key_phase,             // receive takes the phase from the header
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [15:0]  key_valid,
+  input  logic         init_busy,
+
+  // MAC RECEIVE
+  input  logic         mac_rx_tvalid,
+  output logic         mac_rx_tready,
+  input  logic [63:0]  mac_rx_tdata,
+  input  logic [7:0]   mac_rx_tkeep,
+  input  logic         mac_rx_tlast,
+
+  // RECEIVED FLITS AND VERDICTS
+  output logic         flit_rx_valid,
+  output logic [63:0]  flit_rx_data,
+  output logic [7:0]   flit_rx_peer,
+  input  logic         flit_rx_credit,
+  output logic         flit_rx_verdict_valid,
+  output logic         flit_rx_verdict_ok,
+  output logic [7:0]   flit_rx_verdict_peer,
+
+  // KEYSTREAM RING
+  output logic         fetch_valid,
+  input  logic         fetch_ready,
+  output logic [3:0]   fetch_slot,
+  output logic         fetch_context,
+  input  logic         fetch_done,
+  output logic         block_valid,
+  input  logic         block_ready,
+  output logic [127:0] block_counter,
+  output logic         block_context,
+  output logic [4:0]   block_tag,
+  input  logic         stream_valid,
+  input  logic [127:0] stream_data,
+  input  logic [4:0]   stream_tag,
+  input  logic         stream_context,
+  input  logic [127:0] context_hash_key0,
+  input  logic [127:0] context_hash_key1,
+
+  // HASH
+  output logic         hash_valid,
+  input  logic         hash_ready,
+  output logic [127:0] hash_block,
+  output logic         hash_first,
+  output logic         hash_last,
+  output logic [127:0] hash_key,
+  input  logic         hash_done,
+  input  logic [127:0] hash_result,
+
+  // WINDOW LOOKUPS AND VERDICTS
+  output logic         lookup_valid,
+  output logic [7:0]   lookup_peer,
+  input  logic         lookup_done,
+  input  logic         lookup_enable,
+  input  logic [2:0]   lookup_domain,
+  output logic         verdict_valid,
+  input  logic         verdict_ready,
+  output logic [7:0]   verdict_peer,
+  output logic [47:0]  verdict_number,
+  output logic         verdict_ack_only,
+  output logic [2:0]   verdict_domain,
+  output logic         verdict_can_deliver,
+  input  logic         decision_valid,
+  input  logic         decision_accept,
+  input  logic         decision_duplicate,
+  input  logic         decision_discard,
+
+  // ACKNOWLEDGEMENTS AND READ RESPONSES
+  output logic         ack_valid,
+  output logic [7:0]   ack_peer,
+  output logic [47:0]  ack_number,
+  output logic         response_check_valid,
+  output logic [7:0]   response_check_tag,
+  output logic [7:0]   response_check_peer,
+  input  logic         response_result_valid,
+  input  logic         response_result_hit,
+
+  // STATUS AND EVENTS
+  output logic [15:0]  slot_in_receive,
+  output logic         event_rx_accepted,
+  output logic         event_rx_auth_fail,
+  output logic         event_rx_header_drop,
+  output logic         event_rx_duplicate,
+  output logic         event_rx_discard,
+  output logic         event_response_drop
+);
+
+  typedef enum logic [3:0] {
+    ENGINE_HEADER,
+    ENGINE_LOOKUP,
+    ENGINE_FETCH,
+    ENGINE_MODE,
+    ENGINE_BODY,
+    ENGINE_DRAIN,
+    ENGINE_CHECK,
+    ENGINE_COMPARE,
+    ENGINE_VERDICT
+  } engine_t;
+
+  typedef enum logic [1:0] {
+    BUFFER_FREE,
+    BUFFER_FILLING,
+    BUFFER_HELD,
+    BUFFER_DELIVERING
+  } buffer_t;
+
+  typedef enum logic [1:0] {
+    DELIVER_SLOT,
+    DELIVER_CHECK,
+    DELIVER_SEND
+  } deliver_t;
+
+  localparam logic [127:0] LENGTH_BLOCK = 128'h0000000000000080_0000000000000800;
+  localparam logic [7:0]   OPCODE_READ_RESPONSE = 8'h02;
+
+  // Wire order puts byte lane 0 first, while a GCM block keeps its first byte
+  // in bits 127:120, so every half block is byte-reversed between the two.
+  function automatic logic [63:0] reverse_bytes(input logic [63:0] value);
+    for (int lane = 0; lane < 8; lane++) begin
+      reverse_bytes[lane * 8 +: 8] = value[(7 - lane) * 8 +: 8];
+    end
+  endfunction
+
+  // PORT REGISTERS
+  logic        port_ready;
+  logic        port_valid;
+  logic [63:0] port_data;
+  logic [7:0]  port_keep;
+  logic        port_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= mac_rx_tvalid & port_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_data <= mac_rx_tdata;
+    port_keep <= mac_rx_tkeep;
+    port_last <= mac_rx_tlast;
+  end
+
+  assign mac_rx_tready = port_ready;
+
+  // SKID BUFFER
+  logic [1:0]  skid_count;
+  logic [65:0] skid_entry [2];             // {last, keep ok, data}
+  logic [65:0] port_entry;
+  logic        beat_valid;
+  logic [65:0] beat_entry;
+  logic [63:0] beat_data;
+  logic        beat_keep_ok;
+  logic        beat_last;
+  logic        beat_take;
+  logic        skid_push;
+  logic        skid_pop;
+  logic [1:0]  skid_count_next;
+
+  assign port_entry = {port_last, port_keep == 8'hff, port_data};
+  assign beat_valid = (skid_count != 2'd0) | port_valid;
+  assign beat_entry = (skid_count != 2'd0) ? skid_entry[0] : port_entry;
+  assign beat_data = beat_entry[63:0];
+  assign beat_keep_ok = beat_entry[64];
+  assign beat_last = beat_entry[65];
+
+  assign skid_pop = beat_take & (skid_count != 2'd0);
+  assign skid_push = port_valid & ~(beat_take & skid_count == 2'd0);
+  assign skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_count <= 2'd0;
+    end else begin
+      skid_count <= skid_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_pop) begin
+      skid_entry[0] <= (skid_push & skid_count == 2'd1) ? port_entry : skid_entry[1];
+    end else if (skid_push & skid_count == 2'd0) begin
+      skid_entry[0] <= port_entry;
+    end
+    if (skid_push & (skid_pop ? skid_count == 2'd2 : skid_count == 2'd1)) begin
+      skid_entry[1] <= port_entry;
+    end
+  end
+
+  // BEATS TAKEN AT THE PORT
+  // The first tag beat is held back until the hash has taken the last payload
+  // block, so the verdict time counted from the last beat stays short.
+  logic [5:0] port_index;
+  logic [5:0] port_index_next;
+  logic       tail_hold;
+  logic       tail_gate;
+
+  assign port_index_next = ~port_valid ? port_index :
+                           port_last ? 6'd0 :
+                           (port_index == 6'd35) ? 6'd35 : port_index + 6'd1;
+  assign tail_gate = tail_hold & ((port_index_next == 6'd34) | (port_index_next == 6'd33 & port_ready));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_index <= 6'd0;
+      port_ready <= 1'b0;
+    end else begin
+      port_index <= port_index_next;
+      port_ready <= ~init_busy & ({1'b0, skid_count_next} + {2'd0, port_ready} <= 3'd1) & ~tail_gate;
+    end
+  end
+
+  // FRAME POSITION
+  engine_t     engine;
+  logic [5:0]  beat_index;
+  logic        beat_bad;
+  logic        frame_bad;
+  logic        frame_end;
+
+  assign beat_bad = ~beat_keep_ok | (beat_last & beat_index != 6'd35) | (~beat_last & beat_index == 6'd35);
+  assign frame_end = beat_take & beat_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_index <= 6'd0;
+      frame_bad <= 1'b0;
+    end else if (beat_take) begin
+      beat_index <= beat_last ? 6'd0 : (beat_index == 6'd35) ? 6'd35 : beat_index + 6'd1;
+      frame_bad <= ~beat_last & (frame_bad | beat_bad);
+    end
+  end
+
+  // HEADER
+  logic [63:0] header_high;
+  logic [63:0] header_low;
+  logic        frame_ack_only;
+  logic [3:0]  frame_mask;
+  logic        frame_phase;
+  logic [7:0]  frame_sender;
+  logic [7:0]  frame_receiver;
+  logic [47:0] frame_number;
+  logic [47:0] frame_ack;
+  logic [7:0]  drop_peer;
+
+  always_ff @(posedge clk) begin
+    if (beat_take & engine == ENGINE_HEADER & beat_index == 6'd0) begin
+      header_high <= reverse_bytes(beat_data);
+    end
+    if (beat_take & engine == ENGINE_HEADER & beat_index == 6'd1) begin
+      header_low <= reverse_bytes(beat_data);
+    end
+  end
+
+  assign frame_ack_only = header_high[63];
+  assign frame_phase = header_high[62];
+  assign frame_mask = header_high[61:58];
+  assign frame_sender = header_high[55:48];
+  assign frame_receiver = header_high[47:40];
+  assign frame_number = {header_high[39:0], header_low[63:56]};
+  assign frame_ack = header_low[55:8];
+  assign drop_peer = (engine == ENGINE_HEADER & beat_index == 6'd0) ? beat_data[15:8] : frame_sender;
+
+  // HEADER CHECK
+  logic       header_pass;
+  logic [3:0] header_slot;
+  logic [3:0] frame_slot;
+  logic [2:0] frame_domain;
+
+  assign header_slot = {lookup_domain, frame_phase};
+  assign header_pass = (frame_receiver == node_id) & lookup_enable & key_valid[header_slot] & ~frame_bad;
+
+  always_ff @(posedge clk) begin
+    if (engine == ENGINE_LOOKUP & lookup_done) begin
+      frame_slot <= header_slot;
+      frame_domain <= lookup_domain;
+    end
+  end
+
+  // KEY CONTEXTS
+  // Frames alternate between the two contexts, and a context is fetched again
+  // only once none of its blocks is left in the ring.
+  logic       frame_context;
+  logic [4:0] outstanding [2];
+  logic       key_ready;
+  logic       check_pass;
+  logic       fetch_accept;
+
+  assign check_pass = (engine == ENGINE_LOOKUP) & lookup_done & header_pass;
+  assign fetch_valid = (engine == ENGINE_FETCH) & (outstanding[~frame_context] == 5'd0);
+  assign fetch_slot = frame_slot;
+  assign fetch_context = ~frame_context;
+  assign fetch_accept = fetch_valid & fetch_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_context <= 1'b1;
+      key_ready <= 1'b0;
+    end else begin
+      if (fetch_accept) begin
+        frame_context <= ~frame_context;
+      end
+      if (fetch_done) begin
+        key_ready <= 1'b1;
+      end else if (check_pass) begin
+        key_ready <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 2; index++) begin
+      if (rst) begin
+        outstanding[index] <= 5'd0;
+      end else begin
+        outstanding[index] <= outstanding[index] +
+                              {4'd0, block_valid & block_ready & (block_context == index[0])} -
+                              {4'd0, stream_valid & (stream_context == index[0])};
+      end
+    end
+  end
+
+  // KEYSTREAM REQUESTS
+  logic       block_active;
+  logic [4:0] block_next;
+  logic [4:0] block_final;
+  logic       frame_abandon;
+  logic       mode_normal;
+  logic       mode_verify;
+
+  assign block_valid = block_active & (block_next <= block_final);
+  assign block_counter = {frame_sender, frame_receiver, frame_ack_only, 31'd0, frame_number, 27'd0,
+                          block_next + 5'd1};
+  assign block_context = frame_context;
+  assign block_tag = block_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      block_active <= 1'b0;
+      block_next <= 5'd0;
+      block_final <= 5'd0;
+    end else if (frame_abandon) begin
+      block_active <= 1'b0;
+    end else if (fetch_accept) begin
+      block_active <= 1'b1;
+      block_next <= 5'd0;
+      block_final <= 5'd0;
+    end else begin
+      if (block_valid & block_ready) begin
+        block_next <= block_next + 5'd1;
+      end
+      if (mode_normal) begin
+        block_final <= 5'd16;
+      end
+    end
+  end
+
+  // RECEIVE MODE
+  // With the buffer free the frame is decrypted into it. A frame that finds the
+  // buffer stuck behind missing flit credit is only verified, so that the
+  // acknowledgement it carries still reaches the replay and both ends keep moving.
+  buffer_t    buffer_state;
+  logic       buffer_context;
+  logic       delivery_stalled;
+  logic       frame_normal;
+
+  assign mode_normal = (engine == ENGINE_MODE) & ~frame_ack_only & (buffer_state == BUFFER_FREE);
+  assign mode_verify = (engine == ENGINE_MODE) & ~mode_normal & (frame_ack_only | delivery_stalled);
+
+  always_ff @(posedge clk) begin
+    if (mode_normal | mode_verify) begin
+      frame_normal <= mode_normal;
+    end
+  end
+
+  // KEYSTREAM ARRIVAL
+  logic         stream_to_buffer;
+  logic [3:0]   stream_word;
+  logic [15:0]  stream_present;
+  logic         tag_mask_ready;
+  logic         tag_mask_arrival;
+
+  // Only blocks fetched after this frame's context switch count, because a late
+  // mask of an abandoned frame can still be on its way in the old context.
+  assign tag_mask_arrival = stream_valid & (stream_tag == 5'd0) & (stream_context == frame_context) &
+                            ((engine == ENGINE_MODE) | (engine == ENGINE_BODY) | (engine == ENGINE_CHECK));
+
+  assign stream_to_buffer = stream_valid & (stream_tag != 5'd0) & (stream_context == buffer_context) &
+                            (buffer_state == BUFFER_FILLING);
+  assign stream_word = stream_tag[3:0] - 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst | mode_normal) begin
+      stream_present <= 16'd0;
+    end else if (stream_to_buffer) begin
+      stream_present[stream_word] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_mask_ready <= 1'b0;
+    end else if (tag_mask_arrival) begin
+      tag_mask_ready <= 1'b1;
+    end else if (check_pass) begin
+      tag_mask_ready <= 1'b0;
+    end
+  end
+
+  // BODY BEATS
+  logic       hash_full;
+  logic       hash_accept;
+  logic       hash_space;
+  logic       body_payload;
+  logic       body_odd;
+  logic [4:0] body_half;                   // {word, half} of a payload beat
+  logic       body_ready;
+  logic       body_take;
+  logic       plain_write;
+
+  assign hash_accept = hash_valid & hash_ready;
+  assign hash_space = ~hash_full | hash_accept;
+  assign body_payload = (beat_index >= 6'd2) & (beat_index <= 6'd33);
+  assign body_odd = beat_index[0];
+  assign body_half = beat_index[4:0] - 5'd2;
+
+  always_comb begin
+    body_ready = 1'b1;
+    if (body_payload & ~beat_bad & ~beat_last) begin
+      if (body_odd & ~hash_space) begin
+        body_ready = 1'b0;
+      end
+      if (frame_normal & (~stream_present[body_half[4:1]] | stream_to_buffer)) begin
+        body_ready = 1'b0;
+      end
+    end
+  end
+
+  assign body_take = (engine == ENGINE_BODY) & beat_valid & body_ready;
+  assign plain_write = body_take & body_payload & frame_normal & ~beat_bad & ~beat_last;
+
+  always_comb begin
+    case (engine)
+      ENGINE_HEADER: begin
+        beat_take = beat_valid;
+      end
+      ENGINE_DRAIN: begin
+        beat_take = beat_valid;
+      end
+      ENGINE_BODY: begin
+        beat_take = body_take;
+      end
+      default: begin
+        beat_take = 1'b0;
+      end
+    endcase
+  end
+
+  // PLAINTEXT BUFFER
+  // Each half word sits behind its own clock gate and takes the shared write
+  // bus: keystream is written first, then XORed with its ciphertext beat.
+  logic [63:0]  buffer_half [32];
+  logic [127:0] buffer_bus;
+  logic [4:0]   read_index;
+  logic [63:0]  read_beat;
+  logic [4:0]   delivery_index;
+
+  assign read_index = (buffer_state == BUFFER_DELIVERING) ? delivery_index : body_half;
+  assign read_beat = buffer_half[read_index];
+  assign buffer_bus = stream_to_buffer ?
+                      {reverse_bytes(stream_data[127:64]), reverse_bytes(stream_data[63:0])} :
+                      {2{read_beat ^ beat_data}};
+
+  for (genvar half = 0; half < 32; half++) begin : g_buffer
+    logic        half_write;
+    logic        half_clock;
+    logic [63:0] stored;
+
+    assign half_write = (stream_to_buffer & stream_word == half[4:1]) |
+                        (plain_write & body_half == half[4:0]);
+
+    lse_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (half_write | rst),
+      .test_enable (scan_en),
+      .gated_clk   (half_clock)
+    );
+
+    always_ff @(posedge half_clock) begin
+      stored <= half[0] ? buffer_bus[63:0] : buffer_bus[127:64];
+    end
+
+    assign buffer_half[half] = stored;
+  end
+
+  // HASH INPUT
+  logic [63:0] hash_high;
+  logic        length_pending;
+  logic        length_sent;
+  logic [4:0]  hashed_count;
+  logic        load_cipher;
+  logic        load_length;
+
+  assign load_cipher = body_take & body_payload & body_odd & ~beat_bad & ~beat_last;
+  assign load_length = length_pending & hash_space;
+  assign hash_valid = hash_full & (key_ready | ~hash_first);
+  assign hash_key = frame_context ? context_hash_key1 : context_hash_key0;
+
+  always_ff @(posedge clk) begin
+    if (body_take & body_payload & ~body_odd) begin
+      hash_high <= reverse_bytes(beat_data);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | frame_abandon) begin
+      hash_full <= 1'b0;
+      length_pending <= 1'b0;
+    end else begin
+      if (check_pass | load_cipher | load_length) begin
+        hash_full <= 1'b1;
+      end else if (hash_accept) begin
+        hash_full <= 1'b0;
+      end
+      if (load_cipher & beat_index == 6'd33) begin
+        length_pending <= 1'b1;
+      end else if (load_length) begin
+        length_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_pass) begin
+      hash_block <= {header_high, header_low};
+      hash_first <= 1'b1;
+      hash_last <= 1'b0;
+    end else if (load_cipher) begin
+      hash_block <= {hash_high, reverse_bytes(beat_data)};
+      hash_first <= 1'b0;
+      hash_last <= 1'b0;
+    end else if (load_length) begin
+      hash_block <= LENGTH_BLOCK;
+      hash_first <= 1'b0;
+      hash_last <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | check_pass) begin
+      hashed_count <= 5'd0;
+      length_sent <= 1'b0;
+    end else if (hash_accept) begin
+      hashed_count <= hashed_count + 5'd1;
+      if (hash_last) begin
+        length_sent <= 1'b1;
+      end
+    end
+  end
+
+  assign tail_hold = ((engine == ENGINE_LOOKUP) | (engine == ENGINE_FETCH) | (engine == ENGINE_MODE) |
+                      (engine == ENGINE_BODY)) & (hashed_count < 5'd17);
+
+  // TAG CHECK
+  // The mask, the received tag and the hash are XORed into one register as
+  // each arrives, and the frame passes when the register ends at zero.
+  logic         tag_high_beat;
+  logic         tag_low_beat;
+  logic         hash_finished;
+  logic         hash_now;
+  logic         check_update;
+  logic         check_clock;
+  logic [127:0] tag_check;
+  logic         compare_start;
+
+  assign tag_high_beat = body_take & (beat_index == 6'd34) & ~beat_bad;
+  assign tag_low_beat = body_take & (beat_index == 6'd35) & ~beat_bad;
+  assign hash_now = hash_done & length_sent & ~hash_finished;
+  assign check_update = tag_mask_arrival | tag_high_beat | tag_low_beat | hash_now;
+
+  always_ff @(posedge clk) begin
+    if (rst | check_pass) begin
+      hash_finished <= 1'b0;
+    end else if (hash_now) begin
+      hash_finished <= 1'b1;
+    end
+  end
+
+  lse_clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (check_pass | check_update | rst),
+    .test_enable (scan_en),
+    .gated_clk   (check_clock)
+  );
+
+  always_ff @(posedge check_clock) begin
+    if (check_pass) begin
+      tag_check <= 128'd0;
+    end else begin
+      tag_check <= tag_check ^
+                   (tag_mask_arrival ? stream_data : 128'd0) ^
+                   (tag_high_beat ? {reverse_bytes(beat_data), 64'd0} : 128'd0) ^
+                   (tag_low_beat ? {64'd0, reverse_bytes(beat_data)} : 128'd0) ^
+                   (hash_now ? hash_result : 128'd0);
+    end
+  end
+
+  assign compare_start = (engine == ENGINE_CHECK) & tag_mask_ready & (hash_finished | hash_now);
+
+  // FRAME SEQUENCE
+  logic tag_pass;
+  logic decision_pending;
+  logic verdict_accept;
+  logic header_drop;
+
+  assign tag_pass = (tag_check == 128'd0);
+  assign verdict_valid = (engine == ENGINE_VERDICT) & ~decision_pending;
+  assign verdict_accept = verdict_valid & verdict_ready;
+  assign header_drop = frame_end & ((engine == ENGINE_HEADER) | (engine == ENGINE_DRAIN) |
+                                    (engine == ENGINE_BODY & (beat_bad | frame_bad)));
+  assign frame_abandon = (engine == ENGINE_BODY) & beat_take & (beat_bad | frame_bad);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      engine <= ENGINE_HEADER;
+    end else begin
+      case (engine)
+        ENGINE_HEADER: begin
+          if (beat_take & ~beat_last & beat_index == 6'd1 & (frame_bad | beat_bad)) begin
+            engine <= ENGINE_DRAIN;
+          end else if (beat_take & ~beat_last & beat_index == 6'd1) begin
+            engine <= ENGINE_LOOKUP;
+          end
+        end
+        ENGINE_LOOKUP: begin
+          if (lookup_done & header_pass) begin
+            engine <= ENGINE_FETCH;
+          end else if (lookup_done) begin
+            engine <= ENGINE_DRAIN;
+          end
+        end
+        ENGINE_FETCH: begin
+          if (fetch_accept) begin
+            engine <= ENGINE_MODE;
+          end
+        end
+        ENGINE_MODE: begin
+          if (mode_normal | mode_verify) begin
+            engine <= ENGINE_BODY;
+          end
+        end
+        ENGINE_BODY: begin
+          if (frame_abandon & beat_last) begin
+            engine <= ENGINE_HEADER;
+          end else if (frame_abandon) begin
+            engine <= ENGINE_DRAIN;
+          end else if (frame_end) begin
+            engine <= ENGINE_CHECK;
+          end
+        end
+        ENGINE_DRAIN: begin
+          if (frame_end) begin
+            engine <= ENGINE_HEADER;
+          end
+        end
+        ENGINE_CHECK: begin
+          if (compare_start) begin
+            engine <= ENGINE_COMPARE;
+          end
+        end
+        ENGINE_COMPARE: begin
+          if (tag_pass) begin
+            engine <= ENGINE_VERDICT;
+          end else begin
+            engine <= ENGINE_HEADER;
+          end
+        end
+        ENGINE_VERDICT: begin
+          if (verdict_accept) begin
+            engine <= ENGINE_HEADER;
+          end
+        end
+        default: begin
+          engine <= ENGINE_HEADER;
+        end
+      endcase
+    end
+  end
+
+  // WINDOW LOOKUP
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= (engine == ENGINE_HEADER) & beat_take & ~beat_last & (beat_index == 6'd1) &
+                      ~frame_bad & ~beat_bad;
+    end
+  end
+
+  assign lookup_peer = frame_sender;
+
+  // VERDICT TO THE SEQUENCE
+  assign verdict_peer = frame_sender;
+  assign verdict_number = frame_number;
+  assign verdict_ack_only = frame_ack_only;
+  assign verdict_domain = frame_domain;
+  assign verdict_can_deliver = frame_normal;
+
+  // VERDICT STROBE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flit_rx_verdict_valid <= 1'b0;
+      flit_rx_verdict_ok <= 1'b0;
+      flit_rx_verdict_peer <= 8'd0;
+    end else begin
+      flit_rx_verdict_valid <= header_drop | (engine == ENGINE_COMPARE);
+      if (header_drop) begin
+        flit_rx_verdict_ok <= 1'b0;
+        flit_rx_verdict_peer <= drop_peer;
+      end else if (engine == ENGINE_COMPARE) begin
+        flit_rx_verdict_ok <= tag_pass;
+        flit_rx_verdict_peer <= frame_sender;
+      end
+    end
+  end
+
+  // ACKNOWLEDGEMENT TO THE REPLAY
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ack_valid <= 1'b0;
+      ack_peer <= 8'd0;
+      ack_number <= 48'd0;
+    end else begin
+      ack_valid <= (engine == ENGINE_COMPARE) & tag_pass;
+      if (engine == ENGINE_COMPARE) begin
+        ack_peer <= frame_sender;
+        ack_number <= frame_ack;
+      end
+    end
+  end
+
+  // SLOT IN USE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_in_receive <= 16'd0;
+    end else if (check_pass) begin
+      slot_in_receive <= 16'd1 << header_slot;
+    end else if (frame_abandon | (engine == ENGINE_COMPARE)) begin
+      slot_in_receive <= 16'd0;
+    end
+  end
+
+  // DECISIONS
+  logic [7:0] pending_peer;
+  logic [3:0] pending_mask;
+  logic       pending_ack_only;
+  logic       pending_normal;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decision_pending <= 1'b0;
+    end else if (verdict_accept) begin
+      decision_pending <= 1'b1;
+    end else if (decision_valid) begin
+      decision_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (verdict_accept) begin
+      pending_peer <= frame_sender;
+      pending_mask <= frame_mask;
+      pending_ack_only <= frame_ack_only;
+      pending_normal <= frame_normal;
+    end
+  end
+
+  // BUFFER OWNERSHIP
+  logic delivery_finished;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_state <= BUFFER_FREE;
+      buffer_context <= 1'b0;
+    end else begin
+      case (buffer_state)
+        BUFFER_FREE: begin
+          if (mode_normal) begin
+            buffer_state <= BUFFER_FILLING;
+            buffer_context <= frame_context;
+          end
+        end
+        BUFFER_FILLING: begin
+          if (frame_abandon | header_drop | (engine == ENGINE_COMPARE & ~tag_pass)) begin
+            buffer_state <= BUFFER_FREE;
+          end else if (verdict_accept) begin
+            buffer_state <= BUFFER_HELD;
+          end
+        end
+        BUFFER_HELD: begin
+          if (decision_valid & decision_pending & pending_normal & decision_accept) begin
+            buffer_state <= BUFFER_DELIVERING;
+          end else if (decision_valid & decision_pending) begin
+            buffer_state <= BUFFER_FREE;
+          end
+        end
+        default: begin
+          if (delivery_finished) begin
+            buffer_state <= BUFFER_FREE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // FLIT CREDIT
+  logic       credit_pulse;
+  logic [4:0] credit_count;
+  logic       credit_spend;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_pulse <= 1'b0;
+      credit_count <= 5'd0;
+    end else begin
+      credit_pulse <= flit_rx_credit;
+      if (credit_pulse & ~credit_spend & credit_count != 5'd31) begin
+        credit_count <= credit_count + 5'd1;
+      end else if (credit_spend & ~credit_pulse) begin
+        credit_count <= credit_count - 5'd1;
+      end
+    end
+  end
+
+  // FLIT DELIVERY
+  deliver_t   deliver;
+  logic [1:0] delivery_slot;
+  logic [2:0] delivery_beat;
+  logic [3:0] delivery_mask;
+  logic [7:0] delivery_peer;
+  logic       delivering;
+  logic       slot_present;
+  logic       slot_is_response;
+  logic       has_credit;
+  logic       send_first;
+  logic       send_next;
+  logic       slot_skip;
+  logic       slot_done;
+
+  assign delivering = (buffer_state == BUFFER_DELIVERING);
+  assign delivery_index = {delivery_slot, delivery_beat};
+  assign slot_present = delivery_mask[delivery_slot];
+  assign slot_is_response = (read_beat[7:0] == OPCODE_READ_RESPONSE);
+  assign has_credit = (credit_count != 5'd0);
+
+  assign slot_skip = delivering & (deliver == DELIVER_SLOT) & ~slot_present;
+  assign send_first = delivering & has_credit &
+                      (((deliver == DELIVER_SLOT) & slot_present & ~slot_is_response) |
+                       ((deliver == DELIVER_CHECK) & response_result_valid & response_result_hit));
+  assign send_next = delivering & (deliver == DELIVER_SEND);
+  assign credit_spend = send_first;
+  assign slot_done = slot_skip | (send_next & delivery_beat == 3'd7) |
+                     ((deliver == DELIVER_CHECK) & response_result_valid & ~response_result_hit);
+  assign delivery_finished = delivering & slot_done & (delivery_slot == 2'd3);
+  assign delivery_stalled = delivering & (deliver == DELIVER_SLOT) & slot_present & ~has_credit;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      deliver <= DELIVER_SLOT;
+      delivery_slot <= 2'd0;
+      delivery_beat <= 3'd0;
+    end else if (~delivering) begin
+      deliver <= DELIVER_SLOT;
+      delivery_slot <= 2'd0;
+      delivery_beat <= 3'd0;
+    end else if (slot_done) begin
+      deliver <= DELIVER_SLOT;
+      delivery_slot <= delivery_slot + 2'd1;
+      delivery_beat <= 3'd0;
+    end else if (send_first) begin
+      deliver <= DELIVER_SEND;
+      delivery_beat <= 3'd1;
+    end else if (send_next) begin
+      delivery_beat <= delivery_beat + 3'd1;
+    end else if ((deliver == DELIVER_SLOT) & slot_present & slot_is_response & has_credit) begin
+      deliver <= DELIVER_CHECK;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decision_valid & decision_pending & pending_normal & decision_accept) begin
+      delivery_mask <= pending_mask;
+      delivery_peer <= pending_peer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      response_check_valid <= 1'b0;
+      response_check_tag <= 8'd0;
+      response_check_peer <= 8'd0;
+    end else begin
+      response_check_valid <= delivering & (deliver == DELIVER_SLOT) & slot_present & slot_is_response &
+                              has_credit;
+      response_check_tag <= read_beat[15:8];
+      response_check_peer <= delivery_peer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flit_rx_valid <= 1'b0;
+      flit_rx_data <= 64'd0;
+      flit_rx_peer <= 8'd0;
+    end else begin
+      flit_rx_valid <= send_first | send_next;
+      if (send_first | send_next) begin
+        flit_rx_data <= read_beat;
+        flit_rx_peer <= delivery_peer;
+      end
+    end
+  end
+
+  // EVENTS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_rx_accepted <= 1'b0;
+      event_rx_auth_fail <= 1'b0;
+      event_rx_header_drop <= 1'b0;
+      event_rx_duplicate <= 1'b0;
+      event_rx_discard <= 1'b0;
+      event_response_drop <= 1'b0;
+    end else begin
+      event_rx_accepted <= decision_valid & decision_pending & decision_accept;
+      event_rx_auth_fail <= (engine == ENGINE_COMPARE) & ~tag_pass;
+      event_rx_header_drop <= header_drop;
+      event_rx_duplicate <= decision_valid & decision_pending & decision_duplicate;
+      event_rx_discard <= decision_valid & decision_pending & decision_discard & ~pending_ack_only;
+      event_response_drop <= delivering & (deliver == DELIVER_CHECK) & response_result_valid &
+                             ~response_result_hit;
+    end
+  end
+
+endmodule
