@@ -149,14 +149,14 @@ Each credit stands for a whole replay entry that the slice holds free for that f
 * An entry closes when it holds four flits or ``PACK_TIMEOUT`` cycles after its first flit arrived, whichever is first. Its unused slots are NOP.
 * An entry is freed, and its credit returned, when an acknowledgement releases it, when its frame is dropped at numbering, or when its peer reaches the retry limit. An entry is never freed while its frame is being sent on ``mac_tx_``. An acknowledgement or a retry limit that falls during the transmission takes effect when the last beat has been taken, and a retransmission that is queued but not started is cancelled.
 
-Read requests are recorded at the first beat of the flit: the tag is marked outstanding with the flit's peer. If the tag is already outstanding, the newer peer replaces the older one. The fabric must not reuse a tag that is outstanding.
+Read requests are recorded at the first beat of the flit: the tag is marked outstanding with the flit's peer. If the tag is already outstanding, the newer peer replaces the older one. The fabric must not reuse a tag that is outstanding, except after it has given up on the request. A request whose entry is dropped at numbering or freed at the retry limit keeps its tag outstanding, and no retire will come for it, so the fabric must time out such requests itself.
 
 Received flits
 ~~~~~~~~~~~~~~
 
 The slice sends a flit only while it holds a credit from ``flit_rx_credit``, and sends its eight beats in eight consecutive cycles. The fabric has no ready signal and must take every beat. The fabric may grant at most 16 credits beyond those spent.
 
-The fabric must grant ``flit_rx_`` credit without waiting for ``flit_tx_`` credit, and must have room for every response that it can owe. If it held back ``flit_rx_`` credit until it could send, two ends that both serve requests could block each other for good.
+The fabric must grant ``flit_rx_`` credit without waiting for ``flit_tx_`` credit, and must have room for every response that it can owe. If it held back ``flit_rx_`` credit until it could send, two ends that both serve requests could block each other for good. While credit is withheld, later frames of the same peer are discarded and resent, so a hold longer than (``RETRY_LIMIT`` + 1) x ``RETRY_TIMEOUT`` x 64 cycles (32,768 cycles at the reset values) disables the peer at the other end.
 
 Flits of a frame are delivered in slot order, and frames of one peer in packet-number order. A read response (opcode 8'h02) is delivered only if its tag is outstanding with the peer that sent the frame. It then retires the tag: ``tag_retire_valid`` pulses with the tag in the cycle of the flit's first beat on ``flit_rx_``. Any other response is dropped and counted in ``RESPONSE_DROP``.
 
@@ -185,7 +185,7 @@ Transmit rules
 
 When an entry closes, it is numbered: it takes the peer's next packet number and the key slot of the peer's domain at its current phase (``KEY_PHASE``), and its header carries the highest number accepted from that peer as the acknowledgement. If the peer is disabled, its slot is not valid, or its next number is 2^48 - 1, the entry's flits are dropped, the entry is freed and ``TX_DROPPED`` counts one. The last case also sets ``IRQ_STATUS.TX_EXHAUSTED``, and every later entry to that peer is dropped the same way until its next number is written again. Retransmissions and acknowledgement-only frames to it go on.
 
-Data frames are sent once their tag is known. A frame that has not been acknowledged ``RETRY_TIMEOUT`` x 64 cycles after its last transmission ended is sent again, unchanged, at most ``RETRY_LIMIT`` times. A frame is therefore sent at most 1 + ``RETRY_LIMIT`` times. At its next timeout, the peer's entries are all freed, open and queued ones included, the peer is disabled for both directions, ``IRQ_STATUS.RETRY_LIMIT`` is set and ``IRQ_PEER`` names the peer.
+Data frames are sent once their tag is known. A frame that has not been acknowledged ``RETRY_TIMEOUT`` x 64 cycles after its last transmission ended is sent again, unchanged, at most ``RETRY_LIMIT`` times. A frame is therefore sent at most 1 + ``RETRY_LIMIT`` times. ``RETRY_TIMEOUT`` x 64 must exceed 2 x ``ACK_DELAY`` plus the round trip of the link, or a peer that acknowledges late is resent to needlessly. At its next timeout, the peer's entries are all freed, open and queued ones included, the peer is disabled for both directions, ``IRQ_STATUS.RETRY_LIMIT`` is set and ``IRQ_PEER`` names the peer.
 
 An acknowledgement owed to a peer is carried by the next data frame numbered for that peer. If none is numbered within ``ACK_DELAY`` to 2 x ``ACK_DELAY`` cycles, an acknowledgement-only frame is sent: four NOP slots, type 1, its number taken from the peer's acknowledgement counter. An acknowledgement-only frame takes none of the 27 data entries and is never acknowledged or resent. A receiver applies it only through its acknowledgement field, so a copy does nothing. The frame carries the highest number accepted from the peer and the current phase of the peer's domain. It is not sent while the peer is disabled or that slot is not valid, and the owed acknowledgement is then forgotten. When an acknowledgement-only frame is due and the counter is 2^48 - 1, no frame is sent, acknowledgement-only frames to that peer stop and ``IRQ_STATUS.ACK_EXHAUSTED`` is set. Acknowledgements still travel in data frames.
 
@@ -219,9 +219,11 @@ ahb_hrdata      out 32    read data
 ahb_irq         out 1     interrupt, level, on clk_ahb
 =============== === ===== ==================================================
 
-Only 32-bit accesses to word-aligned addresses are supported. Any other size, an unaligned address, an address outside the register map, a write to a read-only register, or any access while the core is in reset gets the two-cycle ERROR response of AHB-Lite. Every register lives in the core domain, so each access waits for one request and acknowledge round trip between the clocks, about 12 cycles of ``clk_ahb``. A ``PEER_CMD`` write waits until the command is complete. Accesses are served one at a time, in order.
+Only 32-bit accesses to word-aligned addresses are supported. Any other size, an unaligned address, an address outside the register map, a write to a read-only register, or any access while the core is in reset gets the two-cycle ERROR response of AHB-Lite. Every register lives in the core domain, so each access waits for one request and acknowledge round trip between the clocks, six wait cycles of ``clk_ahb`` at the nominal clocks. A ``PEER_CMD`` write waits until the command is complete. Accesses are served one at a time, in order.
 
 ``ahb_irq`` is high while any bit of ``IRQ_STATUS`` is set together with its bit in ``IRQ_ENABLE``.
+
+The AHB port leaves reset at the third rising edge of ``clk_ahb`` after ``rst_ahb_n`` rises, once the reset synchronizer has released. Until then it is still in reset: it answers a zero-wait OKAY with no effect, and the master must keep ``ahb_htrans`` at IDLE, as during reset. The first cycle after the reset ends is that third edge, and a transfer started there is served normally. After ``rst_core_n`` rises, accesses still get ERROR for up to 2 cycles of ``clk_core`` and 3 of ``clk_ahb``.
 
 Registers
 ~~~~~~~~~
@@ -268,7 +270,7 @@ Offset  Name             Access Reset      Fields
 0x0A4   RESPONSE_DROP    RW     0          read responses dropped
 ======= ================ ====== ========== ================================================================
 
-Counters count events and wrap at 2^32. A write of any value clears a counter. A write to ``IRQ_STATUS`` clears the bits written as one. ``PEER_CMD`` with both bits set, or zero, gets an ERROR response.
+Counters count events and wrap at 2^32. A write of any value clears a counter, and an event in the same cycle as the write leaves it at 1. A write to ``IRQ_STATUS`` clears the bits written as one, and a bit set by an event in that cycle stays set. When a retry-limit event and a number event coincide, ``IRQ_PEER`` takes the retry-limit peer. ``KEY_DATA`` may be written while a load is pending, and the load uses the words as they were at the ``KEY_CMD`` write. ``PEER_CMD`` with both bits set, or zero, gets an ERROR response, and a read of it returns zero.
 
 Per-peer state
 ~~~~~~~~~~~~~~

@@ -52,14 +52,26 @@ A two-entry skid register at the west edge takes ``mac_tx_tready`` directly, sin
 Receive
 ~~~~~~~
 
-The deframer checks the header against ``NODE_ID``, the peer's enable and the slot's valid bit, with one lookup of the peer's window word for its domain. A frame that passes is hashed as it arrives, decrypted as keystream arrives, and written into a one-frame plaintext buffer. The tag is compared as soon as the length block has been hashed, and the verdict strobe follows. The window decision is then made in one read-modify-write of the peer's window word, and a passing, accepted frame releases its flits to ``flit_rx_``.
+The deframer checks the header against ``NODE_ID``, the peer's enable and the slot's valid bit, with one lookup of the peer's window word for its domain. For a frame that passes, the tag mask and the 16 keystream blocks are requested at once, back to back, from a set of request registers of their own, so they keep flowing while the next header is taken. Ciphertext is hashed as it arrives. Keystream and ciphertext may reach a buffer word in either order: the first is written and the second is XORed into it. The tag is compared as soon as the length block has been hashed, and the verdict strobe follows. The window decision is then made in one read-modify-write of the peer's window word, and a passing, accepted frame releases its flits to ``flit_rx_``.
 
-``mac_rx_tready`` paces the stream to the hash unit and holds back the next frame while the buffer is in use. When the buffer holds a verified frame that waits for ``flit_rx_`` credit, the next frame is received and verified all the same, and its acknowledgement is applied. Its payload is discarded and its window left unchanged, so the peer sends it again. Without that rule, two ends whose buffers both wait for credit would never see the acknowledgements that free their replay entries.
+The next frame is decrypted into the buffer while the previous one is delivered. Its word w, and its keystream request for word w, wait until the older frame has sent word w, and the new frame owns the buffer from its verdict. ``mac_rx_tready`` paces the stream to the hash unit and to that room. The first tag beat is held until the tag mask is in, so the verdict time does not depend on the ring's share.
+
+When the buffer holds a verified frame that waits for ``flit_rx_`` credit, the next frame is received and verified all the same, and its acknowledgement is applied. Its payload is discarded and its window left unchanged, so the peer sends it again. A frame that is already being decrypted and finds itself behind a delivery that has run out of credit drops to the same verify-only mode. Without that rule, two ends whose buffers both wait for credit would never see the acknowledgements that free their replay entries.
 
 Sequence and window
 ~~~~~~~~~~~~~~~~~~~
 
-The sequence unit owns the transmit-state and window memories and serves numbering, acknowledgement-only frames, header lookups, verdicts and AHB peer commands through one read-modify-write pipeline. A write that is still in the pipeline is forwarded to a following access of the same peer, so back-to-back frames of one peer see each other's update.
+The sequence unit owns the transmit-state and window memories and serves numbering, acknowledgement-only frames, header lookups, verdicts, peer disables and AHB peer commands. It runs one operation at a time (read, capture, compute, write), and each write lands before the next read, so back-to-back frames of one peer always see each other's update and no forwarding path is needed. A verdict takes five cycles, which is far inside the 80 cycles of a frame. The order of priority is lookup, verdict, disable, peer command, numbering and acknowledgement-only frame. A lookup is served within six cycles.
+
+A verdict is decided in this order:
+
+* an acknowledgement-only frame is discarded, since it has no window,
+* a frame whose peer is disabled, or whose domain changed after its header lookup, is discarded,
+* a number at or below the highest accepted is a duplicate, whether the buffer was free or not,
+* the next number with the buffer free is accepted,
+* anything else is discarded.
+
+An owed acknowledgement moves through the states young, old and due. An accepted frame makes the peer young, and an epoch timer of ``ACK_DELAY`` cycles ages every peer one step, so a peer becomes due between one and two delays after its first unacknowledged frame. A duplicate makes it due at once. A scan of 16 peers a cycle finds due peers and raises an acknowledgement-only request within about 22 cycles. The state is cleared when a data frame is numbered for the peer, when its acknowledgement-only frame is requested, and by a peer write or disable.
 
 Data frames are accepted only in order: the number must be exactly one more than the highest accepted. Duplicates are dropped and answered with an acknowledgement-only frame, and frames after a gap are discarded. This keeps the writes of one peer in order, and it makes a 64-frame bitmap unnecessary, since the highest accepted number alone tells a duplicate from a new frame.
 
@@ -90,7 +102,7 @@ full duplex, cycles a frame pair                160 (ring) against 144 (hash)
 
 At N = 4 the ring needs 60 cycles a frame and the hash, at 144 cycles a frame pair, sets the rate at 30.2 Gb/s. Thirty-two slices at 27.2 Gb/s carry 870 Gb/s of keystream, which covers 800 Gb/s full duplex with the header and tag overhead of 32 bytes in 288.
 
-Receive alone runs slower than the ring, since the next header waits until the last frame's keystream and delivery are done. The sustained-load test is therefore full duplex, and the figure is taken over a steady window of at least 40 frame pairs with no key loads in it.
+Receive alone takes about 86 cycles a frame, bound by the hash and the header lookup, and about 158 cycles beside transmit with the ring shared. The sustained-load test is therefore full duplex, and the figure is taken over a steady window of at least 40 frame pairs with no key loads in it.
 
 The verdict follows the last beat by the last payload block's hash (four cycles), the length block (four more), the compare and the output register, about 10 cycles against the limit of 12.
 
@@ -111,7 +123,15 @@ The kit's Liberty for these macros is typical only, so timing derates them by 10
 Clocks
 ------
 
-``clk_core`` (1.0 GHz) clocks everything except the AHB slave and its side of the crossings, which run on ``clk_ahb`` (400 MHz). The two clocks are asynchronous. Crossings are request and acknowledge handshakes with held data, both ways, built from ``lse_sync``. Held crossing data has no reset.
+``clk_core`` (1.0 GHz) clocks everything except the AHB slave and its side of the crossings, which run on ``clk_ahb`` (400 MHz). The two clocks are asynchronous.
+
+Each AHB access crosses in a four-phase request and acknowledge handshake built from ``lse_sync``, with held data both ways:
+
+* The AHB side holds the word address from the address phase and the write data from the edge that raises the request. The held registers have no reset, and the request is raised only while the synchronized acknowledge is low.
+* The core takes the synchronized request only when it is idle, the AHB domain is out of reset, and it has seen the request low since its own reset. It performs the access, holds the read data and an error flag, and raises the acknowledge, which it drops when the request falls.
+* If the request falls while the access runs (an AHB reset), the core finishes the access once without acknowledging it. If the core reset status rises first, the AHB side drops the request and answers ERROR.
+
+The interrupt level and each domain's reset status cross through their own ``lse_sync``.
 
 Clock gates are placed in the RTL through ``lse_clock_gate``, which holds the kit's ICG cell with ``scan_en`` as its test enable: ring positions, hash accumulators and H registers, the receive buffer, the read-tag scoreboard and the register banks. A gate's enable is its functional enable OR its domain's reset, so a synchronous reset reaches every flop behind a gate.
 

@@ -106,7 +106,6 @@ module lse_deframer (
 
   typedef enum logic [1:0] {
     BUFFER_FREE,
-    BUFFER_FILLING,
     BUFFER_HELD,
     BUFFER_DELIVERING
   } buffer_t;
@@ -197,7 +196,8 @@ module lse_deframer (
 
   // BEATS TAKEN AT THE PORT
   // The first tag beat is held back until the hash has taken the last payload
-  // block, so the verdict time counted from the last beat stays short.
+  // block and the tag mask is in, so the verdict time counted from the last
+  // beat stays short even when the ring is shared.
   logic [5:0] port_index;
   logic [5:0] port_index_next;
   logic       tail_hold;
@@ -327,80 +327,166 @@ module lse_deframer (
     end
   end
 
-  // KEYSTREAM REQUESTS
-  logic       block_active;
-  logic [4:0] block_next;
-  logic [4:0] block_final;
-  logic       frame_abandon;
+  // BUFFER ROOM
+  // A frame that starts while the one before it is still being delivered
+  // stays behind it. Its word w is written, and its keystream for word w
+  // requested, only once the older frame has sent word w.
+  buffer_t    buffer_state;
+  logic       buffer_behind;
+  logic [4:0] delivery_index;
+  logic       delivery_finished;
+  logic       delivery_stalled;
   logic       mode_normal;
   logic       mode_verify;
 
-  assign block_valid = block_active & (block_next <= block_final);
-  assign block_counter = {frame_sender, frame_receiver, frame_ack_only, 31'd0, frame_number, 27'd0,
-                          block_next + 5'd1};
-  assign block_context = frame_context;
-  assign block_tag = block_next;
+  always_ff @(posedge clk) begin
+    if (rst | delivery_finished) begin
+      buffer_behind <= 1'b0;
+    end else if (mode_normal) begin
+      buffer_behind <= (buffer_state == BUFFER_DELIVERING);
+    end
+  end
+
+  // KEYSTREAM REQUESTS
+  // The requests of a frame run from their own copy of its IV, so they go on
+  // while the engine takes the next header.
+  logic        request_active;
+  logic [4:0]  request_next;
+  logic [4:0]  request_final;
+  logic        request_context;
+  logic [3:0]  request_slot;
+  logic [64:0] request_nonce;              // {sender, receiver, type, number}
+  logic [3:0]  request_word;
+  logic        request_room;
+  logic        request_accept;
+  logic        request_stop;
+  logic        request_last;
+  logic        fill_demote;
+  logic        frame_abandon;
+
+  assign request_word = request_next[3:0] - 4'd1;
+  assign request_room = (request_next == 5'd0) | ~buffer_behind | (request_word < delivery_index[4:1]);
+  assign request_accept = block_valid & block_ready;
+  assign request_last = request_accept & (request_next == request_final);
+
+  assign block_valid = request_active & request_room;
+  assign block_counter = {request_nonce[64:48], 31'd0, request_nonce[47:0], 27'd0, request_next + 5'd1};
+  assign block_context = request_context;
+  assign block_tag = request_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      block_active <= 1'b0;
-      block_next <= 5'd0;
-      block_final <= 5'd0;
-    end else if (frame_abandon) begin
-      block_active <= 1'b0;
-    end else if (fetch_accept) begin
-      block_active <= 1'b1;
-      block_next <= 5'd0;
-      block_final <= 5'd0;
+      request_active <= 1'b0;
+      request_next <= 5'd0;
+      request_final <= 5'd0;
+    end else if (mode_normal | mode_verify) begin
+      request_active <= 1'b1;
+      request_next <= 5'd0;
+      request_final <= mode_normal ? 5'd16 : 5'd0;
     end else begin
-      if (block_valid & block_ready) begin
-        block_next <= block_next + 5'd1;
+      if (request_accept) begin
+        request_next <= request_next + 5'd1;
       end
-      if (mode_normal) begin
-        block_final <= 5'd16;
+      if (request_stop | request_last | (fill_demote & ((request_next != 5'd0) | request_accept))) begin
+        request_active <= 1'b0;
       end
+      if (fill_demote) begin
+        request_final <= 5'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mode_normal | mode_verify) begin
+      request_context <= frame_context;
+      request_slot <= frame_slot;
+      request_nonce <= {frame_sender, frame_receiver, frame_ack_only, frame_number};
     end
   end
 
   // RECEIVE MODE
-  // With the buffer free the frame is decrypted into it. A frame that finds the
-  // buffer stuck behind missing flit credit is only verified, so that the
-  // acknowledgement it carries still reaches the replay and both ends keep moving.
-  buffer_t    buffer_state;
-  logic       buffer_context;
-  logic       delivery_stalled;
-  logic       frame_normal;
+  // A data frame is decrypted into the buffer when the buffer is free or its
+  // frame is being sent. A frame that finds the buffer stuck behind missing
+  // flit credit is only verified, so that the acknowledgement it carries still
+  // reaches the replay and both ends keep moving.
+  logic mode_open;
+  logic frame_normal;
+  logic fill_active;
 
-  assign mode_normal = (engine == ENGINE_MODE) & ~frame_ack_only & (buffer_state == BUFFER_FREE);
-  assign mode_verify = (engine == ENGINE_MODE) & ~mode_normal & (frame_ack_only | delivery_stalled);
+  assign mode_open = (engine == ENGINE_MODE) & ~request_active & (buffer_state != BUFFER_HELD);
+  assign mode_normal = mode_open & ~frame_ack_only &
+                       ((buffer_state == BUFFER_FREE) | ((buffer_state == BUFFER_DELIVERING) & ~delivery_stalled));
+  assign mode_verify = mode_open & (frame_ack_only | ((buffer_state == BUFFER_DELIVERING) & delivery_stalled));
 
   always_ff @(posedge clk) begin
-    if (mode_normal | mode_verify) begin
+    if (rst) begin
+      frame_normal <= 1'b0;
+    end else if (mode_normal | mode_verify) begin
       frame_normal <= mode_normal;
+    end else if (fill_demote) begin
+      frame_normal <= 1'b0;
     end
   end
 
+  assign fill_active = frame_normal & ((engine == ENGINE_BODY) | (engine == ENGINE_CHECK) |
+                                       (engine == ENGINE_COMPARE) | (engine == ENGINE_VERDICT));
+
   // KEYSTREAM ARRIVAL
-  logic         stream_to_buffer;
-  logic [3:0]   stream_word;
-  logic [15:0]  stream_present;
-  logic         tag_mask_ready;
-  logic         tag_mask_arrival;
+  // Payload keystream goes to the frame being filled or to the frame being
+  // delivered, told apart by context. Each counts its own words, because
+  // blocks come back in request order.
+  logic        stream_payload;
+  logic        stream_to_fill;
+  logic        stream_to_delivery;
+  logic        stream_to_buffer;
+  logic [3:0]  stream_word;
+  logic [4:0]  fill_key_count;
+  logic [5:0]  fill_cipher_count;
+  logic [4:0]  delivery_key_count;
+  logic        delivery_context;
+  logic        delivery_owner;
+  logic        tag_mask_ready;
+  logic        tag_mask_arrival;
+  logic        plain_write;
+  logic        verdict_accept;
+
+  assign stream_payload = stream_valid & (stream_tag != 5'd0);
+  assign stream_word = stream_tag[3:0] - 4'd1;
+  assign delivery_owner = ((buffer_state == BUFFER_HELD) | (buffer_state == BUFFER_DELIVERING)) &
+                          (delivery_key_count != 5'd16);
+  assign stream_to_fill = stream_payload & fill_active & (stream_context == frame_context);
+  assign stream_to_delivery = stream_payload & ~stream_to_fill & delivery_owner &
+                              (stream_context == delivery_context);
+  assign stream_to_buffer = stream_to_fill | stream_to_delivery;
 
   // Only blocks fetched after this frame's context switch count, because a late
   // mask of an abandoned frame can still be on its way in the old context.
   assign tag_mask_arrival = stream_valid & (stream_tag == 5'd0) & (stream_context == frame_context) &
                             ((engine == ENGINE_MODE) | (engine == ENGINE_BODY) | (engine == ENGINE_CHECK));
 
-  assign stream_to_buffer = stream_valid & (stream_tag != 5'd0) & (stream_context == buffer_context) &
-                            (buffer_state == BUFFER_FILLING);
-  assign stream_word = stream_tag[3:0] - 4'd1;
-
   always_ff @(posedge clk) begin
     if (rst | mode_normal) begin
-      stream_present <= 16'd0;
-    end else if (stream_to_buffer) begin
-      stream_present[stream_word] <= 1'b1;
+      fill_key_count <= 5'd0;
+      fill_cipher_count <= 6'd0;
+    end else begin
+      if (stream_to_fill) begin
+        fill_key_count <= fill_key_count + 5'd1;
+      end
+      if (plain_write) begin
+        fill_cipher_count <= fill_cipher_count + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      delivery_key_count <= 5'd0;
+      delivery_context <= 1'b0;
+    end else if (verdict_accept & fill_active) begin
+      delivery_key_count <= fill_key_count + {4'd0, stream_to_fill};
+      delivery_context <= frame_context;
+    end else if (stream_to_delivery) begin
+      delivery_key_count <= delivery_key_count + 5'd1;
     end
   end
 
@@ -415,21 +501,26 @@ module lse_deframer (
   end
 
   // BODY BEATS
+  // A payload beat of a decrypted frame waits for room behind the delivered
+  // frame, and for any cycle in which keystream takes the buffer write bus.
   logic       hash_full;
   logic       hash_accept;
   logic       hash_space;
   logic       body_payload;
   logic       body_odd;
   logic [4:0] body_half;                   // {word, half} of a payload beat
+  logic [3:0] body_word;
+  logic       body_room;
   logic       body_ready;
   logic       body_take;
-  logic       plain_write;
 
   assign hash_accept = hash_valid & hash_ready;
   assign hash_space = ~hash_full | hash_accept;
   assign body_payload = (beat_index >= 6'd2) & (beat_index <= 6'd33);
   assign body_odd = beat_index[0];
   assign body_half = beat_index[4:0] - 5'd2;
+  assign body_word = body_half[4:1];
+  assign body_room = ~buffer_behind | (body_word < delivery_index[4:1]);
 
   always_comb begin
     body_ready = 1'b1;
@@ -437,11 +528,17 @@ module lse_deframer (
       if (body_odd & ~hash_space) begin
         body_ready = 1'b0;
       end
-      if (frame_normal & (~stream_present[body_half[4:1]] | stream_to_buffer)) begin
+      if (frame_normal & (stream_to_buffer | ~body_room)) begin
         body_ready = 1'b0;
       end
     end
   end
+
+  // A decrypted frame stuck behind a delivery that has run out of credit
+  // drops to verification only, since that credit may wait for this frame's
+  // acknowledgement.
+  assign fill_demote = (engine == ENGINE_BODY) & frame_normal & beat_valid & body_payload & ~beat_bad &
+                       ~beat_last & ~body_room & delivery_stalled;
 
   assign body_take = (engine == ENGINE_BODY) & beat_valid & body_ready;
   assign plain_write = body_take & body_payload & frame_normal & ~beat_bad & ~beat_last;
@@ -464,27 +561,35 @@ module lse_deframer (
   end
 
   // PLAINTEXT BUFFER
-  // Each half word sits behind its own clock gate and takes the shared write
-  // bus: keystream is written first, then XORed with its ciphertext beat.
+  // Each half word sits behind its own clock gate. Keystream and ciphertext
+  // can reach a word in either order. The first one is written as it is and
+  // the second is XORed into it, and one write source a cycle takes the bus.
   logic [63:0]  buffer_half [32];
-  logic [127:0] buffer_bus;
-  logic [4:0]   read_index;
+  logic [63:0]  bus_high;
+  logic [63:0]  bus_low;
+  logic         merge_high;
+  logic         merge_low;
+  logic         beat_merge;
   logic [63:0]  read_beat;
-  logic [4:0]   delivery_index;
 
-  assign read_index = (buffer_state == BUFFER_DELIVERING) ? delivery_index : body_half;
-  assign read_beat = buffer_half[read_index];
-  assign buffer_bus = stream_to_buffer ?
-                      {reverse_bytes(stream_data[127:64]), reverse_bytes(stream_data[63:0])} :
-                      {2{read_beat ^ beat_data}};
+  assign bus_high = stream_to_buffer ? reverse_bytes(stream_data[127:64]) : beat_data;
+  assign bus_low = stream_to_buffer ? reverse_bytes(stream_data[63:0]) : beat_data;
+  assign beat_merge = (fill_key_count > {1'b0, body_word});
+  assign merge_high = stream_to_buffer ? (stream_to_delivery | (fill_cipher_count > {1'b0, stream_word, 1'b0}))
+                                       : beat_merge;
+  assign merge_low = stream_to_buffer ? (stream_to_delivery | (fill_cipher_count > {1'b0, stream_word, 1'b1}))
+                                      : beat_merge;
+  assign read_beat = buffer_half[delivery_index];
 
   for (genvar half = 0; half < 32; half++) begin : g_buffer
     logic        half_write;
+    logic        half_merge;
     logic        half_clock;
     logic [63:0] stored;
 
     assign half_write = (stream_to_buffer & stream_word == half[4:1]) |
                         (plain_write & body_half == half[4:0]);
+    assign half_merge = half[0] ? merge_low : merge_high;
 
     lse_clock_gate u_gate (
       .clk         (clk),
@@ -494,7 +599,7 @@ module lse_deframer (
     );
 
     always_ff @(posedge half_clock) begin
-      stored <= half[0] ? buffer_bus[63:0] : buffer_bus[127:64];
+      stored <= ({64{half_merge}} & stored) ^ (half[0] ? bus_low : bus_high);
     end
 
     assign buffer_half[half] = stored;
@@ -566,7 +671,7 @@ module lse_deframer (
   end
 
   assign tail_hold = ((engine == ENGINE_LOOKUP) | (engine == ENGINE_FETCH) | (engine == ENGINE_MODE) |
-                      (engine == ENGINE_BODY)) & (hashed_count < 5'd17);
+                      (engine == ENGINE_BODY)) & ((hashed_count < 5'd17) | ~tag_mask_ready);
 
   // TAG CHECK
   // The mask, the received tag and the hash are XORed into one register as
@@ -617,7 +722,6 @@ module lse_deframer (
   // FRAME SEQUENCE
   logic tag_pass;
   logic decision_pending;
-  logic verdict_accept;
   logic header_drop;
 
   assign tag_pass = (tag_check == 128'd0);
@@ -626,6 +730,11 @@ module lse_deframer (
   assign header_drop = frame_end & ((engine == ENGINE_HEADER) | (engine == ENGINE_DRAIN) |
                                     (engine == ENGINE_BODY & (beat_bad | frame_bad)));
   assign frame_abandon = (engine == ENGINE_BODY) & beat_take & (beat_bad | frame_bad);
+
+  // Requests still running for a frame that will never be delivered are cut
+  // short to give the ring back.
+  assign request_stop = frame_abandon | ((engine == ENGINE_COMPARE) & ~tag_pass) |
+                        ((buffer_state == BUFFER_HELD) & decision_valid & decision_pending & ~decision_accept);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -747,15 +856,22 @@ module lse_deframer (
   end
 
   // SLOT IN USE
+  // The slot stays busy while keystream of the frame is still to be requested,
+  // which can be after its verdict. The ring covers it from injection on.
+  logic frame_slot_held;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_in_receive <= 16'd0;
+      frame_slot_held <= 1'b0;
     end else if (check_pass) begin
-      slot_in_receive <= 16'd1 << header_slot;
+      frame_slot_held <= 1'b1;
     end else if (frame_abandon | (engine == ENGINE_COMPARE)) begin
-      slot_in_receive <= 16'd0;
+      frame_slot_held <= 1'b0;
     end
   end
+
+  assign slot_in_receive = ({16{frame_slot_held}} & (16'd1 << frame_slot)) |
+                           ({16{request_active}} & (16'd1 << request_slot));
 
   // DECISIONS
   logic [7:0] pending_peer;
@@ -783,24 +899,16 @@ module lse_deframer (
   end
 
   // BUFFER OWNERSHIP
-  logic delivery_finished;
-
+  // The state follows the frame that owns the buffer for delivery. The frame
+  // being filled behind it takes over at its verdict, by which time the older
+  // one has sent every word.
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_state <= BUFFER_FREE;
-      buffer_context <= 1'b0;
     end else begin
       case (buffer_state)
         BUFFER_FREE: begin
-          if (mode_normal) begin
-            buffer_state <= BUFFER_FILLING;
-            buffer_context <= frame_context;
-          end
-        end
-        BUFFER_FILLING: begin
-          if (frame_abandon | header_drop | (engine == ENGINE_COMPARE & ~tag_pass)) begin
-            buffer_state <= BUFFER_FREE;
-          end else if (verdict_accept) begin
+          if (verdict_accept & fill_active) begin
             buffer_state <= BUFFER_HELD;
           end
         end
@@ -847,6 +955,7 @@ module lse_deframer (
   logic [7:0] delivery_peer;
   logic       delivering;
   logic       slot_present;
+  logic       slot_ready;
   logic       slot_is_response;
   logic       has_credit;
   logic       send_first;
@@ -857,12 +966,13 @@ module lse_deframer (
   assign delivering = (buffer_state == BUFFER_DELIVERING);
   assign delivery_index = {delivery_slot, delivery_beat};
   assign slot_present = delivery_mask[delivery_slot];
+  assign slot_ready = (delivery_key_count > {1'b0, delivery_slot, 2'b11});
   assign slot_is_response = (read_beat[7:0] == OPCODE_READ_RESPONSE);
   assign has_credit = (credit_count != 5'd0);
 
   assign slot_skip = delivering & (deliver == DELIVER_SLOT) & ~slot_present;
   assign send_first = delivering & has_credit &
-                      (((deliver == DELIVER_SLOT) & slot_present & ~slot_is_response) |
+                      (((deliver == DELIVER_SLOT) & slot_present & slot_ready & ~slot_is_response) |
                        ((deliver == DELIVER_CHECK) & response_result_valid & response_result_hit));
   assign send_next = delivering & (deliver == DELIVER_SEND);
   assign credit_spend = send_first;
@@ -889,7 +999,7 @@ module lse_deframer (
       delivery_beat <= 3'd1;
     end else if (send_next) begin
       delivery_beat <= delivery_beat + 3'd1;
-    end else if ((deliver == DELIVER_SLOT) & slot_present & slot_is_response & has_credit) begin
+    end else if ((deliver == DELIVER_SLOT) & slot_present & slot_ready & slot_is_response & has_credit) begin
       deliver <= DELIVER_CHECK;
     end
   end
@@ -907,8 +1017,8 @@ module lse_deframer (
       response_check_tag <= 8'd0;
       response_check_peer <= 8'd0;
     end else begin
-      response_check_valid <= delivering & (deliver == DELIVER_SLOT) & slot_present & slot_is_response &
-                              has_credit;
+      response_check_valid <= delivering & (deliver == DELIVER_SLOT) & slot_present & slot_ready &
+                              slot_is_response & has_credit;
       response_check_tag <= read_beat[15:8];
       response_check_peer <= delivery_peer;
     end

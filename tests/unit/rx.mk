@@ -26,3 +26,4 @@ $(addprefix run_,$(RX_BENCHES)): run_%:
 	cat $(RX_BUILD)/$*.log
 	grep -qx "BENCH PASS" $(RX_BUILD)/$*.log
 	! grep -q "BENCH FAIL\|%Error\|%Fatal" $(RX_BUILD)/$*.log
+	grep "^FIGURE" $(RX_BUILD)/$*.log > $(RX_BUILD)/$*.figures || true

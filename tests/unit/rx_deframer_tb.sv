@@ -174,6 +174,15 @@ module rx_deframer_tb;
   logic         irq_ack_exhausted;
   logic [7:0]   irq_number_peer;
   logic [15:0]  ack_delay = 16'd400;
+  int           ack_frames_to_5 = 0;
+
+  // An owed acknowledgement can also fall due on the timer, so the numbers
+  // taken by peer 5 are counted to know which one a duplicate should get.
+  always @(posedge clk) begin
+    if (ack_frame_valid && ack_frame_ready && ack_frame_peer == 8'd5) begin
+      ack_frames_to_5 <= ack_frames_to_5 + 1;
+    end
+  end
 
   lse_deframer dut (.*, .scan_en(1'b0));
 
@@ -197,6 +206,7 @@ module rx_deframer_tb;
   logic         ring_random_ready = 1'b0;
   logic         ring_paced = 1'b0;
   int           ring_budget = 0;
+  int           ring_block_cost = 14;        // 28 when transmit takes every other block
 
   assign context_hash_key0 = toy_cipher(context_slot[0], 128'd0);
   assign context_hash_key1 = toy_cipher(context_slot[1], 128'd0);
@@ -206,9 +216,9 @@ module rx_deframer_tb;
   always @(posedge clk) begin
     if (ring_paced) begin
       int budget;
-      budget = ring_budget + 3 - ((block_valid && block_ready) ? 14 : 0);
-      ring_budget <= (budget > 17) ? 17 : budget;
-      ring_random_ready <= (budget >= 14);
+      budget = ring_budget + 3 - ((block_valid && block_ready) ? ring_block_cost : 0);
+      ring_budget <= (budget > ring_block_cost + 3) ? ring_block_cost + 3 : budget;
+      ring_random_ready <= (budget >= ring_block_cost);
     end else begin
       ring_random_ready <= ($urandom_range(99) < ring_ready_percent);
     end
@@ -268,6 +278,8 @@ module rx_deframer_tb;
   int           hash_done_cycle = -1;
   logic         hash_contention = 1'b0;
   logic         judge_latency = 1'b1;
+  logic         transmit_hashing = 1'b0;
+  int           transmit_hash_budget = 0;
 
   assign hash_ready = (cycle >= hash_free_cycle) & ~hash_contention;
 
@@ -290,6 +302,15 @@ module rx_deframer_tb;
       hash_free_cycle <= cycle + 4;
       if (hash_last) begin
         hash_done_cycle <= cycle + 4;
+      end
+    end
+    // Transmit hashes 18 blocks in 160 cycles and loses to receive when both wait.
+    if (transmit_hashing) begin
+      if (transmit_hash_budget >= 160 && cycle >= hash_free_cycle && !hash_valid) begin
+        hash_free_cycle <= cycle + 4;
+        transmit_hash_budget <= transmit_hash_budget + 18 - 160;
+      end else if (transmit_hash_budget < 320) begin
+        transmit_hash_budget <= transmit_hash_budget + 18;
       end
     end
   end
@@ -478,12 +499,14 @@ module rx_deframer_tb;
   int     count_discard = 0;
   int     count_response_drop = 0;
   logic   slot_busy_seen = 1'b0;
+  int     verdict_times[$];
 
   always @(posedge clk) begin
     if (flit_rx_verdict_valid) begin
       frame_t expected;
       int latency;
       verdicts_seen <= verdicts_seen + 1;
+      verdict_times.push_back(cycle);
       if (verdict_queue.size() == 0 || last_beat_cycles.size() == 0) begin
         fail("verdict without a frame");
       end else begin
@@ -568,6 +591,29 @@ module rx_deframer_tb;
         void'(flit_queue.pop_front());
         flit_slot = 0;
       end
+    end
+  end
+
+  // ORDER AND OVERLAP COVERAGE
+  // Internal strobes of the deframer are counted so that the bench fails when
+  // a scenario no longer reaches the case it was written for.
+  int keystream_after_cipher = 0;          // halves
+  int cipher_after_keystream = 0;          // halves
+  int writes_behind_delivery = 0;
+  int demotions = 0;
+
+  always @(posedge clk) begin
+    if (dut.stream_to_fill && dut.merge_high) begin
+      keystream_after_cipher <= keystream_after_cipher + 1;
+    end
+    if (dut.plain_write && dut.beat_merge) begin
+      cipher_after_keystream <= cipher_after_keystream + 1;
+    end
+    if (dut.plain_write && dut.buffer_behind) begin
+      writes_behind_delivery <= writes_behind_delivery + 1;
+    end
+    if (dut.fill_demote) begin
+      demotions <= demotions + 1;
     end
   end
 
@@ -725,13 +771,13 @@ module rx_deframer_tb;
       begin
         int waited;
         waited = 0;
-        while (!(ack_frame_valid && ack_frame_peer == 8'd5) && waited < 400) begin
+        while (!(ack_frame_valid && ack_frame_peer == 8'd5 && ack_frame_ack == 48'd4) && waited < 400) begin
           @(negedge clk);
           waited++;
         end
         if (waited >= 400) begin
           fail("no acknowledgement-only request after a duplicate");
-        end else if (ack_frame_ack != 48'd4 || ack_frame_number != 48'd1 || ack_frame_slot != 4'd2) begin
+        end else if (ack_frame_number != 48'(ack_frames_to_5 + 1) || ack_frame_slot != 4'd2) begin
           fail($sformatf("ack-only request fields %0d %0d %0d", ack_frame_ack, ack_frame_number, ack_frame_slot));
         end
       end
@@ -836,9 +882,44 @@ module rx_deframer_tb;
     send(data_frame(8'd5, 3'd1, 4'b0001, 48'd13, KIND_ACCEPT));
     check_counts("credit withheld");
 
+    // Credit runs out in the middle of a delivery while the next frame is being
+    // decrypted behind it: two flits of frame 18 go out, frame 103 of peer 9
+    // started in the buffer and drops to verification, frame 19 is verified only
+    wait_idle();
+    credit_enable = 1'b0;
+    repeat (10) @(negedge clk);
+    acks_before = acks_seen;
+    begin
+      int demotions_before;
+      demotions_before = demotions;
+      send(data_frame(8'd5, 3'd1, 4'b0011, 48'd14, KIND_ACCEPT));
+      for (int index = 0; index < 4; index++) begin
+        send(data_frame(8'd5, 3'd1, 4'b1111, 48'd15 + index, KIND_ACCEPT));
+      end
+      send(data_frame(8'd9, 3'd2, 4'b1111, 48'd103, KIND_DISCARD));
+      send(data_frame(8'd5, 3'd1, 4'b0001, 48'd19, KIND_DISCARD));
+      repeat (1500) @(negedge clk);
+      if (verdict_queue.size() != 0 || mac_queue.size() != 0) begin
+        fail("frames stuck behind the stalled delivery");
+      end
+      if (acks_seen != acks_before + 7) begin
+        fail("acknowledgements behind the stalled delivery not applied");
+      end
+      if (demotions == demotions_before) begin
+        fail("no frame dropped to verification behind the stalled delivery");
+      end
+      if (flits_started != credit_granted) begin
+        fail("credit left unspent during the stall");
+      end
+    end
+    credit_enable = 1'b1;
+    send(data_frame(8'd9, 3'd2, 4'b1111, 48'd103, KIND_ACCEPT));
+    send(data_frame(8'd5, 3'd1, 4'b0001, 48'd19, KIND_ACCEPT));
+    check_counts("credit out mid-delivery");
+
     // Random traffic with gaps on both sides
-    highest[5] = 48'd13;
-    highest[9] = 48'd102;
+    highest[5] = 48'd19;
+    highest[9] = 48'd103;
     highest[200] = 48'd0;
     mac_gap_percent = 30;
     ring_ready_percent = 35;
@@ -867,28 +948,49 @@ module rx_deframer_tb;
     end
     check_counts("random traffic");
 
-    // Receive rate with the ring paced at three blocks per fourteen cycles
-    begin
-      int first_cycle;
-      int last_cycle;
+    // Receive rate, first with the ring to itself (three blocks in 14 cycles),
+    // then with transmit taking every other block and its share of the hash.
+    // The period is taken between verdicts once the first four frames are in.
+    for (int share = 0; share < 2; share++) begin
+      int    first_verdict;
+      int    period;
+      int    limit;
+      string label;
+      string figure;
       wait_idle();
       mac_gap_percent = 0;
       ring_paced = 1'b1;
       ring_latency = 31;
-      first_cycle = cycle;
-      for (int index = 0; index < 20; index++) begin
+      ring_block_cost = share ? 28 : 14;
+      transmit_hashing = share;
+      judge_latency = ~share;
+      limit = share ? 166 : 100;
+      label = "alone";
+      figure = "receive_mbps";
+      if (share) begin
+        label = "beside transmit";
+        figure = "receive_shared_mbps";
+      end
+      first_verdict = verdict_times.size() + 4;
+      for (int index = 0; index < 24; index++) begin
         highest[5] = highest[5] + 1;
         send(data_frame(8'd5, 3'd1, 4'b1111, highest[5], KIND_ACCEPT));
       end
       while (verdict_queue.size() != 0 || mac_queue.size() != 0 || flit_queue.size() != 0) begin
         @(negedge clk);
       end
-      last_cycle = cycle;
-      $display("FIGURE receive_mbps %0d", 20 * 2048 * 1000 / (last_cycle - first_cycle));
-      $display("receive: %0d cycles a frame", (last_cycle - first_cycle) / 20);
+      period = (verdict_times[$] - verdict_times[first_verdict]) / (verdict_times.size() - 1 - first_verdict);
+      $display("receive %s: %0d cycles a frame", label, period);
+      $display("FIGURE %s %0d", figure, 2048 * 1000 / period);
+      if (period > limit) begin
+        fail($sformatf("receive %s takes %0d cycles a frame, limit %0d", label, period, limit));
+      end
       ring_paced = 1'b0;
       ring_latency = 30;
-      check_counts("receive rate");
+      ring_block_cost = 14;
+      transmit_hashing = 1'b0;
+      judge_latency = 1'b1;
+      check_counts({"receive rate ", label});
     end
 
     // Transmit contention on the hash (latency not judged)
@@ -909,6 +1011,11 @@ module rx_deframer_tb;
     check_counts("hash contention");
 
     $display("FIGURE verdict_cycles %0d", worst_latency);
+    $display("halves merged: keystream second %0d, ciphertext second %0d; written behind a delivery %0d; demoted %0d",
+             keystream_after_cipher, cipher_after_keystream, writes_behind_delivery, demotions);
+    if (keystream_after_cipher == 0 || cipher_after_keystream == 0 || writes_behind_delivery == 0) begin
+      fail("keystream and ciphertext orders or the overlap with delivery not exercised");
+    end
     $display("frames %0d, flits %0d, verdicts %0d", expected_accepted + expected_duplicate + expected_discard +
              expected_header_drop + expected_auth_fail, flits_seen, verdicts_seen);
     if (errors == 0) begin
