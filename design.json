@@ -58,7 +58,7 @@
     "data": [
       "tests/cases/known_frames.hex"
     ],
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=verdict",
@@ -70,8 +70,8 @@
       "+test=interleave",
       "+test=registers",
       "+test=reset_core",
-      "+test=reset_ahb",
-      "+test=stress +seed=7"
+      "+test=reset_ahb +verilator+rand+reset+2",
+      "+test=stress +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

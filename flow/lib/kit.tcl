@@ -1,0 +1,46 @@
+proc read_kit_lefs {} {
+  global tech_lef cell_lefs macro_lefs
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+}
+
+# The macros have a typical view only; it serves both corners.
+proc read_kit_libs {corners} {
+  global macro_libs
+  # The kit's Liberty has timing groups on output ports, which OpenSTA reports by the thousand.
+  suppress_message STA 1212
+  define_corners {*}[string tolower $corners]
+  foreach corner $corners {
+    foreach lib [concat [corner_libs $corner] $macro_libs] {
+      read_liberty -corner [string tolower $corner] $lib
+    }
+  }
+}
+
+proc set_kit_rc {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+
+  # The platform gives M8 and M9 no resistance, which stops the drop analysis.
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+}
+
+proc dont_use_list {} {
+  global cell_dir synthesis_dont_use
+  set cells [read_list $cell_dir/dont_use.txt]
+  set_dont_use [get_lib_cells -quiet [concat $cells $synthesis_dont_use]]
+}
+
+# Open a stage's database with the kit, the cell list, wire parasitics and a mode's SDC.
+proc open_stage {db corners {sdc ""}} {
+  global sdc_func
+  set_thread_count 8
+  read_db $db
+  read_kit_libs $corners
+  dont_use_list
+  set_kit_rc
+  read_sdc [expr {$sdc eq "" ? $sdc_func : $sdc}]
+}

@@ -1,0 +1,40 @@
+source flow/lse_slice/setup.tcl
+
+read_db $::env(PICTURE_DB)
+set block [ord::get_db_block]
+set handle [open $::env(PICTURE_TSV) w]
+
+proc emit {handle kind box} {
+  puts $handle "$kind\t[$box xMin]\t[$box yMin]\t[$box xMax]\t[$box yMax]"
+}
+
+emit $handle die [$block getDieArea]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    emit $handle macro [$inst getBBox]
+    continue
+  }
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+  set name [string map {\\ {}} [$inst getName]]
+  set unit other
+  if {[regexp {^u_ring\.g_unit\[\d+\]\.u_round\.} $name]} {
+    set unit round
+  } elseif {[regexp {^(u_[a-z]+)\.} $name -> prefix]} {
+    set unit $prefix
+  } elseif {[string match clkbuf* $name]} {
+    set unit clock
+  }
+  emit $handle $unit [$inst getBBox]
+}
+foreach blockage [$block getBlockages] {
+  emit $handle keep_out [$blockage getBBox]
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] in {M4 M5}} { emit $handle pin $box }
+    }
+  }
+}
+close $handle
