@@ -131,7 +131,7 @@ module lse_deframer (
   logic        port_ready;
   logic        port_valid;
   logic [63:0] port_data;
-  logic [7:0]  port_keep;
+  logic        port_keep_ok;
   logic        port_last;
 
   always_ff @(posedge clk) begin
@@ -144,7 +144,7 @@ module lse_deframer (
 
   always_ff @(posedge clk) begin
     port_data <= mac_rx_tdata;
-    port_keep <= mac_rx_tkeep;
+    port_keep_ok <= (mac_rx_tkeep == 8'hff);
     port_last <= mac_rx_tlast;
   end
 
@@ -164,7 +164,7 @@ module lse_deframer (
   logic        skid_pop;
   logic [1:0]  skid_count_next;
 
-  assign port_entry = {port_last, port_keep == 8'hff, port_data};
+  assign port_entry = {port_last, port_keep_ok, port_data};
   assign beat_valid = (skid_count != 2'd0) | port_valid;
   assign beat_entry = (skid_count != 2'd0) ? skid_entry[0] : port_entry;
   assign beat_data = beat_entry[63:0];
@@ -219,21 +219,34 @@ module lse_deframer (
   end
 
   // FRAME POSITION
+  // The beat-position decodes used by beat acceptance are kept as flops
+  // beside the index.
   engine_t     engine;
   logic [5:0]  beat_index;
+  logic [5:0]  beat_index_next;
+  logic        beat_final;                 // beat_index is 35
+  logic        body_payload;               // beat_index is 2 to 33
+  logic [4:0]  body_half;                  // {word, half} of a payload beat
   logic        beat_bad;
   logic        frame_bad;
   logic        frame_end;
 
-  assign beat_bad = ~beat_keep_ok | (beat_last & beat_index != 6'd35) | (~beat_last & beat_index == 6'd35);
+  assign beat_bad = ~beat_keep_ok | (beat_last ^ beat_final);
   assign frame_end = beat_take & beat_last;
+  assign beat_index_next = beat_last ? 6'd0 : beat_final ? 6'd35 : beat_index + 6'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_index <= 6'd0;
+      beat_final <= 1'b0;
+      body_payload <= 1'b0;
+      body_half <= 5'd30;
       frame_bad <= 1'b0;
     end else if (beat_take) begin
-      beat_index <= beat_last ? 6'd0 : (beat_index == 6'd35) ? 6'd35 : beat_index + 6'd1;
+      beat_index <= beat_index_next;
+      beat_final <= (beat_index_next == 6'd35);
+      body_payload <= (beat_index_next >= 6'd2) & (beat_index_next <= 6'd33);
+      body_half <= beat_index_next[4:0] - 5'd2;
       frame_bad <= ~beat_last & (frame_bad | beat_bad);
     end
   end
@@ -269,13 +282,25 @@ module lse_deframer (
   assign drop_peer = (engine == ENGINE_HEADER & beat_index == 6'd0) ? beat_data[15:8] : frame_sender;
 
   // HEADER CHECK
+  // The receiver compare and the key-valid bits of the frame's phase are
+  // registered from the held header. The lookup answers several cycles after
+  // the second header beat, so both are settled by then.
   logic       header_pass;
   logic [3:0] header_slot;
   logic [3:0] frame_slot;
   logic [2:0] frame_domain;
+  logic       receiver_match;
+  logic [7:0] phase_key_valid;             // one bit per domain
+
+  always_ff @(posedge clk) begin
+    receiver_match <= (frame_receiver == node_id);
+    for (int domain = 0; domain < 8; domain++) begin
+      phase_key_valid[domain] <= key_valid[{domain[2:0], frame_phase}];
+    end
+  end
 
   assign header_slot = {lookup_domain, frame_phase};
-  assign header_pass = (frame_receiver == node_id) & lookup_enable & key_valid[header_slot] & ~frame_bad;
+  assign header_pass = receiver_match & lookup_enable & phase_key_valid[lookup_domain] & ~frame_bad;
 
   always_ff @(posedge clk) begin
     if (engine == ENGINE_LOOKUP & lookup_done) begin
@@ -333,7 +358,7 @@ module lse_deframer (
   // requested, only once the older frame has sent word w.
   buffer_t    buffer_state;
   logic       buffer_behind;
-  logic [4:0] delivery_index;
+  logic [3:0] delivery_word;
   logic       delivery_finished;
   logic       delivery_stalled;
   logic       mode_normal;
@@ -365,7 +390,7 @@ module lse_deframer (
   logic        frame_abandon;
 
   assign request_word = request_next[3:0] - 4'd1;
-  assign request_room = (request_next == 5'd0) | ~buffer_behind | (request_word < delivery_index[4:1]);
+  assign request_room = (request_next == 5'd0) | ~buffer_behind | (request_word < delivery_word);
   assign request_accept = block_valid & block_ready;
   assign request_last = request_accept & (request_next == request_final);
 
@@ -428,8 +453,22 @@ module lse_deframer (
     end
   end
 
+  // The buffer changes hands in the cycle after the verdict is taken, to keep
+  // verdict_ready off the keystream counters. The frame keeps its keystream
+  // in that cycle, and the decision comes later than that.
+  logic verdict_accept;
+  logic verdict_taken;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      verdict_taken <= 1'b0;
+    end else begin
+      verdict_taken <= verdict_accept;
+    end
+  end
+
   assign fill_active = frame_normal & ((engine == ENGINE_BODY) | (engine == ENGINE_CHECK) |
-                                       (engine == ENGINE_COMPARE) | (engine == ENGINE_VERDICT));
+                                       (engine == ENGINE_COMPARE) | (engine == ENGINE_VERDICT) | verdict_taken);
 
   // KEYSTREAM ARRIVAL
   // Payload keystream goes to the frame being filled or to the frame being
@@ -448,7 +487,6 @@ module lse_deframer (
   logic        tag_mask_ready;
   logic        tag_mask_arrival;
   logic        plain_write;
-  logic        verdict_accept;
 
   assign stream_payload = stream_valid & (stream_tag != 5'd0);
   assign stream_word = stream_tag[3:0] - 4'd1;
@@ -482,12 +520,43 @@ module lse_deframer (
     if (rst) begin
       delivery_key_count <= 5'd0;
       delivery_context <= 1'b0;
-    end else if (verdict_accept & fill_active) begin
+    end else if (verdict_taken & frame_normal) begin
       delivery_key_count <= fill_key_count + {4'd0, stream_to_fill};
       delivery_context <= frame_context;
     end else if (stream_to_delivery) begin
       delivery_key_count <= delivery_key_count + 5'd1;
     end
+  end
+
+  // KEYSTREAM WRITE STAGE
+  // Payload keystream is written into the buffer one cycle after it arrives,
+  // so that the owner decision does not steer the write bus in the same cycle.
+  // The counters above still count at arrival.
+  logic         write_valid;
+  logic         write_delivery;
+  logic [3:0]   write_word;
+  logic [127:0] write_data;
+  logic         write_clock;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= stream_to_buffer;
+    end
+  end
+
+  lse_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (stream_payload | rst),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_delivery <= stream_to_delivery;
+    write_word <= stream_word;
+    write_data <= stream_data;
   end
 
   always_ff @(posedge clk) begin
@@ -506,9 +575,7 @@ module lse_deframer (
   logic       hash_full;
   logic       hash_accept;
   logic       hash_space;
-  logic       body_payload;
   logic       body_odd;
-  logic [4:0] body_half;                   // {word, half} of a payload beat
   logic [3:0] body_word;
   logic       body_room;
   logic       body_ready;
@@ -516,11 +583,9 @@ module lse_deframer (
 
   assign hash_accept = hash_valid & hash_ready;
   assign hash_space = ~hash_full | hash_accept;
-  assign body_payload = (beat_index >= 6'd2) & (beat_index <= 6'd33);
   assign body_odd = beat_index[0];
-  assign body_half = beat_index[4:0] - 5'd2;
   assign body_word = body_half[4:1];
-  assign body_room = ~buffer_behind | (body_word < delivery_index[4:1]);
+  assign body_room = ~buffer_behind | (body_word < delivery_word);
 
   always_comb begin
     body_ready = 1'b1;
@@ -528,7 +593,7 @@ module lse_deframer (
       if (body_odd & ~hash_space) begin
         body_ready = 1'b0;
       end
-      if (frame_normal & (stream_to_buffer | ~body_room)) begin
+      if (frame_normal & (write_valid | ~body_room)) begin
         body_ready = 1'b0;
       end
     end
@@ -564,6 +629,8 @@ module lse_deframer (
   // Each half word sits behind its own clock gate. Keystream and ciphertext
   // can reach a word in either order. The first one is written as it is and
   // the second is XORed into it, and one write source a cycle takes the bus.
+  // A keystream write sees every ciphertext beat written before it, and a beat
+  // never shares a cycle with a keystream write.
   logic [63:0]  buffer_half [32];
   logic [63:0]  bus_high;
   logic [63:0]  bus_low;
@@ -572,14 +639,11 @@ module lse_deframer (
   logic         beat_merge;
   logic [63:0]  read_beat;
 
-  assign bus_high = stream_to_buffer ? reverse_bytes(stream_data[127:64]) : beat_data;
-  assign bus_low = stream_to_buffer ? reverse_bytes(stream_data[63:0]) : beat_data;
+  assign bus_high = write_valid ? reverse_bytes(write_data[127:64]) : beat_data;
+  assign bus_low = write_valid ? reverse_bytes(write_data[63:0]) : beat_data;
   assign beat_merge = (fill_key_count > {1'b0, body_word});
-  assign merge_high = stream_to_buffer ? (stream_to_delivery | (fill_cipher_count > {1'b0, stream_word, 1'b0}))
-                                       : beat_merge;
-  assign merge_low = stream_to_buffer ? (stream_to_delivery | (fill_cipher_count > {1'b0, stream_word, 1'b1}))
-                                      : beat_merge;
-  assign read_beat = buffer_half[delivery_index];
+  assign merge_high = write_valid ? (write_delivery | (fill_cipher_count > {1'b0, write_word, 1'b0})) : beat_merge;
+  assign merge_low = write_valid ? (write_delivery | (fill_cipher_count > {1'b0, write_word, 1'b1})) : beat_merge;
 
   for (genvar half = 0; half < 32; half++) begin : g_buffer
     logic        half_write;
@@ -587,7 +651,7 @@ module lse_deframer (
     logic        half_clock;
     logic [63:0] stored;
 
-    assign half_write = (stream_to_buffer & stream_word == half[4:1]) |
+    assign half_write = (write_valid & write_word == half[4:1]) |
                         (plain_write & body_half == half[4:0]);
     assign half_merge = half[0] ? merge_low : merge_high;
 
@@ -642,8 +706,10 @@ module lse_deframer (
     end
   end
 
+  // The header block is loaded for as long as the lookup lasts, because the
+  // hash input is idle then and hash_full alone marks it valid.
   always_ff @(posedge clk) begin
-    if (check_pass) begin
+    if (engine == ENGINE_LOOKUP) begin
       hash_block <= {header_high, header_low};
       hash_first <= 1'b1;
       hash_last <= 1'b0;
@@ -908,7 +974,7 @@ module lse_deframer (
     end else begin
       case (buffer_state)
         BUFFER_FREE: begin
-          if (verdict_accept & fill_active) begin
+          if (verdict_taken & frame_normal) begin
             buffer_state <= BUFFER_HELD;
           end
         end
@@ -962,12 +1028,23 @@ module lse_deframer (
   logic       send_next;
   logic       slot_skip;
   logic       slot_done;
+  logic [3:0] slot_response;               // the slot opens with a read response
+  deliver_t   deliver_next;
+  logic [1:0] delivery_slot_next;
+  logic [2:0] delivery_beat_next;
+  logic [31:0] read_select;                // one-hot {delivery_slot, delivery_beat}
+
+  // The opcode is compared on the first beat of each slot directly, rather
+  // than through the beat multiplexer.
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot_opcode
+    assign slot_response[slot] = (buffer_half[slot * 8][7:0] == OPCODE_READ_RESPONSE);
+  end
 
   assign delivering = (buffer_state == BUFFER_DELIVERING);
-  assign delivery_index = {delivery_slot, delivery_beat};
+  assign delivery_word = {delivery_slot, delivery_beat[2:1]};
   assign slot_present = delivery_mask[delivery_slot];
   assign slot_ready = (delivery_key_count > {1'b0, delivery_slot, 2'b11});
-  assign slot_is_response = (read_beat[7:0] == OPCODE_READ_RESPONSE);
+  assign slot_is_response = slot_response[delivery_slot];
   assign has_credit = (credit_count != 5'd0);
 
   assign slot_skip = delivering & (deliver == DELIVER_SLOT) & ~slot_present;
@@ -981,26 +1058,49 @@ module lse_deframer (
   assign delivery_finished = delivering & slot_done & (delivery_slot == 2'd3);
   assign delivery_stalled = delivering & (deliver == DELIVER_SLOT) & slot_present & ~has_credit;
 
+  always_comb begin
+    deliver_next = deliver;
+    delivery_slot_next = delivery_slot;
+    delivery_beat_next = delivery_beat;
+    if (~delivering) begin
+      deliver_next = DELIVER_SLOT;
+      delivery_slot_next = 2'd0;
+      delivery_beat_next = 3'd0;
+    end else if (slot_done) begin
+      deliver_next = DELIVER_SLOT;
+      delivery_slot_next = delivery_slot + 2'd1;
+      delivery_beat_next = 3'd0;
+    end else if (send_first) begin
+      deliver_next = DELIVER_SEND;
+      delivery_beat_next = 3'd1;
+    end else if (send_next) begin
+      delivery_beat_next = delivery_beat + 3'd1;
+    end else if ((deliver == DELIVER_SLOT) & slot_present & slot_ready & slot_is_response & has_credit) begin
+      deliver_next = DELIVER_CHECK;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       deliver <= DELIVER_SLOT;
       delivery_slot <= 2'd0;
       delivery_beat <= 3'd0;
-    end else if (~delivering) begin
-      deliver <= DELIVER_SLOT;
-      delivery_slot <= 2'd0;
-      delivery_beat <= 3'd0;
-    end else if (slot_done) begin
-      deliver <= DELIVER_SLOT;
-      delivery_slot <= delivery_slot + 2'd1;
-      delivery_beat <= 3'd0;
-    end else if (send_first) begin
-      deliver <= DELIVER_SEND;
-      delivery_beat <= 3'd1;
-    end else if (send_next) begin
-      delivery_beat <= delivery_beat + 3'd1;
-    end else if ((deliver == DELIVER_SLOT) & slot_present & slot_ready & slot_is_response & has_credit) begin
-      deliver <= DELIVER_CHECK;
+      read_select <= 32'd1;
+    end else begin
+      deliver <= deliver_next;
+      delivery_slot <= delivery_slot_next;
+      delivery_beat <= delivery_beat_next;
+      read_select <= 32'd1 << {delivery_slot_next, delivery_beat_next};
+    end
+  end
+
+  // BEAT READ
+  // The one-hot select spreads the read over 32 narrow enables instead of a
+  // five-level multiplexer on the index.
+  always_comb begin
+    read_beat = 64'd0;
+    for (int half = 0; half < 32; half++) begin
+      read_beat = read_beat | ({64{read_select[half]}} & buffer_half[half]);
     end
   end
 
