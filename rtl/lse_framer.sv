@@ -324,6 +324,13 @@ module lse_framer (
                           frame_ack_only[request_context], 31'd0, frame_number[request_context],
                           27'd0, request_tag + 5'd1};
   assign block_accept  = block_valid && block_ready;
+
+  // Both outcomes of the count are formed before block_ready arrives from the ring.
+  logic [3:0] outstanding_hold;
+  logic [3:0] outstanding_accept;
+
+  assign outstanding_hold   = outstanding - 4'(mask_arrival) - 4'(stream_pop);
+  assign outstanding_accept = outstanding_hold + 4'd1;
   assign mask_arrival  = stream_valid && stream_tag == 5'd0;
   assign stream_push   = stream_valid && stream_tag != 5'd0;
 
@@ -341,7 +348,7 @@ module lse_framer (
           request_tag <= request_tag + 5'd1;
         end
       end
-      outstanding <= outstanding + 4'(block_accept) - 4'(mask_arrival) - 4'(stream_pop);
+      outstanding <= block_accept ? outstanding_accept : outstanding_hold;
     end
   end
 
@@ -806,6 +813,7 @@ module lse_framer (
   ) u_skid (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (word_count != 2'd0),
     .in_ready  (skid_ready),
     .in_data   ({beat_last, beat_data}),

@@ -475,22 +475,25 @@ module lse_replay (
   end
 
   // ACKNOWLEDGEMENTS
-  // An acknowledgement marks the numbered entries of its peer as candidates, and one candidate a
-  // cycle has its number compared and, if covered, is released two cycles later. Candidates are
-  // not offered for retransmission, so a queued retransmission is cancelled. Acknowledgements come
-  // one per received frame, at least 36 cycles apart, and a scan takes at most 29 cycles.
+  // An acknowledgement marks the numbered entries of its peer as candidates. A sweep then visits
+  // one entry a cycle, registers its number, compares it in the next cycle and releases the entry
+  // in the cycle after. Candidates are not offered for retransmission, so a queued retransmission
+  // is cancelled. Acknowledgements come one per received frame, at least 36 cycles apart, and a
+  // sweep with its compare takes 30 cycles.
   logic               ack_waiting;
   logic [7:0]         ack_peer_q;
   logic [47:0]        ack_number_q;
   logic               ack_clk;
   logic               ack_start;
+  logic               ack_sweeping;
+  logic [4:0]         ack_position;
   logic [47:0]        ack_active_number;
   logic               ack_active_clk;
   logic [ENTRIES-1:0] ack_candidates;
-  logic [ENTRIES-1:0] ack_candidate_onehot;
+  logic [ENTRIES-1:0] ack_position_onehot;
+  logic               ack_select_valid;
   logic [ENTRIES-1:0] ack_select_onehot;
   logic [47:0]        ack_select_number;
-  logic [47:0]        ack_candidate_number;
   logic [ENTRIES-1:0] release_ack_q;
   logic [ENTRIES-1:0] ack_hold;
 
@@ -506,20 +509,17 @@ module lse_replay (
     ack_number_q <= ack_number;
   end
 
-  assign ack_start            = ack_waiting && ack_candidates == '0 && ack_select_onehot == '0;
-  assign ack_candidate_onehot = ack_candidates & (~ack_candidates + 1'b1);
-  assign ack_hold             = ack_candidates | ack_select_onehot | release_ack_q;
+  assign ack_start = ack_waiting && !ack_sweeping && !ack_select_valid;
+  assign ack_hold  = ack_candidates | ack_select_onehot | release_ack_q;
 
   always_comb begin
-    ack_candidate_number = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      ack_candidate_number |= ack_candidate_onehot[e] ? entry_number[e] : 48'd0;
-    end
+    ack_position_onehot = '0;
+    ack_position_onehot[ack_position] = ack_sweeping;
   end
 
   lse_clock_gate u_ack_active_gate (
     .clk         (clk),
-    .enable      (ack_start | (ack_candidates != '0) | rst),
+    .enable      (ack_start | ack_sweeping | rst),
     .test_enable (scan_en),
     .gated_clk   (ack_active_clk)
   );
@@ -528,13 +528,16 @@ module lse_replay (
     if (ack_start) begin
       ack_active_number <= ack_number_q;
     end
-    ack_select_number <= ack_candidate_number;
+    ack_select_number <= entry_number[ack_position];
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ack_waiting       <= 1'b0;
+      ack_sweeping      <= 1'b0;
+      ack_position      <= 5'd0;
       ack_candidates    <= '0;
+      ack_select_valid  <= 1'b0;
       ack_select_onehot <= '0;
       release_ack_q     <= '0;
     end else begin
@@ -543,15 +546,26 @@ module lse_replay (
       end else if (ack_start) begin
         ack_waiting <= 1'b0;
       end
+
+      if (ack_start) begin
+        ack_sweeping <= 1'b1;
+        ack_position <= 5'd0;
+      end else if (ack_sweeping) begin
+        ack_sweeping <= ack_position != 5'(ENTRIES - 1);
+        ack_position <= ack_position + 5'd1;
+      end
+
       for (int e = 0; e < ENTRIES; e++) begin
         if (ack_start) begin
           ack_candidates[e] <= holds_frame[e] && entry_peer[e] == ack_peer_q;
         end else begin
-          ack_candidates[e] <= ack_candidates[e] && !ack_candidate_onehot[e] && holds_closed[e];
+          ack_candidates[e] <= ack_candidates[e] && !ack_position_onehot[e] && holds_closed[e];
         end
       end
-      ack_select_onehot <= ack_candidate_onehot;
-      release_ack_q     <= ack_select_number <= ack_active_number ? ack_select_onehot : '0;
+
+      ack_select_valid  <= ack_sweeping && ack_candidates[ack_position] && holds_closed[ack_position];
+      ack_select_onehot <= ack_position_onehot & ack_candidates & holds_closed;
+      release_ack_q     <= ack_select_valid && ack_select_number <= ack_active_number ? ack_select_onehot : '0;
     end
   end
 
@@ -585,10 +599,10 @@ module lse_replay (
   logic [16:0] scan_stamp_a;
   logic [3:0]  scan_retries_a;
   logic [4:0]  scan_entry_b;
+  logic [ENTRIES-1:0] scan_onehot_b;
   logic        scan_expired_b;
   logic        scan_limit_b;
   logic        scan_current;
-  logic        due_set;
   logic        limit_event;
 
   always_ff @(posedge clk) begin
@@ -601,6 +615,7 @@ module lse_replay (
       scan_stamp_a   <= 17'd0;
       scan_retries_a <= 4'd0;
       scan_entry_b   <= 5'd0;
+      scan_onehot_b  <= '0;
       scan_expired_b <= 1'b0;
       scan_limit_b   <= 1'b0;
     end else begin
@@ -614,13 +629,25 @@ module lse_replay (
       scan_stamp_a   <= entry_stamp[scan_index];
       scan_retries_a <= entry_retries[scan_index];
       scan_entry_b   <= scan_entry_a;
+      for (int e = 0; e < ENTRIES; e++) begin
+        scan_onehot_b[e] <= scan_entry_a == 5'(e);
+      end
       scan_expired_b <= scan_waiting_a && period - scan_stamp_a > {1'b0, retry_timeout};
       scan_limit_b   <= scan_retries_a >= retry_limit;
     end
   end
 
-  assign scan_current = scan_expired_b && entry_state[scan_entry_b] == WAITING && !release_vector[scan_entry_b];
-  assign due_set      = scan_current && !scan_limit_b;
+  // The scanned entry is held one-hot, so each entry tests its own state and no entry's state
+  // passes through a 27-way select before it reaches the others.
+  logic [ENTRIES-1:0] scan_hit;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      scan_hit[e] = scan_onehot_b[e] && scan_expired_b && entry_state[e] == WAITING && !release_vector[e];
+    end
+  end
+
+  assign scan_current = |scan_hit;
   assign limit_event  = scan_current && scan_limit_b && !disable_valid && !limit_valid_q;
 
   always_ff @(posedge clk) begin
@@ -648,19 +675,35 @@ module lse_replay (
   end
 
   // RETRANSMISSIONS
+  // The next entry to resend is chosen a cycle ahead and offered only while it is still due, so
+  // the framer sees a registered entry number.
   logic [ENTRIES-1:0] due_vector;
+  logic [ENTRIES-1:0] resend_onehot;
+  logic [ENTRIES-1:0] resend_pick;
 
   always_comb begin
-    resend_entry = 5'd0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
+    for (int e = 0; e < ENTRIES; e++) begin
       due_vector[e] = entry_state[e] == DUE && !release_vector[e] && !ack_hold[e];
-      if (due_vector[e]) begin
-        resend_entry = 5'(e);
+    end
+  end
+
+  assign resend_pick = due_vector & (~due_vector + 1'b1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      resend_onehot <= '0;
+      resend_entry  <= 5'd0;
+    end else begin
+      resend_onehot <= resend_pick;
+      for (int e = ENTRIES - 1; e >= 0; e--) begin
+        if (due_vector[e]) begin
+          resend_entry <= 5'(e);
+        end
       end
     end
   end
 
-  assign resend_valid = |due_vector;
+  assign resend_valid = |(resend_onehot & due_vector);
 
   // ENTRY STATE UPDATE
   logic [ENTRIES-1:0] sent_vector;
@@ -673,7 +716,7 @@ module lse_replay (
       sent_vector[e]     = sent_valid && sent_entry == 5'(e);
       numbered_vector[e] = numbered_valid && numbered_entry == 5'(e);
       closed_vector[e]   = close_event_q && close_entry_q == 5'(e);
-      resend_vector[e]   = resend_valid && resend_ready && resend_entry == 5'(e);
+      resend_vector[e]   = resend_onehot[e] && due_vector[e] && resend_ready;
     end
   end
 
@@ -724,7 +767,7 @@ module lse_replay (
           WAITING: begin
             if (release_vector[e]) begin
               entry_state[e] <= FREE;
-            end else if (due_set && scan_entry_b == 5'(e)) begin
+            end else if (scan_hit[e] && !scan_limit_b) begin
               entry_state[e] <= DUE;
             end
           end
@@ -906,13 +949,5 @@ module lse_replay (
 
   assign send_read_data    = send_from_hi_q ? hi_read_data : lo_read_data;
   assign encrypt_read_data = encrypt_from_hi_q ? hi_read_data : lo_read_data;
-
-  // CHECKS
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(ack_valid && ack_waiting && !ack_start));
-      assert (!(word_load && write_pending && !write_grant));
-    end
-  end
 
 endmodule

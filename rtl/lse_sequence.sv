@@ -357,8 +357,12 @@ module lse_sequence (
   // already taken the old words.
   logic         tx_capture_clock;
   logic         rx_capture_clock;
+  logic [63:0]  tx_captured;
+  logic [127:0] rx_captured;
   logic [63:0]  tx_word;
   logic [127:0] rx_word;
+  logic         number_exhausted;
+  logic         ack_exhausted;
 
   lse_clock_gate u_tx_capture_gate (
     .clk         (clk),
@@ -374,21 +378,27 @@ module lse_sequence (
     .gated_clk   (rx_capture_clock)
   );
 
-  always_ff @(posedge tx_capture_clock) begin
+  always_comb begin
     if (grant_write) begin
-      tx_word <= {12'd0, peer_command_enable, peer_command_domain, peer_command_tx_number};
+      tx_captured = {12'd0, peer_command_enable, peer_command_domain, peer_command_tx_number};
+      rx_captured = {28'd0, peer_command_enable, peer_command_domain, peer_command_ack_number,
+                     peer_command_rx_number};
     end else begin
-      tx_word <= tx_read_data;
+      tx_captured = tx_read_data;
+      rx_captured = rx_read_data;
     end
   end
 
+  // The all-ones compares are made on the way in, so that the compute step
+  // starts from a register and does not chain them behind the slot check.
+  always_ff @(posedge tx_capture_clock) begin
+    tx_word <= tx_captured;
+    number_exhausted <= (tx_captured[47:0] == LAST_NUMBER);
+  end
+
   always_ff @(posedge rx_capture_clock) begin
-    if (grant_write) begin
-      rx_word <= {28'd0, peer_command_enable, peer_command_domain, peer_command_ack_number,
-                  peer_command_rx_number};
-    end else begin
-      rx_word <= rx_read_data;
-    end
+    rx_word <= rx_captured;
+    ack_exhausted <= (rx_captured[95:48] == LAST_NUMBER);
   end
 
   always_ff @(posedge clk) begin
@@ -421,9 +431,7 @@ module lse_sequence (
 
   // DECISIONS
   logic computing;
-  logic number_exhausted;
   logic number_ok;
-  logic ack_exhausted;
   logic ack_send;
   logic window_open;
   logic already_seen;
@@ -433,10 +441,8 @@ module lse_sequence (
   ack_state_t ack_state [256];
 
   assign computing = (step == STEP_COMPUTE);
-  assign number_exhausted = (tx_next_number == LAST_NUMBER);
   assign number_ok = tx_peer_enable & key_valid[tx_slot] & ~number_exhausted;
 
-  assign ack_exhausted = (rx_ack_number == LAST_NUMBER);
   assign ack_send = rx_peer_enable & key_valid[rx_slot] & ~ack_exhausted;
 
   assign window_open = ~operation_ack_only & rx_peer_enable & (rx_domain == operation_domain);
@@ -551,8 +557,11 @@ module lse_sequence (
     end
   end
 
+  // The fields are loaded by every acknowledgement operation, with or without
+  // a request, to keep the slot check out of their enable. No request can be
+  // pending then, because one is granted only while ack_frame_valid is low.
   always_ff @(posedge clk) begin
-    if (computing & operation == OPERATION_ACK & ack_send) begin
+    if (computing & operation == OPERATION_ACK) begin
       ack_frame_peer <= operation_peer;
       ack_frame_number <= rx_ack_number;
       ack_frame_slot <= rx_slot;
@@ -582,26 +591,60 @@ module lse_sequence (
   end
 
   // ACKNOWLEDGEMENT STATE PER PEER
-  logic       ack_clear;
-  logic       ack_owed;
-  logic       ack_due;
-  logic       ack_state_clock;
-  ack_state_t ack_state_next [256];
+  logic        peer_owes_nothing;
+  logic [15:0] peer_low;            // one-hot operation_peer[3:0]
+  logic [15:0] event_high;          // one-hot operation_peer[7:4] with an event
+  ack_state_t  event_state;
+  logic        event_condition;
+  ack_state_t  event_condition_state;
+  logic        ack_state_clock;
+  ack_state_t  ack_state_next [256];
+
+  // The operation peer is held from the grant to the write step, and only
+  // the operation's own event can move it into or out of none, so its state
+  // is looked up ahead of the compute step.
+  always_ff @(posedge clk) begin
+    peer_owes_nothing <= (ack_state[operation_peer] == ACK_NONE);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int member = 0; member < 16; member++) begin
+      peer_low[member] <= (operation_peer[3:0] == member[3:0]);
+    end
+  end
+
+  always_comb begin
+    event_condition = 1'b0;
+    event_condition_state = ACK_NONE;
+    case (operation)
+      OPERATION_NUMBER: begin
+        event_condition = number_ok;
+      end
+      OPERATION_ACK,
+      OPERATION_WRITE,
+      OPERATION_DISABLE: begin
+        event_condition = 1'b1;
+      end
+      OPERATION_VERDICT: begin
+        event_condition = duplicate | (accept & peer_owes_nothing);
+        event_condition_state = duplicate ? ACK_DUE : ACK_YOUNG;
+      end
+      default: begin
+      end
+    endcase
+  end
 
   // The event is registered and applied in the write step, because the state
-  // of every peer hangs on it. The operation peer is still held then.
+  // of every peer hangs on it.
   always_ff @(posedge clk) begin
     if (rst) begin
-      ack_clear <= 1'b0;
-      ack_owed <= 1'b0;
-      ack_due <= 1'b0;
+      event_high <= 16'd0;
+      event_state <= ACK_NONE;
     end else begin
-      ack_clear <= computing & ((operation == OPERATION_NUMBER & number_ok) |
-                                (operation == OPERATION_ACK) |
-                                (operation == OPERATION_WRITE) |
-                                (operation == OPERATION_DISABLE));
-      ack_owed <= computing & (operation == OPERATION_VERDICT) & accept;
-      ack_due <= computing & (operation == OPERATION_VERDICT) & duplicate;
+      for (int group = 0; group < 16; group++) begin
+        event_high[group] <= computing & event_condition & (operation_peer[7:4] == group[3:0]);
+      end
+      event_state <= event_condition_state;
     end
   end
 
@@ -614,21 +657,15 @@ module lse_sequence (
       if (epoch_tick & ack_state[peer] == ACK_OLD) begin
         ack_state_next[peer] = ACK_DUE;
       end
-    end
-    if (ack_clear) begin
-      ack_state_next[operation_peer] = ACK_NONE;
-    end
-    if (ack_owed & ack_state[operation_peer] == ACK_NONE) begin
-      ack_state_next[operation_peer] = ACK_YOUNG;
-    end
-    if (ack_due) begin
-      ack_state_next[operation_peer] = ACK_DUE;
+      if (event_high[peer / 16] & peer_low[peer % 16]) begin
+        ack_state_next[peer] = event_state;
+      end
     end
   end
 
   lse_clock_gate u_ack_state_gate (
     .clk         (clk),
-    .enable      (epoch_tick | ack_clear | ack_owed | ack_due | rst),
+    .enable      (epoch_tick | (|event_high) | rst),
     .test_enable (scan_en),
     .gated_clk   (ack_state_clock)
   );

@@ -4,6 +4,7 @@ module lse_skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -16,26 +17,37 @@ module lse_skid_buffer #(
   logic [WIDTH-1:0] spare_data;
   logic             accept;
   logic             output_free;
+  logic [WIDTH-1:0] next_data;
+  logic             output_clk;
 
   assign in_ready    = !spare_valid;
   assign accept      = in_valid && !spare_valid;
   assign output_free = !out_valid || out_ready;
+  assign next_data   = spare_valid ? spare_data : in_data;
 
   // OUTPUT STAGE
+  // The output data register loads through a clock gate, so out_ready reaches one enable pin
+  // instead of a select on every data bit.
+  lse_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      ((output_free && (spare_valid || in_valid)) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (rst) begin
+      out_data <= '0;
+    end else begin
+      out_data <= next_data;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
-      out_data  <= '0;
     end else if (output_free) begin
-      if (spare_valid) begin
-        out_valid <= 1'b1;
-        out_data  <= spare_data;
-      end else if (accept) begin
-        out_valid <= 1'b1;
-        out_data  <= in_data;
-      end else begin
-        out_valid <= 1'b0;
-      end
+      out_valid <= spare_valid || accept;
     end
   end
 

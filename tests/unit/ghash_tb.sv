@@ -73,6 +73,8 @@ module ghash_tb;
   int           previous_accept_cycle;
   int           accepted [2];
   int           contended_rx;
+  int           message_accept_cycle [2];
+  int           follow_gaps [3];   // next block 4, 5, and 6 or more cycles after its own direction's last
 
   function automatic logic [127:0] reference_hash(input message_t message);
     logic [127:0] y;
@@ -119,6 +121,12 @@ module ghash_tb;
   task automatic take(input int direction);
     int length;
     length = messages[direction][0].blocks.size();
+    if (block_index[direction] > 0) begin
+      if (cycle - message_accept_cycle[direction] == 4) follow_gaps[0]++;
+      else if (cycle - message_accept_cycle[direction] == 5) follow_gaps[1]++;
+      else follow_gaps[2]++;
+    end
+    message_accept_cycle[direction] = cycle;
     if (block_index[direction] == length - 1) begin
       expected[direction].push_back(reference_hash(messages[direction][0]));
       last_accept_cycle[direction] = cycle;
@@ -191,6 +199,7 @@ module ghash_tb;
     block_index = '{0, 0};
     accepted = '{0, 0};
     contended_rx = 0;
+    follow_gaps = '{0, 0, 0};
 
     repeat (3) @(negedge clk);
     rst = 1'b0;
@@ -226,6 +235,13 @@ module ghash_tb;
     $display("blocks hashed: transmit %0d, receive %0d, receive taken over waiting transmit %0d",
              accepted[0], accepted[1], contended_rx);
     if (contended_rx == 0) fail("no cycle had both directions waiting");
+
+    // Y is taken from the multiplier, the accumulator or its register, by gap.
+    $display("blocks after their own direction's last: 4 cycles %0d, 5 cycles %0d, later %0d",
+             follow_gaps[0], follow_gaps[1], follow_gaps[2]);
+    foreach (follow_gaps[index]) begin
+      if (follow_gaps[index] == 0) fail("a follow-on gap was never exercised");
+    end
     if (errors == 0) begin
       $display("UNIT PASS ghash");
     end else begin

@@ -273,6 +273,8 @@ module tx_replay_tb;
     ack_number = number;
     @(negedge clk);
     ack_valid = 1'b0;
+    // Acknowledgements come one per received frame, so never closer than 36 cycles.
+    repeat (35) @(negedge clk);
   endtask
 
   task automatic wait_cycles(input int count);
@@ -303,6 +305,10 @@ module tx_replay_tb;
     response_check_peer  = peer;
     @(negedge clk);
     response_check_valid = 1'b0;
+    if (response_result_valid) begin
+      fail($sformatf("tag %02x: result one cycle after the check, expected two", tag));
+    end
+    @(negedge clk);
     if (!response_result_valid || response_result_hit !== expected_hit) begin
       fail($sformatf("tag %02x peer %02x: result %b hit %b, expected hit %b", tag, peer,
                      response_result_valid, response_result_hit, expected_hit));
@@ -467,7 +473,7 @@ module tx_replay_tb;
     send_done(entry_a);
     start_cycle = cycle;
     wait_resend(200, found, waited);
-    if (!found || cycle - start_cycle < 65 || cycle - start_cycle > 64 + 93) begin
+    if (!found || cycle - start_cycle < 65 || cycle - start_cycle > 64 + 94) begin
       fail($sformatf("retransmission due after %0d cycles, timeout is 64", cycle - start_cycle));
     end
     acknowledge(8'h61, 48'd9);
