@@ -84,8 +84,7 @@
   "flow": {
     "config": "flow/lse_slice/setup.tcl",
     "sdc": [
-      "constraints/lse_slice.func.sdc",
-      "constraints/lse_slice.shift.sdc"
+      "constraints/lse_slice.func.sdc"
     ]
   },
   "goal": {

@@ -26,6 +26,27 @@ output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# FUNCTIONAL-MODE TEST AND CLOCK PORTS
+# Scan ports keep 20% of their clock's period in functional mode too, as in the SDC.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "clk_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+# The resets are asynchronous pins bounded by set_max_delay, so they carry a driver and no budget.
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
