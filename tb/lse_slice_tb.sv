@@ -262,6 +262,7 @@ module lse_slice_tb;
   longint      peer_ack_only_cycle [256];
   int          peer_first_frames [256];
   longint      peer_first_start [256];
+  bit          peer_answers_resend [256];   // acknowledges a retransmission as soon as its header is seen
   int          peer_ack_delay = 40;
   int          peer_retry_cycles = 1500;
   int          peer_pack_wait = 24;
@@ -334,6 +335,9 @@ module lse_slice_tb;
   longint        tx_start_cycle = 0;
   frame_t        tx_frame;
   bit            tx_held = 1'b0;
+  bit            tx_answered = 1'b0;
+  int            resend_answers = 0;
+  int            resend_stall = 100;
   logic [63:0]   tx_held_data;
   logic          tx_held_last;
 
@@ -401,6 +405,7 @@ module lse_slice_tb;
     peer_first_frames[peer] = 0;
     peer_first_start[peer] = 0;
     slice_peer_enabled[peer] = 1'b0;
+    peer_answers_resend[peer] = 1'b0;
   endfunction
 
   function void clear_models();
@@ -436,6 +441,7 @@ module lse_slice_tb;
     rx_paused = 1'b0;
     tx_in_frame = 1'b0;
     tx_held = 1'b0;
+    tx_answered = 1'b0;
     tx_stall_left = 0;
     stall_armed = 1'b0;
     for (int p = 0; p < 256; p++) begin
@@ -879,7 +885,9 @@ module lse_slice_tb;
 
   // MAC TRANSMIT
   task mac_tx_step();
-    block_t header;
+    block_t      header;
+    logic [7:0]  peer;
+    logic [47:0] number;
     if (mac_tx_tvalid) begin
       if (mac_tx_tkeep !== 8'hff)
         fail($sformatf("mac_tx_tkeep is %h", mac_tx_tkeep));
@@ -906,6 +914,29 @@ module lse_slice_tb;
           tx_stall_left = stall_length;
         end
       end
+
+      // The answering peer sends its acknowledgement while the MAC holds the rest of the retransmission back.
+      if (tx_beat == 1) begin
+        header = beats_to_block(tx_frame[0], tx_frame[1]);
+        peer = header[111:104];
+        number = header[103:56];
+        tx_answered = 1'b0;
+        if (header[127] == 1'b0 && peer_answers_resend[peer] && number <= peer_seen_max[peer]) begin
+          tx_answered = 1'b1;
+          tx_stall_left = resend_stall;
+          peer_ack_frozen[peer] = number;
+          send_rx(peer_frame(peer, 1'b1, 0));
+          resend_answers++;
+        end
+      end
+
+      if (tx_beat == 35 && tx_answered) begin
+        header = beats_to_block(tx_frame[0], tx_frame[1]);
+        if (peer_release_ack[header[111:104]] < header[103:56])
+          fail("bench error: the answer to a retransmission was not verified before its last beat");
+        tx_answered = 1'b0;
+      end
+
       if (tx_beat == 35) begin
         tx_in_frame = 1'b0;
         tx_frame_ends.push_back(cycle);
@@ -1544,9 +1575,7 @@ module lse_slice_tb;
     endtask
 
     // PEERS
-    task automatic peer_program(logic [7:0] peer, bit enable, logic [2:0] domain, logic [47:0] tx, logic [47:0] rx,
-                                logic [47:0] ack);
-      reg_write(REG_PEER_INDEX, {24'h0, peer});
+    task automatic peer_staging(bit enable, logic [2:0] domain, logic [47:0] tx, logic [47:0] rx, logic [47:0] ack);
       reg_write(REG_PEER_CONFIG, {28'h0, enable, domain});
       reg_write(REG_PEER_TX_LO, tx[31:0]);
       reg_write(REG_PEER_TX_HI, {16'h0, tx[47:32]});
@@ -1554,7 +1583,30 @@ module lse_slice_tb;
       reg_write(REG_PEER_RX_HI, {16'h0, rx[47:32]});
       reg_write(REG_PEER_ACK_LO, ack[31:0]);
       reg_write(REG_PEER_ACK_HI, {16'h0, ack[47:32]});
+    endtask
+
+    task automatic peer_program(logic [7:0] peer, bit enable, logic [2:0] domain, logic [47:0] tx, logic [47:0] rx,
+                                logic [47:0] ack);
+      reg_write(REG_PEER_INDEX, {24'h0, peer});
+      peer_staging(enable, domain, tx, rx, ack);
       reg_write(REG_PEER_CMD, 32'h1);
+      peer_programmed(peer, enable, domain, tx, rx, ack);
+    endtask
+
+    // The staging registers keep their values, so peers that start alike need only PEER_INDEX and PEER_CMD each.
+    task automatic peer_setup_fresh(logic [7:0] peers [$]);
+      peer_staging(1'b1, 3'd0, 48'd1, 48'd0, 48'd1);
+      foreach (peers[i]) begin
+        if (peer_active[peers[i]] || peer_tx_next[peers[i]] != 48'd1)
+          fail($sformatf("bench error: peer %h is not fresh", peers[i]));
+        reg_write(REG_PEER_INDEX, {24'h0, peers[i]});
+        reg_write(REG_PEER_CMD, 32'h1);
+        peer_programmed(peers[i], 1'b1, 3'd0, 48'd1, 48'd0, 48'd1);
+      end
+    endtask
+
+    function void peer_programmed(logic [7:0] peer, bit enable, logic [2:0] domain, logic [47:0] tx, logic [47:0] rx,
+                                  logic [47:0] ack);
       peer_active[peer] = 1'b1;
       peer_domain[peer] = domain;
       slice_peer_enabled[peer] = enable;
@@ -1569,7 +1621,7 @@ module lse_slice_tb;
         if (peer_list[i] == peer)
           return;
       peer_list.push_back(peer);
-    endtask
+    endfunction
 
     // Sets a peer up so that numbers carry on from the peer model, and no IV is used twice.
     task automatic peer_setup(logic [7:0] peer, bit enable, logic [2:0] domain);
@@ -2100,6 +2152,8 @@ module lse_slice_tb;
       int          frames;
       int          tag;
       int          stray;
+      logic [7:0]  boundary_peers [6];
+      logic [47:0] boundaries [6];
 
       start_link(128, 64, 7, 64);
       load_key(1, random_key());
@@ -2286,6 +2340,32 @@ module lse_slice_tb;
       peer_phase[0] = 1'b0;
       settle(6000);
 
+      // Each peer starts one below a carry into the next byte of the 48-bit numbers, or just below the top, and
+      // both directions take two frames across it.
+      set_case("packet numbers across carry boundaries");
+      boundary_peers = '{8'h84, 8'hfc, 8'h96, 8'hc3, 8'h0e, 8'h71};
+      boundaries = '{48'h0000_0001_0000, 48'h0000_0100_0000, 48'h0001_0000_0000, 48'h0100_0000_0000,
+                     48'h8000_0000_0000, 48'hffff_ffff_fffe};
+      foreach (boundary_peers[i]) begin
+        peer_tx_next[boundary_peers[i]] = boundaries[i] - 48'd1;
+        peer_program(boundary_peers[i], 1'b1, 3'd0, boundaries[i] - 48'd1, boundaries[i] - 48'd2,
+                     boundaries[i] - 48'd2);
+      end
+      foreach (boundary_peers[i]) begin
+        fabric_push_write(boundary_peers[i], 8);
+        send_rx(peer_write_frame(boundary_peers[i], 2));
+        send_rx(peer_write_frame(boundary_peers[i], 2));
+      end
+      wait_quiet(12000);
+      foreach (boundary_peers[i]) begin
+        if (peer_accepted[boundary_peers[i]] != boundaries[i])
+          fail($sformatf("peer %h: frames up to %h accepted, expected %h", boundary_peers[i],
+                         peer_accepted[boundary_peers[i]], boundaries[i]));
+        if (peer_seen_max[boundary_peers[i]] != boundaries[i])
+          fail($sformatf("peer %h: frames up to %h sent, expected %h", boundary_peers[i],
+                         peer_seen_max[boundary_peers[i]], boundaries[i]));
+      end
+
       set_case("drain");
       finish_checks(6000);
     endtask
@@ -2437,6 +2517,7 @@ module lse_slice_tb;
       int          count;
       int          frames;
       rx_item_t    item;
+      logic [7:0]  entry_peers [$];
       start_link(128, 1, 3, 64);
       set_key_valid(16'h0001);
       peer_setup(PEER_A, 1'b1, 3'd0);
@@ -2620,6 +2701,41 @@ module lse_slice_tb;
       forget_peer_frames(PEER_D);
       reg_write(REG_IRQ_STATUS, 32'h7);
 
+      // One frame to each of 27 peers fills every entry, some of them still counting retries from the case above.
+      // Each peer answers the first retransmission while it is being sent, so with RETRY_LIMIT at 1 every frame goes
+      // out exactly twice, and the entry must be freed at the end of that retransmission.
+      set_case("acknowledgement during the retransmission in every entry");
+      reg_write(REG_RETRY_TIMEOUT, 4);
+      retry_timeout = 4;
+      reg_write(REG_RETRY_LIMIT, 1);
+      retry_limit = 1;
+      for (int i = 0; i < TX_CREDITS; i++)
+        entry_peers.push_back(8'h82 + 8'(4 * i));
+      peer_setup_fresh(entry_peers);
+      count = resend_answers;
+      foreach (entry_peers[i]) begin
+        peer_ack_hold[entry_peers[i]] = 1'b1;
+        peer_ack_frozen[entry_peers[i]] = '0;
+        peer_answers_resend[entry_peers[i]] = 1'b1;
+        fabric_push_write(entry_peers[i], 1);
+      end
+      start = cycle;
+      while (resend_answers - count < TX_CREDITS) begin
+        @(posedge clk_core);
+        if (cycle - start > 12000)
+          fail($sformatf("only %0d of %0d frames were retransmitted", resend_answers - count, TX_CREDITS));
+      end
+      wait_credits_home(2000);
+      reg_expect(REG_IRQ_STATUS, 32'h0, 32'h7);
+      foreach (entry_peers[i]) begin
+        if (slice_frame_sends[{entry_peers[i], 48'd1}] != 2)
+          fail($sformatf("frame to peer %h was sent %0d times, expected 2", entry_peers[i],
+                         slice_frame_sends[{entry_peers[i], 48'd1}]));
+        peer_answers_resend[entry_peers[i]] = 1'b0;
+        peer_ack_hold[entry_peers[i]] = 1'b0;
+        peer_ack_owed[entry_peers[i]] = 1'b0;
+      end
+
       set_case("drain");
       finish_checks(6000);
     endtask
@@ -2634,6 +2750,12 @@ module lse_slice_tb;
       int       count;
       int       frames;
       int       number;
+      logic [7:0]  index_peers [$];
+      logic [7:0]  peer;
+      longint      owed_cycle [$];
+      logic [47:0] owed_number [$];
+      int          ack_only_before [$];
+      int          late_worst;
       start_link(200, 8, 7, 64);
       set_key_valid(16'h0001);
       peer_setup(PEER_A, 1'b1, 3'd0);
@@ -2799,6 +2921,46 @@ module lse_slice_tb;
       settle(40000);
       if (!entries_full_seen)
         fail("the replay entries were never all in use");
+
+      // Each peer has its own acknowledgement state, so every bit of the peer index is one in some peer here and
+      // zero in another. Each peer sends one frame and goes quiet. The frames are spaced so that the ring keeps up
+      // with them and their acknowledgements, and the slack of 400 cycles past 2 x ACK_DELAY covers the scan and the
+      // encryption and hash behind a receive frame.
+      set_case("acknowledgement timing across peer indices");
+      index_peers = '{8'h01, 8'h02, 8'h04, 8'h08, 8'h10, 8'h20, 8'h40, 8'h80, 8'hfe, 8'hfd, 8'hfb, 8'hf7, 8'hef,
+                      8'hdf, 8'hbf, 8'h7f, 8'h18, 8'h84, 8'hfc};
+      peer_setup_fresh(index_peers);
+      foreach (index_peers[i]) begin
+        peer = index_peers[i];
+        ack_only_before.push_back(peer_ack_only_seen[peer]);
+        last_item = peer_write_frame(peer, 1);
+        owed_number.push_back(last_item.number);
+        send_rx(last_item);
+        wait_verdicts(1000);
+        owed_cycle.push_back(cycle);
+        wait_cycles(120);
+      end
+      late_worst = 0;
+      foreach (index_peers[i]) begin
+        peer = index_peers[i];
+        wait_ack_only(peer, ack_only_before[i] + 1, 2 * ack_delay + 1500);
+        if (peer_ack_only_cycle[peer] < owed_cycle[i] + ack_delay)
+          fail($sformatf("acknowledgement-only frame to peer %h started %0d cycles after its frame's verdict, before ACK_DELAY",
+                         peer, peer_ack_only_cycle[peer] - owed_cycle[i]));
+        if (peer_ack_only_cycle[peer] > owed_cycle[i] + 2 * ack_delay + 400)
+          fail($sformatf("acknowledgement-only frame to peer %h started %0d cycles after its frame's verdict", peer,
+                         peer_ack_only_cycle[peer] - owed_cycle[i]));
+        if (peer_last_ack_field[peer] != owed_number[i])
+          fail($sformatf("acknowledgement-only frame to peer %h acknowledges %0d, expected %0d", peer,
+                         peer_last_ack_field[peer], owed_number[i]));
+        if (peer_ack_only_cycle[peer] - owed_cycle[i] - 2 * ack_delay > late_worst)
+          late_worst = int'(peer_ack_only_cycle[peer] - owed_cycle[i] - 2 * ack_delay);
+      end
+      foreach (index_peers[i])
+        if (peer_ack_only_seen[index_peers[i]] != ack_only_before[i] + 1)
+          fail($sformatf("peer %h got %0d acknowledgement-only frames for one frame", index_peers[i],
+                         peer_ack_only_seen[index_peers[i]] - ack_only_before[i]));
+      $display("latest acknowledgement-only frame: %0d cycles past 2 x ACK_DELAY", late_worst);
 
       set_case("drain");
       finish_checks(6000);
