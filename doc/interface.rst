@@ -176,7 +176,8 @@ A frame that passes the header check is decrypted and its tag checked. A frame w
 * An acknowledgement-only frame does nothing more.
 * A data frame whose number is exactly one more than the highest number accepted from that peer is accepted, if the receive buffer is free. Its flits are delivered, the highest number becomes its number, and an acknowledgement becomes owed to the peer. It is counted in ``RX_ACCEPTED``.
 * A data frame whose number is at most the highest accepted is a duplicate. It is dropped, counted in ``RX_DUPLICATE``, and an acknowledgement-only frame is sent to the peer soon after. This holds whether or not the receive buffer is free.
-* A data frame whose number is higher than the next, or that arrives while the receive buffer still holds an earlier frame waiting for ``flit_rx_`` credit, is discarded with the window unchanged and counted in ``RX_DISCARD``. The sender will retransmit it.
+* A data frame whose number is higher than the next is discarded with the window unchanged and counted in ``RX_DISCARD``. The sender will retransmit it.
+* While the receive buffer holds an earlier frame whose delivery waits for ``flit_rx_`` credit, the next frame is held at the MAC port. Once the delivery has waited 256 consecutive cycles, the next frame is taken, verified only, and discarded the same way, and its acknowledgement is still applied. The bound lies well below ``RETRY_TIMEOUT`` x 64 at its reset value (4,096 cycles).
 
 Frames of one peer are checked and their window updated one at a time, in arrival order. A frame that follows another of the same peer sees that frame's update, so two copies of one frame can never both be accepted. A per-peer write from the AHB port is applied between two frames' updates, never inside one.
 

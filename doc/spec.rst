@@ -56,7 +56,7 @@ The deframer checks the header against ``NODE_ID``, the peer's enable and the sl
 
 The next frame is decrypted into the buffer while the previous one is delivered. Its word w, and its keystream request for word w, wait until the older frame has sent word w, and the new frame owns the buffer from its verdict. ``mac_rx_tready`` paces the stream to the hash unit and to that room. The first tag beat is held until the tag mask is in, so the verdict time does not depend on the ring's share.
 
-When the buffer holds a verified frame that waits for ``flit_rx_`` credit, the next frame is received and verified all the same, and its acknowledgement is applied. Its payload is discarded and its window left unchanged, so the peer sends it again. A frame that is already being decrypted and finds itself behind a delivery that has run out of credit drops to the same verify-only mode. Without that rule, two ends whose buffers both wait for credit would never see the acknowledgements that free their replay entries.
+When the buffer holds a verified frame whose delivery has waited 256 consecutive cycles for ``flit_rx_`` credit, the next frame is received and verified all the same, and its acknowledgement is applied. A shorter wait only holds ``mac_rx_tready``, so ordinary credit latency does not turn into discards. Its payload is discarded and its window left unchanged, so the peer sends it again. A frame that is already being decrypted and finds itself behind a delivery that has run out of credit drops to the same verify-only mode. Without that rule, two ends whose buffers both wait for credit would never see the acknowledgements that free their replay entries.
 
 Sequence and window
 ~~~~~~~~~~~~~~~~~~~

@@ -361,6 +361,8 @@ module lse_deframer (
   logic [3:0] delivery_word;
   logic       delivery_finished;
   logic       delivery_stalled;
+  logic       delivery_held;               // stalled for 256 cycles or more
+  logic [8:0] stall_cycles;
   logic       mode_normal;
   logic       mode_verify;
 
@@ -440,8 +442,8 @@ module lse_deframer (
 
   assign mode_open = (engine == ENGINE_MODE) & ~request_active & (buffer_state != BUFFER_HELD);
   assign mode_normal = mode_open & ~frame_ack_only &
-                       ((buffer_state == BUFFER_FREE) | ((buffer_state == BUFFER_DELIVERING) & ~delivery_stalled));
-  assign mode_verify = mode_open & (frame_ack_only | ((buffer_state == BUFFER_DELIVERING) & delivery_stalled));
+                       ((buffer_state == BUFFER_FREE) | ((buffer_state == BUFFER_DELIVERING) & ~delivery_held));
+  assign mode_verify = mode_open & (frame_ack_only | ((buffer_state == BUFFER_DELIVERING) & delivery_held));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -603,7 +605,7 @@ module lse_deframer (
   // drops to verification only, since that credit may wait for this frame's
   // acknowledgement.
   assign fill_demote = (engine == ENGINE_BODY) & frame_normal & beat_valid & body_payload & ~beat_bad &
-                       ~beat_last & ~body_room & delivery_stalled;
+                       ~beat_last & ~body_room & delivery_held;
 
   assign body_take = (engine == ENGINE_BODY) & beat_valid & body_ready;
   assign plain_write = body_take & body_payload & frame_normal & ~beat_bad & ~beat_last;
@@ -1057,6 +1059,19 @@ module lse_deframer (
                      ((deliver == DELIVER_CHECK) & response_result_valid & ~response_result_hit);
   assign delivery_finished = delivering & slot_done & (delivery_slot == 2'd3);
   assign delivery_stalled = delivering & (deliver == DELIVER_SLOT) & slot_present & ~has_credit;
+  assign delivery_held = delivery_stalled & stall_cycles[8];
+
+  // CREDIT WAIT
+  // A delivery counts as held only after 256 cycles without credit. A fabric
+  // that returns credit slowly then paces mac_rx_tready instead of turning
+  // every following frame into a discard and a retransmission.
+  always_ff @(posedge clk) begin
+    if (rst | ~delivery_stalled) begin
+      stall_cycles <= 9'd0;
+    end else if (~stall_cycles[8]) begin
+      stall_cycles <= stall_cycles + 9'd1;
+    end
+  end
 
   always_comb begin
     deliver_next = deliver;

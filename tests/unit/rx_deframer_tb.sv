@@ -347,10 +347,21 @@ module rx_deframer_tb;
   int credit_granted = 0;
   int flits_started = 0;
   logic credit_enable = 1'b1;
+  int   credit_window = 16;
+  int   credit_return = 0;                 // cycles from a flit's last beat to the next grant
+  int   last_flit_cycle = 0;
+
+  always @(posedge clk) begin
+    if (flit_rx_valid) begin
+      last_flit_cycle <= cycle;
+    end
+  end
 
   always @(posedge clk) begin
     flit_rx_credit <= 1'b0;
-    if (!rst && credit_enable && credit_granted - flits_started < 16 && $urandom_range(3) != 0) begin
+    if (!rst && credit_enable && credit_granted - flits_started < credit_window &&
+        (credit_return == 0 || (!flit_rx_valid && cycle - last_flit_cycle > credit_return)) &&
+        (credit_return != 0 || $urandom_range(3) != 0)) begin
       flit_rx_credit <= 1'b1;
       credit_granted <= credit_granted + 1;
     end
@@ -501,6 +512,13 @@ module rx_deframer_tb;
   logic   slot_busy_seen = 1'b0;
   int     verdict_times[$];
 
+  // A keystream request must keep its key slot marked busy.
+  always @(posedge clk) begin
+    if (!rst && block_valid && !slot_in_receive[context_slot[block_context]]) begin
+      fail($sformatf("keystream requested with slot %0d not marked in receive", context_slot[block_context]));
+    end
+  end
+
   always @(posedge clk) begin
     if (flit_rx_verdict_valid) begin
       frame_t expected;
@@ -601,8 +619,12 @@ module rx_deframer_tb;
   int cipher_after_keystream = 0;          // halves
   int writes_behind_delivery = 0;
   int demotions = 0;
+  int same_cycle_words = 0;                // keystream and a ciphertext beat of one word meet
 
   always @(posedge clk) begin
+    if (dut.stream_to_fill && dut.plain_write && dut.stream_word == dut.body_word) begin
+      same_cycle_words <= same_cycle_words + 1;
+    end
     if (dut.stream_to_fill && dut.merge_high) begin
       keystream_after_cipher <= keystream_after_cipher + 1;
     end
@@ -643,9 +665,17 @@ module rx_deframer_tb;
 
   task automatic wait_idle();
     int quiet;
+    int waited;
     quiet = 0;
+    waited = 0;
     while (quiet < 300) begin
       @(negedge clk);
+      waited++;
+      if (waited == 30000) begin
+        fail($sformatf("not idle after %0d cycles: %0d frames to send, %0d verdicts and %0d deliveries due",
+                       waited, mac_queue.size(), verdict_queue.size(), flit_queue.size()));
+        break;
+      end
       if (mac_queue.size() == 0 && verdict_queue.size() == 0 && flit_queue.size() == 0 && !mac_rx_tvalid) begin
         quiet++;
       end else begin
@@ -1010,10 +1040,51 @@ module rx_deframer_tb;
     end
     check_counts("hash contention");
 
+    // Frame cut short while its keystream is in the ring, then a good frame at once
+    wait_idle();
+    judge_latency = 1'b1;
+    ring_ready_percent = 100;
+    for (int cut = 4; cut <= 20; cut += 8) begin
+      frame = data_frame(8'd5, 3'd1, 4'b1111, highest[5] + 1, KIND_DROP);
+      while (frame.beats.size() > cut) begin
+        void'(frame.beats.pop_back());
+      end
+      send(frame);
+      highest[5] = highest[5] + 1;
+      send(data_frame(8'd5, 3'd1, 4'b1111, highest[5], KIND_ACCEPT));
+    end
+    check_counts("short frame then a good one");
+
+    // One credit at a time, returned ten cycles after each flit. Delivery is
+    // slow, but no frame behind it may be discarded.
+    wait_idle();
+    credit_enable = 1'b0;
+    repeat (10) @(negedge clk);
+    for (int index = 0; index < 4; index++) begin
+      highest[5] = highest[5] + 1;
+      send(data_frame(8'd5, 3'd1, 4'b1111, highest[5], KIND_ACCEPT));
+    end
+    repeat (1000) @(negedge clk);
+    if (flits_started != credit_granted) begin
+      fail("credit not spent before the slow return");
+    end
+    credit_window = 1;
+    credit_return = 10;
+    credit_enable = 1'b1;
+    for (int index = 0; index < 6; index++) begin
+      highest[5] = highest[5] + 1;
+      send(data_frame(8'd5, 3'd1, 4'b1111, highest[5], KIND_ACCEPT));
+    end
+    check_counts("slow credit return");
+    credit_window = 16;
+    credit_return = 0;
+
     $display("FIGURE verdict_cycles %0d", worst_latency);
     $display("halves merged: keystream second %0d, ciphertext second %0d; written behind a delivery %0d; demoted %0d",
              keystream_after_cipher, cipher_after_keystream, writes_behind_delivery, demotions);
-    if (keystream_after_cipher == 0 || cipher_after_keystream == 0 || writes_behind_delivery == 0) begin
+    $display("keystream and ciphertext of one word in one cycle: %0d", same_cycle_words);
+    if (keystream_after_cipher == 0 || cipher_after_keystream == 0 || writes_behind_delivery == 0 ||
+        same_cycle_words == 0) begin
       fail("keystream and ciphertext orders or the overlap with delivery not exercised");
     end
     $display("frames %0d, flits %0d, verdicts %0d", expected_accepted + expected_duplicate + expected_discard +

@@ -131,6 +131,7 @@ module rx_sequence_tb;
   int         exhausted_tx_seen = 0;
   int         exhausted_ack_seen = 0;
   int         ack_frames_seen = 0;
+  int         ack_frames_of [256] = '{default: 0};
   int         last_ack_frame_cycle = 0;
   logic [7:0] last_ack_frame_peer;
   logic       checking_ack_fields = 1'b1;
@@ -294,6 +295,7 @@ module rx_sequence_tb;
     end
     if (ack_frame_valid && ack_frame_ready) begin
       ack_frames_seen <= ack_frames_seen + 1;
+      ack_frames_of[ack_frame_peer] <= ack_frames_of[ack_frame_peer] + 1;
       last_ack_frame_cycle <= cycle;
       last_ack_frame_peer <= ack_frame_peer;
       if (checking_ack_fields) begin
@@ -410,6 +412,7 @@ module rx_sequence_tb;
     repeat (4) @(negedge clk);
     rst = 1'b0;
     number_requests.push_back(8'd3);
+    write_peer(8'd9, 1'b1, 3'd5, 48'd77, 48'd66, 48'd55);
     init_cycles = 0;
     @(negedge clk);
     while (init_busy) begin
@@ -417,11 +420,18 @@ module rx_sequence_tb;
       if (numbers_expected.size() != 0) begin
         fail("numbering served during the clearance");
       end
+      if (responses_expected.size() != 0 || command_requests.size() == 0) begin
+        fail("peer command served during the clearance");
+      end
       @(negedge clk);
     end
     if (init_cycles < 255 || init_cycles > 257) begin
       fail($sformatf("clearance took %0d cycles", init_cycles));
     end
+    settle();
+
+    // The command held through the clearance lands afterwards
+    read_peer(8'd9);
     settle();
 
     // Set-up and read back
@@ -572,6 +582,40 @@ module rx_sequence_tb;
       fail("acknowledgement exhaustion");
     end
     expect_decisions("exhausted", '{DECISION_DUPLICATE});
+
+    // Steady one-way stream: an accept every 30 cycles and nothing numbered.
+    // The acknowledgement must still fall due within two epochs.
+    ack_delay = 16'd40;
+    write_peer(8'd7, 1'b1, 3'd2, 48'd1, 48'd0, 48'd1);
+    settle();
+    frames_before = ack_frames_of[7];
+    for (int index = 1; index <= 10; index++) begin
+      verdict(8'd7, 48'(index), 1'b0, 3'd2, 1'b1);
+      repeat (30) @(negedge clk);
+    end
+    settle();
+    if (ack_frames_of[7] == frames_before) begin
+      fail("no acknowledgement-only frame during a steady one-way stream");
+    end
+    expect_decisions("steady stream", '{DECISION_ACCEPT, DECISION_ACCEPT, DECISION_ACCEPT, DECISION_ACCEPT,
+                                        DECISION_ACCEPT, DECISION_ACCEPT, DECISION_ACCEPT, DECISION_ACCEPT,
+                                        DECISION_ACCEPT, DECISION_ACCEPT});
+
+    // A data frame that is dropped at numbering carries nothing, so the owed
+    // acknowledgement stays and goes out on its own.
+    write_peer(8'd8, 1'b1, 3'd3, LAST_NUMBER, 48'd0, 48'd1);
+    settle();
+    frames_before = ack_frames_of[8];
+    verdict(8'd8, 48'd1, 1'b0, 3'd3, 1'b1);
+    settle();
+    number_requests.push_back(8'd8);
+    settle();
+    repeat (150) @(negedge clk);
+    if (ack_frames_of[8] != frames_before + 1) begin
+      fail($sformatf("%0d acknowledgement-only frames after numbering dropped the entry, expected 1",
+                     ack_frames_of[8] - frames_before));
+    end
+    expect_decisions("dropped at numbering", '{DECISION_ACCEPT});
 
     // Random contention on every port
     ack_delay = 16'd16;
