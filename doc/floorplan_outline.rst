@@ -8,16 +8,16 @@ Placed areas
 
 These are the figures of the placement at 169 um by 270.4 um, on the RTL of the same run (93,801 synthesized cells at ``NUM_ROUND_UNITS`` = 3).
 
-=============================================== ========= ============
-Item                                            Instances Area (um2)
-=============================================== ========= ============
-combinational cells and ties                       77,284      7,878.8
-scan flops and the lockup latch                    16,631      6,062.0
-port and repair buffers                             1,707        284.2
-taps and endcaps                                    7,003        204.2
-SRAM macros (six 256x128, one 256x64)                   7      9,129.1
-total                                                         23,558.3
-=============================================== ========= ============
+===================================== ========= ==========
+Item                                  Instances Area (um2)
+===================================== ========= ==========
+combinational cells and ties          77,284    7,878.8
+scan flops and the lockup latch       16,631    6,062.0
+port and repair buffers               1,707     284.2
+taps and endcaps                      7,003     204.2
+SRAM macros (six 256x128, one 256x64) 7         9,129.1
+total                                           23,558.3
+===================================== ========= ==========
 
 At 169 um by 270.4 um the core is 166.84 um by 268.08 um (44,722 um2), which gives 52.7%.
 

@@ -8,17 +8,17 @@ Hand-off views
 
 ``make views`` builds every view from the routed database into ``build/lse_slice/views/``:
 
-================================ =====================================================
-File                             Content
-================================ =====================================================
-``lse_slice.gds``                layout, kit cells as instances, SRAMs as their abstracts
-``lse_slice.lef``                abstract with pins, obstructions and the keep-out
-``lse_slice_SS.lib``             timing model at SS, 0.63 V, 100 C
-``lse_slice_FF.lib``             timing model at FF
-``lse_slice.v``                  final netlist
-``lse_slice_SS.spef``, ``_FF``   parasitics of the final layout
+====================================== ========================================================
+File                                   Content
+====================================== ========================================================
+``lse_slice.gds``                      layout, kit cells as instances, SRAMs as their abstracts
+``lse_slice.lef``                      abstract with pins, obstructions and the keep-out
+``lse_slice_SS.lib``                   timing model at SS, 0.63 V, 100 C
+``lse_slice_FF.lib``                   timing model at FF
+``lse_slice.v``                        final netlist
+``lse_slice_SS.spef``, ``_FF``         parasitics of the final layout
 ``lse_slice.func.sdc``, ``.shift.sdc`` constraints of both modes
-================================ =====================================================
+====================================== ========================================================
 
 Each timing model is written in an OpenROAD session with its corner alone, from an SDC without driving cells, so the fast model carries the fast clock to output and the clock port's own driver is not counted twice. The SRAM views in the kit are typical only, so every figure that rests on them is an estimate, and the block's own timing derates them by 10%.
 
@@ -27,26 +27,26 @@ Outline and pins
 
 The block is a rectangle with the long side north-south. The south edge has no pins.
 
-============ ============================================================================
-Edge         Pins
-============ ============================================================================
-west         ``mac_rx_*`` above ``clk_core`` and ``rst_core_n``, ``mac_tx_*`` below them, ``scan_*`` lowest
-east         ``flit_*`` and ``tag_retire_*`` in the middle, below the keep-out
-north        ``ahb_*``, ``clk_ahb`` and ``rst_ahb_n``, west of the keep-out
-south        none
-============ ============================================================================
+===== ==============================================================================================
+Edge  Pins
+===== ==============================================================================================
+west  ``mac_rx_*`` above ``clk_core`` and ``rst_core_n``, ``mac_tx_*`` below them, ``scan_*`` lowest
+east  ``flit_*`` and ``tag_retire_*`` in the middle, below the keep-out
+north ``ahb_*``, ``clk_ahb`` and ``rst_ahb_n``, west of the keep-out
+south none
+===== ==============================================================================================
 
 Pins are on M4 (west and east) and M5 (north). The 12 um square at the north-east corner holds no cell and no wire below M6, for the chip's process monitor and thermal sensor. The top level may route over it on M6 and above.
 
 Clocks and budgets
 ------------------
 
-============ ======== ============= ============================================================
-Clock        Period   Uncertainty   Ports timed against it, with the outside share of the period
-============ ======== ============= ============================================================
-clk_core     1.0 ns   30 ps, 8 ps   ``mac_*`` 350 ps, ``flit_*`` 500 ps, ``tag_retire_*`` 450 ps
-clk_ahb      2.5 ns   75 ps, 8 ps   ``ahb_*`` 1.1 ns
-============ ======== ============= ============================================================
+======== ====== =========== ============================================================
+Clock    Period Uncertainty Ports timed against it, with the outside share of the period
+======== ====== =========== ============================================================
+clk_core 1.0 ns 30 ps, 8 ps ``mac_*`` 350 ps, ``flit_*`` 500 ps, ``tag_retire_*`` 450 ps
+clk_ahb  2.5 ns 75 ps, 8 ps ``ahb_*`` 1.1 ns
+======== ====== =========== ============================================================
 
 Budgets count from the mean clock arrival at the block's port registers. The two clocks are asynchronous, and every path between them is bounded at 1.0 ns with no hold check. In the ``shift`` mode both clocks run at 100 MHz and every port has 2 ns in and out.
 
@@ -57,12 +57,12 @@ Both resets are active low, asynchronous at the pins and synchronized inside. Ea
 
 In the ``shift`` mode ``scan_en`` is high and both clocks come from the tester. The eight chains are stitched by location. ``make check-scan`` traces them on the latest database, writes the table to ``build/checks/scan/chains.txt`` and shifts a pattern through all of them. On the clock-tree database of the trial netlist (17,305 flops) it gave:
 
-========== ======== ===================================================
-Chain      Length   Output
-========== ======== ===================================================
-0          2164     true (even number of inverting scan flops)
-1 to 7     2163     inverted
-========== ======== ===================================================
+====== ====== ==========================================
+Chain  Length Output
+====== ====== ==========================================
+0      2164   true (even number of inverting scan flops)
+1 to 7 2163   inverted
+====== ====== ==========================================
 
 Chain 7 starts with the ``clk_ahb`` flops and enters the core flops behind the lockup latch ``scan_lockup_7``. The tester should launch ``clk_ahb`` ahead of ``clk_core`` in the ``shift`` mode, as the scan simulation does (3 ns).
 

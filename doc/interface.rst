@@ -8,12 +8,12 @@ Clocks and resets
 
 Two clocks enter the block and are asynchronous to each other.
 
-========== ========= ==============================================================
-Clock      Frequency Serves
-========== ========= ==============================================================
-clk_core   1.0 GHz   MAC, flit and read-tag ports, every function of the slice
-clk_ahb    400 MHz   AHB-Lite port and interrupt
-========== ========= ==============================================================
+======== ========= =========================================================
+Clock    Frequency Serves
+======== ========= =========================================================
+clk_core 1.0 GHz   MAC, flit and read-tag ports, every function of the slice
+clk_ahb  400 MHz   AHB-Lite port and interrupt
+======== ========= =========================================================
 
 Each domain has an active-low reset, ``rst_core_n`` and ``rst_ahb_n``. Either may be asserted and released at any time, without regard to the other clock. Inside, each passes through its own reset synchronizer and acts as a synchronous reset.
 
@@ -34,20 +34,20 @@ MAC ports (west)
 
 The MAC ports are AXI4-Stream with 64-bit data on ``clk_core``. A beat moves in a cycle where ``tvalid`` and ``tready`` are both high.
 
-==================== === ===== ============================================================
-Port                 Dir Width Meaning
-==================== === ===== ============================================================
-mac_tx_tvalid        out 1     transmit beat valid
-mac_tx_tready        in  1     the MAC takes the beat
-mac_tx_tdata         out 64    beat, byte lane 0 (bits 7:0) is the first byte on the wire
-mac_tx_tkeep         out 8     always 8'hff
-mac_tx_tlast         out 1     last beat of a frame (beat 36)
-mac_rx_tvalid        in  1     receive beat valid
-mac_rx_tready        out 1     the slice takes the beat
-mac_rx_tdata         in  64    beat, byte lane 0 is the first byte
-mac_rx_tkeep         in  8     must be 8'hff on every beat of a well-formed frame
-mac_rx_tlast         in  1     last beat of a frame
-==================== === ===== ============================================================
+============= === ===== ==========================================================
+Port          Dir Width Meaning
+============= === ===== ==========================================================
+mac_tx_tvalid out 1     transmit beat valid
+mac_tx_tready in  1     the MAC takes the beat
+mac_tx_tdata  out 64    beat, byte lane 0 (bits 7:0) is the first byte on the wire
+mac_tx_tkeep  out 8     always 8'hff
+mac_tx_tlast  out 1     last beat of a frame (beat 36)
+mac_rx_tvalid in  1     receive beat valid
+mac_rx_tready out 1     the slice takes the beat
+mac_rx_tdata  in  64    beat, byte lane 0 is the first byte
+mac_rx_tkeep  in  8     must be 8'hff on every beat of a well-formed frame
+mac_rx_tlast  in  1     last beat of a frame
+============= === ===== ==========================================================
 
 A transmitted frame is sent without gaps: once its first beat is offered, ``mac_tx_tvalid`` stays high until the last beat has been taken. ``mac_tx_tready`` may be low in any cycle. On receive, the slice lowers ``mac_rx_tready`` as it needs to pace the stream to the keystream ring and the hash unit, and the MAC may lower ``mac_rx_tvalid`` in any cycle.
 
@@ -58,29 +58,29 @@ Every frame has exactly 36 beats (288 bytes): a 16-byte header, four 64-byte fli
 
 Bytes go on the wire in order, byte lane 0 first. A 16-byte block ``b0 .. b15`` of GCM occupies two beats: ``b0`` to ``b7`` in lanes 0 to 7 of the first beat, ``b8`` to ``b15`` in lanes 0 to 7 of the second. Below, a block is written as a 128-bit value with ``b0`` in bits 127:120, as in the GCM specification.
 
-========= ====== ==================================
-Beats     Blocks Content
-========= ====== ==================================
-1 to 2    0      header (additional data)
-3 to 34   1 - 16 slots 0 to 3, eight beats each
-35 to 36  17     tag
-========= ====== ==================================
+======== ====== ==============================
+Beats    Blocks Content
+======== ====== ==============================
+1 to 2   0      header (additional data)
+3 to 34  1 - 16 slots 0 to 3, eight beats each
+35 to 36 17     tag
+======== ====== ==============================
 
 Header fields:
 
-=========== ===================== =====================================================================
-Bits        Field                 Meaning
-=========== ===================== =====================================================================
-127         type                  0 data frame, 1 acknowledgement-only frame
-126         phase                 key phase of the sender's key slot
-125:122     slot mask             bit i set when slot i carries a flit, clear for a NOP slot
-121:120     reserved              sent as 0, ignored on receive
-119:112     sender                node identity of the sender
-111:104     receiver              node identity of the receiver
-103:56      number                packet number (data frame) or acknowledgement number
-55:8        acknowledgement       highest data packet number received in order from the receiver
-7:0         reserved              sent as 0, ignored on receive
-=========== ===================== =====================================================================
+======= =============== ==============================================================
+Bits    Field           Meaning
+======= =============== ==============================================================
+127     type            0 data frame, 1 acknowledgement-only frame
+126     phase           key phase of the sender's key slot
+125:122 slot mask       bit i set when slot i carries a flit, clear for a NOP slot
+121:120 reserved        sent as 0, ignored on receive
+119:112 sender          node identity of the sender
+111:104 receiver        node identity of the receiver
+103:56  number          packet number (data frame) or acknowledgement number
+55:8    acknowledgement highest data packet number received in order from the receiver
+7:0     reserved        sent as 0, ignored on receive
+======= =============== ==============================================================
 
 A node's identity is the value of its ``NODE_ID`` register. The peer index used at the flit ports and in the per-peer registers is the other node's identity, so a slice never has a peer equal to its own identity.
 
@@ -89,15 +89,15 @@ Encryption
 
 The key slot of a frame is ``{domain, phase}``, four bits, where the domain (three bits) belongs to the peer and the phase comes from the header. The 96-bit IV is:
 
-========= =============================================
-IV bits   Content
-========= =============================================
-95:88     sender
-87:80     receiver
-79        type
-78:48     zero
-47:0      number
-========= =============================================
+======= ========
+IV bits Content
+======= ========
+95:88   sender
+87:80   receiver
+79      type
+78:48   zero
+47:0    number
+======= ========
 
 The sender and receiver fields give the direction, so a frame from A to B and a frame from B to A never share an IV under one key. The type bit keeps data frames and acknowledgement-only frames apart, as they are numbered separately. With ``J0 = IV || 0x00000001``, block ``i`` of the slots (``i`` = 1 to 16) is XORed with ``E(K, IV || (i + 1))``, and the tag is ``GHASH(H, header, ciphertext) xor E(K, J0)`` with ``H = E(K, 0^128)``. The length block is constant: 128 bits of additional data and 2048 bits of ciphertext.
 
@@ -106,35 +106,35 @@ Flits
 
 A flit is 64 bytes, eight beats of 64 bits at the flit ports and one slot of a frame. Only the first beat is read by the slice:
 
-=========== ========== ========================================================
-First beat  Field      Meaning
-=========== ========== ========================================================
-7:0         opcode     8'h00 NOP, 8'h01 read request, 8'h02 read response, any other value passed through
-15:8        tag        read tag of a read request or read response
-=========== ========== ========================================================
+========== ====== ==================================================================================
+First beat Field  Meaning
+========== ====== ==================================================================================
+7:0        opcode 8'h00 NOP, 8'h01 read request, 8'h02 read response, any other value passed through
+15:8       tag    read tag of a read request or read response
+========== ====== ==================================================================================
 
 Beat k of the flit in slot s is beat 3 + 8s + k of the frame, with the same byte lanes, so the opcode is the first byte of the slot. An entry fills its slots from slot 0 in the order in which its flits arrive, so a frame with fewer than four flits has mask 4'b0001, 4'b0011 or 4'b0111. A NOP slot is sent as 64 zero bytes. A slot whose mask bit is clear is never delivered, whatever its content.
 
 Flit ports (east)
 -----------------
 
-=========================== === ===== ================================================================
-Port                        Dir Width Meaning
-=========================== === ===== ================================================================
-flit_tx_valid               in  1     beat of a flit to transmit
-flit_tx_data                in  64    beat
-flit_tx_peer                in  8     destination peer, held for all eight beats of the flit
-flit_tx_credit              out 1     one-cycle pulse that grants one flit of credit
-flit_rx_valid               out 1     beat of a received flit
-flit_rx_data                out 64    beat
-flit_rx_peer                out 8     peer that sent the flit
-flit_rx_credit              in  1     one-cycle pulse that grants one flit of credit to the slice
-flit_rx_verdict_valid       out 1     one-cycle pulse, one per received frame
-flit_rx_verdict_ok          out 1     the frame's tag verified
-flit_rx_verdict_peer        out 8     sender of the frame
-tag_retire_valid            out 1     one-cycle pulse, a read tag is retired
-tag_retire_tag              out 8     the tag
-=========================== === ===== ================================================================
+===================== === ===== ===========================================================
+Port                  Dir Width Meaning
+===================== === ===== ===========================================================
+flit_tx_valid         in  1     beat of a flit to transmit
+flit_tx_data          in  64    beat
+flit_tx_peer          in  8     destination peer, held for all eight beats of the flit
+flit_tx_credit        out 1     one-cycle pulse that grants one flit of credit
+flit_rx_valid         out 1     beat of a received flit
+flit_rx_data          out 64    beat
+flit_rx_peer          out 8     peer that sent the flit
+flit_rx_credit        in  1     one-cycle pulse that grants one flit of credit to the slice
+flit_rx_verdict_valid out 1     one-cycle pulse, one per received frame
+flit_rx_verdict_ok    out 1     the frame's tag verified
+flit_rx_verdict_peer  out 8     sender of the frame
+tag_retire_valid      out 1     one-cycle pulse, a read tag is retired
+tag_retire_tag        out 8     the tag
+===================== === ===== ===========================================================
 
 Transmit flits
 ~~~~~~~~~~~~~~
@@ -204,21 +204,21 @@ After reset no slot is valid, so the first keys may be loaded into either phase.
 AHB-Lite port (north)
 ---------------------
 
-=============== === ===== ==================================================
-Port            Dir Width Meaning
-=============== === ===== ==================================================
-ahb_hsel        in  1     slave select
-ahb_haddr       in  12    byte address
-ahb_htrans      in  2     transfer type (IDLE, BUSY, NONSEQ, SEQ)
-ahb_hwrite      in  1     write
-ahb_hsize       in  3     transfer size
-ahb_hwdata      in  32    write data
-ahb_hready      in  1     previous transfer complete on the bus
-ahb_hreadyout   out 1     this slave is ready
-ahb_hresp       out 1     ERROR response
-ahb_hrdata      out 32    read data
-ahb_irq         out 1     interrupt, level, on clk_ahb
-=============== === ===== ==================================================
+============= === ===== =======================================
+Port          Dir Width Meaning
+============= === ===== =======================================
+ahb_hsel      in  1     slave select
+ahb_haddr     in  12    byte address
+ahb_htrans    in  2     transfer type (IDLE, BUSY, NONSEQ, SEQ)
+ahb_hwrite    in  1     write
+ahb_hsize     in  3     transfer size
+ahb_hwdata    in  32    write data
+ahb_hready    in  1     previous transfer complete on the bus
+ahb_hreadyout out 1     this slave is ready
+ahb_hresp     out 1     ERROR response
+ahb_hrdata    out 32    read data
+ahb_irq       out 1     interrupt, level, on clk_ahb
+============= === ===== =======================================
 
 Only 32-bit accesses to word-aligned addresses are supported. Any other size, an unaligned address, an address outside the register map, a write to a read-only register, or any access while the core is in reset gets the two-cycle ERROR response of AHB-Lite. Every register lives in the core domain, so each access waits for one request and acknowledge round trip between the clocks, six wait cycles of ``clk_ahb`` at the nominal clocks. A ``PEER_CMD`` write waits until the command is complete. Accesses are served one at a time, in order.
 
@@ -229,47 +229,47 @@ The AHB port leaves reset at the third rising edge of ``clk_ahb`` after ``rst_ah
 Registers
 ~~~~~~~~~
 
-======= ================ ====== ========== ================================================================
-Offset  Name             Access Reset      Fields
-======= ================ ====== ========== ================================================================
-0x000   ID               RO     0x4C534510 + N 31:8 0x4C5345, 7:4 version 1, 3:0 number of round units
-0x004   NODE_ID          RW     0          7:0 node identity of this slice
-0x008   STATUS           RO     0          0 KEY_PENDING, 1 INIT_BUSY (peer-state clearance after reset)
-0x00C   KEY_PHASE        RW     0          7:0 current phase of each domain
-0x010   KEY_VALID        RW     0          15:0 slot loaded, bit {domain, phase}
-0x014   KEY_BUSY         RO     -          15:0 slot busy
-0x018   KEY_CMD          RW     0          7:0 word address {slot, word}; a write starts a load of KEY_DATA into it
-0x020   KEY_DATA0        RW     0          bits 31:0 of the key word
-0x024   KEY_DATA1        RW     0          bits 63:32
-0x028   KEY_DATA2        RW     0          bits 95:64
-0x02C   KEY_DATA3        RW     0          bits 127:96
-0x030   ACK_DELAY        RW     512        15:0 cycles before an owed acknowledgement is sent alone
-0x034   RETRY_TIMEOUT    RW     64         15:0 retransmission timeout in units of 64 cycles
-0x038   RETRY_LIMIT      RW     7          3:0 retransmissions before the peer is disabled
-0x03C   PACK_TIMEOUT     RW     64         15:0 cycles an entry stays open after its first flit
-0x040   IRQ_STATUS       RW1C   0          0 RETRY_LIMIT, 1 TX_EXHAUSTED, 2 ACK_EXHAUSTED
-0x044   IRQ_ENABLE       RW     0          2:0
-0x048   IRQ_PEER         RO     0          7:0 peer of the latest interrupt event
-0x050   PEER_INDEX       RW     0          7:0 peer for PEER_CMD
-0x054   PEER_CONFIG      RW     0          3 enable, 2:0 domain
-0x058   PEER_TX_LO       RW     0          31:0 of the next transmit packet number
-0x05C   PEER_TX_HI       RW     0          15:0 = bits 47:32
-0x060   PEER_RX_LO       RW     0          31:0 of the highest number accepted
-0x064   PEER_RX_HI       RW     0          15:0 = bits 47:32
-0x068   PEER_ACK_LO      RW     0          31:0 of the next acknowledgement number
-0x06C   PEER_ACK_HI      RW     0          15:0 = bits 47:32
-0x070   PEER_CMD         WO     -          0 write the staging registers to peer PEER_INDEX, 1 read them back
-0x080   TX_FRAMES        RW     0          data frames sent for the first time
-0x084   TX_RETRANSMITS   RW     0          retransmissions
-0x088   TX_ACK_ONLY      RW     0          acknowledgement-only frames sent
-0x08C   TX_DROPPED       RW     0          entries dropped at numbering
-0x090   RX_ACCEPTED      RW     0          data frames accepted
-0x094   RX_AUTH_FAIL     RW     0          frames whose tag failed
-0x098   RX_HEADER_DROP   RW     0          frames dropped at the header or malformed
-0x09C   RX_DUPLICATE     RW     0          duplicate data frames
-0x0A0   RX_DISCARD       RW     0          data frames discarded out of order or while the buffer was held
-0x0A4   RESPONSE_DROP    RW     0          read responses dropped
-======= ================ ====== ========== ================================================================
+====== ============== ====== ========== ========================================================================
+Offset Name           Access Reset      Fields
+====== ============== ====== ========== ========================================================================
+0x000  ID             RO     0x4C534510 + N 31:8 0x4C5345, 7:4 version 1, 3:0 number of round units
+0x004  NODE_ID        RW     0          7:0 node identity of this slice
+0x008  STATUS         RO     0          0 KEY_PENDING, 1 INIT_BUSY (peer-state clearance after reset)
+0x00C  KEY_PHASE      RW     0          7:0 current phase of each domain
+0x010  KEY_VALID      RW     0          15:0 slot loaded, bit {domain, phase}
+0x014  KEY_BUSY       RO     -          15:0 slot busy
+0x018  KEY_CMD        RW     0          7:0 word address {slot, word}; a write starts a load of KEY_DATA into it
+0x020  KEY_DATA0      RW     0          bits 31:0 of the key word
+0x024  KEY_DATA1      RW     0          bits 63:32
+0x028  KEY_DATA2      RW     0          bits 95:64
+0x02C  KEY_DATA3      RW     0          bits 127:96
+0x030  ACK_DELAY      RW     512        15:0 cycles before an owed acknowledgement is sent alone
+0x034  RETRY_TIMEOUT  RW     64         15:0 retransmission timeout in units of 64 cycles
+0x038  RETRY_LIMIT    RW     7          3:0 retransmissions before the peer is disabled
+0x03C  PACK_TIMEOUT   RW     64         15:0 cycles an entry stays open after its first flit
+0x040  IRQ_STATUS     RW1C   0          0 RETRY_LIMIT, 1 TX_EXHAUSTED, 2 ACK_EXHAUSTED
+0x044  IRQ_ENABLE     RW     0          2:0
+0x048  IRQ_PEER       RO     0          7:0 peer of the latest interrupt event
+0x050  PEER_INDEX     RW     0          7:0 peer for PEER_CMD
+0x054  PEER_CONFIG    RW     0          3 enable, 2:0 domain
+0x058  PEER_TX_LO     RW     0          31:0 of the next transmit packet number
+0x05C  PEER_TX_HI     RW     0          15:0 = bits 47:32
+0x060  PEER_RX_LO     RW     0          31:0 of the highest number accepted
+0x064  PEER_RX_HI     RW     0          15:0 = bits 47:32
+0x068  PEER_ACK_LO    RW     0          31:0 of the next acknowledgement number
+0x06C  PEER_ACK_HI    RW     0          15:0 = bits 47:32
+0x070  PEER_CMD       WO     -          0 write the staging registers to peer PEER_INDEX, 1 read them back
+0x080  TX_FRAMES      RW     0          data frames sent for the first time
+0x084  TX_RETRANSMITS RW     0          retransmissions
+0x088  TX_ACK_ONLY    RW     0          acknowledgement-only frames sent
+0x08C  TX_DROPPED     RW     0          entries dropped at numbering
+0x090  RX_ACCEPTED    RW     0          data frames accepted
+0x094  RX_AUTH_FAIL   RW     0          frames whose tag failed
+0x098  RX_HEADER_DROP RW     0          frames dropped at the header or malformed
+0x09C  RX_DUPLICATE   RW     0          duplicate data frames
+0x0A0  RX_DISCARD     RW     0          data frames discarded out of order or while the buffer was held
+0x0A4  RESPONSE_DROP  RW     0          read responses dropped
+====== ============== ====== ========== ========================================================================
 
 Counters count events and wrap at 2^32. A write of any value clears a counter, and an event in the same cycle as the write leaves it at 1. A write to ``IRQ_STATUS`` clears the bits written as one, and a bit set by an event in that cycle stays set. When a retry-limit event and a number event coincide, ``IRQ_PEER`` takes the retry-limit peer. ``KEY_DATA`` may be written while a load is pending, and the load uses the words as they were at the ``KEY_CMD`` write. ``PEER_CMD`` with both bits set, or zero, gets an ERROR response, and a read of it returns zero.
 
@@ -281,9 +281,9 @@ A ``PEER_CMD`` write copies ``PEER_CONFIG``, ``PEER_TX``, ``PEER_RX`` and ``PEER
 Read and write ordering
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-========================================== ===============================================================
+========================================== ==================================================================================
 Requests that meet                         Outcome
-========================================== ===============================================================
+========================================== ==================================================================================
 two frames of one peer at the window       in arrival order, each sees the other's update
 AHB peer write and a frame's window update either order, each atomic
 AHB key load and traffic on that slot      load waits until the slot is not busy
@@ -293,17 +293,17 @@ acknowledgement and entry numbering        an acknowledgement releases only entr
 credit return and flit arrival             free, the credit count never exceeds the free entries
 read request and response with one tag     the request is recorded at its first beat, before it can be sent
 two counters events in one cycle           both counted
-========================================== ===============================================================
+========================================== ==================================================================================
 
 Scan
 ----
 
-============ === ===== ===============================================
-Port         Dir Width Meaning
-============ === ===== ===============================================
-scan_en      in  1     shift enable, 0 in functional mode
-scan_in      in  8     chain inputs
-scan_out     out 8     chain outputs
-============ === ===== ===============================================
+======== === ===== ==================================
+Port     Dir Width Meaning
+======== === ===== ==================================
+scan_en  in  1     shift enable, 0 in functional mode
+scan_in  in  8     chain inputs
+scan_out out 8     chain outputs
+======== === ===== ==================================
 
 In the ``shift`` mode both clocks run at 100 MHz from the tester with ``scan_en`` high. Each chain shifts on the rising edge. The kit's scan flip-flop has only an inverting output, so a chain delivers its input inverted when it has an odd number of flip-flops. ``doc/integration.rst`` lists each chain's length and polarity.

@@ -6,15 +6,15 @@ The link protocol of ``lse_slice`` and the window engine that carries it were mo
 Results
 -------
 
-================== ============================================= ========== =========== ======== ========
-Model              Size                                          States     Rules fired Run time Result
-================== ============================================= ========== =========== ======== ========
-link_messages      2 ends, 2 replay entries and 2 flits per end,  1,340,788  7,080,080   92 s     pass
-                   1 frame in flight per direction, retry
-                   limit 1
-window_pipeline    2 peers, numbers 1 to 2, 2 frames between      7,452,024  21,852,264  39 s     pass
-                   lookup and verdict, one side request
-================== ============================================= ========== =========== ======== ========
+=============== ============================================= ========= =========== ======== ======
+Model           Size                                          States    Rules fired Run time Result
+=============== ============================================= ========= =========== ======== ======
+link_messages   2 ends, 2 replay entries and 2 flits per end, 1,340,788 7,080,080   92 s     pass
+                1 frame in flight per direction, retry
+                limit 1
+window_pipeline 2 peers, numbers 1 to 2, 2 frames between     7,452,024 21,852,264  39 s     pass
+                lookup and verdict, one side request
+=============== ============================================= ========= =========== ======== ======
 
 Every property below was also seen to fail on a scratch copy of the model with one rule broken on purpose (for example, no acknowledgement-only frames, a release during transmission, an acceptance of any higher number, a memory write that lands a cycle late, or a verdict served out of arrival order).
 
@@ -34,19 +34,19 @@ An altered frame stands for a forged or corrupted one. Its tag fails, and the mo
 
 The model checks these properties:
 
-====================================================================== =======================
-Property                                                               Checked by
-====================================================================== =======================
-An entry is released only after the peer accepted its frame.           assertion at release
-No entry is freed while its frame is being sent.                       assertion at release
-No acknowledgement is applied beyond what the peer accepted.           invariant
-No frame is accepted with a number that its sender has not used.       invariant
-Flits are delivered once, in order, and never from an altered frame.   assertion at delivery
-A read response retires a tag outstanding with its sender.             error at delivery
-A retransmission follows a lost or discarded frame.                    assertion at timeout
-Every state can still drain (entries free, link and buffers empty).    liveness
-A drained link with both peers enabled has delivered every flit.       invariant
-====================================================================== =======================
+==================================================================== =====================
+Property                                                             Checked by
+==================================================================== =====================
+An entry is released only after the peer accepted its frame.         assertion at release
+No entry is freed while its frame is being sent.                     assertion at release
+No acknowledgement is applied beyond what the peer accepted.         invariant
+No frame is accepted with a number that its sender has not used.     invariant
+Flits are delivered once, in order, and never from an altered frame. assertion at delivery
+A read response retires a tag outstanding with its sender.           error at delivery
+A retransmission follows a lost or discarded frame.                  assertion at timeout
+Every state can still drain (entries free, link and buffers empty).  liveness
+A drained link with both peers enabled has delivered every flit.     invariant
+==================================================================== =====================
 
 The last invariant also requires every read tag to be retired.
 

@@ -6,19 +6,19 @@ lse_slice specification
 Units
 -----
 
-========================== =================== ==============================================================================
-Unit                       Module              Content
-========================== =================== ==============================================================================
-round unit, x N            lse_round_unit      two pipeline stages, its own 256x128 round-key store
-keystream ring             lse_keystream_ring  2N positions, inject and exit at every unit, key contexts, fetch and key-write tokens
-hash                       lse_ghash           128 x 32 digit-serial GF(2^128) multiplier shared by both directions
-framer                     lse_framer          numbering, encryption in place, hash, tag, MAC transmit with skid register
-deframer                   lse_deframer        header check, decryption, hash, tag compare, one-frame buffer, flit delivery
-sequence                   lse_sequence        transmit numbers, receive window, acknowledgement-only frames, peer commands
-replay                     lse_replay          replay entries and credits, retransmission, read-tag scoreboard
-registers                  lse_ahb_regs        AHB-Lite slave, crossings, register file, key loads
-wrappers                   lse_sram_256x128, lse_sram_256x64, lse_clock_gate, lse_sync, lse_reset_sync
-========================== =================== ==============================================================================
+=============== ================================== =====================================================================================
+Unit            Module                             Content
+=============== ================================== =====================================================================================
+round unit, x N lse_round_unit                     two pipeline stages, its own 256x128 round-key store
+keystream ring  lse_keystream_ring                 2N positions, inject and exit at every unit, key contexts, fetch and key-write tokens
+hash            lse_ghash                          128 x 32 digit-serial GF(2^128) multiplier shared by both directions
+framer          lse_framer                         numbering, encryption in place, hash, tag, MAC transmit with skid register
+deframer        lse_deframer                       header check, decryption, hash, tag compare, one-frame buffer, flit delivery
+sequence        lse_sequence                       transmit numbers, receive window, acknowledgement-only frames, peer commands
+replay          lse_replay                         replay entries and credits, retransmission, read-tag scoreboard
+registers       lse_ahb_regs                       AHB-Lite slave, crossings, register file, key loads
+wrappers        lse_sram_256x128, lse_sram_256x64, lse_clock_gate, lse_sync, lse_reset_sync
+=============== ================================== =====================================================================================
 
 ``NUM_ROUND_UNITS`` (N) may be 3 or 4. It is 3 in this design, which meets the keystream rate and comes nearest the planned size.
 
@@ -87,18 +87,18 @@ Frames and rates
 
 Every frame has 36 beats: a 16-byte header, four 64-byte slots and a 16-byte tag. The fixed size makes every frame's tag mask ready long before its tag arrives, keeps replay entries one size, and makes the length block constant.
 
-=============================================== =====================================
-Quantity                                        Value at N = 3
-=============================================== =====================================
-ring passes a cycle                             N = 3
-keystream blocks a frame                        17 (tag mask and 16 payload blocks)
-ring passes a frame, fetch included             17 x 14 + 2 = 240
-cycles a frame                                  240 / 3 = 80
-keystream rate                                  17 x 128 bit / 80 ns = 27.2 Gb/s
-limit                                           27 Gb/s, 80.6 cycles a frame
-hash cycles a frame                             18 x 4 = 72
-full duplex, cycles a frame pair                160 (ring) against 144 (hash)
-=============================================== =====================================
+=================================== ===================================
+Quantity                            Value at N = 3
+=================================== ===================================
+ring passes a cycle                 N = 3
+keystream blocks a frame            17 (tag mask and 16 payload blocks)
+ring passes a frame, fetch included 17 x 14 + 2 = 240
+cycles a frame                      240 / 3 = 80
+keystream rate                      17 x 128 bit / 80 ns = 27.2 Gb/s
+limit                               27 Gb/s, 80.6 cycles a frame
+hash cycles a frame                 18 x 4 = 72
+full duplex, cycles a frame pair    160 (ring) against 144 (hash)
+=================================== ===================================
 
 At N = 4 the ring needs 60 cycles a frame and the hash, at 144 cycles a frame pair, sets the rate at 30.2 Gb/s. Thirty-two slices at 27.2 Gb/s carry 870 Gb/s of keystream, which covers 800 Gb/s full duplex with the header and tag overhead of 32 bytes in 288.
 
@@ -109,14 +109,14 @@ The verdict follows the last beat by the last payload block's hash (four cycles)
 Memories
 --------
 
-================= ================= ====== =================================================================
-Instance          Macro             Words  Word layout
-================= ================= ====== =================================================================
-round-key store   fakeram_256x128   256    address {slot, word}, words 0 to 14 round keys, word 15 H
-TX state          fakeram_256x64    256    47:0 next packet number, 50:48 domain, 51 enable
-RX window         fakeram_256x128   256    47:0 highest accepted, 95:48 next acknowledgement number, 98:96 domain, 99 enable
-replay buffers    2 x fakeram_256x128 512  28 entries of 18 words
-================= ================= ====== =================================================================
+=============== =================== ===== =================================================================================
+Instance        Macro               Words Word layout
+=============== =================== ===== =================================================================================
+round-key store fakeram_256x128     256   address {slot, word}, words 0 to 14 round keys, word 15 H
+TX state        fakeram_256x64      256   47:0 next packet number, 50:48 domain, 51 enable
+RX window       fakeram_256x128     256   47:0 highest accepted, 95:48 next acknowledgement number, 98:96 domain, 99 enable
+replay buffers  2 x fakeram_256x128 512   28 entries of 18 words
+=============== =================== ===== =================================================================================
 
 The kit's Liberty for these macros is typical only, so timing derates them by 10%, and every figure that rests on it is an estimate. The kit's simulation model ORs a write into the old word, so the RTL and netlist runs use our own model of each macro, in which a write replaces the word (``tb/macros``). Each macro's pins are on one vertical edge (M4), and it is placed so that its pins face the logic it serves.
 
@@ -169,16 +169,16 @@ Floorplan
 
 The outline is a rectangle with a 1.6:1 aspect, the long side north-south, at 52% utilization (standard cells, taps and macros over the core area) on the placed design of the frozen RTL. The first estimate was 8,900 um2 of cells with scan and 9,130 um2 of macros, a core of about 34,600 um2, 150 um wide and 240 um tall.
 
-============== ====================================================================================
-Region         Content
-============== ====================================================================================
-north band     AHB slave, registers, key staging and crossings, AHB pins on the north edge
-north-east     12 x 12 um keep-out: no cells, and no signal routing below M6
-centre         the ring as a compact loop, each key store beside its unit with pins facing it
-west           MAC pins in the middle of the west edge, receive ingress, decryption, hash and transmit egress, the window and TX-state memories with pins facing the header logic
-east           flit and retire pins in the middle of the east edge below the keep-out, replay buffers between the flit ingress and the ring, receive buffer and scoreboard near ``flit_rx_``
-south          macros may stand on the south edge, which has no pins
-============== ====================================================================================
+========== =============================================================================================================================================================================
+Region     Content
+========== =============================================================================================================================================================================
+north band AHB slave, registers, key staging and crossings, AHB pins on the north edge
+north-east 12 x 12 um keep-out: no cells, and no signal routing below M6
+centre     the ring as a compact loop, each key store beside its unit with pins facing it
+west       MAC pins in the middle of the west edge, receive ingress, decryption, hash and transmit egress, the window and TX-state memories with pins facing the header logic
+east       flit and retire pins in the middle of the east edge below the keep-out, replay buffers between the flit ingress and the ring, receive buffer and scoreboard near ``flit_rx_``
+south      macros may stand on the south edge, which has no pins
+========== =============================================================================================================================================================================
 
 Macros stand upright (R0 or MY), flush with the core edge or at least 14 um from it, with room in front of their pins for hold buffers. Signals use M1 to M7, and power M8 and M9.
 
@@ -190,18 +190,18 @@ The grid reaches M9. Standard-cell rails on M1 and M2 join straps on the lower l
 Cell budget
 -----------
 
-============================= =============
-Unit                          Cells (plan)
-============================= =============
-round units, 3                13,500
-keystream ring                2,500
-hash                          9,000
-framer                        4,000
-deframer                      7,000
-sequence                      2,500
-replay                        8,000
-registers                     2,500
-total                         49,000
-============================= =============
+============== ============
+Unit           Cells (plan)
+============== ============
+round units, 3 13,500
+keystream ring 2,500
+hash           9,000
+framer         4,000
+deframer       7,000
+sequence       2,500
+replay         8,000
+registers      2,500
+total          49,000
+============== ============
 
 Hold buffers (about five on each of the 902 macro inputs, and about 0.28 a flop for scan shift) and the clock tree add about 8,000 cells to the final netlist, which is reported beside the synthesized count.
