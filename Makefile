@@ -84,7 +84,7 @@ cts: place
 # ROUTING
 route: cts
 	$(call stage,route,$(BUILD)/5_route.odb,$(BUILD)/4_cts.odb flow/lse_slice/route.tcl $(SETUP) $(FLOW_LIB) $(FUNC_SDC),\
-	  $(OPENROAD) flow/lse_slice/route.tcl,$(LAYOUT_SETTINGS))
+	  $(OPENROAD) flow/lse_slice/route.tcl && env ROUTE_PASS=detail $(OPENROAD) flow/lse_slice/route.tcl,$(LAYOUT_SETTINGS))
 
 # FILL, FINAL DATABASE AND GDS
 # The SRAMs have abstracts only, so the GDS holds them as empty cells.

@@ -7,3 +7,18 @@ place_d_170x272,3_place,-343.7,-215418.9,34.8,,,,51.0,88126,uncommitted
 cts_d_170x272_tree,4_1_cts_tree,-407.5,-413909.4,-173.5,,,,52.6,91373,uncommitted
 cts_d_170x272_func,4_2_cts_func,-232.9,-325796.1,-66.7,,,,55.5,109560,uncommitted
 cts_d_170x272_shift,4_3_cts_shift,464.7,0.0,10.0,,,,55.6,109637,uncommitted
+place_e_170x272,3_place,-461.4,-138245.9,26.5,,,,51.0,88209,uncommitted
+cts_e_170x272_tree,4_1_cts_tree,-490.2,-292563.9,-140.3,,,,52.6,91392,uncommitted
+cts_e_170x272_func,4_2_cts_func,-259.4,-249033.8,0.3,,,,53.8,98635,uncommitted
+cts_e_170x272_shift,4_3_cts_shift,409.6,0.0,10.2,,,,53.8,98652,uncommitted
+place_f_170x272,3_place,-453.2,-127672.6,22.6,,,,51.2,87916,uncommitted
+cts_f_170x272_tree,4_1_cts_tree,-461.6,-235449.2,-112.4,,,,52.8,91145,uncommitted
+cts_f_170x272_func,4_2_cts_func,-278.0,-112355.8,8.3,,,,54.0,98829,uncommitted
+cts_f_170x272_shift,4_3_cts_shift,482.3,0.0,10.2,,,,54.0,98851,uncommitted
+place_g_170x272,3_place,-285.0,-82024.5,32.0,,,,51.4,87702,uncommitted
+place_h_170x272,3_place,-220.9,-109498.6,34.5,,,,51.7,88045,uncommitted
+cts_h_170x272_tree,4_1_cts_tree,-463.9,-213259.9,-153.6,,,,53.3,91367,uncommitted
+cts_h_170x272_func,4_2_cts_func,-264.3,-63756.1,8.1,,,,54.5,98793,uncommitted
+cts_h_170x272_shift,4_3_cts_shift,347.2,0.0,10.3,,,,54.5,98811,uncommitted
+route_h_170x272_global,5_1_global_route,-294.5,-80976.4,-19.6,0,,,54.5,98811,uncommitted
+route_h_170x272_repaired,5_2_global_route,-30.7,-54.6,4.5,0,,,54.6,99291,uncommitted

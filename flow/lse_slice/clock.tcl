@@ -6,7 +6,7 @@ source flow/lib/scan.tcl
 set pass [expr {[info exists ::env(CLOCK_PASS)] ? $::env(CLOCK_PASS) : "tree"}]
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set hold_margin 10
-set setup_repair_tns [expr {[info exists ::env(SETUP_REPAIR_TNS)] ? $::env(SETUP_REPAIR_TNS) : 0}]
+set setup_repair_tns [expr {[info exists ::env(SETUP_REPAIR_TNS)] && $::env(SETUP_REPAIR_TNS) ne "" ? $::env(SETUP_REPAIR_TNS) : 100}]
 
 proc sram_instances {} {
   set found {}
@@ -84,9 +84,9 @@ if {$pass eq "tree"} {
   report_stage 4_1_cts_tree
 
   # REPAIR
-  # While the RTL misses the clock by hundreds of picoseconds, a repair of every failing endpoint
-  # ran for over half an hour without finishing a pass. Setup repair then works on the worst
-  # paths only. Hold is repaired in full.
+  # SETUP_REPAIR_TNS=0 limits setup repair to the worst paths. An RTL that misses the clock by
+  # hundreds of picoseconds needs that: on such a design a repair of every failing endpoint ran
+  # for over half an hour without finishing a pass. Hold is always repaired in full.
   repair_timing -setup -repair_tns $setup_repair_tns -max_passes 4 -skip_last_gasp
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement

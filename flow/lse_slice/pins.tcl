@@ -1,6 +1,3 @@
-# Pin regions as fractions of the die edge, so they follow the outline. Every range stays clear
-# of the macros that stand flush with the west edge and of the north-east keep-out.
-
 proc port_names {patterns} {
   set names {}
   foreach port [get_ports $patterns] {
@@ -13,6 +10,8 @@ proc edge_range {length from to} {
   return [format "%.2f-%.2f" [expr {$length * $from}] [expr {$length * $to}]]
 }
 
+# Regions are fractions of the die edge, so they follow the outline. Every range stays clear of
+# the macros that stand flush with the west edge and of the north-east keep-out.
 proc pin_constraints {die_width die_height keep_out_size} {
   # WEST: MAC RECEIVE ABOVE THE CORE CLOCK AND RESET, MAC TRANSMIT BELOW, SCAN AT THE BOTTOM
   set_io_pin_constraint -pin_names [port_names mac_rx_*] -region left:[edge_range $die_height 0.56 0.66]

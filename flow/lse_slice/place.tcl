@@ -29,8 +29,12 @@ if {$global_only} {
 }
 
 # ELECTRICAL REPAIR
+# repair_design leaves a net under case analysis alone, and scan_en reaches every scan flop and
+# clock gate. The case analysis is lifted for this step, so that scan_en gets its buffer tree.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_tie_fanout -separation 1.0 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 1.0 [lindex $tie_high 0]/[lindex $tie_high 1]
 

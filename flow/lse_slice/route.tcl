@@ -2,37 +2,43 @@ source flow/lse_slice/setup.tcl
 source flow/lib/kit.tcl
 source flow/lib/report.tcl
 
+set pass [expr {[info exists ::env(ROUTE_PASS)] ? $::env(ROUTE_PASS) : "global"}]
 set ::clock_tree_built 1
-open_stage $build_dir/4_cts.odb {SS FF}
-set_propagated_clock [all_clocks]
 
-# LAYERS
-# Signals stay on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the power grid.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M2 0.5
+if {$pass eq "global"} {
+  open_stage $build_dir/4_cts.odb {SS FF}
+  set_propagated_clock [all_clocks]
 
-# GLOBAL ROUTE
-global_route -congestion_report_file $build_dir/reports/5_congestion.rpt -verbose
-estimate_parasitics -global_routing
-report_stage 5_1_global_route
+  # LAYERS
+  # Signals stay on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the power grid.
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment M2-M7 0.25
+  set_global_routing_layer_adjustment M2 0.5
 
-# REPAIR AT GLOBAL ROUTE
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes 5
-repair_timing -hold -hold_margin 10
-detailed_placement
-global_connect
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_stage 5_2_global_route_repaired
-write_db $build_dir/5_1_global_route.odb
+  # GLOBAL ROUTE
+  global_route -congestion_report_file $build_dir/reports/5_congestion.rpt -verbose
+  estimate_parasitics -global_routing
+  report_stage 5_1_global_route
 
-# DETAILED ROUTE
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $build_dir/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $build_dir/reports/5_antenna.rpt
+  # REPAIR AT GLOBAL ROUTE
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -repair_tns 100 -max_passes 5
+  repair_timing -hold -hold_margin 10
+  detailed_placement
+  global_connect
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_stage 5_2_global_route_repaired
+  write_db $build_dir/5_1_global_route.odb
+} else {
+  # DETAILED ROUTE
+  open_stage $build_dir/5_1_global_route.odb {SS FF}
+  set_propagated_clock [all_clocks]
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $build_dir/reports/5_antenna.rpt
 
-report_stage 5_3_route
-write_db $build_dir/5_route.odb
+  report_stage 5_3_route
+  write_db $build_dir/5_route.odb
+}
