@@ -167,7 +167,7 @@ If placed timing misses by more than 5%, the round unit gets a third stage with 
 Floorplan
 ---------
 
-The outline is a rectangle with a 1.6:1 aspect, the long side north-south, at 52% utilization (standard cells, taps and macros over the core area) on the placed design of the frozen RTL. The first estimate was 8,900 um2 of cells with scan and 9,130 um2 of macros, a core of about 34,600 um2, 150 um wide and 240 um tall.
+The outline is a rectangle with a 1.6:1 aspect, the long side north-south, at 52% utilization (standard cells, taps and macros over the core area) on the placed design of the frozen RTL. The first estimate was 8,900 um2 of cells with scan and 9,130 um2 of macros, a core of about 34,600 um2, 150 um wide and 240 um tall. The placed design of the full RTL needs 170 um by 272 um (``doc/floorplan_outline.rst``).
 
 ========== =============================================================================================================================================================================
 Region     Content
@@ -190,18 +190,26 @@ The grid reaches M9. Standard-cell rails on M1 and M2 join straps on the lower l
 Cell budget
 -----------
 
-============== ============
-Unit           Cells (plan)
-============== ============
-round units, 3 13,500
-keystream ring 2,500
-hash           9,000
-framer         4,000
-deframer       7,000
-sequence       2,500
-replay         8,000
-registers      2,500
-total          49,000
-============== ============
+The plan allowed about 49,000 synthesized cells at N = 3. The first synthesis of the full RTL gave 93,700, and the current RTL gives 86,040 (``runs/synth_cells.txt``). A fourth round unit would add about 5,150 cells, so N = 3 stays, being nearer the plan. The planned size is corrected to about 86,000 cells for these reasons:
 
-Hold buffers (about five on each of the 902 macro inputs, and about 0.28 a flop for scan shift) and the clock tree add about 8,000 cells to the final netlist, which is reported beside the synthesized count.
+* The read-tag scoreboard holds 256 tags, each with a valid bit and an 8-bit peer, in flip-flops (2,300 flops and their select), since no eighth SRAM is planned.
+* Each of the 28 replay entries keeps its 48-bit packet number, peer, slot, age and retry count in flip-flops, so that an acknowledgement can be compared without reading the buffers.
+* The receive buffer (2,048 bits) takes keystream and ciphertext in either order, which needs a merge on every bit.
+* The register block has ten 32-bit counters, and the sequence unit keeps two bits of acknowledgement state for each of 256 peers.
+* The kit's cells are small, so an ASAP7 netlist has more cells for the same logic than the plan's estimate assumed.
+
+============================= ============= ==========
+Unit                          Cells (plan)  Synthesized
+============================= ============= ==========
+round units, 3                13,500        13,613
+keystream ring                2,500         4,868
+hash                          9,000         12,772
+framer                        4,000         8,005
+deframer                      7,000         13,714
+sequence                      2,500         7,558
+replay                        8,000         21,376
+registers                     2,500         4,018
+total                         49,000        86,040
+============================= ============= ==========
+
+Hold buffers, scan hold and the clock tree add about 13,000 cells in the tree database of run h (99,291 instances after repair at global route).

@@ -61,7 +61,7 @@ var
   Channel: array [Node] of array [SlotIndex] of Frame;
   Reliable: boolean;  -- no further loss, so a drop cannot break a deadlock
 
--- HELPERS
+-- PROCEDURES
 
 -- Fabric scripts: end 0 sends a read request and a write, end 1 a write and then the response.
 function FlitOf(n: Node; position: Number): FlitKind;

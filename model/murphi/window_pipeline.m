@@ -84,7 +84,7 @@ var
   NextTicket: Ticket;
   NextDecision: Ticket;
 
--- HELPERS
+-- PROCEDURES
 
 function AhbValue(choice: AhbChoice): Word;
 var

@@ -332,7 +332,7 @@ module rx_sequence_tb;
     domain = lookup_domain;
   endtask
 
-  // HELPERS
+  // TASKS AND FUNCTIONS
   task automatic write_peer(input logic [7:0] peer, input logic enable, input logic [2:0] domain,
                             input logic [47:0] tx_number, input logic [47:0] rx_number,
                             input logic [47:0] ack_number);

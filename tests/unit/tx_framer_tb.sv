@@ -696,7 +696,7 @@ module tx_framer_tb;
     end
   end
 
-  // HELPERS
+  // TASKS AND FUNCTIONS
   // Header bytes go out in order, so the header value is the byte reverse of its two beats.
   function automatic logic [127:0] header_of(input logic [63:0] first, input logic [63:0] second);
     logic [127:0] value;

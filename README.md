@@ -1,0 +1,70 @@
+# lse_slice
+
+`lse_slice` is the AES-256-GCM link-security slice of a memory-over-Ethernet tunnel. It packs 64-byte memory flits into fixed 288-byte frames, encrypts and tags them, holds each frame until the peer acknowledges it, and on receive decrypts, authenticates, checks the anti-replay window and delivers the flits in order. Thirty-two slices share one 400GbE port. The block is built on the ASAP7 kit at 1.0 GHz from a restricted cell list, with three AES round units in a keystream ring and seven SRAMs.
+
+![placed lse_slice](runs/lse_slice_placed.png)
+
+## Targets and results
+
+The figures come from commit `8410fde` and the runs named beside them. Layout figures rest on placement or global-route parasitics and on the kit's typical-only SRAM views derated by 10%, so they are estimates until the sign-off run extracts the routed layout.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| sustained keystream, full duplex | at least 27,000 Mb/s | 27,453 Mb/s | bench `test=workload` |
+| uncontended verdict latency | at most 12 cycles | 9 cycles | bench `test=verdict` |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 1.0 GHz, slack at least 0 | -30.7 ps WNS, -54.6 ps TNS after repair at global route | run h, `runs/runs.csv` |
+| hold | slack at least 0 | +4.5 ps at global route (SS) | run h |
+| AHB clock | 400 MHz | met with more than 800 ps to spare at placement | run h, placement report |
+| outline | rectangle, 1.6:1, long side north-south | 170 x 272 um | `doc/floorplan_outline.rst` |
+| utilization at RTL freeze | 52% | 51.4% at placement (RTL not frozen) | run g |
+| SLVT share | at most 35% of instances | 9.9% | CI, globally placed database |
+| instances not on the cell list | 0 | 0 | CI, globally placed database |
+| scan | eight chains, within one flop | 2,163 and 2,164 flops, every bit shifted through | `make check-scan` on the tree database |
+| keep-out, pin sides, macro orientation, layers | as specified | pass | `make check-floorplan` on the globally placed database |
+| bench coverage | 90% of lines and branches | 99.8% and 99.5% | signoff `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff `mutants`, build of `6288e38` |
+| synthesized size | about 50,000 cells | 86,040 cells at three round units | CI synthesis, `runs/synth_cells.txt` |
+| static IR drop | at most 2.5% per rail | not yet run | |
+| DRC and LVS | clean | not yet run | |
+
+## Status
+
+Closed: the specification and interface (`doc/`), the two Murphi protocol models (`make model`), the Python reference model, the whole RTL at full size with its own unit benches, the top-level bench (twelve runs, all passing), coverage and mutants, the restricted cell list and its report, the SDC of both modes, and the flow through global routing with a designed floorplan, power grid to M9, scan chains and clock tree. CI (`.ci/run`) runs the bench with mutants, the flow through global placement with its checks, `signoff run --early` and the floorplan and cell-list checks.
+
+Open:
+
+* The design is **not signed off**. Detailed routing, fill, the GDS, the hand-off views and the first whole `signoff run` have not been done, so routing, antenna, IR drop, DRC, LVS, extracted timing, gate-level simulation, equivalence and crossings are unmeasured.
+* Setup timing misses by 30.7 ps at global route (run h). The worst paths are listed in `runs/place_timing.rst`.
+* The synthesized size is 86,040 cells against about 50,000 planned. The specification gives the reasons (the 256-tag scoreboard and the replay entries in flip-flops, the receive buffer with its either-order merge, the counters and the per-peer acknowledgement state). The locked size limit of the sign-off configuration (100,000 cells) is met.
+* The RTL is not frozen yet.
+* The locked IR configuration charges 3.0 mW to every 256x128 macro, while the requirements give 3.0 mW only to the round-key stores and 1.5 mW to the other macros. The locked figure is the more severe one and is kept.
+* Review findings V10 and V13 (`doc/design_review.rst`) are recorded without a fix.
+
+## Layout of the repository
+
+| Path | Content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, top `lse_slice` |
+| `tb/` | self-checking top-level testbench and the SRAM overwrite models |
+| `model/` | Python reference model (frames, AES-256-GCM, link rules) and the Murphi protocol models |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | synthesis, floorplan, power grid, placement, clock tree, routing, ECO and hand-off scripts |
+| `signoff/` | sign-off configuration and the locked limits |
+| `doc/` | specification, interface, integration notes, design review, protocol check |
+| `runs/` | run table, run records and the layout picture |
+| `tests/` | unit benches, the four-state reset check, and test inputs in `tests/cases/` |
+
+## Tools
+
+The project needs the tools installed on the build machine: Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, GNU make, `rumur` for the protocol models, the ASAP7 kit in the OpenROAD flow's platform folder, and the `signoff` command, which is the project's sign-off.
+
+## Commands
+
+| Command | What it does |
+|---|---|
+| `.ci/run` | the test command: `make ci` |
+| `make ci` | `signoff run --only lock,design,bench`, the flow through global placement with its checks, `signoff run --early`, the floorplan and scan target check and the cell-list self-test |
+| `make place`, `make cts`, `make route`, `make finish`, `make views` | the flow stage by stage, each redone when its inputs change |
+| `make signoff` | the whole sign-off from a clean checkout, with the project's own checks |
+| `make model` | the Murphi models (outside CI) |
+| `make -f mk/model.mk model-test` | the reference model's tests |
