@@ -19,17 +19,17 @@ The figures come from commit `8410fde` and the runs named beside them. Layout fi
 | utilization at RTL freeze | 52% | 51.4% at placement (RTL not frozen) | run g |
 | SLVT share | at most 35% of instances | 9.9% | CI, globally placed database |
 | instances not on the cell list | 0 | 0 | CI, globally placed database |
-| scan | eight chains, within one flop | 2,163 and 2,164 flops, every bit shifted through | `make check-scan` on the tree database |
+| scan | eight chains, within one flop | 2,164 and 2,165 flops (CI); on the tree database of an earlier run every bit shifted through | CI floorplan check, `make check-scan` |
 | keep-out, pin sides, macro orientation, layers | as specified | pass | `make check-floorplan` on the globally placed database |
 | bench coverage | 90% of lines and branches | 99.8% and 99.5% | signoff `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff `mutants`, build of `6288e38` |
+| mutants | 26 of 30, 14 of 20 in control | pass (survivors listed in the run) | CI on `8410fde` |
 | synthesized size | about 50,000 cells | 86,040 cells at three round units | CI synthesis, `runs/synth_cells.txt` |
 | static IR drop | at most 2.5% per rail | not yet run | |
 | DRC and LVS | clean | not yet run | |
 
 ## Status
 
-Closed: the specification and interface (`doc/`), the two Murphi protocol models (`make model`), the Python reference model, the whole RTL at full size with its own unit benches, the top-level bench (twelve runs, all passing), coverage and mutants, the restricted cell list and its report, the SDC of both modes, and the flow through global routing with a designed floorplan, power grid to M9, scan chains and clock tree. CI (`.ci/run`) runs the bench with mutants, the flow through global placement with its checks, `signoff run --early` and the floorplan and cell-list checks.
+Closed: the specification and interface (`doc/`), the two Murphi protocol models (`make model`), the Python reference model, the whole RTL at full size with its own unit benches, the top-level bench (twelve runs, all passing), coverage and mutants, the restricted cell list and its report, the SDC of both modes, and the flow through global routing with a designed floorplan, power grid to M9, scan chains and clock tree. CI (`.ci/run`, 19 minutes on a clean clone of `8410fde`) runs the bench with mutants, the flow through global placement with its checks, `signoff run --early` and the floorplan and cell-list checks.
 
 Open:
 
