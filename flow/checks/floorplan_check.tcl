@@ -3,7 +3,8 @@ source flow/lib/scan.tcl
 
 set utilization_target 52.0
 set utilization_tolerance 2.0
-set flush_tolerance 0.01
+# A macro moves by less than one track (48 nm) to put its pins on the routing tracks.
+set flush_tolerance 0.05
 
 read_db $::env(CHECK_DB)
 if {[info exists ::env(CHECK_MUTATE)] && $::env(CHECK_MUTATE) ne ""} {

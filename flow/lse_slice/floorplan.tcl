@@ -34,8 +34,6 @@ set core_x1 [expr {double([$core xMax]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
-set site_width 0.054
-set row_height 0.27
 
 # KEEP-OUT
 # The north-east corner is left to the chip's process monitor and thermal sensor: a hard placement
@@ -64,10 +62,11 @@ foreach row [$block getRows] {
 }
 
 # MACROS
-# Positions are fractions of the core, snapped to the site and row grid. Orientation R0 puts the
-# pin edge west, MY puts it east.
-proc snap {value step origin} {
-  return [expr {$origin + round(($value - $origin) / $step) * $step}]
+# Positions are fractions of the core. Each SRAM is then moved by less than one track so that its
+# M4 pins lie on the M4 tracks and on M5 tracks: pins between tracks stopped the detailed router
+# (DRT-0255) at the replay buffers. A macro that would leave the core moves one track inward.
+proc snap_to_track {value pin_offset track_offset pitch} {
+  return [expr {$track_offset + round(($value + $pin_offset - $track_offset) / $pitch) * $pitch - $pin_offset}]
 }
 
 proc find_macro {master pattern} {
@@ -85,13 +84,24 @@ proc find_macro {master pattern} {
 }
 
 proc place_sram {inst x y orient} {
-  global core_x0 core_y0 site_width row_height dbu
-  set x [snap $x $site_width $core_x0]
-  set y [snap $y $row_height $core_y0]
+  global core_x0 core_y0 core_x1 core_y1 dbu
+  set master [$inst getMaster]
+  set width [expr {double([$master getWidth]) / $dbu}]
+  set height [expr {double([$master getHeight]) / $dbu}]
+
+  # Pin centres: 12 nm in from the pin edge, and 60 nm up from the macro's lower edge.
+  set pin_x [expr {$orient eq "MY" ? $width - 0.012 : 0.012}]
+  set x [snap_to_track $x $pin_x 0.012 0.048]
+  set y [snap_to_track $y 0.060 0.012 0.048]
+  if {$x < $core_x0} { set x [expr {$x + 0.048}] }
+  if {$x + $width > $core_x1} { set x [expr {$x - 0.048}] }
+  if {$y < $core_y0} { set y [expr {$y + 0.048}] }
+  if {$y + $height > $core_y1} { set y [expr {$y - 0.048}] }
+
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
-  puts [format "floorplan: %-44s %-3s at %7.2f %7.2f" [$inst getName] $orient $x $y]
+  puts [format "floorplan: %-44s %-3s at %7.3f %7.3f" [$inst getName] $orient $x $y]
 }
 
 set tall_height 84.0
