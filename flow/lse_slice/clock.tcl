@@ -16,29 +16,56 @@ proc sram_instances {} {
   return $found
 }
 
-# The leaf buffer of the register tree nearest to a point.
-proc nearest_leaf_net {x y} {
+# Nets below a clock net through buffers only (tree, delay and wire buffers): a clock gate starts
+# another clock.
+proc tree_nets {root} {
+  set found [list $root]
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      set inst [$load getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set next [$iterm getNet]
+        if {$next ne "NULL" && [lsearch -exact $found $next] < 0} {
+          lappend found $next
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The leaf of a clock net's own tree nearest to a point: a net of that tree driven by a buffer and
+# loaded by flops.
+proc nearest_leaf_net {root x y} {
   set best ""
   set best_distance 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
-    set output ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
-    }
-    if {$output eq "" || $output eq "NULL"} continue
+  foreach net [tree_nets $root] {
+    set driver ""
     set drives_flops 0
-    foreach load [$output getITerms] {
-      if {[string match SDF* [[[$load getInst] getMaster] getName]]} { set drives_flops 1; break }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        if {[regexp {^BUF} [[$inst getMaster] getName]]} { set driver $inst }
+      } elseif {[string match SDF* [[$inst getMaster] getName]]} {
+        set drives_flops 1
+      }
     }
-    if {!$drives_flops} continue
-    lassign [$inst getLocation] bx by
+    if {$driver eq "" || !$drives_flops} continue
+    lassign [$driver getLocation] bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $output
+      set best $net
       set best_distance $distance
     }
   }
+  if {$best eq ""} { error "clock: no leaf of [$root getName] drives flops" }
   return $best
 }
 
@@ -53,8 +80,10 @@ if {$pass eq "tree"} {
   # SRAM CLOCK PINS
   # The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the
   # registers, which costs hold buffers on every macro input. They join the register tree instead.
+  # Each SRAM goes back on a leaf of its own clock net's tree, never behind a clock gate.
   foreach sram [sram_instances] {
     set clock_pin($sram) [$sram findITerm clk]
+    set clock_root($sram) [$clock_pin($sram) getNet]
     $clock_pin($sram) disconnect
   }
 
@@ -64,9 +93,9 @@ if {$pass eq "tree"} {
 
   foreach sram [sram_instances] {
     lassign [$sram getLocation] x y
-    set net [nearest_leaf_net $x $y]
+    set net [nearest_leaf_net $clock_root($sram) $x $y]
     $clock_pin($sram) connect $net
-    puts "clock: [$sram getName] on [$net getName]"
+    puts "clock: [$sram getName] on [$net getName], a leaf of [$clock_root($sram) getName]"
   }
 
   # SCAN ORDER ALONG THE TREE
