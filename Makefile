@@ -19,7 +19,7 @@ SHIFT_SDC := constraints/$(DESIGN).shift.sdc
 SYNTH_SETTINGS := NUM_ROUND_UNITS=$(NUM_ROUND_UNITS) ABC_DELAY_PS=$(ABC_DELAY_PS)
 LAYOUT_SETTINGS := $(SYNTH_SETTINGS) DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT) SETUP_REPAIR_TNS=$(SETUP_REPAIR_TNS)
 
-.PHONY: all cells synth floorplan global-place place cts route finish views picture \
+.PHONY: all cells synth floorplan global-place place cts route eco finish views picture \
         ci-flow check-floorplan check-floorplan-selftest cells-report check-cells-selftest clean
 
 all: finish views
@@ -86,6 +86,12 @@ route: cts
 	$(call stage,route,$(BUILD)/5_route.odb,$(BUILD)/4_cts.odb flow/lse_slice/route.tcl $(SETUP) $(FLOW_LIB) $(FUNC_SDC),\
 	  $(OPENROAD) flow/lse_slice/route.tcl && env ROUTE_PASS=detail $(OPENROAD) flow/lse_slice/route.tcl,$(LAYOUT_SETTINGS))
 
+# ECO ON THE ROUTED DATABASE
+eco: route
+	$(call stage,eco,$(BUILD)/5_eco.odb,$(BUILD)/5_route.odb flow/lse_slice/eco.tcl $(SETUP) $(FLOW_LIB) $(FUNC_SDC),\
+	  $(OPENROAD) flow/lse_slice/eco.tcl,$(LAYOUT_SETTINGS))
+	@cat $(BUILD)/reports/5_5_eco.metrics
+
 # FILL, FINAL DATABASE AND GDS
 # The SRAMs have abstracts only, so the GDS holds them as empty cells.
 comma := ,
@@ -95,8 +101,8 @@ KIT_LEFS := $(subst $(space),$(comma),$(strip $(PLATFORM_DIR)/lef/asap7_tech_1x_
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef))
 KIT_GDS := $(subst $(space),$(comma),$(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds))
 
-finish: route
-	$(call stage,finish,$(BUILD)/6_final.gds,$(BUILD)/5_route.odb flow/lse_slice/finish.tcl flow/gds.py $(SETUP) $(FLOW_LIB),\
+finish: eco
+	$(call stage,finish,$(BUILD)/6_final.gds,$(BUILD)/5_eco.odb flow/lse_slice/finish.tcl flow/gds.py $(SETUP) $(FLOW_LIB),\
 	  $(OPENROAD) flow/lse_slice/finish.tcl && klayout -zz -rd input_def=$(BUILD)/6_final.def -rd lef_files=$(KIT_LEFS) \
 	  -rd gds_files=$(KIT_GDS) -rd output_gds=$(BUILD)/6_final.gds -r flow/gds.py,$(LAYOUT_SETTINGS))
 

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later from the requirements and the plan alone. Each row below is a case that broke the plan as it then stood, with the fix that the specification now carries and the test or run that covers it. Bench runs are named by their plusargs (``design.json``). The protocol models are described in ``doc/protocol_check.rst``.
+The plan was reviewed before design work, and again later, each time from the requirements and the plan alone. Each row below is a case that broke the plan as it then stood, with the fix that the specification now carries and the test or run that covers it. Bench runs are named by their plusargs (``design.json``). The protocol models are described in *Protocol model check*.
 
 First review
 ------------

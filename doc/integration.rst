@@ -1,24 +1,26 @@
 Integration notes
 =================
 
-``lse_slice`` is delivered as a hard block for the chip's top level. These notes give what the chip team needs to place, connect, time and check it. The ports and their behaviour are in ``doc/interface.rst``.
+``lse_slice`` is delivered as a hard block for the chip's top level. These notes give what the chip team needs to place, connect, time and check it. The ports and their behaviour are in *Interface of lse_slice*.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the routed database into ``build/lse_slice/views/``:
+``make views`` builds the views from the final database into ``build/lse_slice/views/``; ``make finish`` writes the layout:
 
-====================================== ========================================================
-File                                   Content
-====================================== ========================================================
-``lse_slice.gds``                      layout, kit cells as instances, SRAMs as their abstracts
-``lse_slice.lef``                      abstract with pins, obstructions and the keep-out
-``lse_slice_SS.lib``                   timing model at SS, 0.63 V, 100 C
-``lse_slice_FF.lib``                   timing model at FF
-``lse_slice.v``                        final netlist
-``lse_slice_SS.spef``, ``_FF``         parasitics of the final layout
-``lse_slice.func.sdc``, ``.shift.sdc`` constraints of both modes
-====================================== ========================================================
+=================================== ==============================================================
+File                                Content
+=================================== ==============================================================
+``build/lse_slice/6_final.gds``     layout, kit cells from the kit's GDS, SRAMs as empty abstracts
+``lse_slice.lef``                   abstract with pins, obstructions and the keep-out
+``lse_slice_ss.lib``                timing model at SS, 0.63 V, 100 C
+``lse_slice_ff.lib``                timing model at FF
+``lse_slice.v``                     final netlist
+``lse_slice.spef``                  parasitics of the final layout, from the kit's extraction rules
+``lse_slice.func.sdc``              functional-mode constraints as the flow read them
+=================================== ==============================================================
+
+The ``shift``-mode constraints are ``constraints/lse_slice.shift.sdc``.
 
 Each timing model is written in an OpenROAD session with its corner alone, from an SDC without driving cells, so the fast model carries the fast clock to output and the clock port's own driver is not counted twice. The SRAM views in the kit are typical only, so every figure that rests on them is an estimate, and the block's own timing derates them by 10%.
 
@@ -71,4 +73,4 @@ Power
 
 The supplies are ``VDD`` and ``VSS``, with block pins on the M9 straps. The grid runs from M1 and M2 rails through M7 straps to M8 and M9 straps, 1.6 um wide on a 12.8 um pitch. Static IR drop is judged with each rail fed at points that model bumps on a 50 um pitch. The chip's own grid drop adds to the block's, so the block keeps its share of the 2.5% limit as low as it can and reports it in the sign-off run.
 
-Signals use M1 to M7. M8 and M9 carry power only.
+Signals use M2 to M7 and clocks M4 to M7. M8 and M9 carry power only.

@@ -1,7 +1,7 @@
 Interface of lse_slice
 ======================
 
-This note gives what is seen at the ports and registers of ``lse_slice``, enough to verify the block from outside. The frame layout, the cryptographic rules and every case where two requests meet on one resource are stated here. The reasons behind them are in the specification (``doc/spec.rst``).
+This note gives what is seen at the ports and registers of ``lse_slice``, enough to verify the block from outside. The frame layout, the cryptographic rules and every case where two requests meet on one resource are stated here. The reasons behind them are in the specification (*lse_slice specification*).
 
 Clocks and resets
 -----------------
@@ -306,4 +306,4 @@ scan_in  in  8     chain inputs
 scan_out out 8     chain outputs
 ======== === ===== ==================================
 
-In the ``shift`` mode both clocks run at 100 MHz from the tester with ``scan_en`` high. Each chain shifts on the rising edge. The kit's scan flip-flop has only an inverting output, so a chain delivers its input inverted when it has an odd number of flip-flops. ``doc/integration.rst`` lists each chain's length and polarity.
+In the ``shift`` mode both clocks run at 100 MHz from the tester with ``scan_en`` high. Each chain shifts on the rising edge. The kit's scan flip-flop has only an inverting output, so a chain delivers its input inverted when it has an odd number of flip-flops. *Integration notes* lists each chain's length and polarity.

@@ -1,7 +1,7 @@
 lse_slice specification
 =======================
 
-``lse_slice`` encrypts and authenticates memory flits for one share of a 400GbE port with AES-256-GCM, and drops replayed frames. Thirty-two slices share the port, with frames spread across them by peer. The block is one flat level on the ASAP7 kit at 1.0 GHz, built from the restricted cell list. The ports, registers and every externally visible rule are in ``doc/interface.rst``. This note gives the organisation behind them, the rates, memories, clocks and resets, the timing budget, the floorplan and the power grid.
+``lse_slice`` encrypts and authenticates memory flits for one share of a 400GbE port with AES-256-GCM, and drops replayed frames. Thirty-two slices share the port, with frames spread across them by peer. The block is one flat level on the ASAP7 kit at 1.0 GHz, built from the restricted cell list. The ports, registers and every externally visible rule are in *Interface of lse_slice*. This note gives the organisation behind them, the rates, memories, clocks and resets, the timing budget, the floorplan and the power grid.
 
 Units
 -----
@@ -138,7 +138,7 @@ Clock gates are placed in the RTL through ``lse_clock_gate``, which holds the ki
 Resets
 ------
 
-Both resets are synchronous inside the block. Each raw reset passes through a two-flop reset synchronizer of its own domain, and its status is carried into the other domain by ``lse_sync``. The rules of each reset alone, and their minimum length, are given in ``doc/interface.rst``. The minimum length is derived from the slowest path that a reset must clear:
+Both resets are synchronous inside the block. Each raw reset passes through a two-flop reset synchronizer of its own domain, and its status is carried into the other domain by ``lse_sync``. The rules of each reset alone, and their minimum length, are given in *Interface of lse_slice*. The minimum length is derived from the slowest path that a reset must clear:
 
 * two cycles of the own clock to pass the reset synchronizer,
 * one cycle for the clock-gate latch to open with the reset in its enable,
@@ -167,7 +167,7 @@ If placed timing misses by more than 5%, the round unit gets a third stage with 
 Floorplan
 ---------
 
-The outline is a rectangle with a 1.6:1 aspect, the long side north-south, at 52% utilization (standard cells, taps and macros over the core area) on the placed design of the frozen RTL. The first estimate was 8,900 um2 of cells with scan and 9,130 um2 of macros, a core of about 34,600 um2, 150 um wide and 240 um tall. The placed design of the full RTL needs 170 um by 272 um (``doc/floorplan_outline.rst``).
+The outline is a rectangle with a 1.6:1 aspect, the long side north-south, at 52% utilization (standard cells, taps and macros over the core area) on the placed design of the frozen RTL. The first estimate was 8,900 um2 of cells with scan and 9,130 um2 of macros, a core of about 34,600 um2, 150 um wide and 240 um tall. The placed design of the full RTL needs 170 um by 272 um (*Outline derivation*).
 
 ========== =============================================================================================================================================================================
 Region     Content

@@ -22,3 +22,16 @@ cts_h_170x272_func,4_2_cts_func,-264.3,-63756.1,8.1,,,,54.5,98793,uncommitted
 cts_h_170x272_shift,4_3_cts_shift,347.2,0.0,10.3,,,,54.5,98811,uncommitted
 route_h_170x272_global,5_1_global_route,-294.5,-80976.4,-19.6,0,,,54.5,98811,uncommitted
 route_h_170x272_repaired,5_2_global_route,-30.7,-54.6,4.5,0,,,54.6,99291,uncommitted
+route_h_170x272_detail,5_3_route (stopped: DRT-0255),,,,0,,,,99291,uncommitted
+place_i_170x272,3_place,-232.2,-61990.6,30.2,,,,51.8,88307,uncommitted
+cts_i_170x272_tree,4_1_cts_tree,-315.3,-120503.9,-146.4,,,,53.4,91598,uncommitted
+cts_i_170x272_func,4_2_cts_func,-5.3,-14.3,9.2,,,,54.6,98812,uncommitted
+cts_i_170x272_shift,4_3_cts_shift,467.6,0.0,10.1,,,,54.6,98830,uncommitted
+route_i_170x272_global,5_1_global_route,-81.0,-1961.1,-2.1,0,,,54.6,98830,uncommitted
+route_i_170x272_repaired,5_2_global_route,-0.5,-0.5,9.9,0,,,54.6,99175,uncommitted
+route_i_170x272_detail,5_3_route (stopped: SRAM clocks behind gates),,,,0,,,,99175,6153507
+cts_j_170x272_tree,4_1_cts_tree,-315.3,-119876.2,-146.4,,,,53.4,91598,c30c7c8
+cts_j_170x272_func,4_2_cts_func,-69.3,-787.3,9.2,,,,54.9,100673,c30c7c8
+cts_j_170x272_shift,4_3_cts_shift,464.9,0.0,10.1,,,,54.9,100691,c30c7c8
+route_j_170x272_global,5_1_global_route,-160.4,-5204.7,-31.2,0,,,54.9,100691,c30c7c8
+route_j_170x272_repaired,5_2_global_route,-17.8,-18.2,9.5,0,,,55.0,101196,c30c7c8

@@ -3,7 +3,7 @@ source flow/lib/kit.tcl
 source flow/lib/report.tcl
 
 set ::clock_tree_built 1
-open_stage $build_dir/5_route.odb {SS FF}
+open_stage $build_dir/5_eco.odb {SS FF}
 set_propagated_clock [all_clocks]
 
 # FILL
