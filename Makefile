@@ -19,7 +19,7 @@ SHIFT_SDC := constraints/$(DESIGN).shift.sdc
 SYNTH_SETTINGS := NUM_ROUND_UNITS=$(NUM_ROUND_UNITS) ABC_DELAY_PS=$(ABC_DELAY_PS)
 LAYOUT_SETTINGS := $(SYNTH_SETTINGS) DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT) SETUP_REPAIR_TNS=$(SETUP_REPAIR_TNS)
 
-.PHONY: all cells synth floorplan global-place place cts route eco finish views picture \
+.PHONY: all cells synth floorplan global-place place cts route eco finish views picture picture-routed \
         ci-flow check-floorplan check-floorplan-selftest cells-report check-cells-selftest clean
 
 all: finish views
@@ -115,6 +115,10 @@ views: finish
 picture: place
 	env PICTURE_DB=$(BUILD)/3_place.odb PICTURE_TSV=$(BUILD)/reports/3_place.tsv $(OPENROAD) flow/picture.tcl
 	klayout -zz -rd input_tsv=$(BUILD)/reports/3_place.tsv -rd output_png=runs/$(DESIGN)_placed.png -r flow/picture.py
+
+picture-routed: finish
+	klayout -zz -rd input_gds=$(BUILD)/6_final.gds -rd layer_file=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  -rd output_png=runs/$(DESIGN)_routed.png -r flow/picture_routed.py
 
 # CI: THROUGH GLOBAL PLACEMENT
 ci-flow: global-place
