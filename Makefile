@@ -82,14 +82,17 @@ cts: place
 	  $(OPENROAD) flow/lse_slice/clock.tcl && env CLOCK_PASS=shift $(OPENROAD) flow/lse_slice/clock.tcl,$(LAYOUT_SETTINGS))
 
 # ROUTING
+# ROUTE_END_ITER=1 stops the detailed router after its first iteration, and ECO_REPAIR=0 makes the
+# ECO stage report only; both count as inputs of their stages.
+export ROUTE_END_ITER ECO_REPAIR FLOW_THREADS
 route: cts
 	$(call stage,route,$(BUILD)/5_route.odb,$(BUILD)/4_cts.odb flow/lse_slice/route.tcl $(SETUP) $(FLOW_LIB) $(FUNC_SDC),\
-	  $(OPENROAD) flow/lse_slice/route.tcl && env ROUTE_PASS=detail $(OPENROAD) flow/lse_slice/route.tcl,$(LAYOUT_SETTINGS))
+	  $(OPENROAD) flow/lse_slice/route.tcl && env ROUTE_PASS=detail $(OPENROAD) flow/lse_slice/route.tcl,$(LAYOUT_SETTINGS) ROUTE_END_ITER=$(ROUTE_END_ITER))
 
 # ECO ON THE ROUTED DATABASE
 eco: route
 	$(call stage,eco,$(BUILD)/5_eco.odb,$(BUILD)/5_route.odb flow/lse_slice/eco.tcl $(SETUP) $(FLOW_LIB) $(FUNC_SDC),\
-	  $(OPENROAD) flow/lse_slice/eco.tcl,$(LAYOUT_SETTINGS))
+	  $(OPENROAD) flow/lse_slice/eco.tcl,$(LAYOUT_SETTINGS) ECO_REPAIR=$(ECO_REPAIR))
 	@cat $(BUILD)/reports/5_5_eco.metrics
 
 # FILL, FINAL DATABASE AND GDS

@@ -35,6 +35,14 @@ proc instance_states {block} {
 }
 set before [instance_states $block]
 
+# ECO_REPAIR=0 reports the routed timing and passes the database through, for a layout whose
+# routing is not clean yet: its router run would have to clear every marker of the whole block.
+if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0"} {
+  puts "eco: ECO_REPAIR=0, no repair"
+  write_db $build_dir/5_eco.odb
+  exit 0
+}
+
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 4 -skip_last_gasp

@@ -34,9 +34,16 @@ if {$pass eq "global"} {
 } else {
   # DETAILED ROUTE
   open_stage $build_dir/5_1_global_route.odb {SS FF}
+  # FLOW_THREADS gives the router more threads than the flow's eight; it repeats exactly at one count.
+  if {[info exists ::env(FLOW_THREADS)] && $::env(FLOW_THREADS) ne ""} {
+    set_thread_count $::env(FLOW_THREADS)
+  }
   set_propagated_clock [all_clocks]
   set_routing_layers -signal $signal_layers -clock $clock_layers
-  detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+  # ROUTE_END_ITER limits the router's iterations: a first full pass may stop dirty after the first
+  # (ROUTE_END_ITER=1) to reach the GDS and the sign-off run.
+  set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne "" ? $::env(ROUTE_END_ITER) : 64}]
+  detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -droute_end_iter $end_iter -verbose 1
   check_antennas -report_file $build_dir/reports/5_antenna.rpt
 
   report_stage 5_3_route
