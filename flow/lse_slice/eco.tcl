@@ -39,6 +39,7 @@ set before [instance_states $block]
 # routing is not clean yet: its router run would have to clear every marker of the whole block.
 if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0"} {
   puts "eco: ECO_REPAIR=0, no repair"
+  report_stage 5_5_eco
   write_db $build_dir/5_eco.odb
   exit 0
 }

@@ -6,39 +6,42 @@
 
 ## Targets and results
 
-The figures come from commit `8410fde` and the runs named beside them. Layout figures rest on placement or global-route parasitics and on the kit's typical-only SRAM views derated by 10%, so they are estimates until the sign-off run extracts the routed layout.
+Bench, coverage and mutant figures come from commit `8d1fd4c` (the RTL has not changed since `dd2adf0`). Layout figures come from run J (commit `c30c7c8` onward, `runs/runs.csv`) and rest on global-route parasitics and on the kit's typical-only SRAM views derated by 10%, so they are estimates until the sign-off run extracts a clean routed layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | sustained keystream, full duplex | at least 27,000 Mb/s | 27,453 Mb/s | bench `test=workload` |
 | uncontended verdict latency | at most 12 cycles | 9 cycles | bench `test=verdict` |
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 1.0 GHz, slack at least 0 | -30.7 ps WNS, -54.6 ps TNS after repair at global route | run h, `runs/runs.csv` |
-| hold | slack at least 0 | +4.5 ps at global route (SS) | run h |
-| AHB clock | 400 MHz | met with more than 800 ps to spare at placement | run h, placement report |
-| outline | rectangle, 1.6:1, long side north-south | 170 x 272 um | `doc/floorplan_outline.rst` |
-| utilization at RTL freeze | 52% | 51.4% at placement (RTL not frozen) | run g |
-| SLVT share | at most 35% of instances | 9.9% | CI, globally placed database |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 1.0 GHz, slack at least 0 | -17.8 ps WNS, -18.2 ps TNS after repair at global route | run J |
+| hold | slack at least 0 | +9.5 ps at global route (SS and FF in one session) | run J |
+| AHB clock | 400 MHz | met with more than 800 ps to spare at global route | run J |
+| routing | no overflow, no router marker | global route: no overflow; detailed route: ROUTE_MARKERS | run J |
+| outline | rectangle, 1.6:1, long side north-south | 170 x 272 um | *Outline derivation* |
+| utilization | 52% on the placed design of the frozen RTL | 51.8% at placement (RTL not frozen); 52% would be 169.6 x 271.4 um | run J |
+| SLVT share | at most 35% of instances | 8.2% after repair at global route | run J |
 | instances not on the cell list | 0 | 0 | CI, globally placed database |
-| scan | eight chains, within one flop | 2,164 and 2,165 flops (CI); on the tree database of an earlier run every bit shifted through | CI floorplan check, `make check-scan` |
-| keep-out, pin sides, macro orientation, layers | as specified | pass | `make check-floorplan` on the globally placed database |
-| bench coverage | 90% of lines and branches | 99.8% and 99.5% | signoff `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | pass (survivors listed in the run) | CI on `8410fde` |
-| synthesized size | about 50,000 cells | 86,040 cells at three round units | CI synthesis, `runs/synth_cells.txt` |
+| scan | eight chains, within one flop | 2,164 and 2,165 flops; every chain shifts a pattern (`make check-scan` on the tree database) | run J |
+| keep-out, pin sides, macro orientation, layers | as specified | pass | `make check-floorplan` on the placed database |
+| bench coverage | 90% of lines and branches | 99.8% and 99.7% | signoff `coverage`, CI |
+| mutants | 26 of 30, 14 of 20 in control | pass (survivors listed in the run) | CI |
+| gate-level runs, equivalence, RTL match, crossings, structure | pass | all pass on the tree database | signoff `--only` on `4_cts.odb` of run J |
+| DRC | clean | clean on the placed layout with its power grid (96 sampled windows); the routed layout is not yet judged | signoff `--only drc` on the global-route database |
+| synthesized size | about 50,000 cells | 86,133 cells at three round units | synthesis of run J |
 | static IR drop | at most 2.5% per rail | not yet run | |
-| DRC and LVS | clean | not yet run | |
+| LVS | clean | not yet run | |
 
 ## Status
 
-Closed: the specification and interface (`doc/`), the two Murphi protocol models (`make model`), the Python reference model, the whole RTL at full size with its own unit benches, the top-level bench (twelve runs, all passing), coverage and mutants, the restricted cell list and its report, the SDC of both modes, and the flow through global routing with a designed floorplan, power grid to M9, scan chains and clock tree. CI (`.ci/run`, 19 minutes on a clean clone of `8410fde`) runs the bench with mutants, the flow through global placement with its checks, `signoff run --early` and the floorplan and cell-list checks.
+Closed: the specification and interface (`doc/`), the two Murphi protocol models (`make model`), the Python reference model, the whole RTL at full size with its own unit benches, the top-level bench (twelve runs, all passing), coverage and mutants, the restricted cell list and its report, the SDC of both modes, the sign-off configuration (crossings, allowed structures, bump model of the power sources), and the flow through global routing with a designed floorplan, power grid to M9, scan chains and clock tree. CI (`.ci/run`, 20 minutes on a clean clone of `dab351f` with an empty HOME) runs the bench, coverage and mutants, the flow through global placement with its checks, `signoff run --early` and the floorplan and cell-list checks.
 
 Open:
 
-* The design is **not signed off**. Detailed routing, fill, the GDS, the hand-off views and the first whole `signoff run` have not been done, so routing, antenna, IR drop, DRC, LVS, extracted timing, gate-level simulation, equivalence and crossings are unmeasured.
-* Setup timing misses by 30.7 ps at global route (run h). The worst paths are listed in `runs/place_timing.rst`.
-* The synthesized size is 86,040 cells against about 50,000 planned. The specification gives the reasons (the 256-tag scoreboard and the replay entries in flip-flops, the receive buffer with its either-order merge, the counters and the per-peer acknowledgement state). The locked size limit of the sign-off configuration (100,000 cells) is met.
-* The RTL is not frozen yet.
+* The design is **not signed off**, and the whole `signoff run` has not been done. ROUTE_STATUS
+* Setup misses by 17.8 ps at global route on one SRAM write-data input whose path carries hold buffers, and the AHB outputs miss the slew limit (up to 355 ps against 320 ps at SS): they run from the register file to the north edge, since `u_regs` is not held in the north band. `make eco` repairs slew, setup and hold on the routed database once routing is clean.
+* The synthesized size is 86,133 cells against about 50,000 planned. The specification gives the reasons (the 256-tag scoreboard and the replay entries in flip-flops, the receive buffer with its either-order merge, the counters and the per-peer acknowledgement state). The locked size limit of the sign-off configuration (100,000 cells) is met.
+* The RTL is not frozen.
 * The locked IR configuration charges 3.0 mW to every 256x128 macro, while the requirements give 3.0 mW only to the round-key stores and 1.5 mW to the other macros. The locked figure is the more severe one and is kept.
-* Review findings V10 and V13 (`doc/design_review.rst`) are recorded without a fix.
+* Review findings V10 and V13 (*Design review*) are recorded without a fix.
 
 ## Layout of the repository
 
@@ -63,8 +66,9 @@ The project needs the tools installed on the build machine: Yosys (with `read_sl
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` |
-| `make ci` | `signoff run --only lock,design,bench`, the flow through global placement with its checks, `signoff run --early`, the floorplan and scan target check and the cell-list self-test |
-| `make place`, `make cts`, `make route`, `make finish`, `make views` | the flow stage by stage, each redone when its inputs change |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early`, the floorplan and scan target check and the cell-list self-test |
+| `make place`, `make cts`, `make route`, `make eco`, `make finish`, `make views` | the flow stage by stage, each redone when its inputs change; `ROUTE_END_ITER=N` limits the detailed router, `ECO_REPAIR=0` makes the ECO stage report only |
+| `make picture`, `make picture-routed` | the placement picture, and the routed picture from the GDS |
 | `make signoff` | the whole sign-off from a clean checkout, with the project's own checks |
 | `make model` | the Murphi models (outside CI) |
 | `make -f mk/model.mk model-test` | the reference model's tests |
