@@ -48,4 +48,10 @@ router markers                  37,068                 7,846
 elapsed time of the iteration   91 min (8 threads)     95 min (12 threads)
 =============================== ====================== ======================
 
-The routed database of this pass (``5_route.odb``, ``ROUTE_END_ITER=1``) is the input of the ECO, fill, GDS and sign-off stages of the next pass; its routing is not clean and its timing has not been extracted yet.
+Extracted from this routed database with the kit's rules, one SPEF read for each corner (``make eco ECO_REPAIR=0``, no repair), timing reads::
+
+    5_4_eco_before: setup_wns_ps -85.9  setup_tns_ps -445.0  hold_wns_ps -3.9
+    u_replay.u_buffer_lo.u_ram/wd_in[95] (fakeram_256x128) 1420.73 1506.64  -85.92 (VIOLATED)
+    u_replay.u_read_tags.bank_hit[3]_reg/D (SDFHx1_ASAP7_75t_L) 1405.00 1434.47  -29.47 (VIOLATED)
+
+against -17.8 ps at global route. The wires of a dirty route are not final, so these figures only show where the ECO starts: the SRAM write data and the read-tag bank hits, both named before at placement.

@@ -36,3 +36,4 @@ cts_j_170x272_shift,4_3_cts_shift,464.9,0.0,10.1,,,,54.9,100691,c30c7c8
 route_j_170x272_global,5_1_global_route,-160.4,-5204.7,-31.2,0,,,54.9,100691,c30c7c8
 route_j_170x272_repaired,5_2_global_route,-17.8,-18.2,9.5,0,,,55.0,101196,c30c7c8
 route_j_170x272_detail,5_3_route (2 iterations: ROUTE_END_ITER=1),,,,0,7846,,55.0,101196,a0e1dda
+eco_j_170x272_report,5_4_eco (extracted; routing not clean),-85.9,-445.0,-3.9,0,7846,,55.0,101196,e61383e

@@ -12,8 +12,8 @@ Bench, coverage and mutant figures come from commit `8d1fd4c` (the RTL has not c
 |---|---|---|---|
 | sustained keystream, full duplex | at least 27,000 Mb/s | 27,453 Mb/s | bench `test=workload` |
 | uncontended verdict latency | at most 12 cycles | 9 cycles | bench `test=verdict` |
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 1.0 GHz, slack at least 0 | -17.8 ps WNS, -18.2 ps TNS after repair at global route | run J |
-| hold | slack at least 0 | +9.5 ps at global route (SS and FF in one session) | run J |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 1.0 GHz, slack at least 0 | -17.8 ps WNS, -18.2 ps TNS after repair at global route; -85.9 ps WNS, -445.0 ps TNS extracted from the routed layout (7,846 router markers, no ECO) | run J |
+| hold | slack at least 0 | +9.5 ps at global route, -3.9 ps extracted from the routed layout (SS and FF in one session) | run J |
 | AHB clock | 400 MHz | met with more than 800 ps to spare at global route | run J |
 | routing | no overflow, no router marker | global route: no overflow; detailed route stopped after two iterations with 7,846 router markers | run J |
 | outline | rectangle, 1.6:1, long side north-south | 170 x 272 um | *Outline derivation* |
@@ -36,7 +36,7 @@ Closed: the specification and interface (`doc/`), the two Murphi protocol models
 
 Open:
 
-* The design is **not signed off**, and the whole `signoff run` has not been done. Detailed routing of run J was stopped after its second iteration with 7,846 router markers, mostly end-of-line keep-out, spacing and shorts on M2 and M3 (`runs/route_first_pass.rst`), so fill, the GDS, the views, extracted timing, power, IR drop, DRC and LVS of the routed layout are unmeasured.
+* The design is **not signed off**, and the whole `signoff run` has not been done. Detailed routing of run J was stopped after its second iteration with 7,846 router markers, mostly end-of-line keep-out, spacing and shorts on M2 and M3 (`runs/route_first_pass.rst`), so the views, power, IR drop, DRC and LVS of the routed layout are unmeasured, and its extracted timing (`make eco ECO_REPAIR=0`: -85.9 ps WNS at two SRAM write-data inputs and the read-tag bank hits, -3.9 ps hold) is not yet repaired.
 * Setup misses by 17.8 ps at global route on one SRAM write-data input whose path carries hold buffers, and the AHB outputs miss the slew limit (up to 355 ps against 320 ps at SS): they run from the register file to the north edge, since `u_regs` is not held in the north band. `make eco` repairs slew, setup and hold on the routed database once routing is clean.
 * The synthesized size is 86,133 cells against about 50,000 planned. The specification gives the reasons (the 256-tag scoreboard and the replay entries in flip-flops, the receive buffer with its either-order merge, the counters and the per-peer acknowledgement state). The locked size limit of the sign-off configuration (100,000 cells) is met.
 * The RTL is not frozen.
