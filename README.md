@@ -2,7 +2,9 @@
 
 `lse_slice` is the AES-256-GCM link-security slice of a memory-over-Ethernet tunnel. It packs 64-byte memory flits into fixed 288-byte frames, encrypts and tags them, holds each frame until the peer acknowledges it, and on receive decrypts, authenticates, checks the anti-replay window and delivers the flits in order. Thirty-two slices share one 400GbE port. The block is built on the ASAP7 kit at 1.0 GHz from a restricted cell list, with three AES round units in a keystream ring and seven SRAMs.
 
-![placed lse_slice](runs/lse_slice_placed.png)
+![routed lse_slice, M2 to M7 (run J, two router iterations, not clean)](runs/lse_slice_routed.png)
+
+The routed layout of run J after two detailed-router iterations (7,846 markers left): M2 blue, M3 green, M4 orange, M5 violet, M6 pink, M7 grey (with the M7 power straps). The SRAMs are abstracts and show only as their names. The placement by unit is in `runs/lse_slice_placed.png`.
 
 ## Targets and results
 
@@ -36,7 +38,7 @@ Closed: the specification and interface (`doc/`), the two Murphi protocol models
 
 Open:
 
-* The design is **not signed off**, and the whole `signoff run` has not been done. Detailed routing of run J was stopped after its second iteration with 7,846 router markers, mostly end-of-line keep-out, spacing and shorts on M2 and M3 (`runs/route_first_pass.rst`), so the views, power, IR drop, DRC and LVS of the routed layout are unmeasured, and its extracted timing (`make eco ECO_REPAIR=0`: -85.9 ps WNS at two SRAM write-data inputs and the read-tag bank hits, -3.9 ps hold) is not yet repaired.
+* The design is **not signed off**, and the whole `signoff run` has not been done. Detailed routing of run J was stopped after its second iteration with 7,846 router markers, mostly end-of-line keep-out, spacing and shorts on M2 and M3 (`runs/route_first_pass.rst`), so the hand-off views, power, IR drop, DRC and LVS of the routed layout are unmeasured (fill and the GDS were written from it), and its extracted timing (`make eco ECO_REPAIR=0`: -85.9 ps WNS at two SRAM write-data inputs and the read-tag bank hits, -3.9 ps hold) is not yet repaired.
 * Setup misses by 17.8 ps at global route on one SRAM write-data input whose path carries hold buffers, and the AHB outputs miss the slew limit (up to 355 ps against 320 ps at SS): they run from the register file to the north edge, since `u_regs` is not held in the north band. `make eco` repairs slew, setup and hold on the routed database once routing is clean.
 * The synthesized size is 86,133 cells against about 50,000 planned. The specification gives the reasons (the 256-tag scoreboard and the replay entries in flip-flops, the receive buffer with its either-order merge, the counters and the per-peer acknowledgement state). The locked size limit of the sign-off configuration (100,000 cells) is met.
 * The RTL is not frozen.
