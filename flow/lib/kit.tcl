@@ -35,10 +35,17 @@ proc dont_use_list {} {
 }
 
 # Open a stage's database with the kit, the cell list, wire parasitics and a mode's SDC.
+# PLACEMENT PADDING
+# Cells abutting each other left the detailed router too little room for pin access on M2 (end-of-line
+# keep-out markers first): every cell keeps one site free on each side, in global and detailed placement.
+set place_padding_sites 1
+
 proc open_stage {db corners {sdc ""}} {
-  global sdc_func
+  global sdc_func place_padding_sites
   set_thread_count 8
   read_db $db
+  # The padding is no part of the database: each stage that legalises sets it again.
+  set_placement_padding -global -left $place_padding_sites -right $place_padding_sites
   read_kit_libs $corners
   dont_use_list
   set_kit_rc

@@ -69,6 +69,40 @@ proc nearest_leaf_net {root x y} {
   return $best
 }
 
+# The buffer driving a net, if a buffer drives it.
+proc net_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc buffer_input_net {buffer} {
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} { return [$iterm getNet] }
+  }
+  return "NULL"
+}
+
+proc buffer_output_arrival {buffer} {
+  return [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]
+}
+
+# Median late arrival at the clock pins of a clock's registers (the SRAMs left out).
+proc register_clock_arrival {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} { lappend arrivals $arrival }
+  }
+  if {[llength $arrivals] == 0} { error "clock: no register of $clock has an arrival" }
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
 if {$pass eq "tree"} {
   open_stage $build_dir/3_place.odb {SS FF}
 
@@ -91,11 +125,56 @@ if {$pass eq "tree"} {
   clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers -sink_clustering_enable \
     -repair_clock_nets -dont_use_dummy_load
 
+  # Hung on a leaf's net with a long wire, an SRAM clock pin (25 fF) arrived 85 ps after that leaf's
+  # registers, with a slew near 200 ps, and the SRAM's 50 ps hold then took five to seven hold
+  # buffers on each of its inputs (9,510 hold buffers in all, the most crowded places of the detailed
+  # route). Each SRAM now gets a buffer of its own beside its clock pin, driven from the tree net,
+  # on the way up from the nearest leaf, whose buffer arrives early enough for the SRAM to be clocked
+  # with the median register of its clock.
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set sram_buffer_delay 25.0
+  # Timing is read for every SRAM before the first buffer goes in: an inserted buffer leaves the
+  # parasitics stale (EST-0104) until they are estimated again.
   foreach sram [sram_instances] {
     lassign [$sram getLocation] x y
     set net [nearest_leaf_net $clock_root($sram) $x $y]
-    $clock_pin($sram) connect $net
-    puts "clock: [$sram getName] on [$net getName], a leaf of [$clock_root($sram) getName]"
+    set clock [get_property [get_pins [[net_buffer $net] getName]/Y] clocks]
+    set target [register_clock_arrival $clock]
+    set tree [tree_nets $clock_root($sram)]
+    while {[buffer_output_arrival [net_buffer $net]] + $sram_buffer_delay > $target} {
+      set parent [buffer_input_net [net_buffer $net]]
+      if {$parent eq "NULL" || [lsearch -exact $tree $parent] < 0 || [net_buffer $parent] eq ""} break
+      set net $parent
+    }
+    set sram_net($sram) $net
+    puts [format "clock: %s behind %s, a tree net of %s (buffer arrival %.1f ps, registers' median %.1f ps)" \
+      [$sram getName] [$net getName] [$clock_root($sram) getName] \
+      [buffer_output_arrival [net_buffer $net]] $target]
+  }
+  # The buffers go in through the database: the resizer's insert_buffer stops on the estimated
+  # parasitics here (EST-0104).
+  set sram_index 0
+  set block [ord::get_db_block]
+  set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  foreach sram [sram_instances] {
+    set pin_box [$clock_pin($sram) getBBox]
+    set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$sram_index]
+    set buffer_net [odb::dbNet_create $block clknet_sram_$sram_index]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $sram_net($sram)
+    [$buffer findITerm Y] connect $buffer_net
+    $clock_pin($sram) connect $buffer_net
+    $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    incr sram_index
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  foreach sram [sram_instances] {
+    set pin [get_pins [$sram getName]/clk]
+    puts [format "clock: %s clock pin arrival %.1f ps, slew %.1f ps" [$sram getName] \
+      [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
   }
 
   # SCAN ORDER ALONG THE TREE

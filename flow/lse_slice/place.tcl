@@ -8,7 +8,8 @@ set global_only [expr {[info exists ::env(PLACE_GLOBAL_ONLY)] && $::env(PLACE_GL
 
 # FIRST GLOBAL PLACEMENT
 # Wire length only, to give the flops a location for stitching.
-global_placement -skip_io -density $place_density
+global_placement -skip_io -density $place_density \
+  -pad_left $place_padding_sites -pad_right $place_padding_sites
 
 # SCAN CHAINS
 scan_stitch $scan_chains clk_core clk_ahb DLLx1_ASAP7_75t_L 10000
@@ -20,7 +21,8 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_i
 global_connect
 
 # TIMING-DRIVEN GLOBAL PLACEMENT
-global_placement -skip_io -timing_driven -routability_driven -density $place_density
+global_placement -skip_io -timing_driven -routability_driven -density $place_density \
+  -pad_left $place_padding_sites -pad_right $place_padding_sites
 if {$global_only} {
   estimate_parasitics -placement
   report_stage 3_1_place_gp
