@@ -35,6 +35,22 @@ proc instance_states {block} {
 }
 set before [instance_states $block]
 
+# Every net as it stands: its instance pins. Buffer removal, gate cloning and pin swaps move pins
+# between nets without adding or resizing a cell, so each net whose pins changed is routed again.
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set pins_before [net_pins $block]
+
 # ECO_REPAIR=0 reports the routed timing and passes the database through, for a layout whose
 # routing is not clean yet: its router run would have to clear every marker of the whole block.
 if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0"} {
@@ -51,15 +67,17 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Only the cells that repair added or resized are legalised.
 set changed {}
+set changed_names [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     lappend changed $inst
+    dict set changed_names $name 1
   }
 }
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -72,7 +90,7 @@ set nets [dict create]
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set touched [expr {[lsearch -exact $changed $inst] >= 0}]
+  set touched [dict exists $changed_names $name]
   if {!$touched && [lrange [dict get $before $name] 1 2] ne [$inst getLocation]} {
     set touched 1
     incr moved
@@ -83,8 +101,16 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
   }
 }
+set rewired 0
+dict for {name names} [net_pins $block] {
+  if {[dict exists $nets $name]} continue
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $names} {
+    dict set nets $name [$block findNet $name]
+    incr rewired
+  }
+}
 set removed [expr {[dict size $before] - ([llength [$block getInsts]] - [llength $changed])}]
-puts "eco: [llength $changed] cells added or resized, $moved moved, $removed removed, [dict size $nets] nets rerouted"
+puts "eco: [llength $changed] cells added or resized, $moved moved, $removed removed, $rewired more nets with pins changed, [dict size $nets] nets rerouted"
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
