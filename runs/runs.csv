@@ -37,3 +37,9 @@ route_j_170x272_global,5_1_global_route,-160.4,-5204.7,-31.2,0,,,54.9,100691,c30
 route_j_170x272_repaired,5_2_global_route,-17.8,-18.2,9.5,0,,,55.0,101196,c30c7c8
 route_j_170x272_detail,5_3_route (2 iterations: ROUTE_END_ITER=1),,,,0,7846,,55.0,101196,a0e1dda
 eco_j_170x272_report,5_4_eco (extracted; routing not clean),-85.9,-445.0,-3.9,0,7846,,55.0,101196,e61383e
+place_k_170x272,3_place,-346.3,-124555.6,26.6,,,,51.8,88306,0bfb80f
+cts_k_170x272_tree,4_1_cts_tree,-457.8,-244435.1,-91.4,,,,53.4,91644,0bfb80f
+cts_k_170x272_func,4_2_cts_func,-87.0,-1238.6,8.6,,,,54.4,97400,0bfb80f
+cts_k_170x272_shift,4_3_cts_shift,388.5,0.0,10.3,,,,54.4,97427,0bfb80f
+route_k_170x272_global,5_1_global_route,-123.1,-15176.0,-2.8,0,,,54.4,97427,0bfb80f
+route_k_170x272_repaired,5_2_global_route,-14.4,-18.8,4.7,0,,,54.4,97740,0bfb80f

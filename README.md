@@ -8,19 +8,19 @@ The routed layout of run J after two detailed-router iterations (7,846 markers l
 
 ## Targets and results
 
-Bench, coverage and mutant figures come from commit `8d1fd4c` (the RTL has not changed since `dd2adf0`). Layout figures come from run J (commit `c30c7c8` onward, `runs/runs.csv`) and rest on global-route parasitics and on the kit's typical-only SRAM views derated by 10%, so they are estimates until the sign-off run extracts a clean routed layout.
+Bench, coverage and mutant figures come from commit `8d1fd4c` (the RTL has not changed since `dd2adf0`). Layout figures come from run K (commit `0bfb80f`: SRAM clock buffers and cell padding, `runs/route_marker_map.rst`) unless the row names run J (commit `c30c7c8`), and are listed in `runs/runs.csv`. They rest on global-route parasitics and on the kit's typical-only SRAM views derated by 10%, so they are estimates until the sign-off run extracts a clean routed layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | sustained keystream, full duplex | at least 27,000 Mb/s | 27,453 Mb/s | bench `test=workload` |
 | uncontended verdict latency | at most 12 cycles | 9 cycles | bench `test=verdict` |
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 1.0 GHz, slack at least 0 | -17.8 ps WNS, -18.2 ps TNS after repair at global route; -85.9 ps WNS, -445.0 ps TNS extracted from the routed layout (7,846 router markers, no ECO) | run J |
-| hold | slack at least 0 | +9.5 ps at global route, -3.9 ps extracted from the routed layout (SS and FF in one session) | run J |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 1.0 GHz, slack at least 0 | -14.4 ps WNS, -18.8 ps TNS after repair at global route (run J: -17.8 ps; extracted from run J's dirty routed layout -85.9 ps) | run K |
+| hold | slack at least 0 | +4.7 ps at global route (SS and FF in one session) | run K |
 | AHB clock | 400 MHz | met with more than 800 ps to spare at global route | run J |
-| routing | no overflow, no router marker | global route: no overflow; detailed route stopped after two iterations with 7,846 router markers | run J |
+| routing | no overflow, no router marker | global route: no overflow; detailed route: 31,039, 4,351, 3,001, 127, 33, 7, 6 markers after iterations 0 to 7 (run J: 7,846 after two); still running at the last update | run K |
 | outline | rectangle, 1.6:1, long side north-south | 170 x 272 um | *Outline derivation* |
-| utilization | 52% on the placed design of the frozen RTL | 51.8% at placement (RTL not frozen); 52% would be 169.6 x 271.4 um | run J |
-| SLVT share | at most 35% of instances | 8.2% after repair at global route | run J |
+| utilization | 52% on the placed design of the frozen RTL | 51.8% at placement (RTL not frozen); 52% would be 169.6 x 271.4 um | runs J and K |
+| SLVT share | at most 35% of instances | 9.1% after repair at global route | run K |
 | instances not on the cell list | 0 | 0 | CI, globally placed database |
 | scan | eight chains, within one flop | 2,164 and 2,165 flops; every chain shifts a pattern (`make check-scan` on the tree database) | run J |
 | keep-out, pin sides, macro orientation, layers | as specified | pass | `make check-floorplan` on the placed database |
@@ -38,8 +38,9 @@ Closed: the specification and interface (`doc/`), the two Murphi protocol models
 
 Open:
 
-* The design is **not signed off**, and the whole `signoff run` has not been done. Detailed routing of run J was stopped after its second iteration with 7,846 router markers, mostly end-of-line keep-out, spacing and shorts on M2 and M3 (`runs/route_first_pass.rst`), so the hand-off views, power, IR drop, DRC and LVS of the routed layout are unmeasured (fill and the GDS were written from it), and its extracted timing (`make eco ECO_REPAIR=0`: -85.9 ps WNS at two SRAM write-data inputs and the read-tag bank hits, -3.9 ps hold) is not yet repaired.
-* Setup misses by 17.8 ps at global route on one SRAM write-data input whose path carries hold buffers, and the AHB outputs miss the slew limit (up to 355 ps against 320 ps at SS): they run from the register file to the north edge, since `u_regs` is not held in the north band. `make eco` repairs slew, setup and hold on the routed database once routing is clean.
+* The design is **not signed off**, and the whole `signoff run` has not been done. Run K's detailed route (`runs/route_marker_map.rst`) came down to six metal-spacing markers on M3 after eight iterations and was still running its last passes when this was written, so the routed database, its extracted timing, the ECO with repair, the hand-off views, power, IR drop, DRC and LVS of the routed layout are unmeasured for run K. The routed picture above is still run J's.
+* Run J's marker map showed the cause of its slow, dirty routing: 9,510 hold buffers, most of them ahead of SRAM inputs, because each SRAM clock pin hung at the far end of a leaf wire (87 ps late, 197 ps slew). Run K drives each SRAM clock pin from a buffer of its own and keeps a site free beside every cell: 6,047 hold buffers, densest 10 um square 0.77 (from 0.95).
+* The AHB outputs missed the slew limit at global route in run J (up to 355 ps against 320 ps at SS): they run from the register file to the north edge, since `u_regs` is not held in the north band. `make eco` repairs slew, setup and hold on the routed database; it has run on run J's routed layout only as a report.
 * The synthesized size is 86,133 cells against about 50,000 planned. The specification gives the reasons (the 256-tag scoreboard and the replay entries in flip-flops, the receive buffer with its either-order merge, the counters and the per-peer acknowledgement state). The locked size limit of the sign-off configuration (100,000 cells) is met.
 * The RTL is not frozen.
 * The locked IR configuration charges 3.0 mW to every 256x128 macro, while the requirements give 3.0 mW only to the round-key stores and 1.5 mW to the other macros. The locked figure is the more severe one and is kept.
