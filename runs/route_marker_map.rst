@@ -100,6 +100,31 @@ iteration   run J markers  run K markers  run K time
 2           (stopped)      3,001          50 min
 3                          127            31 min
 4 to 7                     33, 7, 6, 6    7, 1, 1, 1 min
+8                          0              17 min
 =========== ============== ============== ================
 
-Iterations 0 to 2 take up every wire (the router's strategy), so they cost the same whatever the count; from iteration 3 on only the places with markers are routed again. Six metal-spacing markers on M3 were left after iteration 7, when the router changed to its "stubborn tiles" passes, which took over ten minutes each.
+Iterations 0 to 2 take up every wire (the router's strategy), so they cost the same whatever the count; from iteration 3 on only the places with markers are routed again. Six metal-spacing markers on M3 were left after iteration 7; the router's first "stubborn tiles" pass (iteration 8, 17 minutes) cleared them::
+
+    [INFO DRT-0195] Start 8th stubborn tiles iteration.
+        Completing 100% with 0 violations.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 51:10:58, elapsed time = 03:59:26, memory = 39329.23 (MB), peak = 43747.29 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+
+The whole route stage (global route, repair, detailed route) took 4 h 12 min (``route: done in 15114 s``), the detailed router 3 h 59 min on fourteen threads with a peak of 43.7 GB of the machine's 47 GB. No marker is left and the router's antenna check finds nothing.
+
+Extracted timing of run K before repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco ECO_REPAIR=0`` extracts the routed layout with the kit's rules, reads the SPEF for each corner (SS and FF in one session) and repairs nothing::
+
+    stage 5_4_eco_before
+    setup_wns_ps -17.8
+    setup_tns_ps -142.5
+    hold_wns_ps -0.6
+    u_sequence.u_rx_capture_gate.u_icg/ENA (ICGx2_ASAP7_75t_R) 1148.55 1166.39  -17.84 (VIOLATED)
+    u_replay.u_read_tags.bank_hit[13]_reg/D (SDFHx1_ASAP7_75t_L) 1459.56 1476.27  -16.70 (VIOLATED)
+    u_replay.u_read_tags.g_tag[133].u_gate.u_icg/ENA (ICGx2_ASAP7_75t_R) 1228.29 1244.27  -15.97 (VIOLATED)
+
+Run J's dirty layout read -85.9 ps, -445.0 ps and -3.9 ps the same way; its worst path, the replay buffer's write data behind hold buffers, is no longer among the misses. The ECO with repair was not run on this layout before the sign-off run, so that the whole run could be made on the routed layout as it stands.

@@ -43,3 +43,5 @@ cts_k_170x272_func,4_2_cts_func,-87.0,-1238.6,8.6,,,,54.4,97400,0bfb80f
 cts_k_170x272_shift,4_3_cts_shift,388.5,0.0,10.3,,,,54.4,97427,0bfb80f
 route_k_170x272_global,5_1_global_route,-123.1,-15176.0,-2.8,0,,,54.4,97427,0bfb80f
 route_k_170x272_repaired,5_2_global_route,-14.4,-18.8,4.7,0,,,54.4,97740,0bfb80f
+route_k_170x272_detail,5_3_route (9 iterations),,,,0,0,,54.4,97740,0bfb80f
+eco_k_170x272_report,5_4_eco (extracted; no repair),-17.8,-142.5,-0.6,0,0,,54.4,97740,246311f

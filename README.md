@@ -2,9 +2,9 @@
 
 `lse_slice` is the AES-256-GCM link-security slice of a memory-over-Ethernet tunnel. It packs 64-byte memory flits into fixed 288-byte frames, encrypts and tags them, holds each frame until the peer acknowledges it, and on receive decrypts, authenticates, checks the anti-replay window and delivers the flits in order. Thirty-two slices share one 400GbE port. The block is built on the ASAP7 kit at 1.0 GHz from a restricted cell list, with three AES round units in a keystream ring and seven SRAMs.
 
-![routed lse_slice, M2 to M7 (run J, two router iterations, not clean)](runs/lse_slice_routed.png)
+![routed lse_slice, M2 to M7 (run K, no router marker)](runs/lse_slice_routed.png)
 
-The routed layout of run J after two detailed-router iterations (7,846 markers left): M2 blue, M3 green, M4 orange, M5 violet, M6 pink, M7 grey (with the M7 power straps). The SRAMs are abstracts and show only as their names. The placement by unit is in `runs/lse_slice_placed.png`.
+The routed layout of run K (no router marker left, fill in place, before any ECO repair): M2 blue, M3 green, M4 orange, M5 violet, M6 pink, M7 grey (with the M7 power straps). The SRAMs are abstracts and show only as their names. The placement by unit is in `runs/lse_slice_placed.png`.
 
 ## Targets and results
 
@@ -14,10 +14,10 @@ Bench, coverage and mutant figures come from commit `8d1fd4c` (the RTL has not c
 |---|---|---|---|
 | sustained keystream, full duplex | at least 27,000 Mb/s | 27,453 Mb/s | bench `test=workload` |
 | uncontended verdict latency | at most 12 cycles | 9 cycles | bench `test=verdict` |
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 1.0 GHz, slack at least 0 | -14.4 ps WNS, -18.8 ps TNS after repair at global route (run J: -17.8 ps; extracted from run J's dirty routed layout -85.9 ps) | run K |
-| hold | slack at least 0 | +4.7 ps at global route (SS and FF in one session) | run K |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 1.0 GHz, slack at least 0 | -17.8 ps WNS, -142.5 ps TNS extracted from the clean routed layout before any ECO repair (`make eco ECO_REPAIR=0`); -14.4 ps at global route | run K |
+| hold | slack at least 0 | -0.6 ps extracted before ECO repair, +4.7 ps at global route (SS and FF in one session) | run K |
 | AHB clock | 400 MHz | met with more than 800 ps to spare at global route | run J |
-| routing | no overflow, no router marker | global route: no overflow; detailed route: 31,039, 4,351, 3,001, 127, 33, 7, 6 markers after iterations 0 to 7 (run J: 7,846 after two); still running at the last update | run K |
+| routing | no overflow, no router marker | global route: no overflow; detailed route: 0 markers after nine iterations (31,039 after the first; run J: 7,846 after two), no antenna violation | run K |
 | outline | rectangle, 1.6:1, long side north-south | 170 x 272 um | *Outline derivation* |
 | utilization | 52% on the placed design of the frozen RTL | 51.8% at placement (RTL not frozen); 52% would be 169.6 x 271.4 um | runs J and K |
 | SLVT share | at most 35% of instances | 9.1% after repair at global route | run K |
@@ -38,7 +38,7 @@ Closed: the specification and interface (`doc/`), the two Murphi protocol models
 
 Open:
 
-* The design is **not signed off**, and the whole `signoff run` has not been done. Run K's detailed route (`runs/route_marker_map.rst`) came down to six metal-spacing markers on M3 after eight iterations and was still running its last passes when this was written, so the routed database, its extracted timing, the ECO with repair, the hand-off views, power, IR drop, DRC and LVS of the routed layout are unmeasured for run K. The routed picture above is still run J's.
+* The design is **not signed off**, and the whole `signoff run` has not been done. Run K's detailed route (`runs/route_marker_map.rst`) came down to six metal-spacing markers on M3 after eight iterations and was still running its last passes when this was written, so the routed database, its extracted timing, the ECO with repair, the hand-off views, power, IR drop, DRC and LVS of the routed layout are unmeasured for run K.
 * Run J's marker map showed the cause of its slow, dirty routing: 9,510 hold buffers, most of them ahead of SRAM inputs, because each SRAM clock pin hung at the far end of a leaf wire (87 ps late, 197 ps slew). Run K drives each SRAM clock pin from a buffer of its own and keeps a site free beside every cell: 6,047 hold buffers, densest 10 um square 0.77 (from 0.95).
 * The AHB outputs missed the slew limit at global route in run J (up to 355 ps against 320 ps at SS): they run from the register file to the north edge, since `u_regs` is not held in the north band. `make eco` repairs slew, setup and hold on the routed database; it has run on run J's routed layout only as a report.
 * The synthesized size is 86,133 cells against about 50,000 planned. The specification gives the reasons (the 256-tag scoreboard and the replay entries in flip-flops, the receive buffer with its either-order merge, the counters and the per-peer acknowledgement state). The locked size limit of the sign-off configuration (100,000 cells) is met.
