@@ -38,13 +38,30 @@ Closed: the specification and interface (`doc/`), the two Murphi protocol models
 
 Open:
 
-* The design is **not signed off**, and the whole `signoff run` has not been done. Run K's detailed route (`runs/route_marker_map.rst`) came down to six metal-spacing markers on M3 after eight iterations and was still running its last passes when this was written, so the routed database, its extracted timing, the ECO with repair, the hand-off views, power, IR drop, DRC and LVS of the routed layout are unmeasured for run K.
+* The design is **not signed off**. The whole `signoff run` was started on run K's routed layout as it stands, before any ECO repair, and had not ended when these figures were written (*Sign-off run* below); each miss it had printed is in `signoff/pending` with its figure. The ECO with repair (`make eco`) has not yet run on a clean routed layout.
 * Run J's marker map showed the cause of its slow, dirty routing: 9,510 hold buffers, most of them ahead of SRAM inputs, because each SRAM clock pin hung at the far end of a leaf wire (87 ps late, 197 ps slew). Run K drives each SRAM clock pin from a buffer of its own and keeps a site free beside every cell: 6,047 hold buffers, densest 10 um square 0.77 (from 0.95).
 * The AHB outputs missed the slew limit at global route in run J (up to 355 ps against 320 ps at SS): they run from the register file to the north edge, since `u_regs` is not held in the north band. `make eco` repairs slew, setup and hold on the routed database; it has run on run J's routed layout only as a report.
 * The synthesized size is 86,133 cells against about 50,000 planned. The specification gives the reasons (the 256-tag scoreboard and the replay entries in flip-flops, the receive buffer with its either-order merge, the counters and the per-peer acknowledgement state). The locked size limit of the sign-off configuration (100,000 cells) is met.
 * The RTL is not frozen.
 * The locked IR configuration charges 3.0 mW to every 256x128 macro, while the requirements give 3.0 mW only to the round-key stores and 1.5 mW to the other macros. The locked figure is the more severe one and is kept.
 * Review findings V10 and V13 (*Design review*) are recorded without a fix.
+
+## Sign-off run
+
+`signoff run signoff/lse_slice.toml -j 8 --record` was started on run K's routed layout (commit `ef96bee` flow, `make eco ECO_REPAIR=0`, no repair) and was still running its routing, gate-level, RTL-match, mutant and IR checks when these figures were written, so it has no verdict yet and `runs/signoff.csv` is not written. The checks it had printed:
+
+| Check | Result | Figure |
+|---|---|---|
+| lock, design, size, placement, structure, grid, crossings, equiv, bench, coverage, macros, parasitics, corners, power, exceptions, constrained, sdc | pass | equiv 6/6, bench 16/16, coverage 3/3, crossings 8/8 |
+| slack | fail | setup -17.8 ps func SS (18 endpoints); hold -0.6 ps func FF (1); hold -203.1 ps shift SS (43 endpoints, u_regs held address to request) |
+| electrical | fail | slew 477 ps at AHB output buffers (limit 320), 377 ps at clock-gate scan-enable pins; one pin 23.9 fF (23.04) |
+| clocks | fail | port-register skew 78.4 ps at SS (limit 50); scan_lockup_7/CLK slew 237 ps (limit 60) |
+| drc | fail | 15 M2 items of the database missing from the GDS; V1.M2.EN.2 24,609, M3.S.6 1,706, M2.S.6 271, V1.S.3 7 markers on 96 of 476 windows |
+| lvs | fail | the same 15 M2 items missing from the GDS |
+| antenna | N/A | the kit has no antenna rules (the router's own check: 0) |
+| rebuilt, frozen | N/A | nothing listed |
+
+The project's own checks (`make signoff-own`, same layout): the four-state reset run passes (and fails on its bad case), every scan chain shifts (8 chains, 2,164 and 2,165 flops), the cell report passes (0 unlisted, SLVT 9.1%), and the floorplan check fails on utilization only: 54.4% of the core on the final database against 52% within 2 points (51.8% on the placed database, where the specification measures it). The SDC sets no clock transition limit, so there is no clock-pin slew check of the project's own; signoff's `clocks` and `electrical` checks judge the Liberty and locked limits.
 
 ## Layout of the repository
 
