@@ -48,11 +48,11 @@ Open:
 
 ## Sign-off run
 
-`signoff run signoff/lse_slice.toml -j 8 --record` was started on run K's routed layout (commit `ef96bee` flow, `make eco ECO_REPAIR=0`, no repair) and was still running its routing, gate-level, RTL-match, mutant and IR checks when these figures were written, so it has no verdict yet and `runs/signoff.csv` is not written. The checks it had printed:
+`signoff run signoff/lse_slice.toml -j 8 --record` was started on run K's routed layout (commit `ef96bee` flow, `make eco ECO_REPAIR=0`, no repair) and was still running its routing, gate-level, RTL-match and IR checks when these figures were written, so it has no verdict yet and `runs/signoff.csv` is not written. The checks it had printed:
 
 | Check | Result | Figure |
 |---|---|---|
-| lock, design, size, placement, structure, grid, crossings, equiv, bench, coverage, macros, parasitics, corners, power, exceptions, constrained, sdc | pass | equiv 6/6, bench 16/16, coverage 3/3, crossings 8/8 |
+| lock, design, size, placement, structure, grid, crossings, equiv, bench, coverage, mutants, macros, parasitics, corners, power, exceptions, constrained, sdc | pass | equiv 6/6, bench 16/16, coverage 3/3, crossings 8/8, mutants 2/2 |
 | slack | fail | setup -17.8 ps func SS (18 endpoints); hold -0.6 ps func FF (1); hold -203.1 ps shift SS (43 endpoints, u_regs held address to request) |
 | electrical | fail | slew 477 ps at AHB output buffers (limit 320), 377 ps at clock-gate scan-enable pins; one pin 23.9 fF (23.04) |
 | clocks | fail | port-register skew 78.4 ps at SS (limit 50); scan_lockup_7/CLK slew 237 ps (limit 60) |
