@@ -90,9 +90,14 @@ route: cts
 	  $(OPENROAD) flow/lse_slice/route.tcl && env ROUTE_PASS=detail $(OPENROAD) flow/lse_slice/route.tcl,$(LAYOUT_SETTINGS) ROUTE_END_ITER=$(ROUTE_END_ITER))
 
 # ECO ON THE ROUTED DATABASE
+# Passes in processes of their own (eco.tcl): extraction, functional repair, shift-mode hold and
+# routing, and the reports of the result in both modes.
+ECO_PASS = env ECO_MODE=$(1) $(OPENROAD) flow/lse_slice/eco.tcl
 eco: route
-	$(call stage,eco,$(BUILD)/5_eco.odb,$(BUILD)/5_route.odb flow/lse_slice/eco.tcl $(SETUP) $(FLOW_LIB) $(FUNC_SDC),\
-	  $(OPENROAD) flow/lse_slice/eco.tcl,$(LAYOUT_SETTINGS) ECO_REPAIR=$(ECO_REPAIR))
+	$(call stage,eco,$(BUILD)/5_eco.odb,$(BUILD)/5_route.odb flow/lse_slice/eco.tcl flow/cells/icg_liberty.py $(SETUP) $(FLOW_LIB) $(FUNC_SDC) $(SHIFT_SDC),\
+	  python3 flow/cells/icg_liberty.py --platform $(PLATFORM_DIR) --out $(CELLS)/icg_liberty && \
+	  $(call ECO_PASS,extract) && $(call ECO_PASS,func) && $(call ECO_PASS,shift) && \
+	  $(call ECO_PASS,report) && $(call ECO_PASS,report_shift),$(LAYOUT_SETTINGS) ECO_REPAIR=$(ECO_REPAIR))
 	@cat $(BUILD)/reports/5_5_eco.metrics
 
 # FILL, FINAL DATABASE AND GDS
