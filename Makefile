@@ -112,7 +112,7 @@ KIT_GDS := $(subst $(space),$(comma),$(foreach flavour,L R SL,$(PLATFORM_DIR)/gd
 finish: eco
 	$(call stage,finish,$(BUILD)/6_final.gds,$(BUILD)/5_eco.odb flow/lse_slice/finish.tcl flow/gds.py $(SETUP) $(FLOW_LIB),\
 	  $(OPENROAD) flow/lse_slice/finish.tcl && klayout -zz -rd input_def=$(BUILD)/6_final.def -rd lef_files=$(KIT_LEFS) \
-	  -rd gds_files=$(KIT_GDS) -rd output_gds=$(BUILD)/6_final.gds -r flow/gds.py,$(LAYOUT_SETTINGS))
+	  -rd gds_files=$(KIT_GDS) -rd wires_file=$(BUILD)/6_final.wires -rd output_gds=$(BUILD)/6_final.gds -r flow/gds.py,$(LAYOUT_SETTINGS))
 
 # HAND-OFF VIEWS
 views: finish
