@@ -10,4 +10,5 @@ signoff: finish views
 
 signoff-own: check-reset-x check-reset-x-selftest check-scan check-cells-selftest
 	$(MAKE) cells-report CELLS_REPORT_INPUT=build/lse_slice/6_final.odb
-	$(MAKE) check-floorplan FLOORPLAN_CHECK_DB=build/lse_slice/6_final.odb
+	$(MAKE) check-floorplan FLOORPLAN_CHECK_DB=build/lse_slice/3_place.odb
+	env CHECK_UTILIZATION=0 $(MAKE) check-floorplan FLOORPLAN_CHECK_DB=build/lse_slice/6_final.odb

@@ -49,8 +49,14 @@ foreach inst [$block getInsts] {
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
-result utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-  [format "%.1f%% of the core (target %.0f%% within %.0f points)" $utilization $utilization_target $utilization_tolerance]
+# The specification measures utilization on the placed design. CHECK_UTILIZATION=0 reports it
+# without judging it, for a later stage's database (repair buffers, and fill is left out).
+if {[info exists ::env(CHECK_UTILIZATION)] && $::env(CHECK_UTILIZATION) eq "0"} {
+  puts [format "NOTE utilization: %.1f%% of the core, not judged on this database (the specification measures it on the placed design)" $utilization]
+} else {
+  result utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+    [format "%.1f%% of the core (target %.0f%% within %.0f points)" $utilization $utilization_target $utilization_tolerance]
+}
 
 # KEEP-OUT
 set keep_x0 [expr {[$die xMax] - round($keep_out_size * $dbu)}]
