@@ -45,3 +45,7 @@ route_k_170x272_global,5_1_global_route,-123.1,-15176.0,-2.8,0,,,54.4,97427,0bfb
 route_k_170x272_repaired,5_2_global_route,-14.4,-18.8,4.7,0,,,54.4,97740,0bfb80f
 route_k_170x272_detail,5_3_route (9 iterations),,,,0,0,,54.4,97740,0bfb80f
 eco_k_170x272_report,5_4_eco (extracted; no repair),-17.8,-142.5,-0.6,0,0,,54.4,97740,246311f
+eco_k2_170x272_repair,5_eco func and shift repair (repair's own figures; detailed route stopped at DRT-1231 in its first iteration),-12.6,-12.6,10.0,,5543,,,,af8c21d
+eco_k3_170x272_report,5_4_eco (extracted; no repair; router patches kept),-17.8,-142.5,-0.6,0,0,,54.4,97740,af8c21d
+signoff_k_170x272_stale,6_final whole sign-off run (drc and lvs failed only on pending rows that nothing failed under any more),-17.8,-142.5,-203.1,0,0,15312,54.4,97740,c6e9724
+signoff_k_170x272,6_final whole sign-off run (slack clocks electrical open; drc lvs routing pass),-17.8,-142.5,-203.1,0,0,15312,54.4,97740,c6e9724
