@@ -3,6 +3,8 @@ lse_slice specification
 
 ``lse_slice`` encrypts and authenticates memory flits for one share of a 400GbE port with AES-256-GCM, and drops replayed frames. Thirty-two slices share the port, with frames spread across them by peer. The block is one flat level on the ASAP7 kit at 1.0 GHz, built from the restricted cell list. The ports, registers and every externally visible rule are in *Interface of lse_slice*. This note gives the organisation behind them, the rates, memories, clocks and resets, the timing budget, the floorplan and the power grid.
 
+RTL freeze: the RTL of commit ``dd2adf0`` is frozen, declared after the whole sign-off run on run K's routed layout. Any later change under ``rtl/`` needs a reason from a report, a review or a failing test, given in its commit message.
+
 Units
 -----
 
@@ -167,7 +169,7 @@ If placed timing misses by more than 5%, the round unit gets a third stage with 
 Floorplan
 ---------
 
-The outline is a rectangle with a 1.6:1 aspect, the long side north-south, at 52% utilization (standard cells, taps and macros over the core area) on the placed design of the frozen RTL. The first estimate was 8,900 um2 of cells with scan and 9,130 um2 of macros, a core of about 34,600 um2, 150 um wide and 240 um tall. The placed design of the full RTL needs 170 um by 272 um (*Outline derivation*).
+The outline is a rectangle with a 1.6:1 aspect, the long side north-south, at 52% utilization (standard cells, taps and macros over the core area) on the placed design of the frozen RTL. The first estimate was 8,900 um2 of cells with scan and 9,130 um2 of macros, a core of about 34,600 um2, 150 um wide and 240 um tall. The placed design of the frozen RTL fills 51.8% of the 170 um by 272 um outline (run K's placement); 52% would be 169.6 um by 271.4 um, and the layout keeps 170 um by 272 um (*Outline derivation*).
 
 ========== =============================================================================================================================================================================
 Region     Content
