@@ -39,7 +39,7 @@ The RTL is frozen at commit `dd2adf0` (*RTL freeze* in the specification). Bench
 
 ## Status
 
-Closed: the specification and interface (`doc/`), the two Murphi protocol models (`make model`), the Python reference model, the whole RTL at full size with its own unit benches (frozen at `dd2adf0`), the top-level bench, coverage and mutants, the restricted cell list and its report, the SDC of both modes, the sign-off configuration, and the flow from synthesis to GDS and hand-off views with scan chains, clock tree, routing with no router marker, fill and the stream. The whole sign-off run is recorded in `runs/signoff.csv`; DRC on the sampled windows, LVS, routing, IR drop, power, gate-level runs, equivalence and the RTL match pass on run K's final layout. CI (`.ci/run`, 20 minutes on a clean clone of `dab351f` with an empty HOME) runs the bench, coverage and mutants, the flow through global placement with its checks, `signoff run --early` and the floorplan and cell-list checks.
+Closed: the specification and interface (`doc/`), the two Murphi protocol models (`make model`), the Python reference model, the whole RTL at full size with its own unit benches (frozen at `dd2adf0`), the top-level bench, coverage and mutants, the restricted cell list and its report, the SDC of both modes, the sign-off configuration, and the flow from synthesis to GDS and hand-off views with scan chains, clock tree, routing with no router marker, fill and the stream. The whole sign-off run is recorded in `runs/signoff.csv`; DRC on the sampled windows, LVS, routing, IR drop, power, gate-level runs, equivalence and the RTL match pass on run K's final layout. CI (`.ci/run`, 18 minutes on a clean clone of `196565f` with an empty HOME) runs the bench, coverage and mutants, the flow through global placement with its checks, `signoff run --early` and the floorplan and cell-list checks.
 
 Open:
 
