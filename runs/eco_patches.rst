@@ -76,7 +76,7 @@ The detailed router did not route only those nets: its first iteration worked ov
 
     [ERROR DRT-1231] Pin u_replay.u_read_tags.g_tag\[116\].peer_q\[0\]_reg/SE does not have access point
 
-Its pin-access step had run and reported every pin with an access point (``#stdCellPinNoAp = 0``), so the cause of the error is not found. At this size a whole-die router pass costs about an hour per iteration, so an ECO route needs a session of its own; ways to try are ``pin_access`` ahead of the router and, as signoff's closing notes describe, holding the unchanged nets as special wires so that only the changed nets are routed. The layout that the sign-off run judged (below) is therefore run K's routed database with no repair (``make eco ECO_REPAIR=0``), now with the router's patches kept and the stream from the database's segments.
+Its pin-access step had run and reported every pin with an access point (``#stdCellPinNoAp = 0``), so the cause of the error is not found. At this size a whole-die router pass costs about an hour per iteration, so an ECO route needs a run of its own, with the machine to itself; ways to try are ``pin_access`` ahead of the router and, as signoff's closing notes describe, holding the unchanged nets as special wires so that only the changed nets are routed. The layout that the sign-off run judged (below) is therefore run K's routed database with no repair (``make eco ECO_REPAIR=0``), now with the router's patches kept and the stream from the database's segments.
 
 The whole sign-off run on that final layout (``signoff run signoff/lse_slice.toml -j 8 --record``, commit ``c6e9724``, 45 minutes)::
 
