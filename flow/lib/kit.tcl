@@ -67,3 +67,34 @@ proc open_stage {db corners {sdc ""}} {
   set_kit_rc
   read_sdc [expr {$sdc eq "" ? $sdc_func : $sdc}]
 }
+
+# CLOCK TREE HELD DURING REPAIR
+# repair_timing treats the tree's buffers as cells it may swap or take out: on run M's clock stage
+# it took 2 of the tree builder's delay buffers out and swapped 13 tree buffers to SLVT, and the
+# clock gates' pins came 22 ps earlier on average, which undid the balance of gated against ungated
+# registers that the tree pass had set. Buffers that drive a clock net are held (dont_touch) while
+# a stage repairs, and released afterwards, so that the database carries no hold of its own.
+proc clock_tree_buffers {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc hold_clock_tree {} {
+  set held [clock_tree_buffers]
+  foreach inst $held { $inst setDoNotTouch 1 }
+  puts "kit: [llength $held] clock tree buffers held during repair"
+  return $held
+}
+
+proc release_clock_tree {held} {
+  foreach inst $held { $inst setDoNotTouch 0 }
+}

@@ -198,19 +198,36 @@ if {$pass eq "tree"} {
   }
 
   # LATE LEAVES
-  # A few leaves of the ungated tree hang on long branches. On run L's first clock stage a leaf
-  # sat 95 um below its driver, behind a repair buffer, and its registers (the deframer's flit
-  # outputs, all port registers) came 80 ps after the clock's mean. Each leaf whose registers come
-  # more than 30 ps after the ungated mean moves to the tree net, within 40 um, whose buffer
-  # brings it nearest to that mean. Wire is reckoned at 0.5 ps/um.
+  # A few leaves of the ungated tree hang on long branches. On run M's clock stage the leaves along
+  # the south edge (3 to 10 registers each, the deframer's flit inputs, all port registers) hung on
+  # a fifth-level net whose buffer stood 106 um further north, and came 75 to 128 ps after the
+  # clock's mean; no other net of the ungated registers' own tree lies near them. Each leaf whose
+  # registers come more than 30 ps after the mean of all clk_core registers moves to a net, within
+  # 50 um, of the whole ungated tree of clk_core (the tree above the clock gates included, but
+  # never a net behind a gate), with up to three BUFx2 stages in front of it, so that it lands
+  # nearest to that mean. A BUFx4 beside the tap's buffer drives the wire to the leaf: hung on the
+  # tap itself, two leaves and their wire delayed the clock gates behind that tap by 27 ps (first
+  # trial on run M's placement). Wire is reckoned at 0.5 ps/um and each buffer at 15 ps.
   set arrival_of [dict create]
+  set sum 0.0
+  set count 0
   foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
-    dict set arrival_of [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
+    set arrival [get_property $pin arrival_max_rise]
+    dict set arrival_of [sta::sta_to_db_pin $pin] $arrival
+    set sum [expr {$sum + $arrival}]
+    incr count
   }
-  set tree [tree_nets $ungated_root]
+  set clock_mean [expr {$sum / $count}]
   set taps {}
+  foreach net [tree_nets [[$block findBTerm clk_core] getNet]] {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+    set output [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+    lassign [$driver getLocation] x y
+    lappend taps [list $net $output $x $y]
+  }
   set leaves {}
-  foreach net $tree {
+  foreach net [tree_nets $ungated_root] {
     set driver [net_driver $net]
     if {$driver eq ""} continue
     set sum 0.0
@@ -221,46 +238,224 @@ if {$pass eq "tree"} {
         incr count
       }
     }
-    set output [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
-    lassign [$driver getLocation] x y
-    lappend taps [list $net $output $x $y]
     if {$count > 0} { lappend leaves [list $net $driver [expr {$sum / $count}]] }
   }
+  set stage_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set isolation_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set moved_leaves 0
+  set late_buffers 0
   set tap_use [dict create]
-  foreach leaf $leaves {
+  foreach leaf [lsort -real -decreasing -index 2 $leaves] {
     lassign $leaf net driver mean
-    if {$mean <= $ungated_mean + 30.0} continue
+    if {$mean <= $clock_mean + 30.0} continue
     set internal [expr {$mean - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
     lassign [$driver getLocation] leaf_x leaf_y
     set own [buffer_input_net $driver]
+    set below [tree_nets $net]
     set best ""
     set best_error 0
     foreach tap $taps {
       lassign $tap tap_net output x y
-      if {$tap_net eq $net || $tap_net eq $own} continue
+      if {$tap_net eq $own || [lsearch -exact $below $tap_net] >= 0} continue
       if {[dict exists $tap_use [$tap_net getName]] && [dict get $tap_use [$tap_net getName]] >= 2} continue
       set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-      if {$distance > 40000} continue
-      set estimate [expr {$output + 0.5e-3 * $distance + $internal}]
-      if {$estimate > $mean - 15.0} continue
-      set error [expr {abs($estimate - $ungated_mean)}]
-      if {$best eq "" || $error < $best_error} {
-        set best $tap_net
-        set best_error $error
-        set best_estimate $estimate
+      if {$distance > 50000} continue
+      for {set stages 0} {$stages <= 3} {incr stages} {
+        set estimate [expr {$output + 15.0 + 0.5e-3 * $distance + 15.0 * $stages + $internal}]
+        if {$estimate > $mean - 15.0} continue
+        set error [expr {abs($estimate - $clock_mean)}]
+        if {$best eq "" || $error < $best_error} {
+          set best $tap_net
+          set best_error $error
+          set best_estimate $estimate
+          set best_stages $stages
+        }
       }
     }
-    if {$best eq ""} continue
+    if {$best eq ""} {
+      puts [format "clock: leaf %s (%.1f ps) has no tree net within 50 um to move to" [$net getName] $mean]
+      continue
+    }
+    set isolation [odb::dbInst_create $block $isolation_master clkbuf_late_$late_buffers]
+    set from [odb::dbNet_create $block clknet_late_$late_buffers]
+    $from setSigType CLOCK
+    [$isolation findITerm A] connect $best
+    [$isolation findITerm Y] connect $from
+    $isolation setLocation {*}[[net_driver $best] getLocation]
+    $isolation setPlacementStatus PLACED
+    incr late_buffers
+    for {set stage 0} {$stage < $best_stages} {incr stage} {
+      set buffer [odb::dbInst_create $block $stage_master clkbuf_late_$late_buffers]
+      set next [odb::dbNet_create $block clknet_late_$late_buffers]
+      $next setSigType CLOCK
+      [$buffer findITerm A] connect $from
+      [$buffer findITerm Y] connect $next
+      $buffer setLocation $leaf_x $leaf_y
+      $buffer setPlacementStatus PLACED
+      set from $next
+      incr late_buffers
+    }
     [$driver findITerm A] disconnect
-    [$driver findITerm A] connect $best
+    [$driver findITerm A] connect $from
     dict incr tap_use [$best getName]
     incr moved_leaves
-    puts [format "clock: leaf %s (%.1f ps) moved to %s, about %.1f ps" [$net getName] $mean [$best getName] $best_estimate]
+    puts [format "clock: leaf %s (%.1f ps) moved to %s behind %d buffers, about %.1f ps" \
+      [$net getName] $mean [$best getName] [expr {$best_stages + 1}] $best_estimate]
   }
+  if {$late_buffers > 0} { detailed_placement }
   estimate_parasitics -placement
   lassign [register_means] gated_mean ungated_mean
-  puts [format "clock: %d late leaves moved, gated mean %.1f ps, ungated %.1f ps" $moved_leaves $gated_mean $ungated_mean]
+  set latest 0.0
+  foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  puts [format "clock: %d late leaves moved (%d buffers), gated mean %.1f ps, ungated %.1f ps, latest register %.1f ps" \
+    $moved_leaves $late_buffers $gated_mean $ungated_mean $latest]
+
+  # FAR SINKS
+  # A register hung straight on a branch net far from its buffer: on run M's placement one flit
+  # input register sat on the fifth-level net, 106 um from its buffer, with 117 ps of clock slew
+  # (limit 60 ps). Each ungated register whose clock pin has more than 40 ps of slew, or comes more
+  # than 30 ps after the clock's mean, moves to the nearest leaf of the ungated registers' tree
+  # within 20 um whose registers stand within 25 ps of that mean; with no such leaf, a BUFx4 beside
+  # the register drives its clock pin from the same net.
+  set ungated_leaves {}
+  foreach net [tree_nets $ungated_root] {
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    set sum 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        set sum [expr {$sum + [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]}]
+        incr count
+      }
+    }
+    if {$count == 0 || abs($sum / $count - $clock_mean) > 25.0 || $count >= 30} continue
+    lassign [$driver getLocation] x y
+    lappend ungated_leaves [list $net $x $y]
+  }
+  set far_moved 0
+  set far_buffers 0
+  foreach net [tree_nets $ungated_root] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match SDF* [[$inst getMaster] getName]]} continue
+      set pin [get_pins [$inst getName]/CLK]
+      set slew [get_property $pin slew_max]
+      set arrival [get_property $pin arrival_max_rise]
+      if {$slew <= 40.0 && $arrival <= $clock_mean + 30.0} continue
+      lassign [$inst getLocation] x y
+      set best ""
+      set best_distance 0
+      foreach leaf $ungated_leaves {
+        lassign $leaf leaf_net leaf_x leaf_y
+        if {$leaf_net eq $net} continue
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance <= 20000 && ($best eq "" || $distance < $best_distance)} {
+          set best $leaf_net
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        # No leaf near: a BUFx4 beside the register, on the same net, drives its clock pin.
+        set repeater [odb::dbInst_create $block $isolation_master clkbuf_far_$far_buffers]
+        set repeater_net [odb::dbNet_create $block clknet_far_${far_buffers}_[$net getName]]
+        $repeater_net setSigType CLOCK
+        $iterm disconnect
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm Y] connect $repeater_net
+        $iterm connect $repeater_net
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
+        incr far_buffers
+        puts [format "clock: %s (slew %.1f ps, %.1f ps) has no leaf within 20 um, a buffer beside it" [$inst getName] $slew $arrival]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      incr far_moved
+      puts [format "clock: %s (slew %.1f ps, %.1f ps) moved to %s, %.1f um away" [$inst getName] $slew $arrival \
+        [$best getName] [expr {$best_distance / 1000.0}]]
+    }
+  }
+  if {$far_buffers > 0} { detailed_placement }
+  estimate_parasitics -placement
+
+  # SLOW LEAVES
+  # A leaf net whose clock pins see more than 40 ps of slew at SS on estimated wires gets a second
+  # buffer of the same kind, driven from the same net, beside the half of its sinks that lie
+  # furthest from the first, and that half moves to it; the first buffer moves to the middle of
+  # the half it keeps. On run M's placement a leaf of the replay buffer's flit stage (15 registers)
+  # had 90 ps, and still 62 ps once split with its buffer left in place. Up to three rounds.
+  set split_count 0
+  for {set round 0} {$round < 3} {incr round} {
+    set round_splits 0
+    estimate_parasitics -placement
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver [net_buffer $net]
+      if {$driver eq ""} continue
+      set loads {}
+      set worst 0.0
+      lassign [$driver getLocation] dx dy
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq ""} continue
+        set slew [get_property $pin slew_max]
+        if {$slew ne ""} { set worst [expr {max($worst, $slew)}] }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $iterm [expr {abs($x - $dx) + abs($y - $dy)}] $x $y]
+      }
+      if {$worst <= 40.0 || [llength $loads] < 2} continue
+      set loads [lsort -integer -index 1 $loads]
+      set far [lrange $loads [expr {[llength $loads] / 2}] end]
+      set sum_x 0
+      set sum_y 0
+      foreach load $far {
+        set sum_x [expr {$sum_x + [lindex $load 2]}]
+        set sum_y [expr {$sum_y + [lindex $load 3]}]
+      }
+      set clone [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$split_count]
+      set clone_net [odb::dbNet_create $block clknet_split_${split_count}_[$net getName]]
+      $clone_net setSigType CLOCK
+      [$clone findITerm A] connect [buffer_input_net $driver]
+      [$clone findITerm Y] connect $clone_net
+      foreach load $far {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $clone_net
+      }
+      $clone setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+      $clone setPlacementStatus PLACED
+      set near [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach load $near {
+        set sum_x [expr {$sum_x + [lindex $load 2]}]
+        set sum_y [expr {$sum_y + [lindex $load 3]}]
+      }
+      $driver setLocation [expr {$sum_x / [llength $near]}] [expr {$sum_y / [llength $near]}]
+      incr split_count
+      incr round_splits
+      puts [format "clock: leaf %s (%d sinks, %.1f ps of slew) split, %d sinks to %s" [$net getName] \
+        [llength $loads] $worst [llength $far] [$clone getName]]
+    }
+    if {$round_splits == 0} break
+    detailed_placement
+  }
+  if {$split_count > 0} { detailed_placement }
+  estimate_parasitics -placement
+  set latest 0.0
+  set worst_slew 0.0
+  foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+  }
+  lassign [register_means] gated_mean ungated_mean
+  puts [format "clock: %d far registers moved (%d buffers), %d leaves split, gated mean %.1f ps, ungated %.1f ps, latest register %.1f ps, worst clock slew %.1f ps" \
+    $far_moved $far_buffers $split_count $gated_mean $ungated_mean $latest $worst_slew]
 
   # Hung on a leaf's net with a long wire, an SRAM clock pin (25 fF) arrived 85 ps after that leaf's
   # registers, with a slew near 200 ps, and the SRAM's 50 ps hold then took five to seven hold
@@ -394,6 +589,7 @@ if {$pass eq "tree"} {
   # Repair leaves a net under case analysis alone, and the tree moved the clock gates whose SE pins
   # hang on the scan_en tree (377 ps of slew at FF, run K). The case analysis is lifted for this
   # step only, as in placement.
+  set held [hold_clock_tree]
   unset_case_analysis [get_ports scan_en]
   repair_design
   set_case_analysis 0 [get_ports scan_en]
@@ -404,6 +600,9 @@ if {$pass eq "tree"} {
   # for over half an hour without finishing a pass. Hold is always repaired in full.
   repair_timing -setup -repair_tns $setup_repair_tns -max_passes 4 -skip_last_gasp
   repair_timing -hold -hold_margin $hold_margin
+  release_clock_tree $held
+  lassign [register_means] gated_mean ungated_mean
+  puts [format "clock: after repair, gated mean %.1f ps, ungated %.1f ps" $gated_mean $ungated_mean]
   detailed_placement
   global_connect
   check_placement
@@ -419,7 +618,9 @@ if {$pass eq "tree"} {
   set_wire_rc -clock -layer M5
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
+  set held [hold_clock_tree]
   repair_timing -hold -hold_margin $hold_margin
+  release_clock_tree $held
   detailed_placement
   global_connect
   check_placement

@@ -180,14 +180,19 @@ if {$mode eq "func"} {
   }
 
 
-  # The scan_en tree is repaired too, with its case analysis lifted for the step.
+  # The scan_en tree is repaired too, with its case analysis lifted for the step. The clock tree's
+  # buffers are held, so that repair leaves the balance just set.
+  set held [hold_clock_tree]
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 5 -cap_margin 5
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 4 -skip_last_gasp
   repair_timing -hold -hold_margin $hold_margin
+  release_clock_tree $held
 } else {
+  set held [hold_clock_tree]
   repair_timing -hold -hold_margin $hold_margin
+  release_clock_tree $held
 }
 
 # Only the cells that repair added or resized are legalised.

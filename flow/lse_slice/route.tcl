@@ -21,12 +21,15 @@ if {$pass eq "global"} {
   report_stage 5_1_global_route
 
   # REPAIR AT GLOBAL ROUTE
+  # The clock tree's buffers are held while repair runs (kit.tcl).
   global_route -start_incremental
+  set held [hold_clock_tree]
   unset_case_analysis [get_ports scan_en]
   repair_design
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -repair_tns 100 -max_passes 5
   repair_timing -hold -hold_margin 10
+  release_clock_tree $held
   detailed_placement
   global_connect
   global_route -end_incremental
