@@ -63,3 +63,40 @@ Run M is the whole flow again on the RTL of ``70c103a``, with the clock stage of
 
 At global route with repair, run M reads -17.7 ps WNS and -35.8 ps TNS with hold at +9.4 ps and no overflow (run K: -14.4 ps, -18.8 ps, +4.7 ps). The detailed route's first iteration is in ``runs/route_time.rst``.
 
+
+Clock stage trials on run M's placement
+---------------------------------------
+
+Four clock stages (tree, functional and shift passes, then the clock report at SS on estimated wires) were run on run M's placement (``3_place.odb``, RTL of ``70c103a``). The latest registers of run M hung on leaves along the south edge (3 to 10 registers each, ``u_deframer.flit_rx_data``), below a fifth-level net whose buffer stood at y = 111 um, 106 um north of them::
+
+    clknet_leaf_374_clk_core_regs    BUFx8_ASAP7_75t_L   at  73.6   4.9 out 589.4 slew 28.5 loads  7
+    clknet_5_10__leaf_clk_core_regs  BUFx12_ASAP7_75t_L  at  48.3 111.0 out 458.7 slew 24.8 loads  9 bbox 36x109
+
+The nets of the ungated registers' own tree near them were those late leaves themselves, so the late-leaf move of run M found nothing within 40 um. The tree above the clock gates and its delay buffers run within 30 to 40 um of them. A second cause showed in the functional pass: ``repair_timing`` took 2 of the tree builder's delay buffers out and swapped 13 tree buffers and 2 clock gates to other flavours (``RSZ-0059 Removed 2 buffers``; clock-gate pins 22 ps earlier on average), so the balance of gated against ungated registers set by the tree pass (483.9 against 475.8 ps) was lost (459 against 477 ps after the pass).
+
+- A: late leaves may move to any net of the ungated ``clk_core`` tree, the tree above the gates included, with up to three BUFx2 in front; the tree's buffers are held (``dont_touch``) while the functional and shift passes repair.
+- C: as A, with a BUFx4 beside the tap driving the wire to the leaf (in A two leaves hung straight on a delay net delayed the gates behind it by 27 ps), a buffer beside each far register, and every leaf with more than 40 ps of clock slew split in two.
+- D: as C, with the first buffer of a split leaf moved to the middle of the half it keeps, in up to three rounds. D is the clock stage of ``576eac7``.
+
+B stopped on an edit of the script made while its tree pass ran and is left out.
+
+=================================== ============= ============= ============= =============
+Figure, SS, estimated wires         run M         A             C             D
+=================================== ============= ============= ============= =============
+leaves moved / leaves split         0 / 0         10 / 0        11 / 42       11 / 48
+clk_core registers, min to max (ps) 407.6 - 590.4 439.7 - 547.7 439.7 - 528.1 439.7 - 540.4
+span (ps)                           182.8         108.0         88.5          100.7
+worst register clock-pin slew (ps)  209.9         117.0         61.7          39.7
+port registers over 50 ps (clock    55            0             0             0
+mean as reference)
+largest port-register offset (ps)   +128.0        +46.7         +42.8         +40.4
+gated / ungated mean after repair   459 / 477     486.5 / 475.1 486.0 / 473.3 488.9 / 473.1
+setup WNS / TNS, func pass (ps)     -152.1 /      -152.0 /      -157.4 /      -168.9 /
+                                    -9,105.7      -1,360.5      -7,041.1      -7,706.9
+hold buffers, func pass             3,737         3,151         3,204         3,307
+shift-mode hold after repair (ps)   +10.0         +9.7          +10.0         +10.0
+=================================== ============= ============= ============= =============
+
+The slew of 117 ps in A was a flit input register hung straight on the fifth-level net; the 62 ps in C a leaf of the replay buffer's flit stage whose buffer stood away from both halves. In D the worst clock pin has 39.7 ps. The latest registers are now gated ones (``u_deframer.g_buffer[1]``, 540 ps, 54 ps after the mean), not port registers.
+
+The worst setup path is the same in every trial and in run M: ``u_deframer.response_check_tag[1]_reg`` (clock 494.6 ps) to ``u_replay.u_read_tags.bank_hit[5]_reg`` (clock 408.3 ps). Its data path runs through a chain of five BUFx2 from synthesis, each driving nine comparators and the next buffer (409 ps for the chain), which repair does not rebuild. Balancing the tree made the capture clock relatively earlier, so D reads 17 ps worse than run M there. The chain is the cause to fix, not the tree. None of the trials was routed: run M's detailed route (clock stage of ``08eb5dd``) held the machine.
