@@ -100,3 +100,13 @@ shift-mode hold after repair (ps)   +10.0         +9.7          +10.0         +1
 The slew of 117 ps in A was a flit input register hung straight on the fifth-level net; the 62 ps in C a leaf of the replay buffer's flit stage whose buffer stood away from both halves. In D the worst clock pin has 39.7 ps. The latest registers are now gated ones (``u_deframer.g_buffer[1]``, 540 ps, 54 ps after the mean), not port registers.
 
 The worst setup path is the same in every trial and in run M: ``u_deframer.response_check_tag[1]_reg`` (clock 494.6 ps) to ``u_replay.u_read_tags.bank_hit[5]_reg`` (clock 408.3 ps). Its data path runs through a chain of five BUFx2 from synthesis, each driving nine comparators and the next buffer (409 ps for the chain), which repair does not rebuild. Balancing the tree made the capture clock relatively earlier, so D reads 17 ps worse than run M there. The chain is the cause to fix, not the tree. None of the trials was routed: run M's detailed route (clock stage of ``08eb5dd``) held the machine.
+
+Trial E: synthesis buffers taken out before placement
+-----------------------------------------------------
+
+To let placement rebuild that chain, trial E took every buffer from synthesis out at the start of placement (``remove_buffers``: 6,280 buffers) and left ``repair_design`` to buffer again (5,036 buffers, area +5%). Placement read -828.1 ps against run M's -445.5 ps, and setup repair in the clock stage's functional pass ended at -470.6 ps (652 endpoints) against -168.9 ps in D, with the same kind of endpoint (``u_replay.u_read_tags.bank_hit[2]_reg``) worst. The buffers from synthesis are timing-driven and ``repair_design``'s are not, so E was stopped and the change rejected.
+
+Trial F: buffers on the worst paths taken out before setup repair
+-----------------------------------------------------------------
+
+Trial F started from D's tree (``4_1_cts_tree.odb``) and, in the functional pass, took out every buffer outside the clock tree on the paths below -100 ps (212 buffers, ``remove_buffers`` with their names) before ``repair_timing``. Setup repair ended at -156.4 ps and -7,935.3 ps (D: -168.9 and -7,706.9), 3,292 hold buffers. The worst path still runs through the same five BUFx2 of synthesis (``u_replay.g_7088`` to ``g_7937``, one resized to BUFx3): they were not among the buffers taken out, and why ``remove_buffers`` kept them was not found. F is not in the flow.

@@ -68,3 +68,10 @@ cts_m_170x272_shift,4_3_cts_shift,373.4,0.0,10.0,,,,54.1,95806,08eb5dd
 route_m_170x272_global,5_1_global_route,-140.3,-14184.5,-3.7,0,,,54.1,95806,08eb5dd
 route_m_170x272_repaired,5_2_global_route,-17.7,-35.8,9.4,0,,,54.2,96140,08eb5dd
 route_m_170x272_detail,5_3_route iteration 0 of 12 threads (stopped in iteration 1 to land; 58 min; 38.0 GB),,,,0,29639,,54.2,96140,08eb5dd
+cts_m_trial_a_func,4_2_cts_func on run M's placement (late leaves to the whole ungated tree; tree held in repair),-152.0,-1360.5,9.4,,,,54.0,95080,uncommitted
+cts_m_trial_c_func,4_2_cts_func on run M's placement (A with isolating buffer; far sinks; leaves over 40 ps split),-157.4,-7041.1,7.4,,,,54.0,95181,uncommitted
+cts_m_trial_d_func,4_2_cts_func on run M's placement (C with split buffers re-centred; three rounds),-168.9,-7706.9,6.4,,,,54.1,95290,576eac7
+cts_m_trial_d_shift,4_3_cts_shift on run M's placement,337.4,0.0,10.0,,,,54.1,95382,576eac7
+place_m_trial_e,3_place on run M's floorplan with every synthesis buffer removed (rejected),-828.1,-819193.7,31.5,,,,52.4,85470,uncommitted
+cts_m_trial_e_func,4_2_cts_func setup repair of trial E (stopped before hold repair; rejected),-470.6,-24367.9,,,,,,,uncommitted
+cts_m_trial_f_func,4_2_cts_func on D's tree with 212 buffers of the worst paths taken out before repair (not adopted),-156.4,-7935.3,6.4,,,,54.1,95218,uncommitted
