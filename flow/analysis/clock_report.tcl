@@ -23,6 +23,16 @@ set_propagated_clock [all_clocks]
 if {$spef ne ""} {
   read_spef $spef
   set parasitics $spef
+} elseif {[info exists ::env(CLOCK_REPORT_GLOBAL_ROUTE)] && $::env(CLOCK_REPORT_GLOBAL_ROUTE) eq "1"} {
+  # A clock-stage database routed globally here with the route stage's layers and adjustments
+  # (flow/lse_slice/route.tcl), without repair, to judge the tree on global-route wires.
+  set_kit_rc
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment M2-M7 0.25
+  set_global_routing_layer_adjustment M2 0.5
+  global_route
+  estimate_parasitics -global_routing
+  set parasitics "estimated from a global route without repair"
 } else {
   set_kit_rc
   set_wire_rc -clock -layer M5

@@ -2,6 +2,7 @@ source flow/lse_slice/setup.tcl
 source flow/lib/kit.tcl
 source flow/lib/report.tcl
 source flow/lib/scan.tcl
+source flow/lib/clock_leaves.tcl
 
 set pass [expr {[info exists ::env(CLOCK_PASS)] ? $::env(CLOCK_PASS) : "tree"}]
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -384,68 +385,10 @@ if {$pass eq "tree"} {
   estimate_parasitics -placement
 
   # SLOW LEAVES
-  # A leaf net whose clock pins see more than 40 ps of slew at SS on estimated wires gets a second
-  # buffer of the same kind, driven from the same net, beside the half of its sinks that lie
-  # furthest from the first, and that half moves to it; the first buffer moves to the middle of
-  # the half it keeps. On run M's placement a leaf of the replay buffer's flit stage (15 registers)
-  # had 90 ps, and still 62 ps once split with its buffer left in place. Up to three rounds.
-  set split_count 0
-  for {set round 0} {$round < 3} {incr round} {
-    set round_splits 0
-    estimate_parasitics -placement
-    foreach net [$block getNets] {
-      if {[$net getSigType] ne "CLOCK"} continue
-      set driver [net_buffer $net]
-      if {$driver eq ""} continue
-      set loads {}
-      set worst 0.0
-      lassign [$driver getLocation] dx dy
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        if {$pin eq ""} continue
-        set slew [get_property $pin slew_max]
-        if {$slew ne ""} { set worst [expr {max($worst, $slew)}] }
-        lassign [[$iterm getInst] getLocation] x y
-        lappend loads [list $iterm [expr {abs($x - $dx) + abs($y - $dy)}] $x $y]
-      }
-      if {$worst <= 40.0 || [llength $loads] < 2} continue
-      set loads [lsort -integer -index 1 $loads]
-      set far [lrange $loads [expr {[llength $loads] / 2}] end]
-      set sum_x 0
-      set sum_y 0
-      foreach load $far {
-        set sum_x [expr {$sum_x + [lindex $load 2]}]
-        set sum_y [expr {$sum_y + [lindex $load 3]}]
-      }
-      set clone [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$split_count]
-      set clone_net [odb::dbNet_create $block clknet_split_${split_count}_[$net getName]]
-      $clone_net setSigType CLOCK
-      [$clone findITerm A] connect [buffer_input_net $driver]
-      [$clone findITerm Y] connect $clone_net
-      foreach load $far {
-        [lindex $load 0] disconnect
-        [lindex $load 0] connect $clone_net
-      }
-      $clone setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-      $clone setPlacementStatus PLACED
-      set near [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
-      set sum_x 0
-      set sum_y 0
-      foreach load $near {
-        set sum_x [expr {$sum_x + [lindex $load 2]}]
-        set sum_y [expr {$sum_y + [lindex $load 3]}]
-      }
-      $driver setLocation [expr {$sum_x / [llength $near]}] [expr {$sum_y / [llength $near]}]
-      incr split_count
-      incr round_splits
-      puts [format "clock: leaf %s (%d sinks, %.1f ps of slew) split, %d sinks to %s" [$net getName] \
-        [llength $loads] $worst [llength $far] [$clone getName]]
-    }
-    if {$round_splits == 0} break
-    detailed_placement
-  }
-  if {$split_count > 0} { detailed_placement }
+  # A leaf net whose clock pins see more than 40 ps of slew at SS on estimated wires is split
+  # (flow/lib/clock_leaves.tcl). On run M's placement a leaf of the replay buffer's flit stage
+  # (15 registers) had 90 ps, and still 62 ps once split with its buffer left in place.
+  set split_count [split_slow_clock_leaves 40.0 clkbuf_split clknet_split placement 3]
   estimate_parasitics -placement
   set latest 0.0
   set worst_slew 0.0

@@ -1,6 +1,7 @@
 source flow/lse_slice/setup.tcl
 source flow/lib/kit.tcl
 source flow/lib/report.tcl
+source flow/lib/clock_leaves.tcl
 
 set pass [expr {[info exists ::env(ROUTE_PASS)] ? $::env(ROUTE_PASS) : "global"}]
 set ::clock_tree_built 1
@@ -19,6 +20,18 @@ if {$pass eq "global"} {
   global_route -congestion_report_file $build_dir/reports/5_congestion.rpt -verbose
   estimate_parasitics -global_routing
   report_stage 5_1_global_route
+
+  # SLOW CLOCK LEAVES ON GLOBAL-ROUTE WIRES
+  # On global-route wires some leaves that the clock stage judged at 40 ps on estimated wires
+  # reach more (run M's placement with the clock stage of 576eac7: a leaf of the ring's exit
+  # clock, 13 registers, 96 ps at SS against the 60 ps limit). Each net over 45 ps that drives a
+  # register, clock gate or SRAM is split once more here and routed before repair; trunks that
+  # drive only buffers are left alone, so that the tree's balance holds.
+  global_route -start_incremental
+  set splits [split_slow_clock_leaves 45.0 clkbuf_route_split clknet_route_split global_routing 1 1]
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts "route: $splits clock leaves split on global-route wires"
 
   # REPAIR AT GLOBAL ROUTE
   # The clock tree's buffers are held while repair runs (kit.tcl).
