@@ -110,3 +110,21 @@ Trial F: buffers on the worst paths taken out before setup repair
 -----------------------------------------------------------------
 
 Trial F started from D's tree (``4_1_cts_tree.odb``) and, in the functional pass, took out every buffer outside the clock tree on the paths below -100 ps (212 buffers, ``remove_buffers`` with their names) before ``repair_timing``. Setup repair ended at -156.4 ps and -7,935.3 ps (D: -168.9 and -7,706.9), 3,292 hold buffers. The worst path still runs through the same five BUFx2 of synthesis (``u_replay.g_7088`` to ``g_7937``, one resized to BUFx3): they were not among the buffers taken out, and why ``remove_buffers`` kept them was not found. F is not in the flow.
+
+Trial D on global-route wires
+-----------------------------
+
+The clock report was run again on global-route parasitics (``CLOCK_REPORT_GLOBAL_ROUTE=1``: a global route with the route stage's layers and adjustments, no repair), on run M's clock stage and on D's, at SS::
+
+    run M  clk_core  registers  17224   423.3   481.7   480.9   590.7  167.5    159.3  u_deframer.flit_rx_data[43]_reg
+    run M  clk_core  clock mean   391   480.9   452.2   590.7  +109.8   50.0    55 ...
+    D      clk_core  registers  17224   454.6   503.8   506.0   561.8  107.2     96.1  u_deframer.g_buffer[1].stored[36]_reg
+    D      clk_core  clock mean   391   506.0   473.9   535.5   -32.1   50.0     0 ...
+
+D holds every port register within 50 ps of the mean on global-route wires too, but four leaves that were under 40 ps on estimated wires reached 78 to 98 ps there (``u_ring`` exit and inject clocks, two leaves of the tree above the gates in the south). The route stage now splits, once more and before repair, each net that drives a register, clock gate or SRAM and has more than 45 ps at SS on the global route (``flow/lib/clock_leaves.tcl``; nets that drive only buffers are left alone, so that the balance holds). On D's clock stage it split 5 leaves; the clock report on a new global route of that database::
+
+    clk_core  registers  17224   452.5   500.9   503.1   559.0  106.5     51.2  u_deframer.g_buffer[1].stored[36]_reg
+    clk_core  srams          7   470.1   483.5   489.7   511.0   40.9     31.8  u_ring.g_unit[0].u_round.u_key_store.u_ram
+    clk_core  clock mean   391   503.1   472.9   535.0   +31.9   50.0     0 ...
+
+A first version that also split trunk nets split 16 nets (the AHB chain's first net among them) and was narrowed to the 5 leaves above. Global route before repair read -151.5 ps and -15,476.1 ps on D (run M: -140.3 and -14,184.5). None of this has been routed in detail yet.
