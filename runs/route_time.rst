@@ -70,3 +70,39 @@ wire                             1.000 M um       1.091 M um
 ================================ ================ ================
 
 The changes took 4% of the router's work out and 5% of its markers, and the lower density added 9% of wire. The cause of the route's length is not found: the cost is spread over the die, and neither the density, the hold buffers nor the allocator moves it much. Next: a route of a quarter of the die with and without the cell padding, and with the M2 adjustment of 0.5 taken back to the kit's 0.25, both judged on the first iteration's time and markers.
+
+Run M's detailed route
+----------------------
+
+Run M's repaired global route (clock stage of ``08eb5dd``) was routed in detail again, from the start, on twelve threads (``ROUTE_PASS=detail FLOW_THREADS=12``, cores 0 to 11; three clock-stage trials ran beside it on the other three cores). The first iteration repeated its earlier count exactly (29,639 markers), as the pinned thread count should. The router's own lines::
+
+    [INFO DRT-0199]   Number of violations = 29639.
+    [INFO DRT-0267] cpu time = 10:11:52, elapsed time = 00:53:35, memory = 34910.61 (MB), peak = 37986.95 (MB)
+    [INFO DRT-0199]   Number of violations = 3881.
+    [INFO DRT-0267] cpu time = 18:23:47, elapsed time = 01:37:50, memory = 38063.71 (MB), peak = 42996.66 (MB)
+    [INFO DRT-0199]   Number of violations = 2722.
+    [INFO DRT-0267] cpu time = 11:55:17, elapsed time = 01:03:20, memory = 37626.58 (MB), peak = 42996.66 (MB)
+    [INFO DRT-0199]   Number of violations = 105.
+    [INFO DRT-0267] cpu time = 06:33:18, elapsed time = 00:35:36, memory = 36998.35 (MB), peak = 42996.66 (MB)
+    ...
+    [INFO DRT-0195] Start 7th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 49:59:12, elapsed time = 04:33:17, memory = 36997.76 (MB), peak = 42996.66 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+
+=========== ============== ============== ============== ==============
+iteration   run K markers  run K time     run M markers  run M time
+=========== ============== ============== ============== ==============
+0           31,039         52 min         29,639         54 min
+1           4,351          72 min         3,881          98 min
+2           3,001          50 min         2,722          63 min
+3           127            31 min         105            36 min
+4 to 6      33, 7, 6       9 min          8, 3, 3        11 min
+stubborn    0 (8th)        17 min         0 (7th)        11 min
+whole       3 h 59 min,    14 threads,    4 h 33 min,    12 threads,
+            43.7 GB peak                  43.0 GB peak
+=========== ============== ============== ============== ==============
+
+Total wire 1.089 M um, 1,135,116 vias, no marker and no antenna violation. The second iteration took a third longer than run K's on two threads fewer. The iterations' progress lines show the cost is uneven over the die: in the first iteration the first 30% of the workers took 7 min and the last 30% took 26 min; the marker file after the second iteration has more than its share in the north (1,435 of 3,881 above y = 204 um, a quarter of the height, where the AHB slave and register file are held) and between x = 80 and 100 um (697). That is where the next route-time experiment should look; the cause is still not found, and the route alone is over the five hours that the whole rebuild may take.
+
+The stage script ``flow/lse_slice/route.tcl`` was edited while this route ran (the leaf split at global route). OpenROAD reads a script command by command: the route, its check and ``write_db`` were already read, so ``5_route.odb`` was written whole, but the process then read on from the old offset in the new file and stopped (``invalid command name "the"``). The database was used as written.

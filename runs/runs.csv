@@ -75,3 +75,4 @@ cts_m_trial_d_shift,4_3_cts_shift on run M's placement,337.4,0.0,10.0,,,,54.1,95
 place_m_trial_e,3_place on run M's floorplan with every synthesis buffer removed (rejected),-828.1,-819193.7,31.5,,,,52.4,85470,uncommitted
 cts_m_trial_e_func,4_2_cts_func setup repair of trial E (stopped before hold repair; rejected),-470.6,-24367.9,,,,,,,uncommitted
 cts_m_trial_f_func,4_2_cts_func on D's tree with 212 buffers of the worst paths taken out before repair (not adopted),-156.4,-7935.3,6.4,,,,54.1,95218,uncommitted
+route_m_170x272_detail_full,5_3_route (12 threads; 4 h 33 min; 43.0 GB peak; 0 markers after the 7th iteration),,,,0,0,,54.2,96140,08eb5dd

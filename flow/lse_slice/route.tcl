@@ -42,6 +42,12 @@ if {$pass eq "global"} {
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -repair_tns 100 -max_passes 5
   repair_timing -hold -hold_margin 10
+  # Timing repair leaves slew misses behind it: run M's repaired global route still had 94 pins
+  # over 320 ps (up to 511 ps, u_replay), and its routed layout 250 at SS in the sign-off run.
+  # Electrical repair runs once more, with a margin for the routed wires.
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
   release_clock_tree $held
   detailed_placement
   global_connect

@@ -2,40 +2,40 @@
 
 `lse_slice` is the AES-256-GCM link-security slice of a memory-over-Ethernet tunnel. It packs 64-byte memory flits into fixed 288-byte frames, encrypts and tags them, holds each frame until the peer acknowledges it, and on receive decrypts, authenticates, checks the anti-replay window and delivers the flits in order. Thirty-two slices share one 400GbE port. The block is built on the ASAP7 kit at 1.0 GHz from a restricted cell list, with three AES round units in a keystream ring and seven SRAMs.
 
-![routed lse_slice (run K)](runs/lse_slice_routed.png)
+![routed lse_slice (run M)](runs/lse_slice_routed.png)
 
-Run K's routed layout, streamed from its final database: signal routing on M3 to M7, the seven SRAMs numbered and named, and the north-east keep-out. The placement by unit is in `runs/lse_slice_placed.png`.
+Run M's routed layout, streamed from its final database: signal routing on M3 to M7, the seven SRAMs numbered and named, and the north-east keep-out. The placement by unit is in `runs/lse_slice_placed.png`.
 
 ## Targets and results
 
-The RTL is frozen at commit `70c103a` (*RTL freeze* in the specification): it differs from the first freeze (`dd2adf0`) only by the fix of review finding V10. Layout figures come from run K (RTL of `dd2adf0`): placement to detailed route by the flow of commit `0bfb80f`, the ECO stage with no repair, fill and stream by the flow of commit `c6e9724`, judged by the whole sign-off run of 2026-12-26 (commit `c6e9724`, `runs/signoff.csv`). That is still the last whole sign-off run, and no layout of the current RTL and flow has been routed yet. Bench, coverage and mutant figures come from the function sign-off run on the RTL of `784988a` (bench, coverage and mutants pass; `runs/mutant_survivors.rst`), and the bench's twelve runs pass on the RTL of `70c103a` (Verilator, seed 1). Paths through the SRAMs rest on the kit's typical-only SRAM views derated by 10%, and power and IR drop on the SRAM power that Liberty and the locked configuration give, so those figures are estimates.
+The RTL is frozen at commit `70c103a` (*RTL freeze* in the specification): it differs from the first freeze (`dd2adf0`) only by the fix of review finding V10. Layout figures come from run M (RTL of `70c103a`): synthesis to global route by the flow of `08eb5dd`, detailed route by the same route stage (4 h 33 min on twelve threads), no ECO pass (the routed database went to fill unchanged), fill and stream by the flow of `ce4f5d3`, judged by the whole sign-off run of 2026-12-27 (commit `ce4f5d3`, `runs/signoff.csv`). The clock stage of `576eac7` and the route stage's leaf split of `714f207` were judged at the clock stage and on a global route of run M's placement (`runs/clock_tree.rst`), not routed. Bench, coverage and mutant figures come from the same sign-off run. Paths through the SRAMs rest on the kit's typical-only SRAM views derated by 10%, and power and IR drop on the SRAM power that Liberty and the locked configuration give, so those figures are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | sustained keystream, full duplex | at least 27,000 Mb/s | 27,453 Mb/s | bench `test=workload`, sign-off run |
 | uncontended verdict latency | at most 12 cycles | 9 cycles | bench `test=verdict`, sign-off run |
-| core clock, func mode, SS | 1.0 GHz, setup slack at least 0 | **-17.8 ps** WNS, -142.5 ps TNS, 18 of 35,989 endpoints (receive capture gate's enable); TT +172 ps, FF +237 ps | sign-off `slack` |
-| hold, func mode | slack at least 0 | **-0.6 ps** at FF (one scan path); SS +14.8 ps, TT +9.0 ps | sign-off `slack` |
-| hold, shift mode | slack at least 0 | **-203.1 ps** at SS, -152.6 TT, -127.0 FF (43 to 44 endpoints, AHB bridge to request register) | sign-off `slack` |
-| AHB clock | 400 MHz | met: all 18 failing setup endpoints are on `clk_core` (11 of them clock-gate enables) | sign-off `slack` |
-| slew and capacitance | Liberty's limits (320 ps) | **477 ps** at AHB output buffers, 377 ps at clock-gate scan-enable pins; one pin 23.9 fF against 23.04 fF | sign-off `electrical` |
-| clock-pin slew | at most 60 ps | **237 ps** at the lockup latch `scan_lockup_7/CLK` at TT; 2 of 17,315 clock pins over | sign-off `clocks` |
-| port-register skew | within 50 ps of the mean | **78.4 ps** at SS on `clk_core` (133 of 391 registers over), 64.8 TT, 56.6 FF; `clk_ahb` 14.3 ps | sign-off `clocks` |
-| routing | no overflow, no router marker, no open or short | global route: no overflow; detailed route: 0 markers after nine iterations; 0 opens, 0 shorts, 0 LEF-rule violations | run K, sign-off `routing` |
-| DRC | clean | no marker in a judged rule on 96 sampled windows of 476 (59,118 markers in 15 rules that stock blocks break too are not judged) | sign-off `drc` |
-| LVS | clean | pass: every wire and via of the database in the GDS, 0 opens, 0 shorts, 427 port labels (no device extraction: the kit has no LVS deck) | sign-off `lvs` |
-| static IR drop | at most 2.5% per rail | VDD 2.19% (15.4 mV), VSS 1.77% (12.4 mV), estimate | sign-off `ir` |
-| power | | 65.06 mW at TT on the workload (SRAMs 39.7 mW), estimate | sign-off `power` |
+| core clock, func mode, SS | 1.0 GHz, setup slack at least 0 | **-41.5 ps** WNS, -398.3 ps TNS, 27 of 35,991 endpoints (tag compare into `u_replay.u_read_tags.bank_hit`); one output, `flit_rx_data[30]`, **-26.4 ps**; TT +61.7 ps, FF +113.1 ps | sign-off `slack` |
+| hold, func mode | slack at least 0 | **-3.6 ps** at FF (7 endpoints, key-store SRAM write data); SS +7.3 ps, TT +7.0 ps | sign-off `slack` |
+| hold, shift mode | slack at least 0 | SS +7.3 ps, TT +7.0 ps (run K: -203.1 ps); **-3.6 ps** at FF on the same SRAM write-data paths | sign-off `slack` |
+| AHB clock | 400 MHz | met: every failing setup endpoint is on `clk_core` | sign-off `slack` |
+| slew and capacitance | Liberty's limits (320 ps) | **420 ps**: 250 pins over at SS, spread over the logic (5 AHB output buffers among them), 66 flop scan-enable pins at FF (336 ps); capacitance met | sign-off `electrical` |
+| clock-pin slew | at most 60 ps | **165.3 ps** at TT at `u_deframer.flit_rx_data[36]_reg/CLK`, 30 of 17,316 pins over; the lockup latch now passes | sign-off `clocks` |
+| port-register skew | within 50 ps of the mean | **110.6 ps** at SS on `clk_core` (55 of 391 over, the deframer's flit registers), 90.7 TT, 78.6 FF; `clk_ahb` 15.6 ps | sign-off `clocks` |
+| routing | no overflow, no router marker, no open or short | global route: no overflow; detailed route: 0 markers after seven iterations; 0 opens, 0 shorts, 0 rule violations | run M, sign-off `routing` |
+| DRC | clean | no marker in a judged rule on the sampled windows (258 rules run; 58,916 markers in rules that stock blocks break too are not judged) | sign-off `drc` |
+| LVS | clean | pass: every wire and via of the database in the GDS, 0 opens of 97,188 nets, 0 shorts, 427 port labels (no device extraction: the kit has no LVS deck) | sign-off `lvs` |
+| static IR drop | at most 2.5% per rail | VDD 2.15% (15.0 mV), VSS 2.10% (14.7 mV), estimate | sign-off `ir` |
+| power | | 65.43 mW at TT on the workload (SRAMs 39.7 mW), estimate | sign-off `power` |
 | outline | rectangle, 1.6:1, long side north-south | 170 x 272 um | *Outline derivation* |
 | utilization | 52% on the placed design of the frozen RTL | 51.8% (run K placement, RTL of `dd2adf0`, and run M placement, RTL of `70c103a`); 52% would be 169.6 x 271.4 um | `make signoff-own` floorplan check on `3_place.odb`; run M's placement report |
-| SLVT share | at most 35% of instances | 9.1% | `make signoff-own` cell report on `6_final.odb` |
-| instances not on the cell list | 0 | 0 | `make signoff-own`, CI |
-| scan | eight chains, within one flop | 2,164 and 2,165 flops; every chain shifts a pattern | `make signoff-own` (`check-scan`) |
-| keep-out, pin sides, macro orientation, layers | as specified | pass | `make signoff-own` floorplan check on `6_final.odb` |
+| SLVT share | at most 35% of instances | 10.6% of 96,140 logic instances | cell report on run M's `6_final.odb` (`runs/cell_report_runM.txt`) |
+| instances not on the cell list | 0 | 0 | cell report on run M (`runs/cell_report_runM.txt`), CI; removed cells and their rules in `runs/removed_cells.tsv` |
+| scan | eight chains, within one flop | 2,164 and 2,165 flops; every chain shifts a pattern | `make signoff-own` (`check-scan`) on run K; on run M see *Sign-off run* |
+| keep-out, pin sides, macro orientation, layers | as specified | pass | `make signoff-own` floorplan check on `6_final.odb` (run K; on run M see *Sign-off run*) |
 | bench coverage | 90% of lines and branches | pass | sign-off `coverage`, CI |
-| mutants | 26 of 30, 14 of 20 in control | pass, 27 of 30 and 18 of 20; the five survivors answered by three new cases and two proofs (`make formal`) | sign-off `mutants`, CI; `runs/mutant_survivors.rst` |
+| mutants | 26 of 30, 14 of 20 in control | pass, 29 of 30 and 18 of 20 (3 set aside by rule) | sign-off `mutants`, CI; `runs/mutant_survivors.rst` |
 | gate-level runs, equivalence, RTL match, crossings, structure | pass | all pass on the final netlist | sign-off `gatesim`, `equiv`, `rtl`, `crossings`, `structure` |
-| synthesized size | about 50,000 cells | 86,133 cells at three round units (97,740 instances in the routed layout) | synthesis; sign-off `size` |
+| synthesized size | about 50,000 cells | 86,179 cells at three round units (96,140 logic instances in the routed layout) | synthesis; sign-off `size` |
 
 ## Status
 
@@ -43,34 +43,35 @@ Closed: the specification and interface (`doc/`), the two Murphi protocol models
 
 Open:
 
-* The design is **not signed off**: the last whole sign-off run (run K) is SIGNOFF OPEN, with slack, clocks and electrical open. Each miss is in `signoff/pending` with its figure and cause. `make signoff` from an empty build has not been run on the current commit.
-* The flow now has fixes for most of run K's misses, judged at the clock stage on estimated wires (`runs/clock_tree.rst`): every layout stage reads the clock-gate Liberty without the fall-arc condition, so shift-mode hold is repaired from the clock stage on (+10 ps there); a buffer chain at the `clk_ahb` root balances the AHB and core trees for shift mode; the lockup latch stands beside its clock leaf (14.5 ps of clock slew); the SRAM taps come from the measured delay (SRAM pins within 24 ps of the register mean); the AHB slave and register file are held in the north band; `scan_en` is repaired after the tree and at global route. None of them has been routed yet.
-* Port-register skew and clock slew are not fixed: on run M's clock stage the ungated tree still ends in a late tail behind a long branch (590 ps against a mean of 462 ps at SS, 55 port registers over 50 ps, one leaf with 210 ps of clock slew). The ECO stage takes the measured surplus of the tree builder's delay chain out on extracted wires (2 of 7 buffers on run K), but its route has not finished.
-* The ECO's detailed route works over the whole die (more than an hour and 44 GB at twelve threads) and stopped with DRT-1231 on a pin whose net was new (`runs/eco_route.rst`).
-* The detailed route's time: run K took 3 h 59 min and 43.7 GB. The profile, memory probes and a held-net trial are in `runs/route_time.rst`; the cause is the router's work spread over the die, not a hot spot. Run M's first iteration (density 0.55, fewer hold buffers) took 58 minutes on twelve threads with 29,639 markers and 38.0 GB, against run K's 52 minutes on fourteen with 31,039 and 38.7 GB, so those changes did not shorten it; run M's route was stopped in its second iteration.
-* Clock-gate enable setup, hold buffers (about 4,400 after the clock stage) and the AHB output slew wait on a routed layout of the current flow.
-* The synthesized size is 86,171 cells against about 50,000 planned (reasons in the specification); the locked size limit of 100,000 cells is met.
+* The design is **not signed off**: the last whole sign-off run (run M) is SIGNOFF FAIL, with slack and electrical failed and clocks open. Each miss is in `signoff/pending` with its figure and cause. `make signoff` from an empty build has not been run on the current commit.
+* Fixed on run M against run K: shift-mode hold (run K -203.1 ps at SS, now met at SS and TT by the `clk_ahb` root chain), the lockup latch's clock slew (237 ps, now within the limit), the one capacitance miss, and the AHB outputs no longer lead the slew misses.
+* Setup at SS, -41.5 ps: the tag compare into `u_replay.u_read_tags.bank_hit` runs through a chain of five BUFx2 from synthesis (409 ps), and its capture registers stand 86 ps before the launch ones. Taking synthesis buffers out before placement (-470.6 ps at the clock stage) and the worst paths' buffers out before repair (chain kept) did not cure it (`runs/clock_tree.rst`). One output, `flit_rx_data[30]`, misses by 26.4 ps behind the late tail of run M's tree.
+* Port-register skew (110.6 ps at SS) and clock-pin slew (165.3 ps at TT): run M was built with the clock stage of `08eb5dd`, whose tail of late leaves along the south edge caused both. The clock stage of `576eac7` moves those leaves, buffers far registers, splits slow leaves and holds the tree while repair runs; with the route stage's leaf split of `714f207` it keeps every port register within 31.9 ps of the mean and the worst clock pin at 51.2 ps at SS on a global route of run M's placement. Not routed yet.
+* Slew at SS, 250 pins up to 420 ps, and hold at FF, -3.6 ps on 7 SRAM write-data paths: run M had no ECO pass. The global-route repair ended with 94 pins over the slew limit, since timing repair ran after electrical repair; the route stage now repairs electrical limits again at its end with a margin (not yet run).
+* The ECO's detailed route works over the whole die (more than an hour and 44 GB on run K) and stopped with DRT-1231 (`runs/eco_route.rst`), so no ECO pass was run on run M.
+* Route time: run M's detailed route took 4 h 33 min on twelve threads with a 43.0 GB peak (`runs/route_time.rst`); the whole rebuild cannot fit in five hours until its cause is found. The first iteration's last 30% of workers took 26 of its 54 minutes.
+* The synthesized size is 86,179 cells against about 50,000 planned (reasons in the specification); the locked size limit is met.
 * The locked IR configuration charges 3.0 mW to every 256x128 macro, while the requirements give 3.0 mW only to the round-key stores and 1.5 mW to the other macros. The locked figure is the more severe one and is kept.
 * Review finding V13 is recorded without a fix.
 
 ## Sign-off run
 
-`signoff run signoff/lse_slice.toml -j 8 --record` on run K's final layout (commit `c6e9724`, 45 minutes), recorded in `runs/signoff.csv`. Its last line:
+`signoff run signoff/lse_slice.toml -j 14 --record` on run M's final layout (commit `ce4f5d3`, 34 minutes), recorded in `runs/signoff.csv`. Its last line:
 
-    SIGNOFF OPEN lse_slice (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL lse_slice (not signed off): 25 passed; failed: slack, electrical; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 | Check | Result | Figure |
 |---|---|---|
-| lock, size, placement, structure, design, grid, crossings, bench, coverage, equiv, parasitics, corners, macros, power, ir, exceptions, constrained, sdc, gatesim, routing, rtl, drc, lvs, mutants, goals | pass | design 14/14, crossings 8/8, bench 16/16, coverage 3/3, equiv 6/6, gatesim 24/24, routing 6/6, rtl 6/6, mutants 2/2, goals 2/2 |
-| slack | open | setup -17.8 ps func SS (18 endpoints, 142.5 ps); hold -0.6 ps func FF (1); hold -203.1 / -152.6 / -127.0 ps shift SS / TT / FF (43 to 44 endpoints) |
-| electrical | open | slew 477 ps at AHB output buffers (limit 320), 377 ps at clock-gate scan-enable pins; one pin 23.9 fF (23.04) |
-| clocks | open | port-register skew 78.4 ps at SS (limit 50); scan_lockup_7/CLK slew 237 ps (limit 60) |
+| lock, size, placement, structure, design, grid, crossings, bench, coverage, equiv, parasitics, corners, macros, power, ir, exceptions, constrained, sdc, gatesim, routing, rtl, drc, lvs, mutants, goals | pass | design 14/14, crossings 8/8, bench 16/16, coverage 3/3, equiv 6/6, gatesim 24/24, routing 6/6, rtl 6/6, mutants 2/2 (29 of 30, 18 of 20), goals 3/3 |
+| slack | fail | setup -41.5 ps func SS (27 endpoints, 398.3 ps); output setup -26.4 ps at `flit_rx_data[30]` (no pending row at the time, hence fail); hold -3.6 ps func FF and shift FF (7 endpoints); shift hold at SS and TT met |
+| electrical | fail | slew 420 ps at SS (250 pins over 320 ps), 336 ps at FF (66 scan-enable pins); the pending row for capacitance had nothing left under it, which the command counts as a failure (row now removed) |
+| clocks | open | port-register skew 110.6 ps at SS (limit 50), 90.7 TT, 78.6 FF; clock-pin slew 165.3 ps at TT (limit 60), 30 pins over |
 | antenna | N/A | the kit has no antenna rules (the router's own check: 0) |
 | rebuilt, frozen, levels, faults, record | N/A | nothing listed; record written to `runs/signoff.csv` |
 
-The earlier run on the same routed database (same day, before the stream and ECO fixes) failed drc with 24,609 V1.M2.EN.2, 1,706 M3.S.6, 271 M2.S.6 and 7 V1.S.3 markers and lvs with 15 M2 items missing from the GDS; `runs/eco_patches.rst` gives the causes (the extractor dropped the router's 170,932 patches; the DEF reader joined zero-extension paths) and the fixes.
+Port-register mean arrival (insertion) at SS, TT and FF: `clk_core` 410.9, 303.5 and 243.5 ps; `clk_ahb` 449.3, 323.5 and 250.2 ps (sign-off `clocks`). The previous whole run, on run K's layout (commit `c6e9724`), was SIGNOFF OPEN with slack, clocks and electrical open.
 
-The project's own checks (`make signoff-own`, same layout) pass: the four-state reset run (600 cycles; its bad case fails, 592 cycles with an unknown control output), the scan shift of every chain (8 chains of 2,164 and 2,165 flops, 4,362 shift cycles, no mismatch), the cell report (0 unlisted, SLVT 9.1% of 97,740 instances), and the floorplan check on the placed database (utilization 51.8%) and on the final one (keep-out, pins, macros, layers, chains; utilization there 54.4%, reported and not judged). The SDC sets no clock transition limit, so there is no clock-pin slew check of the project's own; signoff's `clocks` check judges the locked 60 ps.
+The project's own checks (`make signoff-own`) were last passed on run K's layout (four-state reset run, scan shift of every chain, cell report, floorplan checks); on run M only the cell report has been run so far (`runs/cell_report_runM.txt`: 0 unlisted, SLVT 10.6%). The SDC sets no clock transition limit, so there is no clock-pin slew check of the project's own; signoff's `clocks` check judges the locked 60 ps.
 
 ## Layout of the repository
 
