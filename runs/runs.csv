@@ -76,3 +76,4 @@ place_m_trial_e,3_place on run M's floorplan with every synthesis buffer removed
 cts_m_trial_e_func,4_2_cts_func setup repair of trial E (stopped before hold repair; rejected),-470.6,-24367.9,,,,,,,uncommitted
 cts_m_trial_f_func,4_2_cts_func on D's tree with 212 buffers of the worst paths taken out before repair (not adopted),-156.4,-7935.3,6.4,,,,54.1,95218,uncommitted
 route_m_170x272_detail_full,5_3_route (12 threads; 4 h 33 min; 43.0 GB peak; 0 markers after the 7th iteration),,,,0,0,,54.2,96140,08eb5dd
+signoff_m,whole sign-off run of run M's final layout (SIGNOFF FAIL: slack and electrical failed; clocks open),-41.5,-398.3,-3.6,0,0,15201.7,54.2,96140,ce4f5d3

@@ -27,11 +27,11 @@ The RTL is frozen at commit `70c103a` (*RTL freeze* in the specification): it di
 | static IR drop | at most 2.5% per rail | VDD 2.15% (15.0 mV), VSS 2.10% (14.7 mV), estimate | sign-off `ir` |
 | power | | 65.43 mW at TT on the workload (SRAMs 39.7 mW), estimate | sign-off `power` |
 | outline | rectangle, 1.6:1, long side north-south | 170 x 272 um | *Outline derivation* |
-| utilization | 52% on the placed design of the frozen RTL | 51.8% (run K placement, RTL of `dd2adf0`, and run M placement, RTL of `70c103a`); 52% would be 169.6 x 271.4 um | `make signoff-own` floorplan check on `3_place.odb`; run M's placement report |
+| utilization | 52% on the placed design of the frozen RTL | 51.8% (run M placement, RTL of `70c103a`); 52% would be 169.6 x 271.4 um | `make signoff-own` floorplan check on `3_place.odb` |
 | SLVT share | at most 35% of instances | 10.6% of 96,140 logic instances | cell report on run M's `6_final.odb` (`runs/cell_report_runM.txt`) |
 | instances not on the cell list | 0 | 0 | cell report on run M (`runs/cell_report_runM.txt`), CI; removed cells and their rules in `runs/removed_cells.tsv` |
-| scan | eight chains, within one flop | 2,164 and 2,165 flops; every chain shifts a pattern | `make signoff-own` (`check-scan`) on run K; on run M see *Sign-off run* |
-| keep-out, pin sides, macro orientation, layers | as specified | pass | `make signoff-own` floorplan check on `6_final.odb` (run K; on run M see *Sign-off run*) |
+| scan | eight chains, within one flop | 2,164 and 2,165 flops; every chain shifts a pattern | `make signoff-own` (`check-scan`), run M |
+| keep-out, pin sides, macro orientation, layers | as specified | pass | `make signoff-own` floorplan check on run M's `6_final.odb` |
 | bench coverage | 90% of lines and branches | pass | sign-off `coverage`, CI |
 | mutants | 26 of 30, 14 of 20 in control | pass, 29 of 30 and 18 of 20 (3 set aside by rule) | sign-off `mutants`, CI; `runs/mutant_survivors.rst` |
 | gate-level runs, equivalence, RTL match, crossings, structure | pass | all pass on the final netlist | sign-off `gatesim`, `equiv`, `rtl`, `crossings`, `structure` |
@@ -71,7 +71,7 @@ Open:
 
 Port-register mean arrival (insertion) at SS, TT and FF: `clk_core` 410.9, 303.5 and 243.5 ps; `clk_ahb` 449.3, 323.5 and 250.2 ps (sign-off `clocks`). The previous whole run, on run K's layout (commit `c6e9724`), was SIGNOFF OPEN with slack, clocks and electrical open.
 
-The project's own checks (`make signoff-own`) were last passed on run K's layout (four-state reset run, scan shift of every chain, cell report, floorplan checks); on run M only the cell report has been run so far (`runs/cell_report_runM.txt`: 0 unlisted, SLVT 10.6%). The SDC sets no clock transition limit, so there is no clock-pin slew check of the project's own; signoff's `clocks` check judges the locked 60 ps.
+The project's own checks (`make signoff-own`, run M's layout) pass: the four-state reset run (600 cycles; its bad case fails, 592 cycles with an unknown control output), the scan shift of every chain (8 chains of 2,164 and 2,165 flops, 4,362 shift cycles, no mismatch), the cell report (0 unlisted, SLVT 10.6% of 96,140 logic instances; its bad cases fail), and the floorplan check on the placed database (utilization 51.8%) and on the final one (keep-out, pins, macros, layers, chains; utilization there 54.2%, reported and not judged). The SDC sets no clock transition limit, so there is no clock-pin slew check of the project's own; signoff's `clocks` check judges the locked 60 ps.
 
 ## Layout of the repository
 
