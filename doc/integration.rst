@@ -238,7 +238,7 @@ On run K's final database it finds no unlisted instance and an SLVT share of 9.1
 Known limits
 ------------
 
-* The block is not signed off. The sign-off run on run K's final layout left setup at -17.8 ps (functional mode, SS, 18 endpoints), hold at -0.6 ps (functional mode, FF) and -203.1 ps (``shift`` mode, SS), port-register skew at 78.4 ps against 50 ps, clock slew at ``scan_lockup_7`` at 237 ps and data slew at the AHB outputs at 477 ps. Each miss stands with its figure in the sign-off configuration's pending list.
+* The block is not signed off. The latest sign-off run, on run M's final layout (RTL of ``70c103a``, no ECO pass), left setup at -41.5 ps (functional mode, SS, 27 endpoints) and -26.4 ps at the output ``flit_rx_data[30]``, hold at -3.6 ps at FF in both modes (7 SRAM write-data paths), port-register skew at 110.6 ps against 50 ps, clock-pin slew at 165.3 ps against 60 ps and data slew at 420 ps against 320 ps (250 pins at SS). Shift-mode hold at SS and TT, the lockup latch and the AHB outputs, misses of run K, pass there. Each miss stands with its figure in the sign-off configuration's pending list. The views and the other figures of these notes are still run K's.
 * Receive accepts data frames in order only, and the window memory holds the highest accepted number without the 64-frame bitmap of the original requirement. In-order acceptance keeps the writes of one peer in order, and the highest accepted number alone tells a duplicate from a new frame (*lse_slice specification*, section Sequence and window). The cost is that a lost frame makes its peer wait a retry timeout, ``RETRY_TIMEOUT`` x 64 cycles (4,096 at the reset value), while the later frames are discarded and resent in order (*Design review*, V14).
 * Acknowledgement-only frames are encrypted one at a time in one scratch replay entry. With about 40 quiet peers owed an acknowledgement at once, the last one can wait longer than the reset value of the retry timeout, and the peer at the other end then resends frames that did arrive, each resend counting toward its ``RETRY_LIMIT`` (*Design review*, V13). The review's case amounts to about 100 cycles for each acknowledgement-only frame (40 peers against 4,096 cycles). A chip that expects many quiet peers should set ``RETRY_TIMEOUT`` x 64 above about 100 cycles for each of them, on top of the rule in *Interface of lse_slice* (2 x ``ACK_DELAY`` plus the round trip of the link). No fix or test covers this yet.
 * The sign-off configuration charges 3.0 mW to every 256x128 macro and 1.5 mW to the 256x64 macro (19.5 mW in all), while the requirement gives 3.0 mW only to the three round-key stores and 1.5 mW to the other four macros (15.0 mW). The IR figures use the configured charge, which is the more severe.
