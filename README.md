@@ -39,7 +39,7 @@ The RTL is frozen at commit `70c103a` (*RTL freeze* in the specification): it di
 
 ## Status
 
-Closed: the specification and interface (`doc/`), the two Murphi protocol models (`make model`), the Python reference model, the whole RTL at full size with its own unit benches, the top-level bench, coverage and mutants, the restricted cell list and its report, the SDC of both modes, the sign-off configuration, the flow from synthesis to GDS with scan chains, clock tree, routing with no router marker, fill and the stream, and the hand-off views with their read-back (`make views-check`, `doc/integration.rst`). Review finding V10 is fixed in the RTL and covered by the bench (`test=stale_ack`, run with `test=ack`). CI (`.ci/run`) runs the bench, coverage and mutants, the flow through global placement with its checks, `signoff run --early` and the floorplan and cell-list checks; it passed on a clean clone of `c48b96f` with an empty HOME in 26 minutes on three cores beside a layout run.
+Closed: the specification and interface (`doc/`), the two Murphi protocol models (`make model`), the Python reference model, the whole RTL at full size with its own unit benches, the top-level bench, coverage and mutants, the restricted cell list and its report, the SDC of both modes, the sign-off configuration, the flow from synthesis to GDS with scan chains, clock tree, routing with no router marker, fill and the stream, and the hand-off views with their read-back (`make views-check`, `doc/integration.rst`). Review finding V10 is fixed in the RTL and covered by the bench (`test=stale_ack`, run with `test=ack`). CI (`.ci/run`) runs the bench, coverage and mutants, the flow through global placement with its checks, `signoff run --early` and the floorplan and cell-list checks; it passed on a clean clone of `f2cb3ba` with an empty HOME in 19 minutes beside the project's own checks.
 
 Open:
 
