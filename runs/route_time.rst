@@ -106,3 +106,30 @@ whole       3 h 59 min,    14 threads,    4 h 33 min,    12 threads,
 Total wire 1.089 M um, 1,135,116 vias, no marker and no antenna violation. The second iteration took a third longer than run K's on two threads fewer. The iterations' progress lines show the cost is uneven over the die: in the first iteration the first 30% of the workers took 7 min and the last 30% took 26 min; the marker file after the second iteration has more than its share in the north (1,435 of 3,881 above y = 204 um, a quarter of the height, where the AHB slave and register file are held) and between x = 80 and 100 um (697). That is where the next route-time experiment should look; the cause is still not found, and the route alone is over the five hours that the whole rebuild may take.
 
 The stage script ``flow/lse_slice/route.tcl`` was edited while this route ran (the leaf split at global route). OpenROAD reads a script command by command: the route, its check and ``write_db`` were already read, so ``5_route.odb`` was written whole, but the process then read on from the old offset in the new file and stopped (``invalid command name "the"``). The database was used as written.
+
+Where the router's time goes: the rail vias
+-------------------------------------------
+
+Run M's router log lists the fixed shapes that every worker loads: 2,302,269 on M1 and 3,721,663 on V1, against 138,936 on M2 and under 110,000 on every layer above. The V1 shapes are the power grid's: pdngen joined the M1 and M2 rails with a cut on every 0.036 um track along each rail (on VDD alone 1.73 million cuts in 1,311 arrays, counted from run M's global-route database by odb). A profile of the router's first iteration (``perf record``, 60 s, seven threads) has the spacing-cost bookkeeping at the top (``frLayer::getMinSpacingValue`` 9.6%, ``modMinSpacingCostViaHelper`` 3.4%, ``modMinSpacingCostPlanarHelper`` 1.7%), ahead of the maze search itself (``FlexGridGraph::search`` 4.6%, ``isExpandable`` 4.4%) and ``memset`` (4.1%).
+
+The marker count in the router's progress lines changes only at 30, 60, 80 and 100%, where one of its batches of workers ends. The earlier reading of the first and the last 30% of the progress as two parts of the die is not supported by the log.
+
+Experiments on run M's repaired global route
+--------------------------------------------
+
+Each experiment read run M's ``5_1_global_route.odb`` (``/var/cache`` scratch script, not in the flow), routed it globally again with the given adjustments, and ran the router's first iteration on seven threads (cores 0 to 6; the clock stage of the next run ran on the other cores) up to the end of its first batch, at 30%::
+
+    ======================== =========== ========== ======== ======== ======== ========= =========
+    run                      M2 / M3     V1 pitch   10%      20%      30%      markers   memory
+                             adjustment                                        at 30%    at 30%
+    ======================== =========== ========== ======== ======== ======== ========= =========
+    base (run M's settings)  0.5 / 0.25  0.036 um   2:56     6:59     11:05    6,269     27.5 GB
+    A1                       0.65 / 0.5  0.036 um   3:04     6:58     10:31    5,215     27.7 GB
+    A3                       0.65 / 0.5  0.54 um    2:20     5:39     8:31     5,215     18.1 GB
+    ======================== =========== ========== ======== ======== ======== ========= =========
+
+A1's global route moved demand from M2 and M3 to M5 and M7 (M3 730,185 -> 522,430, M5 362,072 -> 492,706, M7 53,761 -> 134,371, no overflow, wire +0.8%): 17% fewer markers after the first batch and 5% less time. A3 made the grid again on the same placement with one V1 cut every 0.54 um (V1 fixed shapes 3.72 M -> 0.49 M): the same 5,215 markers, 19% less time than A1 and 35% less memory. Passing ``-bottom_routing_layer M2 -top_routing_layer M7`` to the router stops it with DRT-0509: it takes its layers from ``set_routing_layers`` already.
+
+The drop across the sparser cuts is small: a rail carries about 0.55 uA per micrometre (run M's 65.4 mW over about 1,000 rails of 170 um), so the M1 rail between two cuts 0.54 um apart drops microvolts, against the 17.5 mV of 2.5% at 0.7 V. The sign-off IR figure of the next run is the check.
+
+Both changes are in the flow for the next run: ``flow/lse_slice/pdn.tcl`` (V1 cut pitch) and ``flow/lse_slice/route.tcl`` (adjustments of 0.65 on M2 and 0.5 on M3). The cell padding was not tried: it needs a new placement.

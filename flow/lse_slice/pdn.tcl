@@ -14,7 +14,12 @@ add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.672 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.8 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.8 -offset 3.0
 
-add_pdn_connect -grid core -layers {M1 M2}
+# The M1 and M2 rails meet through a V1 cut every 0.54 um (two sites' worth of rail between
+# cuts carries a few microamperes). At pdngen's default, a cut on every 0.036 um track, the rails
+# held 3.7 million cuts, which every worker of the detailed router loads: on run M's global route
+# the router's first pass over a third of the die took 8 min 31 s at this pitch against
+# 10 min 31 s, and 18.1 GB against 27.7 GB, with the same markers (runs/route_time.rst).
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.54}
 add_pdn_connect -grid core -layers {M2 M7}
 add_pdn_connect -grid core -layers {M7 M8}
 # V8 arrays at the default pitch break the deck's spacing rule.

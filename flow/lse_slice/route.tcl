@@ -13,8 +13,13 @@ if {$pass eq "global"} {
   # LAYERS
   # Signals stay on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the power grid.
   set_routing_layers -signal $signal_layers -clock $clock_layers
+  # M2 and M3 carried most of the router's markers on run M (M3 58.8% used at global route, M7
+  # 6.2%). With less of them offered to the global router, long wires move to M5 and M7 (M3 demand
+  # 730k -> 522k, M7 54k -> 134k on run M's placement), and the detailed router's first pass over a
+  # third of the die found 5,215 markers in place of 6,269, 5% faster (runs/route_time.rst).
   set_global_routing_layer_adjustment M2-M7 0.25
-  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M2 0.65
+  set_global_routing_layer_adjustment M3 0.5
 
   # GLOBAL ROUTE
   global_route -congestion_report_file $build_dir/reports/5_congestion.rpt -verbose
