@@ -3,6 +3,7 @@ source flow/lib/kit.tcl
 source flow/lib/report.tcl
 source flow/lib/scan.tcl
 source flow/lib/clock_leaves.tcl
+source flow/lib/buffer_trees.tcl
 
 set pass [expr {[info exists ::env(CLOCK_PASS)] ? $::env(CLOCK_PASS) : "tree"}]
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -533,6 +534,10 @@ if {$pass eq "tree"} {
   # hang on the scan_en tree (377 ps of slew at FF, run K). The case analysis is lifted for this
   # step only, as in placement.
   set held [hold_clock_tree]
+  # Buffer chains from synthesis on the failing paths go before repair (buffer_trees.tcl): on
+  # run M's placement with this tree, setup repair ended at -68.1 ps and -258.2 ps in all with
+  # them taken out, against -168.9 ps and -7,706.9 ps (runs/clock_tree.rst, trial G).
+  remove_failing_buffer_chains 0.0 3 150
   unset_case_analysis [get_ports scan_en]
   repair_design
   set_case_analysis 0 [get_ports scan_en]
