@@ -128,3 +128,22 @@ D holds every port register within 50 ps of the mean on global-route wires too, 
     clk_core  clock mean   391   503.1   472.9   535.0   +31.9   50.0     0 ...
 
 A first version that also split trunk nets split 16 nets (the AHB chain's first net among them) and was narrowed to the 5 leaves above. Global route before repair read -151.5 ps and -15,476.1 ps on D (run M: -140.3 and -14,184.5). None of this has been routed in detail yet.
+
+Trial G: buffer chains from synthesis taken out before repair
+-------------------------------------------------------------
+
+Trial F missed the chain that sets the worst path, so the chain was looked at by itself. On the clock stage's tree database (``4_1_cts_tree.odb`` of the current flow, the same as D's), the tag bit ``response_check_tag[1]`` drives ``u_deframer.g_305`` (INVx1), and its net feeds a tree of 30 buffers in five levels: each of ``u_replay.g_7088``, ``g_7250``, ``g_7251``, ``g_7252`` and ``g_7937`` drives nine comparators and the next. On run M's placement 375 nets drive buffer trees of three or more levels (3,961 buffers), the core reset the deepest (eight levels, 207 buffers).
+
+The functional pass of the clock stage was run from a snapshot of the flow with a step before ``repair_design`` (``flow/lib/buffer_trees.tcl``): every buffer tree of three or more levels that a failing path passes through is taken out whole by ``remove_buffers``, each buffer named, and repair then buffers those nets again from their drivers. Four versions, each a whole functional pass on cores 7 to 14 (about 8 minutes each)::
+
+    ====================================== ======== ======= ========= ==========
+    version                                trees    buffers WNS (ps)  TNS (ps)
+    ====================================== ======== ======= ========= ==========
+    D (no step)                            0        0       -168.9    -7,706.9
+    1: worst path of 2,000 endpoints       31       1,068   -102.7    -626.3
+    2: as 1, trees over 150 buffers kept   30       861     -68.1     -329.0
+    3: as 2, ten paths of each endpoint    15       474     -68.1     -258.2
+    4: as 2, twice before repair           30 + 19  1,258   -72.0     -1,651.9
+    ====================================== ======== ======= ========= ==========
+
+In version 1 the core reset's tree was among those taken out, and ``repair_design`` built it again as a chain of twelve BUFx16f (``load_slew2966`` to ``load_slew2819``), which set the worst path at -102.7 ps; trees of more than 150 buffers are kept from version 2 on. Version 4's second round took out trees of the round units' logic (``u_ring...stage_state`` paths fell to -35 ps). Version 3 is in the flow (``flow/lse_slice/clock.tcl``). Its worst path still runs through the five BUFx2 of ``response_check_tag[1]``: that tree's paths were not among the ten worst of any endpoint when the step ran, since the trees of the other tag bits set them then. Its capture register is clocked 86 ps before the launch register (408.3 against 494.6 ps at SS).
