@@ -90,7 +90,8 @@ cts: place
 export ROUTE_END_ITER ECO_REPAIR FLOW_THREADS
 route: cts
 	$(call stage,route,$(BUILD)/5_route.odb,$(BUILD)/4_cts.odb flow/lse_slice/route.tcl $(SETUP) $(FLOW_LIB) $(FUNC_SDC),\
-	  $(OPENROAD) flow/lse_slice/route.tcl && env ROUTE_PASS=detail $(OPENROAD) flow/lse_slice/route.tcl,$(LAYOUT_SETTINGS) ROUTE_END_ITER=$(ROUTE_END_ITER))
+	  $(OPENROAD) flow/lse_slice/route.tcl && env ROUTE_PASS=global $(OPENROAD) flow/lse_slice/route.tcl && \
+	  env ROUTE_PASS=detail $(OPENROAD) flow/lse_slice/route.tcl,$(LAYOUT_SETTINGS) ROUTE_END_ITER=$(ROUTE_END_ITER))
 
 # ECO ON THE ROUTED DATABASE
 # Passes in processes of their own (eco.tcl): extraction, functional repair, shift-mode hold and

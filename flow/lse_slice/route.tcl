@@ -3,13 +3,11 @@ source flow/lib/kit.tcl
 source flow/lib/report.tcl
 source flow/lib/clock_leaves.tcl
 
-set pass [expr {[info exists ::env(ROUTE_PASS)] ? $::env(ROUTE_PASS) : "global"}]
+set pass [expr {[info exists ::env(ROUTE_PASS)] ? $::env(ROUTE_PASS) : "split"}]
 set ::clock_tree_built 1
 
-if {$pass eq "global"} {
-  open_stage $build_dir/4_cts.odb {SS FF}
-  set_propagated_clock [all_clocks]
-
+proc route_layers {} {
+  global signal_layers clock_layers
   # LAYERS
   # Signals stay on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the power grid.
   set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -20,6 +18,12 @@ if {$pass eq "global"} {
   set_global_routing_layer_adjustment M2-M7 0.25
   set_global_routing_layer_adjustment M2 0.65
   set_global_routing_layer_adjustment M3 0.5
+}
+
+if {$pass eq "split"} {
+  open_stage $build_dir/4_cts.odb {SS FF}
+  set_propagated_clock [all_clocks]
+  route_layers
 
   # GLOBAL ROUTE
   global_route -congestion_report_file $build_dir/reports/5_congestion.rpt -verbose
@@ -30,13 +34,21 @@ if {$pass eq "global"} {
   # On global-route wires some leaves that the clock stage judged at 40 ps on estimated wires
   # reach more (run M's placement with the clock stage of 576eac7: a leaf of the ring's exit
   # clock, 13 registers, 96 ps at SS against the 60 ps limit). Each net over 45 ps that drives a
-  # register, clock gate or SRAM is split once more here and routed before repair; trunks that
-  # drive only buffers are left alone, so that the tree's balance holds.
+  # register, clock gate or SRAM is split once more here; trunks that drive only buffers are left
+  # alone, so that the tree's balance holds. Repair runs in a process of its own: in this session,
+  # after the split's edits, repair_design stopped with EST-0104 (inconsistent parasitics state),
+  # with or without parasitics estimated again.
   global_route -start_incremental
   set splits [split_slow_clock_leaves 45.0 clkbuf_route_split clknet_route_split global_routing 1 1]
   global_route -end_incremental
-  estimate_parasitics -global_routing
   puts "route: $splits clock leaves split on global-route wires"
+  write_db $build_dir/5_0_split.odb
+} elseif {$pass eq "global"} {
+  open_stage $build_dir/5_0_split.odb {SS FF}
+  set_propagated_clock [all_clocks]
+  route_layers
+  global_route -congestion_report_file $build_dir/reports/5_congestion.rpt -verbose
+  estimate_parasitics -global_routing
 
   # REPAIR AT GLOBAL ROUTE
   # The clock tree's buffers are held while repair runs (kit.tcl).
