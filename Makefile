@@ -121,6 +121,8 @@ finish: eco
 views: finish
 	$(call stage,views,$(BUILD)/views/$(DESIGN).lef,$(BUILD)/6_final.odb flow/lse_slice/views.tcl $(SETUP) $(FLOW_LIB) $(FUNC_SDC) $(SHIFT_SDC),\
 	  $(OPENROAD) flow/lse_slice/views.tcl && env VIEW_CORNER=SS $(OPENROAD) flow/lse_slice/views.tcl && env VIEW_CORNER=FF $(OPENROAD) flow/lse_slice/views.tcl,$(LAYOUT_SETTINGS))
+	@# Every view is read back by the tool that consumes it; make views fails where one does not load.
+	$(MAKE) views-check
 
 # LAYOUT PICTURE
 picture: place

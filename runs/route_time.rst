@@ -133,3 +133,49 @@ A1's global route moved demand from M2 and M3 to M5 and M7 (M3 730,185 -> 522,43
 The drop across the sparser cuts is small: a rail carries about 0.55 uA per micrometre (run M's 65.4 mW over about 1,000 rails of 170 um), so the M1 rail between two cuts 0.54 um apart drops microvolts, against the 17.5 mV of 2.5% at 0.7 V. The sign-off IR figure of the next run is the check.
 
 Both changes are in the flow for the next run: ``flow/lse_slice/pdn.tcl`` (V1 cut pitch) and ``flow/lse_slice/route.tcl`` (adjustments of 0.65 on M2 and 0.5 on M3). The cell padding was not tried: it needs a new placement.
+
+Run N: the route with the new grid and adjustments
+--------------------------------------------------
+
+Run N is the flow of ``13d13da`` from the floorplan (synthesis kept: its inputs were unchanged), with the V1 cut pitch, the M2 and M3 adjustments, the clock stage of ``d976e9e`` (buffer chains taken out before repair) and the route stage's leaf split in a process of its own. Stage times (eight threads, cores 0 to 7, apart from the detailed route)::
+
+    floorplan                31 s
+    placement               267 s
+    clock stage            1077 s   (tree, functional and shift passes)
+    global route, split     446 s   (global route 4 min 53 s, 7 leaves split)
+    global route, repair   1015 s   (global route 5 min 10 s, repair)
+    detailed route         9724 s   (2 h 42 min 04 s on fourteen threads)
+    route stage in all    11335 s
+
+The router's own lines (fourteen threads, cores 0 to 13; a clean CI clone ran niced on core 14 for its first hour)::
+
+    [INFO DRT-0199]   Number of violations = 24664.
+    [INFO DRT-0267] cpu time = 09:11:20, elapsed time = 00:41:15, memory = 24474.25 (MB), peak = 27527.65 (MB)
+    [INFO DRT-0199]   Number of violations = 2361.
+    [INFO DRT-0267] cpu time = 14:12:14, elapsed time = 01:03:16, memory = 26372.60 (MB), peak = 30838.15 (MB)
+    [INFO DRT-0199]   Number of violations = 1039.
+    [INFO DRT-0267] cpu time = 07:36:20, elapsed time = 00:34:36, memory = 25852.64 (MB), peak = 30838.15 (MB)
+    [INFO DRT-0199]   Number of violations = 20.
+    [INFO DRT-0267] cpu time = 03:11:15, elapsed time = 00:15:31, memory = 25788.64 (MB), peak = 30838.15 (MB)
+    ...
+    [INFO DRT-0195] Start 7th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 34:57:52, elapsed time = 02:42:04, memory = 25788.67 (MB), peak = 30838.15 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+
+=========== ============== ============== ============== ==============
+iteration   run M markers  run M time     run N markers  run N time
+=========== ============== ============== ============== ==============
+0           29,639         54 min         24,664         41 min
+1           3,881          98 min         2,361          63 min
+2           2,722          63 min         1,039          35 min
+3           105            36 min         20             16 min
+4 to 6      8, 3, 3        11 min         15, 3, 3       4 min
+stubborn    0 (7th)        11 min         0 (7th)        3 min
+whole       4 h 33 min,    12 threads,    2 h 42 min,    14 threads,
+            43.0 GB peak                  30.8 GB peak
+=========== ============== ============== ============== ==============
+
+Total wire 1.056 M um (run M 1.089 M um), 1,064,127 vias (run M 1,135,116), no marker and no antenna violation. The first iteration took 9 h 11 min of cpu against run M's 10 h 12 min (41 minutes on fourteen threads against 54 on twelve) and left 17% fewer markers; iterations 1 to 3 then took 114 minutes against 197 (cpu 25 h 00 min against 36 h 52 min). The memory peak fell from 43.0 to 30.8 GB with two threads more, under the 40 GB that a clean rebuild may use.
+
+From the floorplan to the end of the detailed route run N took 3 h 32 min (12,710 s); synthesis, whose inputs were unchanged, took 167 s in run M. The ECO stage, fill and stream, the views and the sign-off run are still to come on this layout, and the ECO's route works over the whole die (``runs/eco_route.rst``), so whether the whole rebuild fits in five hours is not known yet.

@@ -77,3 +77,14 @@ cts_m_trial_e_func,4_2_cts_func setup repair of trial E (stopped before hold rep
 cts_m_trial_f_func,4_2_cts_func on D's tree with 212 buffers of the worst paths taken out before repair (not adopted),-156.4,-7935.3,6.4,,,,54.1,95218,uncommitted
 route_m_170x272_detail_full,5_3_route (12 threads; 4 h 33 min; 43.0 GB peak; 0 markers after the 7th iteration),,,,0,0,,54.2,96140,08eb5dd
 signoff_m,whole sign-off run of run M's final layout (SIGNOFF FAIL: slack and electrical failed; clocks open),-41.5,-398.3,-3.6,0,0,15201.7,54.2,96140,ce4f5d3
+drx_m_base,5_3_route first iteration to 30% on run M's global route (7 threads; 11:05; 6269 markers; 27.5 GB),,,,0,6269,,,,uncommitted
+drx_m_a1,5_3_route first iteration to 30% with M2/M3 adjustments 0.65/0.5 (7 threads; 10:31; 5215 markers; 27.7 GB),,,,0,5215,,,,uncommitted
+drx_m_a3,5_3_route first iteration to 30% with A1 and V1 rail cuts every 0.54 um (7 threads; 8:31; 5215 markers; 18.1 GB),,,,0,5215,,,,4219d14
+cts_m_trial_g1,4_2_cts_func with buffer trees on failing paths taken out (1068 buffers; core reset among them),-102.7,-626.3,6.4,,,,54.2,94731,uncommitted
+cts_m_trial_g2,4_2_cts_func as G1 with trees over 150 buffers kept (861 buffers),-68.1,-329.0,6.4,,,,54.1,94867,uncommitted
+cts_m_trial_g3,4_2_cts_func as G2 with ten paths per endpoint (474 buffers; adopted),-68.1,-258.2,6.4,,,,54.1,95025,d976e9e
+cts_m_trial_g4,4_2_cts_func as G2 twice before repair (1258 buffers; rejected),-72.0,-1651.9,6.4,,,,54.1,94786,uncommitted
+cts_n_170x272,4_2_cts_func (run N: flow of d976e9e from the floorplan; synthesis kept),-68.1,-258.2,6.4,,,,54.1,95025,d976e9e
+route_n_170x272_global,5_1_global_route before repair (run N),-148.4,-4926.7,-9.7,0,,,54.1,95120,13d13da
+route_n_170x272_global_repaired,5_2_global_route_repaired (run N),-9.3,-9.6,-10.1,0,,,54.2,95705,13d13da
+route_n_170x272_detail_full,5_3_route (14 threads; 2 h 42 min; 30.8 GB peak; 0 markers after the 7th iteration),,,,0,0,,54.2,95705,13d13da

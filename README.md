@@ -8,7 +8,7 @@ Run M's routed layout, streamed from its final database: signal routing on M3 to
 
 ## Targets and results
 
-The RTL is frozen at commit `70c103a` (*RTL freeze* in the specification): it differs from the first freeze (`dd2adf0`) only by the fix of review finding V10. Layout figures come from run M (RTL of `70c103a`): synthesis to global route by the flow of `08eb5dd`, detailed route by the same route stage (4 h 33 min on twelve threads), no ECO pass (the routed database went to fill unchanged), fill and stream by the flow of `ce4f5d3`, judged by the whole sign-off run of 2026-12-27 (commit `ce4f5d3`, `runs/signoff.csv`). The clock stage of `576eac7` and the route stage's leaf split of `714f207` were judged at the clock stage and on a global route of run M's placement (`runs/clock_tree.rst`), not routed. Bench, coverage and mutant figures come from the same sign-off run. Paths through the SRAMs rest on the kit's typical-only SRAM views derated by 10%, and power and IR drop on the SRAM power that Liberty and the locked configuration give, so those figures are estimates.
+The RTL is frozen at commit `70c103a` (*RTL freeze* in the specification): it differs from the first freeze (`dd2adf0`) only by the fix of review finding V10. Layout figures come from run M (RTL of `70c103a`): synthesis to global route by the flow of `08eb5dd`, detailed route by the same route stage (4 h 33 min on twelve threads), no ECO pass (the routed database went to fill unchanged), fill and stream by the flow of `ce4f5d3`, judged by the whole sign-off run of 2026-12-27 (commit `ce4f5d3`, `runs/signoff.csv`). The clock stage of `576eac7` and the route stage's leaf split of `714f207` were judged at the clock stage and on a global route of run M's placement (`runs/clock_tree.rst`), not routed. Bench, coverage and mutant figures come from the same sign-off run. Run N (the flow of `13d13da` from the floorplan, on the same synthesis) has been routed in detail with no marker in 2 h 42 min, but has had no ECO pass, fill or sign-off run yet, so the table stays run M's. Paths through the SRAMs rest on the kit's typical-only SRAM views derated by 10%, and power and IR drop on the SRAM power that Liberty and the locked configuration give, so those figures are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -39,17 +39,17 @@ The RTL is frozen at commit `70c103a` (*RTL freeze* in the specification): it di
 
 ## Status
 
-Closed: the specification and interface (`doc/`), the two Murphi protocol models (`make model`), the Python reference model, the whole RTL at full size with its own unit benches, the top-level bench, coverage and mutants, the restricted cell list and its report, the SDC of both modes, the sign-off configuration, the flow from synthesis to GDS with scan chains, clock tree, routing with no router marker, fill and the stream, and the hand-off views with their read-back (`make views-check`, `doc/integration.rst`). Review finding V10 is fixed in the RTL and covered by the bench (`test=stale_ack`, run with `test=ack`). CI (`.ci/run`) runs the bench, coverage and mutants, the flow through global placement with its checks, `signoff run --early` and the floorplan and cell-list checks; it passed on a clean clone of `f2cb3ba` with an empty HOME in 19 minutes beside the project's own checks.
+Closed: the specification and interface (`doc/`), the two Murphi protocol models (`make model`), the Python reference model, the whole RTL at full size with its own unit benches, the top-level bench, coverage and mutants, the restricted cell list and its report, the SDC of both modes, the sign-off configuration, the flow from synthesis to GDS with scan chains, clock tree, routing with no router marker, fill and the stream, and the hand-off views with their read-back (`make views-check`, `doc/integration.rst`). Review finding V10 is fixed in the RTL and covered by the bench (`test=stale_ack`, run with `test=ack`). CI (`.ci/run`) runs the bench, coverage and mutants, the flow through global placement with its checks, `signoff run --early` and the floorplan and cell-list checks; it passed on a clean clone of `13d13da` with an empty HOME (58 minutes, niced on one core beside the detailed route; 19 minutes on `f2cb3ba` with the machine free).
 
 Open:
 
 * The design is **not signed off**: the last whole sign-off run (run M) is SIGNOFF FAIL, with slack and electrical failed and clocks open. Each miss is in `signoff/pending` with its figure and cause. `make signoff` from an empty build has not been run on the current commit.
 * Fixed on run M against run K: shift-mode hold (run K -203.1 ps at SS, now met at SS and TT by the `clk_ahb` root chain), the lockup latch's clock slew (237 ps, now within the limit), the one capacitance miss, and the AHB outputs no longer lead the slew misses.
-* Setup at SS, -41.5 ps: the tag compare into `u_replay.u_read_tags.bank_hit` runs through a chain of five BUFx2 from synthesis (409 ps), and its capture registers stand 86 ps before the launch ones. Taking synthesis buffers out before placement (-470.6 ps at the clock stage) and the worst paths' buffers out before repair (chain kept) did not cure it (`runs/clock_tree.rst`). One output, `flit_rx_data[30]`, misses by 26.4 ps behind the late tail of run M's tree.
-* Port-register skew (110.6 ps at SS) and clock-pin slew (165.3 ps at TT): run M was built with the clock stage of `08eb5dd`, whose tail of late leaves along the south edge caused both. The clock stage of `576eac7` moves those leaves, buffers far registers, splits slow leaves and holds the tree while repair runs; with the route stage's leaf split of `714f207` it keeps every port register within 31.9 ps of the mean and the worst clock pin at 51.2 ps at SS on a global route of run M's placement. Not routed yet.
-* Slew at SS, 250 pins up to 420 ps, and hold at FF, -3.6 ps on 7 SRAM write-data paths: run M had no ECO pass. The global-route repair ended with 94 pins over the slew limit, since timing repair ran after electrical repair; the route stage now repairs electrical limits again at its end with a margin (not yet run).
-* The ECO's detailed route works over the whole die (more than an hour and 44 GB on run K) and stopped with DRT-1231 (`runs/eco_route.rst`), so no ECO pass was run on run M.
-* Route time: run M's detailed route took 4 h 33 min on twelve threads with a 43.0 GB peak (`runs/route_time.rst`); the whole rebuild cannot fit in five hours until its cause is found. The first iteration's last 30% of workers took 26 of its 54 minutes.
+* Setup at SS, -41.5 ps on run M: the tag compare into `u_replay.u_read_tags.bank_hit` runs through a chain of five BUFx2 from synthesis (409 ps), and its capture registers stand 86 ps before the launch ones. The clock stage now takes the buffer trees of three or more levels on failing paths out before repair (trial G, `runs/clock_tree.rst`): at the clock stage -68.1 ps and -258.2 ps in all against -168.9 and -7,706.9, and run N's repaired global route reads -9.3 ps (estimated wires, one tag bit's chain still in place). Not judged on extracted wires yet. One output, `flit_rx_data[30]`, misses by 26.4 ps on run M behind the late tail of its tree.
+* Port-register skew (110.6 ps at SS) and clock-pin slew (165.3 ps at TT): run M was built with the clock stage of `08eb5dd`, whose tail of late leaves along the south edge caused both. The clock stage of `576eac7` moves those leaves, buffers far registers, splits slow leaves and holds the tree while repair runs; with the route stage's leaf split it keeps every port register within 31.9 ps of the mean and the worst clock pin at 51.2 ps at SS on a global route of run M's placement. Run N is routed with it; its sign-off figures are not in yet.
+* Slew at SS, 250 pins up to 420 ps, and hold at FF, -3.6 ps on 7 SRAM write-data paths: run M had no ECO pass. The route stage now repairs electrical limits again after timing repair with a 10% margin; run N's repaired global route has 5 output buffers up to 327 ps and a hold miss of -10.1 ps at FF on one scan input (estimated wires), for the ECO stage.
+* The ECO's detailed route works over the whole die (more than an hour and 44 GB on run K) and stopped with DRT-1231 (`runs/eco_route.rst`), so no ECO pass was run on run M or run N.
+* Route time: the power grid's M1-M2 rail vias were 3.7 million fixed shapes that every router worker loads; with one cut every 0.54 um and less of M2 and M3 offered to the global router, run N's detailed route took 2 h 42 min on fourteen threads with a 30.8 GB peak (run M: 4 h 33 min on twelve, 43.0 GB), and floorplan to routed layout 3 h 32 min (`runs/route_time.rst`). The whole rebuild with its ECO pass, views and sign-off run has not been timed, so the five-hour target is not shown to be met.
 * The synthesized size is 86,179 cells against about 50,000 planned (reasons in the specification); the locked size limit is met.
 * The locked IR configuration charges 3.0 mW to every 256x128 macro, while the requirements give 3.0 mW only to the round-key stores and 1.5 mW to the other macros. The locked figure is the more severe one and is kept.
 * Review finding V13 is recorded without a fix.
@@ -97,9 +97,9 @@ The project needs the tools installed on the build machine: Yosys (with `read_sl
 |---|---|
 | `.ci/run` | the test command: `make ci` |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early`, the floorplan and scan target check and the cell-list self-test |
-| `make place`, `make cts`, `make route`, `make eco`, `make finish`, `make views` | the flow stage by stage, each redone when its inputs change; `FLOW_THREADS=12` gives the detailed router twelve threads, `ROUTE_END_ITER=N` limits it, `ECO_REPAIR=0` makes the ECO stage report only |
+| `make place`, `make cts`, `make route`, `make eco`, `make finish`, `make views` | the flow stage by stage, each redone when its inputs change; `FLOW_THREADS=14` gives the detailed router fourteen threads, `ROUTE_END_ITER=N` limits it, `ECO_REPAIR=0` makes the ECO stage report only |
 | `make picture`, `make picture-routed` | the placement picture, and the routed picture from the GDS and DEF |
-| `make views-check` | reads each hand-off view back in the tool that consumes it and compares the Liberty with flat timing |
+| `make views-check` | reads each hand-off view back in the tool that consumes it and compares the Liberty with flat timing; `make views` runs it after writing the views |
 | `make formal` | the proofs that two surviving mutants change no output, each with a false variant that must fail |
 | `make signoff` | the whole sign-off from a clean checkout, with the project's own checks |
 | `make model` | the Murphi models (outside CI) |
