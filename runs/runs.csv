@@ -88,3 +88,4 @@ cts_n_170x272,4_2_cts_func (run N: flow of d976e9e from the floorplan; synthesis
 route_n_170x272_global,5_1_global_route before repair (run N),-148.4,-4926.7,-9.7,0,,,54.1,95120,13d13da
 route_n_170x272_global_repaired,5_2_global_route_repaired (run N),-9.3,-9.6,-10.1,0,,,54.2,95705,13d13da
 route_n_170x272_detail_full,5_3_route (14 threads; 2 h 42 min; 30.8 GB peak; 0 markers after the 7th iteration),,,,0,0,,54.2,95705,13d13da
+eco_n_170x272_before,5_4_eco_before on extracted wires of run N's routed layout (ECO_REPAIR=0; no repair),-31.8,-1981.7,-2.1,0,0,,54.2,95705,2742367

@@ -2,9 +2,9 @@
 
 `lse_slice` is the AES-256-GCM link-security slice of a memory-over-Ethernet tunnel. It packs 64-byte memory flits into fixed 288-byte frames, encrypts and tags them, holds each frame until the peer acknowledges it, and on receive decrypts, authenticates, checks the anti-replay window and delivers the flits in order. Thirty-two slices share one 400GbE port. The block is built on the ASAP7 kit at 1.0 GHz from a restricted cell list, with three AES round units in a keystream ring and seven SRAMs.
 
-![routed lse_slice (run M)](runs/lse_slice_routed.png)
+![routed lse_slice (run N)](runs/lse_slice_routed.png)
 
-Run M's routed layout, streamed from its final database: signal routing on M3 to M7, the seven SRAMs numbered and named, and the north-east keep-out. The placement by unit is in `runs/lse_slice_placed.png`.
+Run N's routed layout (commit `13d13da`, no ECO repair), streamed from its final database: signal routing on M3 to M7, the seven SRAMs numbered and named, and the north-east keep-out. The placement by unit is in `runs/lse_slice_placed.png`.
 
 ## Targets and results
 
