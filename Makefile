@@ -94,12 +94,14 @@ route: cts
 	  env ROUTE_PASS=detail $(OPENROAD) flow/lse_slice/route.tcl,$(LAYOUT_SETTINGS) ROUTE_END_ITER=$(ROUTE_END_ITER))
 
 # ECO ON THE ROUTED DATABASE
-# Passes in processes of their own (eco.tcl): extraction, functional repair, shift-mode hold and
-# routing, and the reports of the result in both modes.
+# Passes in processes of their own (eco.tcl): extraction, functional repair, shift-mode hold, the
+# route of the changed nets with every other net held (eco_route.py), and the reports of the result
+# in both modes.
 ECO_PASS = env ECO_MODE=$(1) $(OPENROAD) flow/lse_slice/eco.tcl
 eco: route
-	$(call stage,eco,$(BUILD)/5_eco.odb,$(BUILD)/5_route.odb flow/lse_slice/eco.tcl $(SETUP) $(FLOW_LIB) $(FUNC_SDC) $(SHIFT_SDC),\
+	$(call stage,eco,$(BUILD)/5_eco.odb,$(BUILD)/5_route.odb flow/lse_slice/eco.tcl flow/lse_slice/eco_route.py $(SETUP) $(FLOW_LIB) $(FUNC_SDC) $(SHIFT_SDC),\
 	  $(call ECO_PASS,extract) && $(call ECO_PASS,func) && $(call ECO_PASS,shift) && \
+	  openroad -python -exit flow/lse_slice/eco_route.py $(BUILD)/5_eco_placed.odb $(BUILD)/5_eco.odb $(BUILD)/reports/5_eco_drc.rpt && \
 	  $(call ECO_PASS,report) && $(call ECO_PASS,report_shift),$(LAYOUT_SETTINGS) ECO_REPAIR=$(ECO_REPAIR))
 	@cat $(BUILD)/reports/5_5_eco.metrics
 

@@ -13,16 +13,17 @@ source flow/lib/report.tcl
 #   ECO_MODE=extract  5_route.odb -> eco/5_route.spef
 #   ECO_MODE=func     5_route.odb -> 5_eco_func.odb: slew and capacitance, setup and hold; the
 #                     changed nets lose their wires
-#   ECO_MODE=shift    5_eco_func.odb -> 5_eco.odb: hold in shift mode (scan chains, and the crossings
-#                     from clk_ahb to clk_core, which only shift mode times for hold), then the
-#                     detailed router routes every net without wires
+#   ECO_MODE=shift    5_eco_func.odb -> 5_eco_placed.odb: hold in shift mode (scan chains, and the
+#                     crossings from clk_ahb to clk_core, which only shift mode times for hold)
+#   eco_route.py      5_eco_placed.odb -> 5_eco.odb: the detailed router routes the nets without
+#                     wires, every other net held as fixed shapes
 #   ECO_MODE=report   5_eco.odb -> eco/5_eco.spef and the functional report 5_5_eco
 #   ECO_MODE=report_shift  the shift-mode report 5_5_eco_shift on the same parasitics
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : ""}]
 switch $mode {
   extract { lassign [list 5_route "" $sdc_func] input output sdc }
   func { lassign [list 5_route 5_eco_func $sdc_func] input output sdc }
-  shift { lassign [list 5_eco_func 5_eco $sdc_shift] input output sdc }
+  shift { lassign [list 5_eco_func 5_eco_placed $sdc_shift] input output sdc }
   report { lassign [list 5_eco "" $sdc_func] input output sdc }
   report_shift { lassign [list 5_eco "" $sdc_shift] input output sdc }
   default { error "eco: ECO_MODE must be extract, func, shift, report or report_shift, not '$mode'" }
@@ -301,7 +302,7 @@ dict for {name pair} $kept {
 }
 puts "eco: $mode: wires of [dict size $kept] nets of swapped cells kept"
 
-# The detailed router routes every net left without wires: those of this pass and of the one before.
+# The nets left without wires, by this pass and the one before, go to the ECO route (eco_route.py).
 if {$mode eq "shift"} {
   set unrouted 0
   foreach net [$block getNets] {
@@ -309,33 +310,6 @@ if {$mode eq "shift"} {
       incr unrouted
     }
   }
-  puts "eco: $unrouted nets without wires go to the detailed router"
-
-  # The router can stop with DRT-1231 on a pin of a net that the ECO did not touch, when a new
-  # neighbour took its access point (run K, u_replay.u_read_tags.g_tag[116].peer_q[0]_reg/SE).
-  # The wire of each net it names is taken up as well, and the router runs again.
-  set attempt 0
-  while {$unrouted > 0} {
-    incr attempt
-    set route_log $build_dir/logs/eco_detailed_route_$attempt.log
-    if {![catch {tee -file $route_log {detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1}} message]} break
-    set handle [open $route_log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
-    close $handle
-    if {[llength $pins] == 0 || $attempt >= 4} { error "eco: detailed route failed: $message" }
-    foreach {line pin} $pins {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]]
-      }
-      if {$inst eq "NULL"} { error "eco: no instance for $pin" }
-      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        puts "eco: DRT-1231 on $pin, wire of [$net getName] taken up"
-      }
-    }
-  }
+  puts "eco: $unrouted nets without wires go to the ECO route"
 }
 write_db $build_dir/$output.odb

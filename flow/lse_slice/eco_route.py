@@ -1,0 +1,358 @@
+# ECO ROUTE: the nets that the ECO passes left without wires, and only those.
+#
+# Run as: openroad -python -exit flow/lse_slice/eco_route.py INPUT.odb OUTPUT.odb DRC_REPORT
+# (FLOW_THREADS gives the thread count, 8 by default). Each round runs in a process of its own
+# (ECO_ROUTE_ROUND), started by this script.
+#
+# The detailed router, given a routed database with a few nets unrouted, reads every existing wire
+# back as its own and checks it: on run N's untouched route it found 2,137 spacing markers on M1
+# and M2 where the route had ended with none, and each ECO route spent 45 minutes and 34 GB on its
+# first iteration and went on repairing them. Held as special nets (fixed shapes, which the router
+# neither reroutes nor checks against each other), the routed nets cost no markers, but every
+# iteration still visited the whole die: 13.7 minutes an iteration on 8 threads for 291 nets.
+#
+# So the router works on a scratch copy that holds only the surroundings of the nets to route:
+#  - the area: each global-route guide and each pin of a net to route, widened by MARGIN;
+#  - there, every routed net's segments, vias and patches as special wires (its pins unconnected),
+#    and the power grid;
+#  - the cells that touch the area, and every cell on a net to route.
+# The routes are then copied into the input database, net by net, and checked: each copy is equal
+# to the route, the route keeps INNER inside the area (the router saw every shape within that
+# distance of its wires), and no other net's wire changed.
+#
+# A held net cannot give way. Where a new cell's pin lies under one (run N's first test: 6 markers
+# left, shorts on M2 between new buffers' nets and routed nets), the round ends after END_ITER
+# iterations with markers, and the routed nets that the markers name lose their wires in the next
+# round and are routed with the rest, from their own global-route guides. ROUNDS rounds at most.
+import hashlib
+import os
+import re
+import subprocess
+import sys
+import time
+
+import odb
+from openroad import Design, Tech
+
+# Widening of the area around each guide and pin, and the part of it that the routes must keep
+# clear of its edge. The widest spacing rule of the signal layers is well under 1 um.
+MARGIN = 3000   # database units (1 nm)
+INNER = 1000
+BIN = 5000
+END_ITER = 8
+ROUNDS = 3
+
+if len(sys.argv) != 4:
+    raise SystemExit("usage: eco_route.py INPUT.odb OUTPUT.odb DRC_REPORT")
+source, output, drc_report = sys.argv[1:4]
+threads = os.environ.get("FLOW_THREADS") or "8"
+release_file = output + ".release"
+start = time.time()
+
+# ROUNDS: this process starts one process a round, and stops at the first that routes clean.
+if "ECO_ROUTE_ROUND" not in os.environ:
+    if os.path.exists(release_file):
+        os.remove(release_file)
+    for round_number in range(1, ROUNDS + 1):
+        code = subprocess.call(["openroad", "-python", "-exit", os.path.abspath(__file__), *sys.argv[1:4]],
+                               env=dict(os.environ, ECO_ROUTE_ROUND=str(round_number)))
+        print(f"eco_route: round {round_number} ended with code {code}", flush=True)
+        if code == 0:
+            sys.exit(0)
+        if code != 3:
+            sys.exit(1)
+    print(f"eco_route: ERROR: markers left after {ROUNDS} rounds", flush=True)
+    sys.exit(1)
+round_number = int(os.environ["ECO_ROUTE_ROUND"])
+released = set()
+if os.path.exists(release_file):
+    with open(release_file) as handle:
+        released = set(handle.read().split())
+D = odb.dbWireDecoder
+RECT_OPCODE = 14
+
+
+def log(message):
+    print(f"eco_route: [{time.time() - start:6.0f} s] {message}", flush=True)
+
+
+def fail(message):
+    print(f"eco_route: ERROR: {message}", flush=True)
+    sys.exit(1)
+
+
+def tcl(design, command):
+    # evalTclString does not raise on a Tcl error, so the command's outcome is caught in Tcl.
+    result = design.evalTclString(f"if {{[catch {{{command}}} m]}} {{set m \"FAILED: $m\"}} else {{set m \"\"}}")
+    if result.startswith("FAILED"):
+        fail(f"{command.split()[0]}: {result}")
+
+
+def wire_digest(wire):
+    digest = hashlib.sha1()
+    for index in range(wire.length()):
+        digest.update(b"%d,%d;" % (wire.getOpcode(index), wire.getData(index)))
+    return digest.hexdigest()
+
+
+def wire_shapes(net):
+    """Every shape of a net's wire as (layer or via, box): the router writes each path as a start
+    point and one segment, via or patch, so a path's second point closes a segment (dbWire::getShape
+    gives its rectangle), a via stands at the path's point, and a patch (RECT) is an offset rectangle
+    from the path's point on its layer. Any other opcode stops the stage rather than losing a shape."""
+    wire = net.getWire()
+    decoder = D()
+    decoder.begin(wire)
+    point = None
+    shapes = []
+    while True:
+        opcode = decoder.next()
+        if opcode == D.END_DECODE:
+            return shapes
+        if opcode == D.PATH:
+            point = None
+        elif opcode in (D.POINT, D.POINT_EXT):
+            xy = decoder.getPoint() if opcode == D.POINT else decoder.getPoint_ext()[:2]
+            if point is not None:
+                shape = odb.dbShape()
+                wire.getShape(decoder.getJunctionId(), shape)
+                if shape.isVia():
+                    fail(f"{net.getName()}: segment at {decoder.getJunctionId()} reads as a via")
+                shapes.append(("layer", shape.getTechLayer(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
+            point = xy
+        elif opcode in (D.TECH_VIA, D.VIA):
+            if point is None:
+                fail(f"{net.getName()}: via without a point")
+            via = decoder.getTechVia() if opcode == D.TECH_VIA else decoder.getVia()
+            box = via.getBBox()
+            shapes.append(("via", via, (point[0] + box.xMin(), point[1] + box.yMin(),
+                                        point[0] + box.xMax(), point[1] + box.yMax()), point))
+        elif opcode == D.RECT:
+            index = decoder.getJunctionId()
+            if point is None or wire.getOpcode(index) & 0x1F != RECT_OPCODE:
+                fail(f"{net.getName()}: patch at {index} not read")
+            dx1, dy1, dx2, dy2 = (wire.getData(index + k) for k in range(4))
+            shapes.append(("layer", decoder.getLayer(), (point[0] + dx1, point[1] + dy1, point[0] + dx2, point[1] + dy2)))
+        elif opcode in (D.ITERM, D.BTERM, D.RULE):
+            pass
+        else:
+            fail(f"{net.getName()}: wire opcode {opcode} not handled")
+
+
+class Area:
+    """A union of rectangles, binned for lookup."""
+
+    def __init__(self, boxes):
+        self.bins = {}
+        for box in boxes:
+            for bx in range(box[0] // BIN, box[2] // BIN + 1):
+                for by in range(box[1] // BIN, box[3] // BIN + 1):
+                    self.bins.setdefault((bx, by), []).append(box)
+
+    def touches(self, box, grow=0):
+        x1, y1, x2, y2 = box[0] - grow, box[1] - grow, box[2] + grow, box[3] + grow
+        for bx in range(x1 // BIN, x2 // BIN + 1):
+            for by in range(y1 // BIN, y2 // BIN + 1):
+                for a in self.bins.get((bx, by), ()):
+                    if a[0] < x2 and x1 < a[2] and a[1] < y2 and y1 < a[3]:
+                        return True
+        return False
+
+    def holds(self, box, keep):
+        # True when the box, widened by keep, is covered by the area: each rectangle of the area
+        # near it is cut out of it in turn, and nothing may remain.
+        x1, y1, x2, y2 = box[0] - keep, box[1] - keep, box[2] + keep, box[3] + keep
+        near = set()
+        for bx in range(x1 // BIN, x2 // BIN + 1):
+            for by in range(y1 // BIN, y2 // BIN + 1):
+                near.update(self.bins.get((bx, by), ()))
+        pieces = [(x1, y1, x2, y2)]
+        for a in near:
+            cut = []
+            for p in pieces:
+                if not (a[0] < p[2] and p[0] < a[2] and a[1] < p[3] and p[1] < a[3]):
+                    cut.append(p)
+                    continue
+                if p[0] < a[0]:
+                    cut.append((p[0], p[1], a[0], p[3]))
+                if a[2] < p[2]:
+                    cut.append((a[2], p[1], p[2], p[3]))
+                lo, hi = max(p[0], a[0]), min(p[2], a[2])
+                if p[1] < a[1]:
+                    cut.append((lo, p[1], hi, a[1]))
+                if a[3] < p[3]:
+                    cut.append((lo, a[3], hi, p[3]))
+            pieces = cut
+            if not pieces:
+                return True
+        return not pieces
+
+
+def box_of(rect):
+    return (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
+
+
+# THE INPUT, AND THE SCRATCH COPY THAT THE ROUTER WORKS ON
+target = odb.dbDatabase.create()
+odb.read_db(target, source)
+target_block = target.getChip().getBlock()
+tech = Tech()
+design = Design(tech)
+design.readDb(source)
+block = design.getBlock()
+
+# Nets released by an earlier round lose their wires, in the scratch copy and in the input.
+for name in released:
+    for b in (block, target_block):
+        net = b.findNet(name)
+        if net is None or net.getWire() is None:
+            fail(f"released net {name} is not a routed net of the input")
+        odb.dbWire_destroy(net.getWire())
+held, to_route = [], []
+for net in block.getNets():
+    if net.isSpecial():
+        continue
+    if net.getWire() is not None:
+        held.append(net)
+    elif len(net.getITerms()) + len(net.getBTerms()) > 1:
+        to_route.append(net)
+log(f"round {round_number}: {len(held)} routed nets held, {len(to_route)} nets without wires to route, "
+    f"{len(released)} of them released by earlier rounds")
+
+if to_route:
+    boxes = []
+    route_insts = set()
+    for net in to_route:
+        guides = list(net.getGuides())
+        if not guides:
+            fail(f"{net.getName()} has no global-route guides")
+        for guide in guides:
+            boxes.append(box_of(guide.getBox()))
+        for iterm in net.getITerms():
+            route_insts.add(iterm.getInst().getName())
+            boxes.append(box_of(iterm.getInst().getBBox()))
+        for bterm in net.getBTerms():
+            for bpin in bterm.getBPins():
+                for pinbox in bpin.getBoxes():
+                    boxes.append(box_of(pinbox))
+    area = Area([(b[0] - MARGIN, b[1] - MARGIN, b[2] + MARGIN, b[3] + MARGIN) for b in boxes])
+
+    # Routed nets: their shapes in the area become special wires, their own wires go.
+    kept_shapes = 0
+    for net in held:
+        shapes = [s for s in wire_shapes(net) if area.touches(s[2])]
+        if shapes:
+            swire = odb.dbSWire_create(net, "ROUTED")
+            for shape in shapes:
+                if shape[0] == "via":
+                    odb.dbSBox_create(swire, shape[1], shape[3][0], shape[3][1], "NONE")
+                else:
+                    odb.dbSBox_create(swire, shape[1], *shape[2], "NONE")
+            kept_shapes += len(shapes)
+        odb.dbWire_destroy(net.getWire())
+        net.clearGuides()
+        # With its pins still on a special net, the router stopped with a segmentation fault when
+        # it wrote the pins' access points back (io::Writer::updateDbAccessPoints); the pins of a
+        # held net are not routed, so in the scratch copy they are left unconnected.
+        for iterm in list(net.getITerms()):
+            iterm.disconnect()
+        net.setSpecial()
+    # The power grid outside the area goes.
+    grid_removed = 0
+    for net in block.getNets():
+        if net.isSpecial() and net.getSigType() in ("POWER", "GROUND"):
+            for swire in net.getSWires():
+                for sbox in list(swire.getWires()):
+                    if not area.touches(box_of(sbox)):
+                        odb.dbSBox_destroy(sbox)
+                        grid_removed += 1
+    # Cells outside the area go, unless on a net to route.
+    removed = 0
+    for inst in list(block.getInsts()):
+        if inst.getName() in route_insts or area.touches(box_of(inst.getBBox())):
+            continue
+        odb.dbInst_destroy(inst)
+        removed += 1
+    log(f"scratch copy: {len(boxes)} guides and pins, {kept_shapes} shapes of routed nets kept, "
+        f"{grid_removed} grid shapes and {removed} cells outside the area removed")
+
+    # ROUTE
+    tcl(design, "source flow/lse_slice/setup.tcl")
+    tcl(design, f"set_thread_count {threads}")
+    tcl(design, "set_routing_layers -signal $signal_layers -clock $clock_layers")
+    tcl(design, f"detailed_route -output_drc {drc_report} -drc_report_iter_step 1 -droute_end_iter {END_ITER} -verbose 1")
+    markers = int(design.evalTclString("detailed_route_num_drvs"))
+    log(f"round {round_number}: detailed route done, {markers} markers")
+    unrouted = [net.getName() for net in to_route if net.getWire() is None]
+    if unrouted:
+        fail(f"nets not routed: {' '.join(unrouted[:20])}")
+    if markers != 0:
+        # The routed nets that the markers name are released for the next round.
+        # The report escapes brackets (numbered_number\[24\]); a name counts in either form.
+        with open(drc_report) as handle:
+            named = set()
+            for name in re.findall(r"net:(\S+)", handle.read()):
+                named.update((name, name.replace("\\", "")))
+        routed_names = {net.getName() for net in held}
+        release = sorted((named & routed_names) - released)
+        if not release:
+            fail(f"{markers} markers, and none names a routed net that can be released ({drc_report})")
+        with open(release_file, "w") as handle:
+            handle.write("\n".join(sorted(released | set(release))) + "\n")
+        log(f"round {round_number}: {markers} markers; {len(release)} routed nets released: {' '.join(release)}")
+        sys.exit(3)
+    outside = [net.getName() for net in to_route
+               if not all(area.holds(shape[2], INNER) for shape in wire_shapes(net))]
+    if outside:
+        fail(f"{len(outside)} routes come within {INNER} nm of the scratch area's edge: {' '.join(outside[:20])}")
+
+    # THE ROUTES INTO THE INPUT DATABASE
+    target_tech = target.getTech()
+    digests_before = {}
+    for net in target_block.getNets():
+        if not net.isSpecial() and net.getWire() is not None:
+            digests_before[net.getName()] = wire_digest(net.getWire())
+    for net in to_route:
+        destination = target_block.findNet(net.getName())
+        if destination is None or destination.getWire() is not None:
+            fail(f"{net.getName()}: not an unrouted net of the input")
+        wire = odb.dbWire_create(destination)
+        encoder = odb.dbWireEncoder()
+        encoder.begin(wire)
+        decoder = D()
+        decoder.begin(net.getWire())
+        while True:
+            opcode = decoder.next()
+            if opcode == D.END_DECODE:
+                break
+            if opcode == D.PATH:
+                layer = target_tech.findLayer(decoder.getLayer().getName())
+                if decoder.peek() == D.RULE:
+                    decoder.next()
+                    rule = decoder.getRule()
+                    ndr = target_block.findNonDefaultRule(rule.getNonDefaultRule().getName())
+                    encoder.newPath(layer, decoder.getWireType(), ndr.getLayerRule(layer))
+                else:
+                    encoder.newPath(layer, decoder.getWireType())
+            elif opcode == D.POINT:
+                encoder.addPoint(*decoder.getPoint())
+            elif opcode == D.POINT_EXT:
+                encoder.addPoint(*decoder.getPoint_ext())
+            elif opcode == D.TECH_VIA:
+                encoder.addTechVia(target_tech.findVia(decoder.getTechVia().getName()))
+            elif opcode == D.RECT:
+                index = decoder.getJunctionId()
+                encoder.addRect(*(net.getWire().getData(index + k) for k in range(4)))
+            else:
+                fail(f"{net.getName()}: wire opcode {opcode} not copied")
+        encoder.end()
+        if wire_digest(wire) != wire_digest(net.getWire()):
+            fail(f"{net.getName()}: the copied wire differs from the route")
+    changed = [name for name, digest in digests_before.items()
+               if target_block.findNet(name).getWire() is None or wire_digest(target_block.findNet(name).getWire()) != digest]
+    if changed:
+        fail(f"{len(changed)} routed nets changed: {' '.join(changed[:20])}")
+    log(f"{len(to_route)} routes copied, {len(digests_before)} routed nets unchanged")
+
+odb.write_db(target, output)
+log(f"{output} written")
