@@ -142,6 +142,78 @@ proc input_net {inst} {
   return "NULL"
 }
 
+# Pins over their slew limit on the parasitics of this session, at the slow and the fast corner.
+proc slew_violators {} {
+  global build_dir
+  set pins [dict create]
+  foreach corner {ss ff} {
+    set path $build_dir/eco/slew_$corner.rpt
+    sta::redirect_file_begin $path
+    report_check_types -max_slew -violators -corner $corner
+    sta::redirect_file_end
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    set found 0
+    foreach line [split $text "\n"] {
+      if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)\s*$} $line -> pin]} {
+        dict set pins $pin 1
+        incr found
+      }
+    }
+    if {$found != [regexp -all {\(VIOLATED\)} $text]} {
+      error "eco: $path has [regexp -all {\(VIOLATED\)} $text] violations, $found read"
+    }
+  }
+  return [dict keys $pins]
+}
+
+# SLEW MISSES LEFT BY REPAIR_DESIGN
+# On run N's third ECO, repair_design left 38 pins over the limit on the extracted wires, the same
+# pins that sign-off then found: 8 output-port buffers (BUFx2, up to 339.7 ps at SS into the port's
+# 10 fF) and 30 scan-enable pins on one BUFx24 leaf of the scan_en tree (72 loads, up to 341.9 ps at
+# FF), while its own summary counted them repaired. Here a BUFx2 that drives a port becomes a BUFx4f
+# of its threshold voltage, and the pins over the limit on any other net get a BUFx12f of their own
+# at their centroid. On that layout's extracted wires this left no pin over the limit (output512
+# 339.7 -> 170.2 ps at SS).
+proc repair_slew_left {} {
+  set drivers [dict create]
+  foreach name [slew_violators] {
+    set net [get_nets -of_objects [get_pins $name]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} { error "eco: slew miss at $name, whose net has [llength $driver] drivers" }
+    dict lappend drivers [get_full_name [get_cells -of_objects $driver]] $name
+  }
+  set split 0
+  dict for {inst names} $drivers {
+    set cell [get_cells $inst]
+    set master [get_property $cell ref_name]
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+    if {[llength [get_ports -quiet -of_objects $net]] > 0} {
+      if {![regsub {^BUFx2_} $master {BUFx4f_} stronger]} {
+        error "eco: slew miss on a port net driven by $inst ($master), not a BUFx2"
+      }
+      replace_cell $cell $stronger
+      puts "eco: slew: $inst $master -> $stronger"
+    } else {
+      set xs 0.0
+      set ys 0.0
+      foreach name $names {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]] getLocation] x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+      }
+      set count [llength $names]
+      set loads [llength [get_pins -of_objects $net -filter "direction==input"]]
+      set location [list [expr {$xs / $count / 1000.0}] [expr {$ys / $count / 1000.0}]]
+      incr split
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [get_full_name $net] -load_pins [get_pins $names] \
+        -location $location -buffer_name eco_slew_split$split -net_name eco_slew_net$split
+      puts "eco: slew: $count of $loads loads of $inst ($master) moved to a BUFx12f at $location um"
+    }
+  }
+}
+
 global_route -start_incremental
 if {$mode eq "func"} {
   # CLOCK BALANCE ON THE ROUTED TREE
@@ -189,6 +261,7 @@ if {$mode eq "func"} {
   set held [hold_clock_tree]
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 5 -cap_margin 5
+  repair_slew_left
   set_case_analysis 0 [get_ports scan_en]
   # Threshold-voltage swaps first: the kit's LVT, RVT and SLVT cells share their layout, so a swap
   # needs no legalisation and no new wire (run N: 26 swaps took setup from -31.8 to -22.1 ps and

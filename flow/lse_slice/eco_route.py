@@ -41,6 +41,9 @@ INNER = 1000
 BIN = 5000
 END_ITER = 8
 ROUNDS = 3
+# Corner-to-corner spacing of the routing layers (the technology LEF's LEF58_CORNERSPACING), in nm.
+# The router does not check it between its routes and special wires, so the pass does (below).
+CORNER_SPACING = {"M1": 18, "M2": 20, "M3": 20, "M4": 40, "M5": 40, "M6": 40, "M7": 40}
 
 if len(sys.argv) != 4:
     raise SystemExit("usage: eco_route.py INPUT.odb OUTPUT.odb DRC_REPORT")
@@ -137,6 +140,15 @@ def wire_shapes(net):
             pass
         else:
             fail(f"{net.getName()}: wire opcode {opcode} not handled")
+
+
+def metal_boxes(shape):
+    """The metal rectangles of a shape from wire_shapes, as (layer name, box)."""
+    if shape[0] == "layer":
+        return [(shape[1].getName(), shape[2])]
+    x, y = shape[3]
+    return [(b.getTechLayer().getName(), (x + b.xMin(), y + b.yMin(), x + b.xMax(), y + b.yMax()))
+            for b in shape[1].getBoxes() if b.getTechLayer().getType() == "ROUTING"]
 
 
 class Area:
@@ -239,8 +251,15 @@ if to_route:
 
     # Routed nets: their shapes in the area become special wires, their own wires go.
     kept_shapes = 0
+    held_metal = {}     # (layer, bin x, bin y) -> [(box, net name)]
     for net in held:
         shapes = [s for s in wire_shapes(net) if area.touches(s[2])]
+        for shape in shapes:
+            for layer, box in metal_boxes(shape):
+                if layer in CORNER_SPACING:
+                    for bx in range(box[0] // BIN, box[2] // BIN + 1):
+                        for by in range(box[1] // BIN, box[3] // BIN + 1):
+                            held_metal.setdefault((layer, bx, by), []).append((box, net.getName()))
         if shapes:
             swire = odb.dbSWire_create(net, "ROUTED")
             for shape in shapes:
@@ -286,7 +305,29 @@ if to_route:
     unrouted = [net.getName() for net in to_route if net.getWire() is None]
     if unrouted:
         fail(f"nets not routed: {' '.join(unrouted[:20])}")
-    if markers != 0:
+    # CORNER SPACING AGAINST THE HELD NETS
+    # Run N's first routed ECO passed the router with 0 markers, and sign-off's routing check then
+    # found 29 corner-spacing misses on M2 and M3, each between a new route and a held net. Here a
+    # new route's metal and a held net's metal that face each other corner to corner closer than the
+    # layer's corner spacing in both x and y (a wider test than the rule's) count as a marker.
+    corners = set()
+    for net in to_route:
+        for shape in wire_shapes(net):
+            for layer, a in metal_boxes(shape):
+                limit = CORNER_SPACING.get(layer)
+                if limit is None:
+                    continue
+                for bx in range((a[0] - limit) // BIN, (a[2] + limit) // BIN + 1):
+                    for by in range((a[1] - limit) // BIN, (a[3] + limit) // BIN + 1):
+                        for b, name in held_metal.get((layer, bx, by), ()):
+                            dx = max(b[0] - a[2], a[0] - b[2])
+                            dy = max(b[1] - a[3], a[1] - b[3])
+                            if 0 < dx < limit and 0 < dy < limit:
+                                corners.add((name, net.getName(), layer))
+    if corners:
+        log(f"round {round_number}: {len(corners)} corner-spacing pairs between new routes and held nets: "
+            + " ".join(f"{n}/{m}/{l}" for n, m, l in sorted(corners)[:20]))
+    if markers != 0 or corners:
         # The routed nets that the markers name are released for the next round.
         # The report escapes brackets (numbered_number\[24\]); a name counts in either form.
         with open(drc_report) as handle:
@@ -294,12 +335,13 @@ if to_route:
             for name in re.findall(r"net:(\S+)", handle.read()):
                 named.update((name, name.replace("\\", "")))
         routed_names = {net.getName() for net in held}
+        named.update(name for name, _, _ in corners)
         release = sorted((named & routed_names) - released)
         if not release:
-            fail(f"{markers} markers, and none names a routed net that can be released ({drc_report})")
+            fail(f"{markers} markers and {len(corners)} corner pairs, and none names a routed net that can be released ({drc_report})")
         with open(release_file, "w") as handle:
             handle.write("\n".join(sorted(released | set(release))) + "\n")
-        log(f"round {round_number}: {markers} markers; {len(release)} routed nets released: {' '.join(release)}")
+        log(f"round {round_number}: {markers} markers, {len(corners)} corner pairs; {len(release)} routed nets released: {' '.join(release)}")
         sys.exit(3)
     outside = [net.getName() for net in to_route
                if not all(area.holds(shape[2], INNER) for shape in wire_shapes(net))]
