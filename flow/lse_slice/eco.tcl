@@ -173,17 +173,30 @@ proc slew_violators {} {
 # pins that sign-off then found: 8 output-port buffers (BUFx2, up to 339.7 ps at SS into the port's
 # 10 fF) and 30 scan-enable pins on one BUFx24 leaf of the scan_en tree (72 loads, up to 341.9 ps at
 # FF), while its own summary counted them repaired. Here a BUFx2 that drives a port becomes a BUFx4f
-# of its threshold voltage, and the pins over the limit on any other net get a BUFx12f of their own
-# at their centroid. On that layout's extracted wires this left no pin over the limit (output512
-# 339.7 -> 170.2 ps at SS).
-proc repair_slew_left {} {
+# of its threshold voltage, and the input pins over the limit on any other net get a BUFx12f of their
+# own at their centroid. On that layout's extracted wires this left no pin over the limit (output512
+# 339.7 -> 170.2 ps at SS). Only nets that repair_design left as they were are taken: the nets that
+# it changed keep the parasitics of their old wires here, so their figures are not the routed ones
+# (a first run took such nets too, and split an output pin from its own net).
+proc repair_slew_left {pins_before_repair} {
+  set pins_now [net_pins [ord::get_db_block]]
   set drivers [dict create]
+  set skipped 0
   foreach name [slew_violators] {
-    set net [get_nets -of_objects [get_pins $name]]
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    set net_name [[sta::sta_to_db_net $net] getName]
+    if {![dict exists $pins_before_repair $net_name] || [dict get $pins_before_repair $net_name] ne [dict get $pins_now $net_name]} {
+      incr skipped
+      continue
+    }
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
     if {[llength $driver] != 1} { error "eco: slew miss at $name, whose net has [llength $driver] drivers" }
+    set ported [expr {[llength [get_ports -quiet -of_objects $net]] > 0}]
+    if {!$ported && [get_property $pin direction] ne "input"} continue
     dict lappend drivers [get_full_name [get_cells -of_objects $driver]] $name
   }
+  puts "eco: slew: [dict size $drivers] drivers with pins over the limit on nets that repair_design left, $skipped pins on nets that it changed"
   set split 0
   dict for {inst names} $drivers {
     set cell [get_cells $inst]
@@ -260,8 +273,9 @@ if {$mode eq "func"} {
   # buffers are held, so that repair leaves the balance just set.
   set held [hold_clock_tree]
   unset_case_analysis [get_ports scan_en]
+  set pins_before_repair [net_pins $block]
   repair_design -slew_margin 5 -cap_margin 5
-  repair_slew_left
+  repair_slew_left $pins_before_repair
   set_case_analysis 0 [get_ports scan_en]
   # Threshold-voltage swaps first: the kit's LVT, RVT and SLVT cells share their layout, so a swap
   # needs no legalisation and no new wire (run N: 26 swaps took setup from -31.8 to -22.1 ps and
