@@ -3,7 +3,7 @@ Integration notes
 
 ``lse_slice`` is a hard block of 170 um by 272 um on the ASAP7 kit. It is one flat level built from the restricted cell list, with a 1.0 GHz core clock, a 400 MHz AHB clock and seven SRAM macros. These notes give what the chip team needs to place, connect, time and power it. What the ports do is in *Interface of lse_slice*, and the reasons behind the design are in *lse_slice specification*.
 
-Unless a passage names another source, the figures come from run N's final layout (floorplan to detailed route by the flow of commit ``13d13da`` on the synthesis of the frozen RTL, the ECO stage passing the routed database through without repair, fill and stream by the same flow). Sign-off figures come from the whole sign-off run on that layout (commit ``cb32bb6``). View figures come from the views written from its final database by the views script of commit ``e8249fc``, read back by ``make views-check``. The sign-off run ended SIGNOFF FAIL, so the block is not signed off and the views describe a layout that is not final (see Known limits).
+Unless a passage names another source, the figures come from run N's final layout with its ECO: floorplan to detailed route by the flow of commit ``13d13da`` on the synthesis of the frozen RTL, then the ECO stage of commit ``238dbe7`` (repair on the extracted wires, the changed nets routed alone), fill and stream. Sign-off figures come from the whole sign-off run on that layout (commit ``238dbe7``). View figures come from the views written from its final database by ``make views`` and read back by ``make views-check`` in the same run (all pass: 625 arcs at 425 ports, every compared Liberty value within 2 ps of flat timing at SS and FF). Where a passage gives run N's figures without ECO, it says so. The sign-off run ended SIGNOFF FAIL, so the block is not signed off and the views describe a layout that is not final (see Known limits).
 
 Placement
 ---------
@@ -239,7 +239,7 @@ On run N's final database it finds no unlisted instance and an SLVT share of 9.4
 Known limits
 ------------
 
-* The block is not signed off. The latest sign-off run, on run N's final layout (RTL of ``70c103a``, flow of ``13d13da``, no ECO pass), left setup at -31.8 ps (functional mode, SS, 173 endpoints), hold at -2.1 ps at FF in both modes (2 scan inputs) and data slew at 457.8 ps against 320 ps (92 pins at SS, 47 scan-enable pins at FF). Its clocks meet their limits: every port register within 33.3 ps of its clock's mean at SS (29.7 ps at TT, 27.2 ps at FF), every clock pin within 44.7 ps of slew, and the mean insertion of ``clk_core`` is 431.1, 315.1 and 249.5 ps at SS, TT and FF (``clk_ahb`` 467.0, 336.2 and 260.0 ps). Each miss stands with its figure in the sign-off configuration's pending list. The views, and the other figures of these notes, are still run K's; views of run N have not been written.
+* The block is not signed off. The latest sign-off run, on run N's final layout after the ECO of ``238dbe7``, met setup and hold at every corner and mode (setup +2.1 ps at SS, hold +3.4 ps at FF) and its clock limits (every port register within 33.3 ps of its clock's mean, every clock pin within 44.7 ps of slew), but failed routing and DRC on 29 corner-spacing misses between ECO routes and untouched wires (16 DRC markers in the sampled windows, M2.S.6 and M3.S.6) and left data slew at 339.7 ps at SS against 320 ps (26 pins: 8 output-port buffers and scan-enable pins of one ``scan_en`` leaf; 341.9 ps at FF). The ECO stage of ``c30171d`` is written to repair both; it has not yet been through a sign-off run. The mean insertion of ``clk_core`` is 431.1, 315.1 and 249.5 ps at SS, TT and FF (``clk_ahb`` 467.0, 336.2 and 260.0 ps), from run N's sign-off without ECO; the ECO holds the clock tree.
 * Receive accepts data frames in order only, and the window memory holds the highest accepted number without the 64-frame bitmap of the original requirement. In-order acceptance keeps the writes of one peer in order, and the highest accepted number alone tells a duplicate from a new frame (*lse_slice specification*, section Sequence and window). The cost is that a lost frame makes its peer wait a retry timeout, ``RETRY_TIMEOUT`` x 64 cycles (4,096 at the reset value), while the later frames are discarded and resent in order (*Design review*, V14).
 * Acknowledgement-only frames are encrypted one at a time in one scratch replay entry. With about 40 quiet peers owed an acknowledgement at once, the last one can wait longer than the reset value of the retry timeout, and the peer at the other end then resends frames that did arrive, each resend counting toward its ``RETRY_LIMIT`` (*Design review*, V13). The review's case amounts to about 100 cycles for each acknowledgement-only frame (40 peers against 4,096 cycles). A chip that expects many quiet peers should set ``RETRY_TIMEOUT`` x 64 above about 100 cycles for each of them, on top of the rule in *Interface of lse_slice* (2 x ``ACK_DELAY`` plus the round trip of the link). No fix or test covers this yet.
 * The sign-off configuration charges 3.0 mW to every 256x128 macro and 1.5 mW to the 256x64 macro (19.5 mW in all), while the requirement gives 3.0 mW only to the three round-key stores and 1.5 mW to the other four macros (15.0 mW). The IR figures use the configured charge, which is the more severe.

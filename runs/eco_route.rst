@@ -94,3 +94,67 @@ The router on the untouched routed layout
 -----------------------------------------
 
 A test session ran the router on run N's ``5_route.odb`` with nothing changed, one step at a time (``detailed_route -single_step_dr``, then ``drt::step_dr`` with the first iteration's worker size and the incremental mode), fourteen threads. The step took 49 min 27 s (30.3 GB peak) and ended with 2,137 markers, all of them metal spacing: 703 on M1 and 1,434 on M2. These are the 703 M1 and most of the 1,458 M2 spacing markers that both ECO routes found, so about 2,100 of an ECO route's markers come from reading the existing route back into the router, whatever the change; the change brought the other 1,700 to 1,800. None of the checker's 1,095 end-of-line and spacing markers above was among them. Its first marker-repair step (marker mode, workers without markers skipped) had reached 20% of the workers after 8 min 43 s with no marker repaired when the session was stopped: the spacing markers lie all over the die, so almost no worker is skipped.
+
+ECO with repair on run N, third attempt: the changed nets routed alone
+======================================================================
+
+The ECO stage of commit ``238dbe7`` on run N's routed database: its extraction, functional and shift passes ran in ``make eco FLOW_THREADS=8`` of this session, whose route pass stopped (see *First try* below); the route pass of the stage's last version and the two report passes then ran by hand with the stage's own commands and stamp, on eight threads. The other work of the session shared the machine for part of the time.
+
+Repair
+------
+
+The same as the second attempt, on the same parasitics: 13 resized cells and 101 buffers on 84 nets for 89 slew misses, 26 threshold-voltage swaps then 5 resizes for setup (199 endpoints at -31.8 ps to +2.1 ps), 7 hold buffers for 8 endpoints. 27 cells were swapped to a master of the same layout, and the wires of their 85 nets were kept. 206 nets went to the route; the shift pass changed nothing.
+
+Route
+-----
+
+The route pass (``flow/lse_slice/eco_route.py``) works on a scratch copy of the database that holds only the surroundings of the nets to route: every global-route guide and every pin of those nets, widened by 3 um. There, every routed net's segments, vias and patches are copied into special wires with its pins left unconnected; outside it, cells and grid shapes are removed. The router then routes the nets without wires and checks them against those fixed shapes, but does not check the fixed shapes against each other, so the existing layout brings no marker of its own. Each route is copied back into the input database and compared with the router's result; it must keep 1 um inside the scratch area, and every other net's wire must be as it was (a digest of each wire before and after). Markers between a new route and a held net release that net for the next round, which routes it again from its own guides.
+
+From the pass's log (eight threads)::
+
+    round 1  206 nets; scratch copy 996,279 held shapes, 51,680 of 102,849 cells removed
+             markers per iteration: 845, 47, 20, 6, 6, 5, 5, 5   (19 min 51 s)
+             5 shorts on M2 between new buffers' nets and routed nets; those 5 routed nets released
+    round 2  211 nets: markers 867, 55, 14, 1, 1, 0                (16 min 34 s)
+             211 routes copied, 96,632 routed nets unchanged
+    peak 15.2 GB
+
+The whole pass took 36 min 25 s and 15.2 GB, against the plain incremental route's first iteration alone of 45 min and 34 GB on fourteen threads. The two report passes took about 5 minutes together (the pass and the reports: 2,508 s).
+
+Before and after, on parasitics extracted from the routed wires (the stage's reports ``5_4_eco_before`` and ``5_5_eco``, ``5_5_eco_shift``):
+
+======================  =====================  ======================
+figure                  before (``5_route``)   after (``5_eco``)
+======================  =====================  ======================
+setup, func, SS         -31.8 ps, 199 ends     +2.1 ps
+setup TNS, func         -1,981.7 ps            0
+hold, func              -2.1 ps (FF)           +3.7 ps
+hold, shift             -2.1 ps (FF)           +3.7 ps
+cells                   95,705                 95,813
+======================  =====================  ======================
+
+Sign-off of the result
+----------------------
+
+Finish (148 s), then ``signoff run signoff/lse_slice.toml -j 12 --record`` on the final layout (1,653 s, its own ``--out``), beside the views (867 s)::
+
+    SIGNOFF FAIL lse_slice (not signed off): 24 passed; failed: routing, drc, slack; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+- ``slack``: every figure met (setup +2.1 ps at SS, hold +3.4 ps); the check failed only on the three pending rows for setup and hold, which had nothing left under them.
+- ``electrical``: 26 pins over 320 ps at SS, 18 at TT, 30 at FF. The ECO pass's own session, on the same extracted wires, reports the same pins: 8 output-port buffers (BUFx2, up to 339.7 ps at SS into the port's 10 fF) and 30 scan-enable pins of one BUFx24 leaf of the ``scan_en`` tree with 72 loads (up to 341.9 ps at FF; the slew is the wire's, nearly the same at every corner). ``repair_design`` run again on that layout reported 24 slew violations, "inserted 4 buffers in 24 nets", and left every one of them.
+- ``routing`` and ``drc``: 29 corner-spacing misses on M2 and M3 (routing; 16 of them inside the windows that ``drc`` sampled, rules M2.S.6 and M3.S.6), each between a new route and a held net: the router checks corner spacing between its own wires but not against special wires.
+- Everything else passed, LVS and IR among them (``runs/signoff.csv`` was written by this run and is replaced by the next).
+
+Both are repaired by the stage of ``39b0fd5`` (next section).
+
+First try
+---------
+
+The first version of the pass kept every cell in the scratch copy, held the routed nets with their pins still connected, and ran up to 64 iterations. On a copy of the second attempt's database (291 nets) its first two iterations took 13 min 42 s and 13 min 33 s on eight threads over the whole die (740, then 30 markers), and the later ones under a minute each, down to 6 markers, all shorts or spacing on M2 between a new buffer's net and a routed net. With the scratch area the iteration took about half as long. In the stage, round 1 then ended in a segmentation fault when the router wrote the pins' access points back to the database (``io::Writer::updateDbAccessPoints``); a test with three nets showed the same with and without the cells removed, and none once the held nets' pins were left unconnected. A second run released only 3 of the 5 nets that its markers named: the router's report escapes brackets in net names and the pass had looked the names up without the escapes. Both are fixed in ``238dbe7``, the version that gave the figures above.
+
+Findings
+--------
+
+- The ECO's route costs what the change needs: 36 minutes and 15 GB on eight threads for 211 nets, clean, with every other wire unchanged.
+- The router's results differ between two runs with the same input and thread count (round 1: 845, 20, 6 markers in one run and 845, 47, 20 in the other).
+- Global routing is not repeatable either: a clean rebuild started this session reproduced run N's synthesis, placement and clock tree exactly (same reports), but its first global route read -157.8 ps where run N's read -148.4 ps, at the same thread count. That rebuild was stopped in its detailed route to free the machine for this ECO.

@@ -91,3 +91,5 @@ route_n_170x272_detail_full,5_3_route (14 threads; 2 h 42 min; 30.8 GB peak; 0 m
 eco_n_170x272_before,5_4_eco_before on extracted wires of run N's routed layout (ECO_REPAIR=0; no repair),-31.8,-1981.7,-2.1,0,0,,54.2,95705,2742367
 signoff_n,whole sign-off run of run N's final layout with no ECO pass (SIGNOFF FAIL: slack and clocks failed on pending rows with nothing under them; electrical open; port-register skew 33.3 ps; clock-pin slew 44.7 ps),-31.8,-1982,-2.1,0,0,15223.3,54.2,95705,cb32bb6
 eco_n_a1,ECO with repair (cb32bb6): detailed route stopped by hand after 2 h 4 min (DRT-1231 in iteration 2; 3938 then 2191 markers),2.9,0,10.0,,,,,,cb32bb6
+eco_n_a3,ECO with repair (238dbe7; route of the 206 changed nets alone: 2 rounds; 36 min 25 s on 8 threads; 15.2 GB; 0 router markers),2.1,0,3.7,,0,,54.3,95813,238dbe7
+signoff_n3,whole sign-off run of run N's final layout after the ECO of 238dbe7 (SIGNOFF FAIL: routing and drc on 29 corner-spacing misses between ECO routes and held nets; slack on pending rows with nothing under them; electrical open with 26 pins over at SS),2.1,0,3.4,0,29,15232,54.3,95813,238dbe7
