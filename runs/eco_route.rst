@@ -158,3 +158,30 @@ Findings
 - The ECO's route costs what the change needs: 36 minutes and 15 GB on eight threads for 211 nets, clean, with every other wire unchanged.
 - The router's results differ between two runs with the same input and thread count (round 1: 845, 20, 6 markers in one run and 845, 47, 20 in the other).
 - Global routing is not repeatable either: a clean rebuild started this session reproduced run N's synthesis, placement and clock tree exactly (same reports), but its first global route read -157.8 ps where run N's read -148.4 ps, at the same thread count. That rebuild was stopped in its detailed route to free the machine for this ECO.
+
+ECO with repair on run N, fourth attempt: corner spacing and the slew left over
+===============================================================================
+
+The ECO stage of commit ``c30171d`` (``make eco FLOW_THREADS=14``) on run N's routed database, started after the third attempt's sign-off. It was stopped by hand at the start of its route's third round, because that round could not end clean (below); it reached no sign-off run.
+
+Repair
+------
+
+As in the third attempt, and then the direct slew step: on the extracted wires after ``repair_design`` it found 9 drivers with pins over the limit on nets that ``repair_design`` had left as they were, the same 9 that the third attempt's sign-off failed (8 output-port BUFx2 replaced by BUFx4f, and 30 of the 72 loads of the ``scan_en`` leaf ``load_slew2261`` moved onto a BUFx12f), and left 20 pins on nets that ``repair_design`` had changed to ``repair_design``. (The step's first version also took those changed nets, whose parasitics are still those of their old wires, and passed a driver's output pin to ``insert_buffer``, which gave a net two drivers; that run was stopped in its route and the step fixed in ``c30171d``, checked on the same wires: 9 drivers, no net with two drivers.) 133 cells added or resized, 27 swapped to a master of the same layout, 224 nets to route.
+
+Route
+-----
+
+Fourteen threads. Markers per iteration and the pass's corner-spacing test (a new route's metal and a held net's metal of the same layer whose gaps in x and in y are both under the layer's corner spacing)::
+
+    round 1  224 nets: 920, 57, 22, 6, 6, 5, 5, 5      16 min 13 s   139 corner pairs; 141 held nets released
+    round 2  365 nets: 1326, 120, 60, 1, 1, 0          15 min 43 s   198 corner pairs; 192 held nets released
+    round 3  557 nets                                   stopped
+    peak 21.3 GB
+
+Findings
+--------
+
+- The corner-spacing test does not converge. It counts 139 pairs where the third attempt's sign-off found 29 misses on a route of the same kind, because it is wider than the rule: it takes both gaps under the spacing instead of the corner-to-corner distance, and takes every rectangle's corner as a corner of the net's metal, also where a via or a patch of the same net covers it. The router routes the released nets to the real rule, so its new routes make new pairs under the wider test: 198 in round 2, after 141 nets had been released. With three rounds at most, the stage fails.
+- Next: measure the rule as written (the distance between two convex corners of each net's merged metal), or leave the last word to the router's own checker on the routed nets and their neighbours, and allow more rounds; then run the stage and the sign-off again.
+- The slew step did what the third attempt's sign-off asked for on the pass's own figures; it has not been judged after routing.
