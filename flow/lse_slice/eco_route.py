@@ -34,16 +34,15 @@ import time
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_wires import BIN, D, HeldMetal, metal_boxes, wire_shapes  # noqa: E402
+
 # Widening of the area around each guide and pin, and the part of it that the routes must keep
 # clear of its edge. The widest spacing rule of the signal layers is well under 1 um.
 MARGIN = 3000   # database units (1 nm)
 INNER = 1000
-BIN = 5000
 END_ITER = 8
-ROUNDS = 3
-# Corner-to-corner spacing of the routing layers (the technology LEF's LEF58_CORNERSPACING), in nm.
-# The router does not check it between its routes and special wires, so the pass does (below).
-CORNER_SPACING = {"M1": 18, "M2": 20, "M3": 20, "M4": 40, "M5": 40, "M6": 40, "M7": 40}
+ROUNDS = 4
 
 if len(sys.argv) != 4:
     raise SystemExit("usage: eco_route.py INPUT.odb OUTPUT.odb DRC_REPORT")
@@ -71,8 +70,6 @@ released = set()
 if os.path.exists(release_file):
     with open(release_file) as handle:
         released = set(handle.read().split())
-D = odb.dbWireDecoder
-RECT_OPCODE = 14
 
 
 def log(message):
@@ -96,59 +93,6 @@ def wire_digest(wire):
     for index in range(wire.length()):
         digest.update(b"%d,%d;" % (wire.getOpcode(index), wire.getData(index)))
     return digest.hexdigest()
-
-
-def wire_shapes(net):
-    """Every shape of a net's wire as (layer or via, box): the router writes each path as a start
-    point and one segment, via or patch, so a path's second point closes a segment (dbWire::getShape
-    gives its rectangle), a via stands at the path's point, and a patch (RECT) is an offset rectangle
-    from the path's point on its layer. Any other opcode stops the stage rather than losing a shape."""
-    wire = net.getWire()
-    decoder = D()
-    decoder.begin(wire)
-    point = None
-    shapes = []
-    while True:
-        opcode = decoder.next()
-        if opcode == D.END_DECODE:
-            return shapes
-        if opcode == D.PATH:
-            point = None
-        elif opcode in (D.POINT, D.POINT_EXT):
-            xy = decoder.getPoint() if opcode == D.POINT else decoder.getPoint_ext()[:2]
-            if point is not None:
-                shape = odb.dbShape()
-                wire.getShape(decoder.getJunctionId(), shape)
-                if shape.isVia():
-                    fail(f"{net.getName()}: segment at {decoder.getJunctionId()} reads as a via")
-                shapes.append(("layer", shape.getTechLayer(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
-            point = xy
-        elif opcode in (D.TECH_VIA, D.VIA):
-            if point is None:
-                fail(f"{net.getName()}: via without a point")
-            via = decoder.getTechVia() if opcode == D.TECH_VIA else decoder.getVia()
-            box = via.getBBox()
-            shapes.append(("via", via, (point[0] + box.xMin(), point[1] + box.yMin(),
-                                        point[0] + box.xMax(), point[1] + box.yMax()), point))
-        elif opcode == D.RECT:
-            index = decoder.getJunctionId()
-            if point is None or wire.getOpcode(index) & 0x1F != RECT_OPCODE:
-                fail(f"{net.getName()}: patch at {index} not read")
-            dx1, dy1, dx2, dy2 = (wire.getData(index + k) for k in range(4))
-            shapes.append(("layer", decoder.getLayer(), (point[0] + dx1, point[1] + dy1, point[0] + dx2, point[1] + dy2)))
-        elif opcode in (D.ITERM, D.BTERM, D.RULE):
-            pass
-        else:
-            fail(f"{net.getName()}: wire opcode {opcode} not handled")
-
-
-def metal_boxes(shape):
-    """The metal rectangles of a shape from wire_shapes, as (layer name, box)."""
-    if shape[0] == "layer":
-        return [(shape[1].getName(), shape[2])]
-    x, y = shape[3]
-    return [(b.getTechLayer().getName(), (x + b.xMin(), y + b.yMin(), x + b.xMax(), y + b.yMax()))
-            for b in shape[1].getBoxes() if b.getTechLayer().getType() == "ROUTING"]
 
 
 class Area:
@@ -251,15 +195,12 @@ if to_route:
 
     # Routed nets: their shapes in the area become special wires, their own wires go.
     kept_shapes = 0
-    held_metal = {}     # (layer, bin x, bin y) -> [(box, net name)]
+    held_metal = HeldMetal()
     for net in held:
         shapes = [s for s in wire_shapes(net) if area.touches(s[2])]
         for shape in shapes:
             for layer, box in metal_boxes(shape):
-                if layer in CORNER_SPACING:
-                    for bx in range(box[0] // BIN, box[2] // BIN + 1):
-                        for by in range(box[1] // BIN, box[3] // BIN + 1):
-                            held_metal.setdefault((layer, bx, by), []).append((box, net.getName()))
+                held_metal.add(net.getName(), layer, box)
         if shapes:
             swire = odb.dbSWire_create(net, "ROUTED")
             for shape in shapes:
@@ -306,27 +247,16 @@ if to_route:
     if unrouted:
         fail(f"nets not routed: {' '.join(unrouted[:20])}")
     # CORNER SPACING AGAINST THE HELD NETS
-    # Run N's first routed ECO passed the router with 0 markers, and sign-off's routing check then
-    # found 29 corner-spacing misses on M2 and M3, each between a new route and a held net. Here a
-    # new route's metal and a held net's metal that face each other corner to corner closer than the
-    # layer's corner spacing in both x and y (a wider test than the rule's) count as a marker.
+    # The router does not check corner spacing between its routes and special wires: run N's third
+    # ECO passed the router with 0 markers, and sign-off's routing check then found 29 corner-spacing
+    # misses on M2 and M3, each between a new route and a held net. The rule is tested here
+    # (eco_wires.HeldMetal, which gives exactly those 29 on that layout), and each pair counts as a
+    # marker. (The test of 39b0fd5, both gaps under the spacing and every rectangle corner taken as
+    # convex, found five times as many and did not converge.)
     corners = set()
     for net in to_route:
-        for shape in wire_shapes(net):
-            for layer, a in metal_boxes(shape):
-                limit = CORNER_SPACING.get(layer)
-                if limit is None:
-                    continue
-                for bx in range((a[0] - limit) // BIN, (a[2] + limit) // BIN + 1):
-                    for by in range((a[1] - limit) // BIN, (a[3] + limit) // BIN + 1):
-                        for b, name in held_metal.get((layer, bx, by), ()):
-                            dx = max(b[0] - a[2], a[0] - b[2])
-                            dy = max(b[1] - a[3], a[1] - b[3])
-                            if 0 < dx < limit and 0 < dy < limit:
-                                corners.add((name, net.getName(), layer))
-    if corners:
-        log(f"round {round_number}: {len(corners)} corner-spacing pairs between new routes and held nets: "
-            + " ".join(f"{n}/{m}/{l}" for n, m, l in sorted(corners)[:20]))
+        metal = [item for shape in wire_shapes(net) for item in metal_boxes(shape)]
+        corners |= held_metal.corner_pairs(net.getName(), metal)
     if markers != 0 or corners:
         # The routed nets that the markers name are released for the next round.
         # The report escapes brackets (numbered_number\[24\]); a name counts in either form.
