@@ -98,7 +98,7 @@ A test session ran the router on run N's ``5_route.odb`` with nothing changed, o
 ECO with repair on run N, third attempt: the changed nets routed alone
 ======================================================================
 
-The ECO stage of commit ``238dbe7`` on run N's routed database: its extraction, functional and shift passes ran in ``make eco FLOW_THREADS=8`` of this session, whose route pass stopped (see *First try* below); the route pass of the stage's last version and the two report passes then ran by hand with the stage's own commands and stamp, on eight threads. The other work of the session shared the machine for part of the time.
+The ECO stage of commit ``238dbe7`` on run N's routed database: its extraction, functional and shift passes ran in a ``make eco FLOW_THREADS=8`` whose route pass stopped (see *First try* below); the route pass of the stage's last version and the two report passes then ran by hand with the stage's own commands and stamp, on eight threads. Other runs shared the machine for part of the time.
 
 Repair
 ------
@@ -157,7 +157,7 @@ Findings
 
 - The ECO's route costs what the change needs: 36 minutes and 15 GB on eight threads for 211 nets, clean, with every other wire unchanged.
 - The router's results differ between two runs with the same input and thread count (round 1: 845, 20, 6 markers in one run and 845, 47, 20 in the other).
-- Global routing is not repeatable either: a clean rebuild started this session reproduced run N's synthesis, placement and clock tree exactly (same reports), but its first global route read -157.8 ps where run N's read -148.4 ps, at the same thread count. That rebuild was stopped in its detailed route to free the machine for this ECO.
+- Global routing is not repeatable either: a clean rebuild of ``e2bab41`` from an empty build reproduced run N's synthesis, placement and clock tree exactly (same reports), but its first global route read -157.8 ps where run N's read -148.4 ps, at the same thread count. That rebuild was stopped in its detailed route to free the machine for this ECO.
 
 ECO with repair on run N, fourth attempt: corner spacing and the slew left over
 ===============================================================================

@@ -48,7 +48,7 @@ Open:
 * The design is **not signed off**. The last whole sign-off run (run N with the ECO of `238dbe7`) is SIGNOFF FAIL: slack met at every corner and mode, clocks, LVS and IR pass, but `routing` and `drc` fail on 29 corner-spacing misses between ECO routes and untouched wires, and `electrical` on 26 pins over the slew limit at SS (30 at FF). `signoff/pending` is empty: nothing is waived. `make signoff` from an empty build has not been run on the current commit.
 * Corner spacing: the ECO route holds every untouched net as fixed shapes, and the router does not check corner spacing against those. The ECO route of `39b0fd5` adds its own test of every new route against the held wires of its layer and routes the held net of each close pair again in the next round, but the test is wider than the rule (both gaps under the spacing, every rectangle corner taken as convex): on run N it found 139 pairs, then 198 after releasing 141 nets, where sign-off had found 29 misses, so that stage did not converge in its three rounds. The ECO route of `4e8ac0c` tests the rule as written (the distance between convex corners of each net's metal; `flow/lse_slice/eco_wires.py`): on the third ECO's layout it finds exactly sign-off's 29 pairs and no other (`flow/analysis/eco_corner_check.py`). It has not yet been run on the design, so the corner-spacing misses stay open (`runs/eco_route.rst`, fourth attempt).
 * Slew: `repair_design` in the ECO pass left 8 output-port buffers (BUFx2, up to 339.7 ps at SS) and 30 scan-enable pins of one `scan_en` leaf (up to 341.9 ps at FF) on the extracted wires while counting them repaired. The ECO pass of `c30171d` replaces those port buffers by BUFx4f and splits the leaf's far loads onto a BUFx12f; in the fourth attempt it took exactly those 9 drivers and left no pin over the limit on its own figures, but that attempt's route did not finish, so it is not judged after routing.
-* Route time and the clean rebuild: run N's detailed route took 2 h 42 min on fourteen threads with a 30.8 GB peak; the ECO route now takes minutes, not hours (36 min for 206 nets on eight threads, 15.2 GB). A clean rebuild started this session reproduced run N's synthesis, placement and clock tree exactly, but not its global route (-157.8 ps against -148.4 ps at the same thread count); it was stopped in detailed routing to free the machine, so the five-hour target for `make signoff` from an empty build is not shown.
+* Route time and the clean rebuild: run N's detailed route took 2 h 42 min on fourteen threads with a 30.8 GB peak; the ECO route now takes minutes, not hours (36 min for 206 nets on eight threads, 15.2 GB). A clean rebuild of `e2bab41` from an empty build reproduced run N's synthesis, placement and clock tree exactly, but not its global route (-157.8 ps against -148.4 ps at the same thread count); it was stopped in detailed routing to free the machine, so the five-hour target for `make signoff` from an empty build is not shown.
 * The synthesized size is 86,179 cells against about 50,000 planned (reasons in the specification); the locked size limit is met.
 * The locked IR configuration charges 3.0 mW to every 256x128 macro, while the requirements give 3.0 mW only to the round-key stores and 1.5 mW to the other macros. The locked figure is the more severe one and is kept.
 * Review finding V13 is recorded without a fix.
