@@ -185,3 +185,14 @@ Findings
 - The corner-spacing test does not converge. It counts 139 pairs where the third attempt's sign-off found 29 misses on a route of the same kind, because it is wider than the rule: it takes both gaps under the spacing instead of the corner-to-corner distance, and takes every rectangle's corner as a corner of the net's metal, also where a via or a patch of the same net covers it. The router routes the released nets to the real rule, so its new routes make new pairs under the wider test: 198 in round 2, after 141 nets had been released. With three rounds at most, the stage fails.
 - The test of ``4e8ac0c`` measures the rule as written: rectangles of two nets that do not overlap on either axis (touching counts as not overlapping), facing corners that are both convex corners of their nets' metal, and a corner-to-corner distance under the layer's corner spacing (``flow/lse_slice/eco_wires.py``). ``flow/analysis/eco_corner_check.py`` applies it to a layout against the routed database before its ECO: on the third attempt's final layout against run N's ``5_route.odb`` it reported 206 nets routed by the ECO and exactly the 29 pairs of that sign-off's routing check, none more, and exited 1. The first version of this test missed 5 of them, all pairs whose rectangles touch in one projection (a gap of 18 nm in x and 0 in y). The stage allows four rounds now. It has not yet been run on the design.
 - The slew step did what the third attempt's sign-off asked for on the pass's own figures; it has not been judged after routing.
+
+ECO with repair on run N, fifth attempt (started)
+=================================================
+
+``make eco FLOW_THREADS=14`` with the stage of ``4e8ac0c`` on run N's routed database. The repair passes did as in the fourth attempt (the same 9 drivers in the slew step, 224 nets to route). Round 1 of the route (16 min 13 s of routing on fourteen threads)::
+
+    round 1  224 nets: markers 920 ... 5 after eight iterations; 27 corner pairs by the rule-exact test
+             31 held nets released (against 141 with the wider test of the fourth attempt)
+    round 2  255 nets, started
+
+The run had not ended when these records were written; nothing after round 1 is claimed here.
