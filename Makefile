@@ -120,9 +120,15 @@ finish: eco
 	  -rd gds_files=$(KIT_GDS) -rd wires_file=$(BUILD)/6_final.wires -rd output_gds=$(BUILD)/6_final.gds -r flow/gds.py,$(LAYOUT_SETTINGS))
 
 # HAND-OFF VIEWS
+# The timing models need the SPEF of the first session; the SS and FF models are then written side
+# by side, each in a session of its own with one corner loaded, and the stage fails if either fails.
+VIEW_MODELS = { env VIEW_CORNER=SS $(OPENROAD) flow/lse_slice/views.tcl > $(BUILD)/logs/views_ss.log 2>&1 & ss=$$!; \
+  env VIEW_CORNER=FF $(OPENROAD) flow/lse_slice/views.tcl > $(BUILD)/logs/views_ff.log 2>&1; ff=$$?; \
+  wait $$ss; ss=$$?; cat $(BUILD)/logs/views_ss.log $(BUILD)/logs/views_ff.log; \
+  test $$ss -eq 0 -a $$ff -eq 0; }
 views: finish
 	$(call stage,views,$(BUILD)/views/$(DESIGN).lef,$(BUILD)/6_final.odb flow/lse_slice/views.tcl $(SETUP) $(FLOW_LIB) $(FUNC_SDC) $(SHIFT_SDC),\
-	  $(OPENROAD) flow/lse_slice/views.tcl && env VIEW_CORNER=SS $(OPENROAD) flow/lse_slice/views.tcl && env VIEW_CORNER=FF $(OPENROAD) flow/lse_slice/views.tcl,$(LAYOUT_SETTINGS))
+	  $(OPENROAD) flow/lse_slice/views.tcl && $(VIEW_MODELS),$(LAYOUT_SETTINGS))
 	@# Every view is read back by the tool that consumes it; make views fails where one does not load.
 	$(MAKE) views-check
 

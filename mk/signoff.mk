@@ -1,10 +1,13 @@
 .PHONY: signoff signoff-own
 
 # The whole sign-off: every stage from a clean build, the command, then the project's own checks.
-# SIGNOFF OPEN exits 0, so only misses that are not on the pending list fail here.
-signoff: finish views
+# SIGNOFF OPEN exits 0, so only misses that are not on the pending list fail here. The command
+# reads no view, so the views are written and read back beside it (log in the build's logs).
+signoff: finish
 	status=0; \
-	signoff run signoff/lse_slice.toml -j 8 || status=1; \
+	$(MAKE) views > $(BUILD)/logs/make_views.log 2>&1 & views=$$!; \
+	signoff run signoff/lse_slice.toml -j 12 || status=1; \
+	if ! wait $$views; then tail -n 40 $(BUILD)/logs/make_views.log; echo "views: FAILED"; status=1; fi; \
 	$(MAKE) signoff-own || status=1; \
 	exit $$status
 

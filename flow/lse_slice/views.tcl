@@ -96,12 +96,13 @@ if {$corner eq "" && $mode eq "shift"} {
 } else {
   # TIMING MODEL
   # A port driver in the SDC would count into every arc of the model, so the model's session reads
-  # the functional SDC without it. The copy stays beside the database, out of the hand-off.
+  # the functional SDC without it. The copy stays beside the database, out of the hand-off, one
+  # copy a corner, since the two corners' sessions run side by side.
   set text [read_text $sdc_func]
   if {![regsub -line {^set_driving_cell .*$} $text {} text]} {
     error "views: no set_driving_cell line in $sdc_func"
   }
-  set model_sdc $build_dir/$design.model.sdc
+  set model_sdc $build_dir/$design.model.[string tolower $corner].sdc
   write_text $model_sdc $text
 
   open_stage $build_dir/6_final.odb $corner $model_sdc
