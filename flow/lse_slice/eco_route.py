@@ -22,8 +22,13 @@
 #
 # A held net cannot give way. Where a new cell's pin lies under one (run N's first test: 6 markers
 # left, shorts on M2 between new buffers' nets and routed nets), the round ends after END_ITER
-# iterations with markers, and the routed nets that the markers name lose their wires in the next
-# round and are routed with the rest, from their own global-route guides. ROUNDS rounds at most.
+# iterations with markers. The routes that no marker and no corner pair names are then kept: they
+# are copied into the round's own copy of the input, OUTPUT.roundN.odb, and held like any routed
+# net from then on. The routes that are named lose their wires, and so do the routed nets named
+# with them; the next round starts from that copy and routes only those, the routed nets from their
+# own global-route guides. (Routing every net again in each round, as 4e8ac0c did, took 15 minutes
+# a round on fourteen threads and gave new corner pairs each time: 27, 11, 6 on run N.) ROUNDS
+# rounds at most; OUTPUT.release lists every net routed again after the first round.
 import hashlib
 import os
 import re
@@ -42,27 +47,34 @@ from eco_wires import BIN, D, HeldMetal, metal_boxes, wire_shapes  # noqa: E402
 MARGIN = 3000   # database units (1 nm)
 INNER = 1000
 END_ITER = 8
-ROUNDS = 4
+ROUNDS = 8
 
 if len(sys.argv) != 4:
     raise SystemExit("usage: eco_route.py INPUT.odb OUTPUT.odb DRC_REPORT")
 source, output, drc_report = sys.argv[1:4]
+round_file = output + ".round{}.odb"
 threads = os.environ.get("FLOW_THREADS") or "8"
 release_file = output + ".release"
 start = time.time()
 
 # ROUNDS: this process starts one process a round, and stops at the first that routes clean.
 if "ECO_ROUTE_ROUND" not in os.environ:
-    if os.path.exists(release_file):
-        os.remove(release_file)
+    for stale in [release_file] + [round_file.format(n) for n in range(1, ROUNDS + 1)]:
+        if os.path.exists(stale):
+            os.remove(stale)
+    round_input = source
     for round_number in range(1, ROUNDS + 1):
-        code = subprocess.call(["openroad", "-python", "-exit", os.path.abspath(__file__), *sys.argv[1:4]],
+        code = subprocess.call(["openroad", "-python", "-exit", os.path.abspath(__file__),
+                                round_input, output, drc_report],
                                env=dict(os.environ, ECO_ROUTE_ROUND=str(round_number)))
         print(f"eco_route: round {round_number} ended with code {code}", flush=True)
         if code == 0:
+            for n in range(1, round_number):
+                os.remove(round_file.format(n))
             sys.exit(0)
         if code != 3:
             sys.exit(1)
+        round_input = round_file.format(round_number)
     print(f"eco_route: ERROR: markers left after {ROUNDS} rounds", flush=True)
     sys.exit(1)
 round_number = int(os.environ["ECO_ROUTE_ROUND"])
@@ -157,13 +169,7 @@ design = Design(tech)
 design.readDb(source)
 block = design.getBlock()
 
-# Nets released by an earlier round lose their wires, in the scratch copy and in the input.
-for name in released:
-    for b in (block, target_block):
-        net = b.findNet(name)
-        if net is None or net.getWire() is None:
-            fail(f"released net {name} is not a routed net of the input")
-        odb.dbWire_destroy(net.getWire())
+# The nets that earlier rounds named are without wires in this round's input.
 held, to_route = [], []
 for net in block.getNets():
     if net.isSpecial():
@@ -172,8 +178,10 @@ for net in block.getNets():
         held.append(net)
     elif len(net.getITerms()) + len(net.getBTerms()) > 1:
         to_route.append(net)
-log(f"round {round_number}: {len(held)} routed nets held, {len(to_route)} nets without wires to route, "
-    f"{len(released)} of them released by earlier rounds")
+log(f"round {round_number}: {len(held)} routed nets held, {len(to_route)} nets without wires to route "
+    f"({len(released)} nets routed again after earlier rounds in all)")
+if round_number > 1 and not set(net.getName() for net in to_route) <= released:
+    fail("nets without wires that no earlier round named")
 
 if to_route:
     boxes = []
@@ -257,23 +265,22 @@ if to_route:
     for net in to_route:
         metal = [item for shape in wire_shapes(net) for item in metal_boxes(shape)]
         corners |= held_metal.corner_pairs(net.getName(), metal)
+    route_names = {net.getName() for net in to_route}
+    redo, release = set(), set()
     if markers != 0 or corners:
-        # The routed nets that the markers name are released for the next round.
-        # The report escapes brackets (numbered_number\[24\]); a name counts in either form.
+        # The routes and the routed nets that the markers and the corner pairs name go to the next
+        # round. The report escapes brackets (numbered_number\[24\]); a name counts in either form.
         with open(drc_report) as handle:
             named = set()
             for name in re.findall(r"net:(\S+)", handle.read()):
                 named.update((name, name.replace("\\", "")))
         routed_names = {net.getName() for net in held}
-        named.update(name for name, _, _ in corners)
-        release = sorted((named & routed_names) - released)
-        if not release:
-            fail(f"{markers} markers and {len(corners)} corner pairs, and none names a routed net that can be released ({drc_report})")
-        with open(release_file, "w") as handle:
-            handle.write("\n".join(sorted(released | set(release))) + "\n")
-        log(f"round {round_number}: {markers} markers, {len(corners)} corner pairs; {len(release)} routed nets released: {' '.join(release)}")
-        sys.exit(3)
-    outside = [net.getName() for net in to_route
+        redo = (named & route_names) | {route for _, route, _ in corners}
+        release = (named & routed_names) | {other for other, _, _ in corners}
+        if not redo and not release:
+            fail(f"{markers} markers and {len(corners)} corner pairs, and none names a net ({drc_report})")
+    keep = [net for net in to_route if net.getName() not in redo]
+    outside = [net.getName() for net in keep
                if not all(area.holds(shape[2], INNER) for shape in wire_shapes(net))]
     if outside:
         fail(f"{len(outside)} routes come within {INNER} nm of the scratch area's edge: {' '.join(outside[:20])}")
@@ -284,7 +291,7 @@ if to_route:
     for net in target_block.getNets():
         if not net.isSpecial() and net.getWire() is not None:
             digests_before[net.getName()] = wire_digest(net.getWire())
-    for net in to_route:
+    for net in keep:
         destination = target_block.findNet(net.getName())
         if destination is None or destination.getWire() is not None:
             fail(f"{net.getName()}: not an unrouted net of the input")
@@ -324,7 +331,16 @@ if to_route:
                if target_block.findNet(name).getWire() is None or wire_digest(target_block.findNet(name).getWire()) != digest]
     if changed:
         fail(f"{len(changed)} routed nets changed: {' '.join(changed[:20])}")
-    log(f"{len(to_route)} routes copied, {len(digests_before)} routed nets unchanged")
+    log(f"{len(keep)} routes copied, {len(digests_before)} routed nets unchanged")
+    if redo or release:
+        for name in release:
+            odb.dbWire_destroy(target_block.findNet(name).getWire())
+        with open(release_file, "w") as handle:
+            handle.write("\n".join(sorted(released | redo | release)) + "\n")
+        odb.write_db(target, round_file.format(round_number))
+        log(f"round {round_number}: {markers} markers, {len(corners)} corner pairs; {len(redo)} routes and "
+            f"{len(release)} routed nets to route again: {' '.join(sorted(redo | release))}")
+        sys.exit(3)
 
 odb.write_db(target, output)
 log(f"{output} written")
