@@ -186,13 +186,21 @@ Findings
 - The test of ``4e8ac0c`` measures the rule as written: rectangles of two nets that do not overlap on either axis (touching counts as not overlapping), facing corners that are both convex corners of their nets' metal, and a corner-to-corner distance under the layer's corner spacing (``flow/lse_slice/eco_wires.py``). ``flow/analysis/eco_corner_check.py`` applies it to a layout against the routed database before its ECO: on the third attempt's final layout against run N's ``5_route.odb`` it reported 206 nets routed by the ECO and exactly the 29 pairs of that sign-off's routing check, none more, and exited 1. The first version of this test missed 5 of them, all pairs whose rectangles touch in one projection (a gap of 18 nm in x and 0 in y). The stage allows four rounds now. It has not yet been run on the design.
 - The slew step did what the third attempt's sign-off asked for on the pass's own figures; it has not been judged after routing.
 
-ECO with repair on run N, fifth attempt (started)
-=================================================
+ECO with repair on run N, fifth attempt: the rule-exact corner test, four rounds
+================================================================================
 
-``make eco FLOW_THREADS=14`` with the stage of ``4e8ac0c`` on run N's routed database. The repair passes did as in the fourth attempt (the same 9 drivers in the slew step, 224 nets to route). Round 1 of the route (16 min 13 s of routing on fourteen threads)::
+``make eco FLOW_THREADS=14`` with the stage of ``4e8ac0c`` on run N's routed database, run once to its round 3 and stopped by the end of the machine's session, then run again from the start (commit ``b95d142``, same stage). The repair passes did as in the fourth attempt (the same 9 drivers in the slew step, 224 nets to route). The second run repeated the first's rounds 1 and 2 exactly (the same markers, pairs and released nets). Each round routed every net without wires again, from the input database with the released nets' wires taken up::
 
-    round 1  224 nets: markers 920 ... 5 after eight iterations; 27 corner pairs by the rule-exact test
-             31 held nets released (against 141 with the wider test of the fourth attempt)
-    round 2  255 nets, started
+    round  nets  router markers  corner pairs  held nets released  route time (14 threads)
+    1      224   5               27            31                  25 min 50 s (beside a stray sign-off run for 15 min; 16 min 13 s in the first run)
+    2      255   0               11            11                  14 min 44 s
+    3      266   0               6             6                   14 min 56 s
+    4      272   0               3             3                   16 min 05 s
+    peak 19.5 GB; the stage failed after its fourth round (``eco_route: ERROR: markers left after 4 rounds``)
 
-The run had not ended when these records were written; nothing after round 1 is claimed here.
+Findings
+--------
+
+- The rule-exact test converges where the wider one did not (27, 11, 6, 3 pairs against 139, 198), but slowly: every round routes all the nets again, so each new route can meet a held net that no earlier round named, and each round costs a quarter of an hour.
+- ``4e5649f`` keeps, at the end of each round, every route that no marker and no corner pair names: those are copied into the round's own copy of the database and held from then on, and the next round starts from that copy and routes only the routes that were named and the held nets named with them. Eight rounds at most. On a three-net test input with one corner pair planted in round 1 (a scratch copy of the pass, not in the flow), round 1 kept 2 routes and round 2 routed the other and the released net, and the pass ended clean with every other wire unchanged by digest.
+
