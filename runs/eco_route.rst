@@ -204,3 +204,30 @@ Findings
 - The rule-exact test converges where the wider one did not (27, 11, 6, 3 pairs against 139, 198), but slowly: every round routes all the nets again, so each new route can meet a held net that no earlier round named, and each round costs a quarter of an hour.
 - ``4e5649f`` keeps, at the end of each round, every route that no marker and no corner pair names: those are copied into the round's own copy of the database and held from then on, and the next round starts from that copy and routes only the routes that were named and the held nets named with them. Eight rounds at most. On a three-net test input with one corner pair planted in round 1 (a scratch copy of the pass, not in the flow), round 1 kept 2 routes and round 2 routed the other and the released net, and the pass ended clean with every other wire unchanged by digest.
 
+ECO with repair on run N, sixth attempt: kept routes
+====================================================
+
+``make eco FLOW_THREADS=14`` with the stage of ``4e5649f`` on run N's routed database (cores 0 to 14, beside the clean rebuild of the same commit, which was in its clock stage and global route meanwhile). The repair passes did as in the fifth attempt: 89 slew misses (13 resized, 101 buffers), the slew step's 9 drivers, 26 threshold-voltage swaps and 5 resizes for setup, 7 hold buffers, 224 nets to route.
+
+Route
+-----
+
+Markers per iteration, the corner pairs found by the rule-exact test, and the routes kept at the end of each round::
+
+    round  nets  markers per iteration               pairs  kept  named for the next round         time
+    1      224   920, 57, 22, 6, 6, 5, 5, 5           27     197   27 routes, 31 routed nets         18 min 20 s
+    2       58   331, 37, 3, 1, 1, 0                  6      52    6 routes, 6 routed nets           9 min 33 s
+    3       12   38, 10, 5, 0                         3      9     3 routes, 3 routed nets           3 min 53 s
+    4        6   10, 1, 1, 0                          1      5     1 route, 1 routed net             3 min 10 s
+    5        2   37, 3, 1, 0                          1      1     1 route, 1 routed net             3 min 03 s
+    6        2   38, 2, 0                             0      2     (clean)                           2 min 21 s
+
+The route pass took 40 min 20 s and peaked at 18.2 GB; the whole stage, with the extraction, the repair passes and the two report passes, took 59 min 52 s (3,592 s). Every round checked that every routed net outside its named set kept its wire exactly (96,620 to 96,842 nets by digest). One new buffer's net (``net2172``) met a held net's corner in rounds 4 and 5, each time a different one, and routed clean in round 6.
+
+Before and after, on parasitics extracted from the routed wires (the stage's reports)::
+
+    setup, func, SS     -31.8 ps, TNS -1,981.7 ps  ->  +7.9 ps, TNS 0
+    setup, shift, SS                                ->  +382.6 ps
+    hold, func          -2.1 ps                     ->  +3.7 ps
+    hold, shift                                     ->  +3.7 ps
+    cells               95,705                      ->  95,814
