@@ -3,7 +3,7 @@ Integration notes
 
 ``lse_slice`` is a hard block of 170 um by 272 um on the ASAP7 kit. It is one flat level built from the restricted cell list, with a 1.0 GHz core clock, a 400 MHz AHB clock and seven SRAM macros. These notes give what the chip team needs to place, connect, time and power it. What the ports do is in *Interface of lse_slice*, and the reasons behind the design are in *lse_slice specification*.
 
-Unless a passage names another source, the figures come from run N's final layout with its ECO: floorplan to detailed route by the flow of commit ``13d13da`` on the synthesis of the frozen RTL, then the ECO stage of commit ``238dbe7`` (repair on the extracted wires, the changed nets routed alone), fill and stream. Sign-off figures come from the whole sign-off run on that layout (commit ``238dbe7``). View figures come from the views written from its final database by ``make views`` and read back by ``make views-check`` in the same run (all pass: 625 arcs at 425 ports, every compared Liberty value within 2 ps of flat timing at SS and FF). Where a passage gives run N's figures without ECO, it says so. The sign-off run ended SIGNOFF FAIL, so the block is not signed off and the views describe a layout that is not final (see Known limits).
+Unless a passage names another source, the figures come from run N's final layout with its ECO: floorplan to detailed route by the flow of commit ``13d13da`` on the synthesis of the frozen RTL, then the ECO stage of commit ``4e5649f`` (repair on the extracted wires, the changed nets routed alone), fill and stream. Sign-off figures come from the whole sign-off run on that layout (flow of commit ``4e5649f``, SIGNOFF PASS). View figures come from the views written from its final database by ``make views`` and read back by ``make views-check`` in the same run (all pass: 625 arcs at 425 ports, every compared Liberty value within 2 ps of flat timing at SS and FF). Where a passage gives run N's figures without ECO, it says so. Run N was built stage by stage; the clean rebuild that the release needs will give its own figures (see Known limits).
 
 Placement
 ---------
@@ -105,7 +105,7 @@ Ports                                          Clock    Outside share
 every port in the ``shift`` mode               either   2 ns in and out
 ============================================== ======== ===================================
 
-The block's port registers are balanced to that mean: on ``clk_core`` they lie within 33.3 ps of it at SS, 29.7 ps at TT and 27.2 ps at FF, and on ``clk_ahb`` within 15.5 ps, against the sign-off limit of 50 ps.
+The block's port registers are balanced to that mean: on ``clk_core`` they lie within 32.8 ps of it at SS, 29.3 ps at TT and 26.9 ps at FF, and on ``clk_ahb`` within 15.5 ps, against the sign-off limit of 50 ps.
 
 Resets
 ------
@@ -155,9 +155,9 @@ Accuracy
 Port                 Check       SS (ps)       FF (ps)
 ==================== =========== ============= =============
 ``mac_rx_tdata[0]``  setup, hold -279.7, 314.6 -170.8, 192.0
-``mac_tx_tready``    setup, hold -9.8, 272.5   -10.8, 163.9
-``flit_tx_valid``    setup, hold -47.4, 255.8  -21.8, 150.6
-``ahb_hsel``         setup, hold -152.7, 331.5 -92.1, 189.3
+``mac_tx_tready``    setup, hold -10.4, 273.0  -11.2, 164.4
+``flit_tx_valid``    setup, hold -47.9, 256.4  -22.3, 151.1
+``ahb_hsel``         setup, hold -152.6, 331.5 -92.0, 189.2
 ``mac_tx_tdata[0]``  output      572.4         340.8
 ``flit_rx_data[63]`` output      540.0         317.9
 ``tag_retire_valid`` output      520.1         316.4
@@ -169,11 +169,11 @@ The models and the flat timing part once an outside load is added. At the SDC's 
 ==================== =============== ============ =============== ============
 Port                 SS Liberty (ps) SS flat (ps) FF Liberty (ps) FF flat (ps)
 ==================== =============== ============ =============== ============
-``mac_tx_tdata[0]``  597.8           610.4        352.3           368.7
-``mac_tx_tvalid``    600.5           609.1        349.9           361.2
+``mac_tx_tdata[0]``  598.0           610.5        352.4           368.8
+``mac_tx_tvalid``    600.4           609.0        349.8           361.2
 ``flit_rx_data[63]`` 565.5           572.3        329.5           338.4
 ``tag_retire_valid`` 545.6           559.0        327.9           347.2
-``ahb_hrdata[0]``    609.9           613.4        333.5           338.2
+``ahb_hrdata[0]``    609.8           613.3        333.4           338.1
 ``flit_tx_credit``   634.6           658.1        395.2           425.5
 ==================== =============== ============ =============== ============
 
@@ -217,7 +217,7 @@ The views check takes the views folder, the corner and the mode from ``VIEW_DIR`
     env VIEW_DIR=build/lse_slice/views VIEW_CORNER=SS sta -no_init -no_splash -exit flow/lse_slice/views_check.tcl
     env VIEW_DIR=build/lse_slice/views VIEW_CORNER=SS VIEW_MODE=shift sta -no_init -no_splash -exit flow/lse_slice/views_check.tcl
 
-On one core, for run N's views, writing them took 14 minutes and ``make views-check`` 9 more. The model is read in an OpenSTA session of its own, started by the corner's session, because its cell has the name of the netlist's top module.
+For run N's views, with the SS and FF models written side by side beside the sign-off run, writing them took 7 minutes and ``make views-check`` 10 more. The model is read in an OpenSTA session of its own, started by the corner's session, because its cell has the name of the netlist's top module.
 
 Cell list
 ---------
@@ -234,14 +234,14 @@ It writes ``dont_use.txt`` (the removed cells, read by synthesis and every layou
     env CELL_REPORT_INPUT=build/lse_slice/views/lse_slice.v CELL_LIST=build/cells/allowed.txt \
       PLATFORM_DIR=$FLOW_HOME/platforms/asap7 openroad -exit -no_init flow/cells/cell_report.tcl
 
-On run N's final database it finds no unlisted instance and an SLVT share of 9.4% of 95,705 instances. ``make check-cells-selftest`` shows that it fails on a netlist with a removed cell and on one with too much SLVT.
+On run N's final database it finds no unlisted instance and an SLVT share of 9.4% of 95,814 instances. ``make check-cells-selftest`` shows that it fails on a netlist with a removed cell and on one with too much SLVT.
 
 Known limits
 ------------
 
-* The block is not signed off. The latest sign-off run, on run N's final layout after the ECO of ``238dbe7``, met setup and hold at every corner and mode (setup +2.1 ps at SS, hold +3.4 ps at FF) and its clock limits (every port register within 33.3 ps of its clock's mean, every clock pin within 44.7 ps of slew), but failed routing and DRC on 29 corner-spacing misses between ECO routes and untouched wires (16 DRC markers in the sampled windows, M2.S.6 and M3.S.6) and left data slew at 339.7 ps at SS against 320 ps (26 pins: 8 output-port buffers and scan-enable pins of one ``scan_en`` leaf; 341.9 ps at FF). The ECO stage of ``c30171d`` is written to repair both; it has not yet been through a sign-off run. The mean insertion of ``clk_core`` is 431.1, 315.1 and 249.5 ps at SS, TT and FF (``clk_ahb`` 467.0, 336.2 and 260.0 ps), from run N's sign-off without ECO; the ECO holds the clock tree.
+* The block is signed off on run N's layout: the whole sign-off run on it after the ECO of ``4e5649f`` is SIGNOFF PASS (setup +7.9 ps at SS, hold +3.4 ps at FF, worst slew 317.6 ps against 320 ps, every port register within 32.8 ps of its clock's mean, every clock pin within 44.7 ps of slew). Run N was built stage by stage over several commits; a clean rebuild from an empty build, which the release needs, gives a new global route (not repeatable here) and so its own figures. The mean insertion of ``clk_core`` is 431.1, 315.0 and 249.5 ps at SS, TT and FF (``clk_ahb`` 466.6, 336.0 and 259.9 ps).
 * Receive accepts data frames in order only, and the window memory holds the highest accepted number without the 64-frame bitmap of the original requirement. In-order acceptance keeps the writes of one peer in order, and the highest accepted number alone tells a duplicate from a new frame (*lse_slice specification*, section Sequence and window). The cost is that a lost frame makes its peer wait a retry timeout, ``RETRY_TIMEOUT`` x 64 cycles (4,096 at the reset value), while the later frames are discarded and resent in order (*Design review*, V14).
 * Acknowledgement-only frames are encrypted one at a time in one scratch replay entry. With about 40 quiet peers owed an acknowledgement at once, the last one can wait longer than the reset value of the retry timeout, and the peer at the other end then resends frames that did arrive, each resend counting toward its ``RETRY_LIMIT`` (*Design review*, V13). The review's case amounts to about 100 cycles for each acknowledgement-only frame (40 peers against 4,096 cycles). A chip that expects many quiet peers should set ``RETRY_TIMEOUT`` x 64 above about 100 cycles for each of them, on top of the rule in *Interface of lse_slice* (2 x ``ACK_DELAY`` plus the round trip of the link). No fix or test covers this yet.
 * The sign-off configuration charges 3.0 mW to every 256x128 macro and 1.5 mW to the 256x64 macro (19.5 mW in all), while the requirement gives 3.0 mW only to the three round-key stores and 1.5 mW to the other four macros (15.0 mW). The IR figures use the configured charge, which is the more severe.
-* The kit's SRAM views are typical only. Every path through an SRAM is derated by 10% in the block's SDC and stays an estimate, and so do the SRAM arcs inside both Liberty models, the power (39.7 mW of the 65.06 mW are SRAM) and the IR drop.
-* The Liberty models cover the functional mode only, and their clock-to-output reads up to 22.4 ps early at a 10 fF load (see Accuracy).
+* The kit's SRAM views are typical only. Every path through an SRAM is derated by 10% in the block's SDC and stays an estimate, and so do the SRAM arcs inside both Liberty models, the power (39.7 mW of the 65.45 mW are SRAM) and the IR drop.
+* The Liberty models cover the functional mode only, and their clock-to-output reads up to 23.5 ps early at SS and 30.3 ps early at FF at a 10 fF load (see Accuracy).

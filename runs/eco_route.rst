@@ -231,3 +231,18 @@ Before and after, on parasitics extracted from the routed wires (the stage's rep
     hold, func          -2.1 ps                     ->  +3.7 ps
     hold, shift                                     ->  +3.7 ps
     cells               95,705                      ->  95,814
+
+The project's own corner check (``flow/analysis/eco_corner_check.py``) on the final ECO database against ``5_route.odb``: 259 nets routed by the ECO, 96,585 kept, 0 corner-spacing pairs.
+
+Sign-off of the result
+----------------------
+
+Finish (214 s), then ``signoff run signoff/lse_slice.toml -j 8 --record`` on the final layout (2,698 s, its own ``--out``; beside the views and the clean rebuild's detailed route, so slower than the third attempt's 1,653 s at ``-j 12``)::
+
+    SIGNOFF PASS lse_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+- ``slack``: setup, func: SS +7.9 ps, TT +147.2 ps, FF +208.3 ps; shift: SS +377.9 ps, TT +554.7 ps, FF +651.2 ps. Hold, both modes: SS +17.0 ps, TT +9.8 ps, FF +3.4 ps.
+- ``electrical``: 0 pins over at any corner; worst slew 317.6 ps at SS (``output483/Y``, limit 320 ps), 301.3 ps at FF (a scan-enable pin); worst capacitance 18.5 fF (limit 23.04 fF).
+- ``routing`` and ``drc``: pass (0 router markers; 0 deck violations in the sampled windows).
+- ``clocks``: port-register skew 32.8 ps (``clk_core``, SS), clock-pin slew 44.7 ps.
+- IR 2.30% on VDD, power 65.45 mW; every other check passed. ``runs/signoff.csv`` was written by this run.

@@ -95,3 +95,5 @@ eco_n_a3,ECO with repair (238dbe7; route of the 206 changed nets alone: 2 rounds
 signoff_n3,whole sign-off run of run N's final layout after the ECO of 238dbe7 (SIGNOFF FAIL: routing and drc on 29 corner-spacing misses between ECO routes and held nets; slack on pending rows with nothing under them; electrical open with 26 pins over at SS),2.1,0,3.4,0,29,15232,54.3,95813,238dbe7
 eco_n_a4,ECO with repair (c30171d; direct slew step on 9 drivers; route stopped in round 3: the corner-spacing test released 141 then 192 held nets; 1326 markers in round 2's first iteration; 21.3 GB),,,,,,,,,c30171d
 eco_n_a5,ECO with repair (4e8ac0c/b95d142; rule-exact corner test; 224 nets; 4 rounds routing every net again: 27/11/6/3 corner pairs; stage failed after round 4; 19.5 GB),,,,,,,,,b95d142
+eco_n_a6,ECO with repair (4e5649f; 224 nets; routes kept between rounds: 6 rounds; route 40 min 20 s on 14 threads; 18.2 GB; 0 markers; 0 corner pairs; stage 3592 s beside the clean rebuild),7.9,0,3.7,,0,,54.3,95814,4e5649f
+signoff_n6,whole sign-off run of run N final layout after the ECO of 4e5649f (SIGNOFF PASS: 28 passed; setup SS +7.9 ps; hold FF +3.4 ps; worst slew 317.6 ps; port-register skew 32.8 ps),7.9,0,3.4,0,0,15232.8,54.3,95814,4e5649f

@@ -4,74 +4,72 @@
 
 ![routed lse_slice (run N)](runs/lse_slice_routed.png)
 
-Run N's routed layout with the ECO of `238dbe7`, streamed from its final database: signal routing on M3 to M7, the seven SRAMs numbered and named, and the north-east keep-out. The placement by unit is in `runs/lse_slice_placed.png`.
+Run N's routed layout with the ECO of `4e5649f`, streamed from its final database: signal routing on M3 to M7, the seven SRAMs numbered and named, and the north-east keep-out. The placement by unit is in `runs/lse_slice_placed.png`.
 
 ## Targets and results
 
-The RTL is frozen at commit `70c103a` (*RTL freeze* in the specification): it differs from the first freeze (`dd2adf0`) only by the fix of review finding V10. Layout figures come from run N with its ECO: the flow of `13d13da` from the floorplan to the detailed route on the synthesis of run M (RTL of `70c103a`), routed in detail in 2 h 42 min on fourteen threads with no marker, then the ECO stage of commit `238dbe7` (repair on the extracted wires, the 206 changed nets routed alone in 36 min on eight threads, `runs/eco_route.rst`), fill and stream, judged by the whole sign-off run of 2026-12-27 on commit `238dbe7` (`runs/signoff.csv`). Bench, coverage and mutant figures come from the same sign-off run. Paths through the SRAMs rest on the kit's typical-only SRAM views derated by 10%, and power and IR drop on the SRAM power that Liberty and the locked configuration give, so those figures are estimates.
+The RTL is frozen at commit `70c103a` (*RTL freeze* in the specification): it differs from the first freeze (`dd2adf0`) only by the fix of review finding V10. Layout figures come from run N with its ECO: the flow of `13d13da` from the floorplan to the detailed route on the synthesis of run M (RTL of `70c103a`), routed in detail in 2 h 42 min on fourteen threads with no marker, then the ECO stage of commit `4e5649f` (repair on the extracted wires, the 224 changed nets routed alone in six rounds, 40 min on fourteen threads, `runs/eco_route.rst`), fill and stream, judged by the whole sign-off run of 2026-12-28 with the flow of commit `4e5649f` (`runs/signoff.csv`). Bench, coverage and mutant figures come from the same sign-off run. Paths through the SRAMs rest on the kit's typical-only SRAM views derated by 10%, and power and IR drop on the SRAM power that Liberty and the locked configuration give, so those figures are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | sustained keystream, full duplex | at least 27,000 Mb/s | 27,453 Mb/s | bench `test=workload`, sign-off run |
 | uncontended verdict latency | at most 12 cycles | 9 cycles | bench `test=verdict`, sign-off run |
-| core clock, func mode, SS | 1.0 GHz, setup slack at least 0 | met: +2.1 ps at SS, +148.4 ps at TT, +207.8 ps at FF | sign-off `slack` |
-| hold, func mode | slack at least 0 | met: SS +16.9 ps, TT +9.8 ps, FF +3.4 ps | sign-off `slack` |
-| hold, shift mode | slack at least 0 | met: SS +16.9 ps, TT +9.8 ps, FF +3.4 ps; shift setup +379.5 ps at SS | sign-off `slack` |
-| AHB clock | 400 MHz | met: every failing setup endpoint is on `clk_core` | sign-off `slack` |
-| slew and capacitance | Liberty's limits (320 ps) | **341.9 ps**: 26 pins over at SS (8 output-port buffers up to 339.7 ps), 30 scan-enable pins of one `scan_en` leaf at FF (341.9 ps), 18 at TT; capacitance met | sign-off `electrical` |
+| core clock, func mode, SS | 1.0 GHz, setup slack at least 0 | met: +7.9 ps at SS, +147.2 ps at TT, +208.3 ps at FF | sign-off `slack` |
+| hold, func mode | slack at least 0 | met: SS +17.0 ps, TT +9.8 ps, FF +3.4 ps | sign-off `slack` |
+| hold, shift mode | slack at least 0 | met: SS +17.0 ps, TT +9.8 ps, FF +3.4 ps; shift setup +377.9 ps at SS | sign-off `slack` |
+| AHB clock | 400 MHz | met (setup met on both clocks) | sign-off `slack` |
+| slew and capacitance | Liberty's limits (320 ps) | met: 0 pins over; worst 317.6 ps at SS (an output-port buffer), 301.3 ps at FF, 287.9 ps at TT; capacitance 18.5 fF at most (limit 23.04 fF) | sign-off `electrical` |
 | clock-pin slew | at most 60 ps | 44.7 ps at TT, 0 of 17,316 pins over | sign-off `clocks` |
-| port-register skew | within 50 ps of the mean | `clk_core` 33.3 ps at SS, 29.7 TT, 27.2 FF (0 of 391 over); `clk_ahb` 15.5 ps | sign-off `clocks` |
-| routing | no overflow, no router marker, no open or short | global route: no overflow; detailed route 0 markers, ECO route 0 markers; 0 opens, 0 shorts, but **29 corner-spacing misses** on M2 and M3 between ECO routes and untouched wires | run N, sign-off `routing` |
-| DRC | clean | **16 markers** in the sampled windows, all corner-to-corner spacing on M2 and M3 (M2.S.6, M3.S.6) at the same places; 59,882 markers in rules that stock blocks break too are not judged | sign-off `drc` |
+| port-register skew | within 50 ps of the mean | `clk_core` 32.8 ps at SS, 29.3 TT, 26.9 FF (0 of 391 over); `clk_ahb` 15.5 ps | sign-off `clocks` |
+| routing | no overflow, no router marker, no open or short | met: global route no overflow; detailed route and ECO route 0 markers; 0 opens, 0 shorts, 0 corner-spacing misses | run N, sign-off `routing`; `flow/analysis/eco_corner_check.py` |
+| DRC | clean | clean in the 96 sampled windows; 59,900 markers in rules that stock blocks break too are not judged | sign-off `drc` |
 | LVS | clean | pass: every wire and via of the database in the GDS, 0 opens of 96,753 nets, 0 shorts, 427 port labels (no device extraction: the kit has no LVS deck) | sign-off `lvs` |
 | static IR drop | at most 2.5% per rail | VDD 2.30% (16.1 mV), VSS 2.13% (14.9 mV), estimate | sign-off `ir` |
 | power | | 65.45 mW at TT on the workload (SRAMs 39.7 mW), estimate | sign-off `power` |
 | outline | rectangle, 1.6:1, long side north-south | 170 x 272 um | *Outline derivation* |
 | utilization | 52% on the placed design of the frozen RTL | 51.8% (run M and N placement, RTL of `70c103a`); 52% would be 169.6 x 271.4 um | `make signoff-own` floorplan check on `3_place.odb` |
-| SLVT share | at most 35% of instances | 9.4% of 95,705 logic instances (the ECO's 95,813 not yet reported by the project's own check) | cell report on run N's `6_final.odb` without ECO (`make signoff-own`) |
+| SLVT share | at most 35% of instances | 9.4% of 95,814 logic instances | cell report on run N's `6_final.odb` (`make signoff-own`) |
 | instances not on the cell list | 0 | 0 | cell report on run N (`make signoff-own`), CI; removed cells and their rules in `runs/removed_cells.tsv` |
 | scan | eight chains, within one flop | 2,164 and 2,165 flops; every chain shifts a pattern | `make signoff-own` (`check-scan`), run N |
 | keep-out, pin sides, macro orientation, layers | as specified | pass | `make signoff-own` floorplan check on run N's `6_final.odb` |
 | bench coverage | 90% of lines and branches | pass | sign-off `coverage`, CI |
 | mutants | 26 of 30, 14 of 20 in control | pass, 29 of 30 and 18 of 20 (3 set aside by rule) | sign-off `mutants`, CI; `runs/mutant_survivors.rst` |
 | gate-level runs, equivalence, RTL match, crossings, structure | pass | all pass on the final netlist | sign-off `gatesim`, `equiv`, `rtl`, `crossings`, `structure` |
-| synthesized size | about 50,000 cells | 86,179 cells at three round units (95,705 instances in the routed layout) | synthesis; sign-off `size` |
+| synthesized size | about 50,000 cells | 86,179 cells at three round units (95,814 instances in the routed layout) | synthesis; sign-off `size` |
 
-Insertion delay (mean arrival at the port registers) at SS, TT and FF: `clk_core` 431.1, 315.1 and 249.5 ps; `clk_ahb` 467.0, 336.2 and 260.0 ps (sign-off `clocks` on run N without ECO; the ECO holds the clock tree, and the sign-off run after it reads the same port-register skew, 33.3 ps, and clock-pin slew, 44.7 ps).
+Insertion delay (mean arrival at the port registers) at SS, TT and FF: `clk_core` 431.1, 315.0 and 249.5 ps; `clk_ahb` 466.6, 336.0 and 259.9 ps (sign-off `clocks`).
 
 ## Status
 
-Closed: the specification and interface (`doc/`), the two Murphi protocol models (`make model`), the Python reference model, the whole RTL at full size with its own unit benches, the top-level bench, coverage and mutants, the restricted cell list and its report, the SDC of both modes, the sign-off configuration, the flow from synthesis to GDS with scan chains, clock tree, routing with no router marker, fill and the stream, and the hand-off views with their read-back (`make views-check`, `doc/integration.rst`). Review finding V10 is fixed in the RTL and covered by the bench (`test=stale_ack`, run with `test=ack`). The clock classes are met on run N: every port register within 33.3 ps of its clock's mean at every corner (limit 50 ps) and every clock pin within 44.7 ps of slew (limit 60 ps). Setup and hold are met at every corner and mode after the ECO stage (run N, +2.1 ps setup at SS, +3.4 ps hold at FF), whose route now routes only the changed nets, with every other wire kept exactly (`flow/lse_slice/eco_route.py`). CI (`.ci/run`) runs the bench, coverage and mutants, the flow through global placement with its checks, `signoff run --early` and the floorplan and cell-list checks; it passed on `e2bab41` in 16 minutes, and on a clean clone of `13d13da` with an empty HOME (58 minutes, niced on one core beside the detailed route).
+Closed: the specification and interface (`doc/`), the two Murphi protocol models (`make model`), the Python reference model, the whole RTL at full size with its own unit benches, the top-level bench, coverage and mutants, the restricted cell list and its report, the SDC of both modes, the sign-off configuration, the flow from synthesis to GDS with scan chains, clock tree, routing, the ECO stage, fill and the stream, and the hand-off views with their read-back (`make views-check`, `doc/integration.rst`). Review finding V10 is fixed in the RTL and covered by the bench (`test=stale_ack`, run with `test=ack`). Run N's layout with the ECO of `4e5649f` is **SIGNOFF PASS**: every check passed and `signoff/pending` is empty. CI (`.ci/run`) runs the bench, coverage and mutants, the flow through global placement with its checks, `signoff run --early` and the floorplan and cell-list checks; it passed on `e2bab41` in 16 minutes.
 
 Open:
 
-* The design is **not signed off**. The last whole sign-off run (run N with the ECO of `238dbe7`) is SIGNOFF FAIL: slack met at every corner and mode, clocks, LVS and IR pass, but `routing` and `drc` fail on 29 corner-spacing misses between ECO routes and untouched wires, and `electrical` on 26 pins over the slew limit at SS (30 at FF). `signoff/pending` is empty: nothing is waived. `make signoff` from an empty build has not been run on the current commit.
-* Corner spacing: the ECO route holds every untouched net as fixed shapes, and the router does not check corner spacing against those. The ECO route of `39b0fd5` adds its own test of every new route against the held wires of its layer and routes the held net of each close pair again in the next round, but the test is wider than the rule (both gaps under the spacing, every rectangle corner taken as convex): on run N it found 139 pairs, then 198 after releasing 141 nets, where sign-off had found 29 misses, so that stage did not converge in its three rounds. The ECO route of `4e8ac0c` tests the rule as written (the distance between convex corners of each net's metal; `flow/lse_slice/eco_wires.py`): on the third ECO's layout it finds exactly sign-off's 29 pairs and no other (`flow/analysis/eco_corner_check.py`). It has not yet been run on the design, so the corner-spacing misses stay open (`runs/eco_route.rst`, fourth attempt).
-* Slew: `repair_design` in the ECO pass left 8 output-port buffers (BUFx2, up to 339.7 ps at SS) and 30 scan-enable pins of one `scan_en` leaf (up to 341.9 ps at FF) on the extracted wires while counting them repaired. The ECO pass of `c30171d` replaces those port buffers by BUFx4f and splits the leaf's far loads onto a BUFx12f; in the fourth attempt it took exactly those 9 drivers and left no pin over the limit on its own figures, but that attempt's route did not finish, so it is not judged after routing.
-* Route time and the clean rebuild: run N's detailed route took 2 h 42 min on fourteen threads with a 30.8 GB peak; the ECO route now takes minutes, not hours (36 min for 206 nets on eight threads, 15.2 GB). A clean rebuild of `e2bab41` from an empty build reproduced run N's synthesis, placement and clock tree exactly, but not its global route (-157.8 ps against -148.4 ps at the same thread count); it was stopped in detailed routing to free the machine, so the five-hour target for `make signoff` from an empty build is not shown.
+* The clean rebuild. Run N was built stage by stage over several commits (floorplan to route by `13d13da`, the ECO by `4e5649f`), so it is not the clean rebuild that the sign-off asks for. `make signoff FLOW_THREADS=14` from an empty build of `4e5649f` was started on 2026-12-28; until it ends with SIGNOFF PASS the block is signed off on run N's layout only. An earlier clean rebuild reproduced run N's synthesis, placement and clock tree exactly but not its global route (global routing is not repeatable here), so the rebuild's figures will differ from run N's.
+* Route time: run N's detailed route took 2 h 42 min on fourteen threads (30.8 GB peak), and the whole `make signoff` from an empty build has not been timed with nothing beside it; the five-hour target is not shown.
 * The synthesized size is 86,179 cells against about 50,000 planned (reasons in the specification); the locked size limit is met.
 * The locked IR configuration charges 3.0 mW to every 256x128 macro, while the requirements give 3.0 mW only to the round-key stores and 1.5 mW to the other macros. The locked figure is the more severe one and is kept.
 * Review finding V13 is recorded without a fix.
 
 ## Sign-off run
 
-`signoff run signoff/lse_slice.toml -j 12 --record` on run N's final layout after the ECO of commit `238dbe7` (about 28 minutes), recorded in `runs/signoff.csv`. Its last line:
+`signoff run signoff/lse_slice.toml -j 8 --record` on run N's final layout after the ECO stage of commit `4e5649f` (45 minutes beside other runs), recorded in `runs/signoff.csv`. Its last line:
 
-    SIGNOFF FAIL lse_slice (not signed off): 24 passed; failed: routing, drc, slack; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lse_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 | Check | Result | Figure |
 |---|---|---|
-| lock, size, placement, structure, design, grid, crossings, bench, coverage, equiv, parasitics, corners, macros, power, ir, exceptions, constrained, sdc, gatesim, rtl, lvs, mutants, clocks, goals | pass | design 14/14, crossings 8/8, bench 16/16, coverage 3/3, equiv 6/6, gatesim 24/24, rtl 6/6, lvs 7/7, mutants 2/2, clocks 16/16 (port-register skew 33.3 ps, clock-pin slew 44.7 ps), goals 3/3 |
-| slack | fail | every figure met (setup +2.1 ps at SS, hold +3.4 ps at FF); the check failed on the three pending rows for setup and hold, which had nothing left under them (rows now removed) |
-| routing | fail | 29 corner-spacing misses, 7 on M2 and 22 on M3, each between an ECO route and an untouched net |
-| drc | fail | 16 corner-to-corner spacing markers (M2.S.6 5, M3.S.6 11) in the 96 sampled windows, at the same places |
-| electrical | open | slew 339.7 ps at SS (26 pins), 341.9 ps at FF (30 scan-enable pins), 325.3 ps at TT (18); capacitance met |
+| lock, size, placement, structure, design, grid, crossings, bench, coverage, equiv, parasitics, corners, macros, power, ir, exceptions, constrained, sdc, gatesim, rtl, lvs, mutants, goals | pass | design 14/14, crossings 8/8, bench 16/16, coverage 3/3, equiv 6/6, gatesim 24/24, lvs 7/7, ir 2/2, goals 3/3 |
+| slack | pass | setup +7.9 ps at SS (func), hold +3.4 ps at FF |
+| clocks | pass | port-register skew 32.8 ps, clock-pin slew 44.7 ps |
+| electrical | pass | worst slew 317.6 ps at SS, capacitance 18.5 fF |
+| routing, drc | pass | 0 router markers, 0 corner-spacing misses; 0 deck violations in the 96 sampled windows |
 | antenna | N/A | the kit has no antenna rules |
 | rebuilt, frozen, levels, faults, record | N/A | nothing listed; record written to `runs/signoff.csv` |
 
-The previous whole run, on run N's layout without ECO (commit `cb32bb6`), was SIGNOFF FAIL with setup -31.8 ps, hold -2.1 ps at FF and 92 slew misses at SS; routing and DRC passed there.
+The previous whole run, on run N's layout with the ECO of `238dbe7`, was SIGNOFF FAIL on 29 corner-spacing misses between ECO routes and untouched wires and 26 pins over the slew limit; the ECO stage of `4e5649f` tests corner spacing against the untouched wires by the rule and repairs the slew that `repair_design` left (`runs/eco_route.rst`).
 
-The project's own checks (`make signoff-own`) last ran on run N's layout without ECO and passed: the four-state reset run (600 cycles; its bad case fails, 592 cycles with an unknown control output), the scan shift of every chain (8 chains of 2,164 and 2,165 flops, 4,362 shift cycles, no mismatch), the cell report (0 unlisted, SLVT 9.4% of 95,705 logic instances; its bad cases fail), and the floorplan check on the placed database (utilization 51.8%) and on the final one. The SDC sets no clock transition limit, so there is no clock-pin slew check of the project's own; signoff's `clocks` check judges the locked 60 ps. The hand-off views of the ECO layout were written and read back by `make views` beside the sign-off run (all pass; `doc/integration.rst`).
+The project's own checks (`make signoff-own`) on the same layout passed: the four-state reset run (600 cycles; its bad case fails, 592 cycles with an unknown control output), the scan shift of every chain (8 chains of 2,164 and 2,165 flops, no mismatch), the cell report (0 unlisted, SLVT 9.4% of 95,814 logic instances; its bad cases fail), and the floorplan check on the placed database (utilization 51.8%) and on the final one. The SDC sets no clock transition limit, so there is no clock-pin slew check of the project's own; signoff's `clocks` check judges the locked 60 ps. The hand-off views of this layout were written and read back by `make views` beside the sign-off run (all pass; `doc/integration.rst`).
 
 ## Layout of the repository
 
@@ -102,6 +100,6 @@ The project needs the tools installed on the build machine: Yosys (with `read_sl
 | `make views-check` | reads each hand-off view back in the tool that consumes it and compares the Liberty with flat timing; `make views` runs it after writing the views |
 | `openroad -python -exit flow/analysis/eco_corner_check.py BEFORE.odb AFTER.odb` | corner spacing between the wires that an ECO routed and the wires that it kept, by the ECO route's own test; exits 1 on a pair |
 | `make formal` | the proofs that two surviving mutants change no output, each with a false variant that must fail |
-| `make signoff` | the whole sign-off from a clean checkout, with the project's own checks |
+| `make signoff FLOW_THREADS=14` | the whole sign-off from a clean checkout: every stage, the `signoff` command with the views written beside it, and the project's own checks |
 | `make model` | the Murphi models (outside CI) |
 | `make -f mk/model.mk model-test` | the reference model's tests |
