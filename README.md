@@ -41,7 +41,7 @@ Insertion delay (mean arrival at the port registers) at SS, TT and FF: `clk_core
 
 ## Status
 
-Closed: the specification and interface (`doc/`), the two Murphi protocol models (`make model`), the Python reference model, the whole RTL at full size with its own unit benches, the top-level bench, coverage and mutants, the restricted cell list and its report, the SDC of both modes, the sign-off configuration, the flow from synthesis to GDS with scan chains, clock tree, routing, the ECO stage, fill and the stream, and the hand-off views with their read-back (`make views-check`, `doc/integration.rst`). Review finding V10 is fixed in the RTL and covered by the bench (`test=stale_ack`, run with `test=ack`). Run N's layout with the ECO of `4e5649f` is **SIGNOFF PASS**: every check passed and `signoff/pending` is empty. CI (`.ci/run`) runs the bench, coverage and mutants, the flow through global placement with its checks, `signoff run --early` and the floorplan and cell-list checks; it passed on `e2bab41` in 16 minutes.
+Closed: the specification and interface (`doc/`), the two Murphi protocol models (`make model`), the Python reference model, the whole RTL at full size with its own unit benches, the top-level bench, coverage and mutants, the restricted cell list and its report, the SDC of both modes, the sign-off configuration, the flow from synthesis to GDS with scan chains, clock tree, routing, the ECO stage, fill and the stream, and the hand-off views with their read-back (`make views-check`, `doc/integration.rst`). Review finding V10 is fixed in the RTL and covered by the bench (`test=stale_ack`, run with `test=ack`). Run N's layout with the ECO of `4e5649f` is **SIGNOFF PASS**: every check passed and `signoff/pending` is empty. CI (`.ci/run`) runs the bench, coverage and mutants, the flow through global placement with its checks, `signoff run --early` and the floorplan and cell-list checks; it passed on `b95d142` in 18 minutes.
 
 Open:
 
