@@ -179,3 +179,28 @@ whole       4 h 33 min,    12 threads,    2 h 42 min,    14 threads,
 Total wire 1.056 M um (run M 1.089 M um), 1,064,127 vias (run M 1,135,116), no marker and no antenna violation. The first iteration took 9 h 11 min of cpu against run M's 10 h 12 min (41 minutes on fourteen threads against 54 on twelve) and left 17% fewer markers; iterations 1 to 3 then took 114 minutes against 197 (cpu 25 h 00 min against 36 h 52 min). The memory peak fell from 43.0 to 30.8 GB with two threads more, under the 40 GB that a clean rebuild may use.
 
 From the floorplan to the end of the detailed route run N took 3 h 32 min (12,710 s); synthesis, whose inputs were unchanged, took 167 s in run M. The ECO stage, fill and stream, the views and the sign-off run are still to come on this layout, and the ECO's route works over the whole die (``runs/eco_route.rst``), so whether the whole rebuild fits in five hours is not known yet.
+
+Clean rebuild of ``4e5649f`` (to the detailed route)
+----------------------------------------------------
+
+A fresh clone of ``4e5649f`` with an empty build folder, ``make signoff FLOW_THREADS=14`` on cores 0 to 13, started 2026-12-28 01:46. For its first two hours it shared the machine with the sixth ECO on run N, its fill, views and sign-off run (``runs/eco_route.rst``); from 03:35 it ran alone. Stage times from the make log::
+
+    cells                       9 s
+    synthesis                 154 s
+    floorplan                  35 s
+    placement                 310 s
+    clock stage              1210 s
+    route stage             13951 s   (split and global route with repair about 32 min, detailed route 3 h 20 min 27 s)
+
+Synthesis, placement and the three clock-stage reports equal run N's. The global route did not: -172.6 ps (TNS -3,593.7 ps) before repair against run N's -148.4 ps, -10.1 ps after it (run N -9.3 ps), hold -11.3 ps, 95,994 cells (run N 95,705). The router's own lines (fourteen threads)::
+
+    iteration   markers   time
+    0           24,487    1 h 07 min 49 s   (beside run N's ECO and sign-off)
+    1            2,279    1 h 13 min 31 s   (beside run N's sign-off for its first 40 min)
+    2            1,245      33 min 59 s
+    3               31      16 min 54 s
+    4, 5         2, 2        3 min 15 s
+    stubborn     0           4 min 51 s
+    whole                 3 h 20 min 27 s, peak 31.6 GB; 1.055 M um of wire, 1,064,695 vias; 0 antenna violations
+
+Iterations 2 and 3, which ran alone, took about as long as run N's (35 and 16 min); iterations 0 and 1 took 27 and 10 minutes more than run N's beside the other runs. At 2 h 42 min for the detailed route alone (run N), the stages before the ECO take about 3 h 40 min; with the ECO (about 1 h on run N) and the sign-off run (about 30 min) a rebuild with nothing beside it would come to about 5 h 10 min, over the five hours. The rebuild's ECO stage had started when the session ended, which stopped it; its build folder was kept.

@@ -97,3 +97,6 @@ eco_n_a4,ECO with repair (c30171d; direct slew step on 9 drivers; route stopped 
 eco_n_a5,ECO with repair (4e8ac0c/b95d142; rule-exact corner test; 224 nets; 4 rounds routing every net again: 27/11/6/3 corner pairs; stage failed after round 4; 19.5 GB),,,,,,,,,b95d142
 eco_n_a6,ECO with repair (4e5649f; 224 nets; routes kept between rounds: 6 rounds; route 40 min 20 s on 14 threads; 18.2 GB; 0 markers; 0 corner pairs; stage 3592 s beside the clean rebuild),7.9,0,3.7,,0,,54.3,95814,4e5649f
 signoff_n6,whole sign-off run of run N final layout after the ECO of 4e5649f (SIGNOFF PASS: 28 passed; setup SS +7.9 ps; hold FF +3.4 ps; worst slew 317.6 ps; port-register skew 32.8 ps),7.9,0,3.4,0,0,15232.8,54.3,95814,4e5649f
+rebuild_4e5649f_global,5_1_global_route of the clean rebuild of 4e5649f (before repair),-172.6,-3593.7,-6.2,0,,,54.1,95120,4e5649f
+rebuild_4e5649f_global_repaired,5_2_global_route_repaired of the clean rebuild of 4e5649f,-10.1,-10.1,-11.3,0,,,54.3,95994,4e5649f
+rebuild_4e5649f_detail,5_3_route of the clean rebuild of 4e5649f (14 threads; 3 h 20 min; 31.6 GB peak; 0 markers after the 6th stubborn iteration; shared the machine for its first 2 hours),,,,0,0,,54.3,95994,4e5649f
