@@ -189,7 +189,7 @@ Findings
 ECO with repair on run N, fifth attempt: the rule-exact corner test, four rounds
 ================================================================================
 
-``make eco FLOW_THREADS=14`` with the stage of ``4e8ac0c`` on run N's routed database, run once to its round 3 and stopped by the end of the machine's session, then run again from the start (commit ``b95d142``, same stage). The repair passes did as in the fourth attempt (the same 9 drivers in the slew step, 224 nets to route). The second run repeated the first's rounds 1 and 2 exactly (the same markers, pairs and released nets). Each round routed every net without wires again, from the input database with the released nets' wires taken up::
+``make eco FLOW_THREADS=14`` with the stage of ``4e8ac0c`` on run N's routed database, run once to its round 3 and stopped when the machine was given up, then run again from the start (commit ``b95d142``, same stage). The repair passes did as in the fourth attempt (the same 9 drivers in the slew step, 224 nets to route). The second run repeated the first's rounds 1 and 2 exactly (the same markers, pairs and released nets). Each round routed every net without wires again, from the input database with the released nets' wires taken up::
 
     round  nets  router markers  corner pairs  held nets released  route time (14 threads)
     1      224   5               27            31                  25 min 50 s (beside a stray sign-off run for 15 min; 16 min 13 s in the first run)

@@ -203,4 +203,4 @@ Synthesis, placement and the three clock-stage reports equal run N's. The global
     stubborn     0           4 min 51 s
     whole                 3 h 20 min 27 s, peak 31.6 GB; 1.055 M um of wire, 1,064,695 vias; 0 antenna violations
 
-Iterations 2 and 3, which ran alone, took about as long as run N's (35 and 16 min); iterations 0 and 1 took 27 and 10 minutes more than run N's beside the other runs. At 2 h 42 min for the detailed route alone (run N), the stages before the ECO take about 3 h 40 min; with the ECO (about 1 h on run N) and the sign-off run (about 30 min) a rebuild with nothing beside it would come to about 5 h 10 min, over the five hours. The rebuild's ECO stage had started when the session ended, which stopped it; its build folder was kept.
+Iterations 2 and 3, which ran alone, took about as long as run N's (35 and 16 min); iterations 0 and 1 took 27 and 10 minutes more than run N's beside the other runs. At 2 h 42 min for the detailed route alone (run N), the stages before the ECO take about 3 h 40 min; with the ECO (about 1 h on run N) and the sign-off run (about 30 min) a rebuild with nothing beside it would come to about 5 h 10 min, over the five hours. The rebuild's ECO stage had started when the machine had to be given up, which stopped it; its build folder was kept.

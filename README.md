@@ -45,7 +45,7 @@ Closed: the specification and interface (`doc/`), the two Murphi protocol models
 
 Open:
 
-* The clean rebuild. Run N was built stage by stage over several commits (floorplan to route by `13d13da`, the ECO by `4e5649f`), so it is not the clean rebuild that the sign-off asks for. `make signoff FLOW_THREADS=14` from an empty build of `4e5649f` reached the end of its detailed route (0 markers, 3 h 20 min on fourteen threads, 31.6 GB peak; `runs/route_time.rst`) and was stopped in its ECO stage by the end of the session; it has not reached a sign-off run. Its global route differs from run N's (global routing is not repeatable here), so its figures will differ.
+* The clean rebuild. Run N was built stage by stage over several commits (floorplan to route by `13d13da`, the ECO by `4e5649f`), so it is not the clean rebuild that the sign-off asks for. `make signoff FLOW_THREADS=14` from an empty build of `4e5649f` reached the end of its detailed route (0 markers, 3 h 20 min on fourteen threads, 31.6 GB peak; `runs/route_time.rst`) and was stopped in its ECO stage when the machine had to be given up; it has not reached a sign-off run. Its global route differs from run N's (global routing is not repeatable here), so its figures will differ.
 * Route time: the stages before the ECO took about 4 h 20 min in that rebuild, which shared the machine for its first two hours; with run N's detailed route time (2 h 42 min alone) a rebuild with nothing beside it comes to about 5 h 10 min with its ECO and sign-off, over the five-hour target.
 * The synthesized size is 86,179 cells against about 50,000 planned (reasons in the specification); the locked size limit is met.
 * The locked IR configuration charges 3.0 mW to every 256x128 macro, while the requirements give 3.0 mW only to the round-key stores and 1.5 mW to the other macros. The locked figure is the more severe one and is kept.
