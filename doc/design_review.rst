@@ -13,7 +13,7 @@ R1   serious  Peer 7 at highest 99 sends frame 100 and a copy back to back.     
               Both read the window at their header and both pass, so the          verdict, one operation at a time, so a following frame of the same peer      window pipeline model
               flits are delivered twice.                                          sees the update. AHB per-peer writes use the same
                                                                                   pipeline.
-R2   serious  A host sends its last request and goes quiet. Our response is       Acknowledgement-only frames on a timer and after a            bench ``test=ack``,
+R2   serious  A host sends its last request and goes quiet. The reply frame is    Acknowledgement-only frames on a timer and after a            bench ``test=ack``,
               never acknowledged, and 28 such peers stop ``flit_tx_``.            duplicate. A frame that arrives while the buffer waits for    message model
               Both ends full with ``flit_rx_`` credit withheld never see          credit is verified and its acknowledgement applied.
               the acknowledgement that would free them.

@@ -1,7 +1,7 @@
 Outline derivation
 ==================
 
-The outline is sized so that standard cells, taps and macros cover 52% of the core on the placed design. We take the areas from the placed database (``build/lse_slice/3_place.odb``), after scan replacement, port buffers and electrical repair, and before the clock tree and hold repair. The first estimate (150 um by 240 um) came from a cell budget of 8,900 um2 and was too small for the synthesized RTL, so the outline was derived again from the placement below.
+The outline is sized so that standard cells, taps and macros cover 52% of the core on the placed design. The areas come from the placed database (``build/lse_slice/3_place.odb``), after scan replacement, port buffers and electrical repair, and before the clock tree and hold repair. The first estimate (150 um by 240 um) came from a cell budget of 8,900 um2 and was too small for the synthesized RTL, so the outline was derived again from the placement below.
 
 Placed areas
 ------------

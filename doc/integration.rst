@@ -57,7 +57,7 @@ VDD  2.30%, 16.1 mV ``u_ghash.g_6101`` at (157.3, 32.7) um 0.20%, 1.4 mV
 VSS  2.13%, 14.9 mV RX window SRAM at (9.5, 43.0) um       0.37%, 2.6 mV
 ==== ============== ====================================== =================
 
-The drops of the levels add. We judged the block on its own against the whole 2.5% of the supply (0.70 V at TT), and its drop is the block's share. The last column is what the chip's grid, package and bumps may add above this block if the chip holds each rail to 2.5% from the supply to the cells. The worst ``VDD`` point lies near the east edge, 32 um from the nearest column of ``VDD`` bumps (x = 125 um), as on the earlier layouts. Both drops are estimates, because the SRAM power rests on the typical-only SRAM views and on the macro power of the sign-off configuration (see Known limits).
+The drops of the levels add. The block is judged on its own against the whole 2.5% of the supply (0.70 V at TT), and its drop is the block's share. The last column is what the chip's grid, package and bumps may add above this block if the chip holds each rail to 2.5% from the supply to the cells. The worst ``VDD`` point lies near the east edge, 32 um from the nearest column of ``VDD`` bumps (x = 125 um), as on the earlier layouts. Both drops are estimates, because the SRAM power rests on the typical-only SRAM views and on the macro power of the sign-off configuration (see Known limits).
 
 Clocks
 ------
@@ -135,7 +135,7 @@ In the ``shift`` mode ``scan_en`` is high and both clocks come from the tester. 
 Timing models
 -------------
 
-``lse_slice_ss.lib`` (SS, 0.63 V, 100 C) and ``lse_slice_ff.lib`` (FF, 0.77 V, 0 C) model the functional mode. We write each with ``write_timing_model`` in an OpenROAD session of its own corner, on the final database, with the kit's Liberty of that corner alone, the SPEF of the final layout and propagated clocks. With both corners in one session the fast model would take the slow clock-to-output. The session reads the functional SDC without its ``set_driving_cell`` lines, because a port driver would count into every arc, and the chip's own driver would then be counted twice. ``write_timing_model`` sets the port delays, port loads and derates aside, so the model holds the block alone:
+``lse_slice_ss.lib`` (SS, 0.63 V, 100 C) and ``lse_slice_ff.lib`` (FF, 0.77 V, 0 C) model the functional mode. Each is written by ``write_timing_model`` in an OpenROAD session of its own corner, on the final database, with the kit's Liberty of that corner alone, the SPEF of the final layout and propagated clocks. With both corners in one session the fast model would take the slow clock-to-output. The session reads the functional SDC without its ``set_driving_cell`` lines, because a port driver would count into every arc, and the chip's own driver would then be counted twice. ``write_timing_model`` sets the port delays, port loads and derates aside, so the model holds the block alone:
 
 * setup and hold of each input against its clock, one value each for a rising and a falling input,
 * clock-to-output of each output as a table over the load,

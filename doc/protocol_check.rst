@@ -97,7 +97,7 @@ This follows Interface of lse_slice, section Transmit rules (the peer is disable
 
 Bench case: drop every frame from A until A reaches its retry limit while A holds an accepted, unacknowledged frame from B, then check that B frees its entry only through its own retry-limit interrupt and that no flit is delivered twice.
 
-**Both ends full with credit withheld.** We ran a scratch variant with a fabric that grants ``flit_rx_`` credit only while it has a free transmit entry, which the port rule forbids, and a receiver that stops taking frames while its buffer is held, which the receive rules forbid.
+**Both ends full with credit withheld.** A scratch variant was run with a fabric that grants ``flit_rx_`` credit only while it has a free transmit entry, which the port rule forbids, and a receiver that stops taking frames while its buffer is held, which the receive rules forbid.
 
 1. A holds both replay entries. B has accepted A's first frame, and A holds B's first frame in its buffer.
 2. A's fabric has no free entry, so it withholds credit.
@@ -122,7 +122,7 @@ Bench case: hold ``flit_rx_`` credit at one end while the other retransmits, and
 Decisions made for the models
 -----------------------------
 
-Interface of lse_slice does not state the following. We chose as below, and the specification should say so.
+Interface of lse_slice does not state the following. The design takes the choices below, and the specification should say so.
 
 * A retransmission timeout fires only when nothing that could still acknowledge the entry is on the link or owed by the peer. This stands for ``RETRY_TIMEOUT`` x 64 being longer than 2 x ``ACK_DELAY`` plus a round trip (4,096 cycles against 1,024 plus a round trip at the reset values). A shorter timeout is legal but spends retries on healthy peers.
 * An acknowledgement becomes owed when a data frame is accepted and due at once after a duplicate. Sending an acknowledgement-only frame, or numbering a data frame for the peer, clears it.

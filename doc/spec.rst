@@ -120,7 +120,7 @@ RX window       fakeram_256x128     256   47:0 highest accepted, 95:48 next ackn
 replay buffers  2 x fakeram_256x128 512   28 entries of 18 words
 =============== =================== ===== =================================================================================
 
-The kit's Liberty for these macros is typical only, so timing derates them by 10%, and every figure that rests on it is an estimate. The kit's simulation model ORs a write into the old word, so the RTL and netlist runs use our own model of each macro, in which a write replaces the word (``tb/macros``). Each macro's pins are on one vertical edge (M4), and it is placed so that its pins face the logic it serves.
+The kit's Liberty for these macros is typical only, so timing derates them by 10%, and every figure that rests on it is an estimate. The kit's simulation model ORs a write into the old word, so the RTL and netlist runs use the project's own model of each macro, in which a write replaces the word (``tb/macros``). Each macro's pins are on one vertical edge (M4), and it is placed so that its pins face the logic it serves.
 
 Clocks
 ------

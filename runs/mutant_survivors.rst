@@ -103,7 +103,7 @@ A k-induction proof (``sby``, ``smtbmc z3``, depth 4, 4 s, ``tests/formal/check1
     assert (!(body_payload & beat_final));
     assert (!(body_take & body_payload & frame_normal & ~beat_bad & beat_last));
 
-The second line is exactly the condition in which the mutant writes and the design does not. With ``beat_final`` replaced by ``beat_last`` in the first line, BMC finds a short frame that breaks it at step 9, so the harness can fail. A miter of the whole deframer against the mutated copy (``abc pdr``, 30 minutes) did not finish. We first wrote a bench case for this mutant, a frame that ends on its first slot beat while the frame before it waits for credit. It passed on the mutated copy, which led to the reading above, and it was not kept.
+The second line is exactly the condition in which the mutant writes and the design does not. With ``beat_final`` replaced by ``beat_last`` in the first line, BMC finds a short frame that breaks it at step 9, so the harness can fail. A miter of the whole deframer against the mutated copy (``abc pdr``, 30 minutes) did not finish. A bench case was written first for this mutant: a frame that ends on its first slot beat while the frame before it waits for credit. It passed on the mutated copy, which led to the reading above, and it was not kept.
 
 Bench time and what was not run
 -------------------------------

@@ -1,7 +1,7 @@
 Detailed route time and memory
 ==============================
 
-Run K's detailed route took 3 h 59 min on fourteen threads and peaked at 43.7 GB of the machine's 47 GB (``runs/route_marker_map.rst``). Iterations 0 to 2 took 52, 72 and 50 minutes, and each of them routes every wire of the die again. We looked for the cause in the router's log, in a profile of the router, in its memory and in the ECO's route.
+Run K's detailed route took 3 h 59 min on fourteen threads and peaked at 43.7 GB of the machine's 47 GB (``runs/route_marker_map.rst``). Iterations 0 to 2 took 52, 72 and 50 minutes, and each of them routes every wire of the die again. The cause was looked for in the router's log, in a profile of the router, in its memory and in the ECO's route.
 
 Profile
 -------

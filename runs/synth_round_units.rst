@@ -1,7 +1,7 @@
 Round units and the cell count
 ==============================
 
-The plan sets NUM_ROUND_UNITS from the first synthesis, at 3 or 4, whichever comes nearest 50,000 cells. We synthesized the RTL of one moment twice, with the default and with NUM_ROUND_UNITS=4 given to the elaborator, as a measurement only (BUILD_DIR=build/lse_slice_n4, no layout):
+The plan sets NUM_ROUND_UNITS from the first synthesis, at 3 or 4, whichever comes nearest 50,000 cells. The RTL of one moment was synthesized twice, with the default and with NUM_ROUND_UNITS=4 given to the elaborator, as a measurement only (BUILD_DIR=build/lse_slice_n4, no layout):
 
 =========================== ========== ================
 Unit                        N = 3      N = 4
