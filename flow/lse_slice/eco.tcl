@@ -172,12 +172,40 @@ proc slew_violators {} {
 # On run N's third ECO, repair_design left 38 pins over the limit on the extracted wires, the same
 # pins that sign-off then found: 8 output-port buffers (BUFx2, up to 339.7 ps at SS into the port's
 # 10 fF) and 30 scan-enable pins on one BUFx24 leaf of the scan_en tree (72 loads, up to 341.9 ps at
-# FF), while its own summary counted them repaired. Here a BUFx2 that drives a port becomes a BUFx4f
-# of its threshold voltage, and the input pins over the limit on any other net get a BUFx12f of their
-# own at their centroid. On that layout's extracted wires this left no pin over the limit (output512
+# FF), while its own summary counted them repaired. Here the buffer that drives a port gives way to
+# one of twice its drive or more (stronger_buffer), and the input pins over the limit on any other
+# net get a BUFx12f of their own at their centroid. On that layout's extracted wires this left no
+# pin over the limit (output512
 # 339.7 -> 170.2 ps at SS). Only nets that repair_design left as they were are taken: the nets that
 # it changed keep the parasitics of their old wires here, so their figures are not the routed ones
 # (a first run took such nets too, and split an output pin from its own net).
+# The buffer that takes over a port net whose driver misses the slew limit: the first one on the
+# ladder with at least twice the drive of the present master, of the same threshold voltage, and
+# on the cell list. BUFx2 gives BUFx4f, as on run N's third ECO. The release build of ec974d9
+# stopped here on a BUFx3 that repair_design had already put on a port net (output401), when only
+# a BUFx2 was taken; with no stronger buffer on the list the pass still stops.
+proc stronger_buffer {master} {
+  global cell_dir
+  set ladder {2 BUFx2 3 BUFx3 4 BUFx4f 4 BUFx4 5 BUFx5 6 BUFx6f 8 BUFx8 10 BUFx10 12 BUFx12f 12 BUFx12 16 BUFx16f 24 BUFx24}
+  if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $master -> family flavour]} {
+    error "eco: slew miss on a port net driven by $master, which is not a buffer of the kit"
+  }
+  set drive 0
+  foreach {strength name} $ladder {
+    if {$name eq $family} { set drive $strength }
+  }
+  if {$drive == 0} { error "eco: $master is not on the buffer ladder" }
+  set dont_use [read_list $cell_dir/dont_use.txt]
+  foreach {strength name} $ladder {
+    set candidate ${name}_$flavour
+    if {$strength >= 2 * $drive && [lsearch -exact $dont_use $candidate] < 0
+        && [[ord::get_db] findMaster $candidate] ne "NULL"} {
+      return $candidate
+    }
+  }
+  error "eco: slew miss on a port net driven by $master, and no buffer on the list drives twice as strongly"
+}
+
 proc repair_slew_left {pins_before_repair} {
   set pins_now [net_pins [ord::get_db_block]]
   set drivers [dict create]
@@ -203,9 +231,7 @@ proc repair_slew_left {pins_before_repair} {
     set master [get_property $cell ref_name]
     set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
     if {[llength [get_ports -quiet -of_objects $net]] > 0} {
-      if {![regsub {^BUFx2_} $master {BUFx4f_} stronger]} {
-        error "eco: slew miss on a port net driven by $inst ($master), not a BUFx2"
-      }
+      set stronger [stronger_buffer $master]
       replace_cell $cell $stronger
       puts "eco: slew: $inst $master -> $stronger"
     } else {
