@@ -204,3 +204,29 @@ Synthesis, placement and the three clock-stage reports equal run N's. The global
     whole                 3 h 20 min 27 s, peak 31.6 GB; 1.055 M um of wire, 1,064,695 vias; 0 antenna violations
 
 Iterations 2 and 3, which ran alone, took about as long as run N's (35 and 16 min); iterations 0 and 1 took 27 and 10 minutes more than run N's beside the other runs. At 2 h 42 min for the detailed route alone (run N), the stages before the ECO take about 3 h 40 min; with the ECO (about 1 h on run N) and the sign-off run (about 30 min) a rebuild with nothing beside it would come to about 5 h 10 min, over the five hours. The rebuild's ECO stage had started when the machine had to be given up, which stopped it; its build folder was kept.
+
+Release build of ``ec974d9``
+----------------------------
+
+A fresh clone of ``ec974d9`` with an empty build folder, ``make signoff FLOW_THREADS=14`` on cores 0 to 13 with nothing else on the machine, started 2026-12-28 06:24. Stage times from the make log::
+
+    cells                      10 s
+    synthesis                 131 s
+    floorplan                  29 s
+    placement                 234 s
+    clock stage              1098 s
+    route stage             13310 s   (split and global route with repair about 25 min, detailed route 3 h 17 min 26 s)
+    to the end of the route 14812 s   (4 h 06 min 52 s)
+
+Synthesis, placement and the clock stage repeat the earlier builds (86,179 cells; placement -445.5 ps on estimated wires). The global route before repair gave -161.4 ps (TNS -4,218.7 ps), after repair -24.7 ps (one endpoint), hold -9.3 ps, 95,646 cells, no overflow. The router's own lines (fourteen threads)::
+
+    iteration   markers   time
+    0           24,226      55 min 27 s   (cpu 11 h 55 min)
+    1            2,438    1 h 17 min 48 s (cpu 17 h 07 min)
+    2            1,235      31 min 31 s
+    3               36      15 min 03 s
+    4, 5        16, 10       2 min 19 s
+    stubborn     0          15 min 11 s
+    whole                 3 h 17 min 26 s, peak 30.7 GB; 1.055 M um of wire, 1,062,687 vias
+
+Alone on the machine, iterations 0 and 1 took 14 and 15 minutes more than run N's (41 and 63 min; cpu 9 h 11 min and 14 h 12 min): between run N and this build, whose placement and clock stage gave the same reports, the first two iterations differ by a quarter to a third, with the global route as the only difference found. The memory peak stays under 40 GB; the time does not meet the target. The stages to the end of the route alone took 4 h 07 min, and the ECO stage of this build stopped in its slew step (a port net driven by a BUFx3, where the step took only a BUFx2; fixed in ``48d049e``).

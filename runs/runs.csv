@@ -100,3 +100,8 @@ signoff_n6,whole sign-off run of run N final layout after the ECO of 4e5649f (SI
 rebuild_4e5649f_global,5_1_global_route of the clean rebuild of 4e5649f (before repair),-172.6,-3593.7,-6.2,0,,,54.1,95120,4e5649f
 rebuild_4e5649f_global_repaired,5_2_global_route_repaired of the clean rebuild of 4e5649f,-10.1,-10.1,-11.3,0,,,54.3,95994,4e5649f
 rebuild_4e5649f_detail,5_3_route of the clean rebuild of 4e5649f (14 threads; 3 h 20 min; 31.6 GB peak; 0 markers after the 6th stubborn iteration; shared the machine for its first 2 hours),,,,0,0,,54.3,95994,4e5649f
+release_ec974d9_global,5_1_global_route of the release build (clean clone of ec974d9; empty build; before repair; overflow 0),-161.4,-4218.7,-6.5,0,,,54.1,95120,ec974d9
+release_ec974d9_global_repaired,5_2_global_route_repaired of the release build (clean clone of ec974d9),-24.7,-24.7,-9.3,0,,,54.2,95646,ec974d9
+release_ec974d9_detail,5_3_route of the release build (14 threads on cores 0-13 with nothing beside it; 3 h 17 min 26 s; 30.7 GB peak; 0 markers after the 6th stubborn iteration; route stage 13310 s),98.7,0.0,-60.3,0,0,,54.2,95646,ec974d9
+release_ec974d9_eco_before,5_4_eco_before of the release build (extracted wires before repair),-16.1,-51.5,-6.8,,,,54.2,95646,ec974d9
+release_ec974d9_eco_failed,ECO stage of ec974d9 on the release build: FAILED in the slew step (a port net driven by a BUFx3 that repair_design had put there; the step took only a BUFx2); fixed in 48d049e,,,,,,,,,ec974d9
