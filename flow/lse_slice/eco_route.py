@@ -47,7 +47,9 @@ from eco_wires import BIN, D, HeldMetal, metal_boxes, wire_shapes  # noqa: E402
 MARGIN = 3000   # database units (1 nm)
 INNER = 1000
 END_ITER = 8
-ROUNDS = 8
+# Rounds: on the release build of ec974d9, rounds 5 to 8 took 1 to 6 minutes each on fourteen
+# threads for 27 nets or fewer, and the eighth ended on one corner pair.
+ROUNDS = 12
 
 if len(sys.argv) != 4:
     raise SystemExit("usage: eco_route.py INPUT.odb OUTPUT.odb DRC_REPORT")
@@ -55,11 +57,12 @@ source, output, drc_report = sys.argv[1:4]
 round_file = output + ".round{}.odb"
 threads = os.environ.get("FLOW_THREADS") or "8"
 release_file = output + ".release"
+partner_file = output + ".partners"
 start = time.time()
 
 # ROUNDS: this process starts one process a round, and stops at the first that routes clean.
 if "ECO_ROUTE_ROUND" not in os.environ:
-    for stale in [release_file] + [round_file.format(n) for n in range(1, ROUNDS + 1)]:
+    for stale in [release_file, partner_file] + [round_file.format(n) for n in range(1, ROUNDS + 1)]:
         if os.path.exists(stale):
             os.remove(stale)
     round_input = source
@@ -82,6 +85,14 @@ released = set()
 if os.path.exists(release_file):
     with open(release_file) as handle:
         released = set(handle.read().split())
+# Every pair of nets that a corner pair has named in an earlier round, as "net net" lines.
+partners = {}
+if os.path.exists(partner_file):
+    with open(partner_file) as handle:
+        for line in handle:
+            first, second = line.split()
+            partners.setdefault(first, set()).add(second)
+            partners.setdefault(second, set()).add(first)
 
 
 def log(message):
@@ -261,10 +272,23 @@ if to_route:
     # (eco_wires.HeldMetal, which gives exactly those 29 on that layout), and each pair counts as a
     # marker. (The test of 39b0fd5, both gaps under the spacing and every rectangle corner taken as
     # convex, found five times as many and did not converge.)
-    corners = set()
+    points = set()
     for net in to_route:
         metal = [item for shape in wire_shapes(net) for item in metal_boxes(shape)]
-        corners |= held_metal.corner_pairs(net.getName(), metal)
+        points |= held_metal.corner_points(net.getName(), metal)
+    corners = {point[:3] for point in points}
+    for other, name, layer, (x, y) in sorted(points)[:20]:
+        log(f"round {round_number}: corner pair on {layer} at ({x / 1000:.3f}, {y / 1000:.3f}) um: route {name}, held {other}")
+    # A net named by a corner pair takes with it every net that corner pairs named with it, or with
+    # its partner, in earlier rounds: routed in this round or held, those go to the next round too,
+    # so that the router routes them together and checks them against each other. (The release build of ec974d9 ended its eighth
+    # round on one pair: the input port net mac_rx_tdata[10], routed again in each round, met
+    # _73739_ in round 7 and, with _73739_ routed beside it, mac_rx_tdata[14] in round 8; a ninth
+    # round run aside met _73739_ again, a cycle of two. The pairs had fallen 55, 20, 16, 12, 9,
+    # 2, 1, 1. Taking instead every held net within 500 nm of the corner gave 1, then 3 pairs.)
+    earlier = set()
+    for other, name, _ in corners:
+        earlier |= partners.get(name, set()) | partners.get(other, set())
     route_names = {net.getName() for net in to_route}
     redo, release = set(), set()
     if markers != 0 or corners:
@@ -275,8 +299,8 @@ if to_route:
             for name in re.findall(r"net:(\S+)", handle.read()):
                 named.update((name, name.replace("\\", "")))
         routed_names = {net.getName() for net in held}
-        redo = (named & route_names) | {route for _, route, _ in corners}
-        release = (named & routed_names) | {other for other, _, _ in corners}
+        redo = (named & route_names) | {route for _, route, _ in corners} | (earlier & route_names)
+        release = (named & routed_names) | {other for other, _, _ in corners} | (earlier & routed_names)
         if not redo and not release:
             fail(f"{markers} markers and {len(corners)} corner pairs, and none names a net ({drc_report})")
     keep = [net for net in to_route if net.getName() not in redo]
@@ -337,6 +361,9 @@ if to_route:
             odb.dbWire_destroy(target_block.findNet(name).getWire())
         with open(release_file, "w") as handle:
             handle.write("\n".join(sorted(released | redo | release)) + "\n")
+        with open(partner_file, "a") as handle:
+            for other, name, _ in sorted(corners):
+                handle.write(f"{name} {other}\n")
         odb.write_db(target, round_file.format(round_number))
         log(f"round {round_number}: {markers} markers, {len(corners)} corner pairs; {len(redo)} routes and "
             f"{len(release)} routed nets to route again: {' '.join(sorted(redo | release))}")

@@ -99,6 +99,10 @@ class HeldMetal:
 
     def corner_pairs(self, name, metal):
         """Pairs (held net, new net, layer) for the new net's metal, a list of (layer, box)."""
+        return {pair[:3] for pair in self.corner_points(name, metal)}
+
+    def corner_points(self, name, metal):
+        """The pairs of corner_pairs, each with the new net's corner (x, y) as a fourth item."""
         mine = {}
         for layer, box in metal:
             if layer in CORNER_SPACING:
@@ -129,5 +133,5 @@ class HeldMetal:
                             if (dx == 0 and dy == 0) or dx * dx + dy * dy >= limit * limit:
                                 continue
                             if _convex(a, sx, sy, boxes) and _convex(b, -sx, -sy, self.own[(other, layer)]):
-                                pairs.add((other, name, layer))
+                                pairs.add((other, name, layer, (a[2] if sx > 0 else a[0], a[3] if sy > 0 else a[1])))
         return pairs
