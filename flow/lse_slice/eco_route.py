@@ -47,9 +47,9 @@ from eco_wires import BIN, D, HeldMetal, metal_boxes, wire_shapes  # noqa: E402
 MARGIN = 3000   # database units (1 nm)
 INNER = 1000
 END_ITER = 8
-# Rounds: on the release build of ec974d9, rounds 5 to 8 took 1 to 6 minutes each on fourteen
-# threads for 27 nets or fewer, and the eighth ended on one corner pair.
-ROUNDS = 12
+# Rounds: on the release build of ec974d9, rounds 5 to 12 took 2 to 8 minutes each on fourteen
+# threads for 35 nets or fewer, and both the eighth and the twelfth round ended on one corner pair.
+ROUNDS = 16
 
 if len(sys.argv) != 4:
     raise SystemExit("usage: eco_route.py INPUT.odb OUTPUT.odb DRC_REPORT")
@@ -279,16 +279,26 @@ if to_route:
     corners = {point[:3] for point in points}
     for other, name, layer, (x, y) in sorted(points)[:20]:
         log(f"round {round_number}: corner pair on {layer} at ({x / 1000:.3f}, {y / 1000:.3f}) um: route {name}, held {other}")
-    # A net named by a corner pair takes with it every net that corner pairs named with it, or with
-    # its partner, in earlier rounds: routed in this round or held, those go to the next round too,
-    # so that the router routes them together and checks them against each other. (The release build of ec974d9 ended its eighth
+    # A net named by a corner pair takes with it every net that corner pairs of earlier rounds tie
+    # to it or to its partner, directly or through other such pairs: routed in this round or held,
+    # those go to the next round too, so that the router routes them together and checks them
+    # against each other. (With direct partners only, the second resumed release build ended its
+    # twelfth round on a cycle of five nets: _47777_ met _48087_ and _39208_ met _46081_ five times
+    # each, never all routed in one round.) (The release build of ec974d9 ended its eighth
     # round on one pair: the input port net mac_rx_tdata[10], routed again in each round, met
     # _73739_ in round 7 and, with _73739_ routed beside it, mac_rx_tdata[14] in round 8; a ninth
     # round run aside met _73739_ again, a cycle of two. The pairs had fallen 55, 20, 16, 12, 9,
     # 2, 1, 1. Taking instead every held net within 500 nm of the corner gave 1, then 3 pairs.)
     earlier = set()
     for other, name, _ in corners:
-        earlier |= partners.get(name, set()) | partners.get(other, set())
+        for first in (name, other):
+            stack = [first]
+            while stack:
+                net_name = stack.pop()
+                for partner in partners.get(net_name, ()):
+                    if partner not in earlier:
+                        earlier.add(partner)
+                        stack.append(partner)
     route_names = {net.getName() for net in to_route}
     redo, release = set(), set()
     if markers != 0 or corners:
