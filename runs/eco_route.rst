@@ -246,3 +246,57 @@ Finish (214 s), then ``signoff run signoff/lse_slice.toml -j 8 --record`` on the
 - ``routing`` and ``drc``: pass (0 router markers; 0 deck violations in the sampled windows).
 - ``clocks``: port-register skew 32.8 ps (``clk_core``, SS), clock-pin slew 44.7 ps.
 - IR 2.30% on VDD, power 65.45 mW; every other check passed. ``runs/signoff.csv`` was written by this run.
+
+ECO stage of the release build
+==============================
+
+The release build (a clean clone of ``ec974d9``, empty build folder, ``make signoff FLOW_THREADS=14``; ``runs/route_time.rst``) reached its ECO stage after 4 h 07 min. The stage was then run four times in the same clone and build folder, each time after a fix committed to the flow and checked out there; the stages before it were kept by their input hashes, which none of these commits changed.
+
+First run (``ec974d9``): stopped in the slew step
+-------------------------------------------------
+
+The repair passes on the extracted wires (before: setup -16.1 ps at SS, TNS -51.5 ps; hold -6.8 ps) added 137 buffers and resized 11 in ``repair_design``; the slew step then found 17 drivers with pins over the limit on nets that ``repair_design`` had left, and 33 pins on nets that it had changed. The first driver was ``output401``, a BUFx3 that ``repair_design`` had put on a port net, where the step took only a BUFx2 (to a BUFx4f)::
+
+    Error: eco.tcl, 291 eco: slew miss on a port net driven by output401 (BUFx3_ASAP7_75t_R), not a BUFx2
+
+``48d049e`` replaces such a driver by the first buffer of at least twice its drive on the cell list, of its threshold voltage (BUFx2 to BUFx4f as before, BUFx3 to BUFx6f), and stops only where none is stronger. Tried on the kit's masters in a session of its own: BUFx2, BUFx3, BUFx4f, BUFx5 and BUFx12f gave BUFx4f, BUFx6f, BUFx8, BUFx10 and BUFx24; BUFx16f, BUFx24 and an inverter stopped the pass with their reasons.
+
+Second run (``48d049e``): eight rounds, one corner pair left
+------------------------------------------------------------
+
+The slew step replaced 16 port drivers (two BUFx3 by BUFx6f, fourteen BUFx2 by BUFx4f) and gave 22 of the 82 loads of one ``scan_en`` leaf a BUFx12f of their own; 205 cells were added, resized or moved, 7 swapped, and 356 nets went to the ECO route. Rounds (fourteen threads)::
+
+    round  nets  router markers  corner pairs  named for the next round   time
+    1      356   8               55            49 routes, 58 routed nets  15 min 52 s
+    2      107   3               20            18, 22                     12 min 43 s
+    3       40   1               16            13, 17                      6 min 59 s
+    4       30   4               12            13, 14                     10 min 14 s
+    5       27   4                9             7, 10                      6 min 10 s
+    6       17   4                2             3, 3                       4 min 12 s
+    7        6   0                1             1, 1                       2 min 30 s
+    8        2   0                1             1, 1                       1 min 23 s
+
+The stage failed (markers left after 8 rounds). The last pairs formed a cycle of two: the input port net ``mac_rx_tdata[10]``, routed again in each round, met ``_73739_`` on M3 at (2.862, 176.141) um in round 7 and, with ``_73739_`` routed beside it, ``mac_rx_tdata[14]`` at (38.052, 176.141) um in round 8; a ninth round run aside on the eighth round's database met ``_73739_`` again. Releasing, instead, every held net within 500 nm of the route's corner gave 1 pair, then 3 in the next round (32 nets released). ``676684d`` sends every net that earlier pairs had named with a named net or its partner to the next round with it, routed or held; on the eighth round's database this routed clean in two more rounds (9: one pair, three nets named; 10: clean).
+
+Third run (``676684d``): twelve rounds, one corner pair left
+------------------------------------------------------------
+
+The repair passes and round 1 repeated the second run exactly. Rounds::
+
+    round  nets  router markers  corner pairs  named for the next round   time
+    1      356   8               55            49 routes, 58 routed nets  16 min 26 s
+    2      107   3               20            32, 22                     13 min 25 s
+    3       54   1               13            19, 14                      7 min 06 s
+    4       33   2               11            20, 15                      8 min 14 s
+    5       35   4                5             6, 7                       7 min 51 s
+    6       13   4                3             9, 6                       4 min 25 s
+    7       15   0                3             6, 5                       3 min 36 s
+    8       11   2                2             5, 5                       4 min 26 s
+    9       10   0                2             4, 7                       3 min 38 s
+    10      11   0                1             2, 1                       3 min 15 s
+    11       3   0                1             2, 2                       1 min 38 s
+    12       4   0                1             2, 1                       2 min 06 s
+
+The stage failed again on one pair. Five nets took turns: ``_47777_`` met ``_48087_`` and ``_39208_`` met ``_46081_`` five times each over the twelve rounds, and no round routed all five, because only the direct partners of a named pair went with it. ``eca1801`` takes every net tied to a named net through any chain of earlier pairs, and allows sixteen rounds (rounds 9 to 12 took 2 to 4 minutes each). On the twelfth round's database, round 13 named seven nets (the five and two more, one pair) and round 14 routed them clean.
+
+The fourth run, with ``eca1801``, is recorded below.

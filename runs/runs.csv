@@ -105,3 +105,5 @@ release_ec974d9_global_repaired,5_2_global_route_repaired of the release build (
 release_ec974d9_detail,5_3_route of the release build (14 threads on cores 0-13 with nothing beside it; 3 h 17 min 26 s; 30.7 GB peak; 0 markers after the 6th stubborn iteration; route stage 13310 s),98.7,0.0,-60.3,0,0,,54.2,95646,ec974d9
 release_ec974d9_eco_before,5_4_eco_before of the release build (extracted wires before repair),-16.1,-51.5,-6.8,,,,54.2,95646,ec974d9
 release_ec974d9_eco_failed,ECO stage of ec974d9 on the release build: FAILED in the slew step (a port net driven by a BUFx3 that repair_design had put there; the step took only a BUFx2); fixed in 48d049e,,,,,,,,,ec974d9
+release_eco_48d049e,ECO stage of 48d049e on the release build: repair done (16 port drivers upsized; 356 nets to route); FAILED in the ECO route after 8 rounds on one corner pair (a cycle of two nets),,,,,,,,,48d049e
+release_eco_676684d,ECO stage of 676684d on the release build: FAILED in the ECO route after 12 rounds on one corner pair (a cycle of five nets),,,,,,,,,676684d
