@@ -3,7 +3,22 @@ Integration notes
 
 ``lse_slice`` is a hard block of 170 um by 272 um on the ASAP7 kit. It is one flat level built from the restricted cell list, with a 1.0 GHz core clock, a 400 MHz AHB clock and seven SRAM macros. These notes give what the chip team needs to place, connect, time and power it. What the ports do is in *Interface of lse_slice*, and the reasons behind the design are in *lse_slice specification*.
 
-Unless a passage names another source, the figures come from run N's final layout with its ECO: floorplan to detailed route by the flow of commit ``13d13da`` on the synthesis of the frozen RTL, then the ECO stage of commit ``4e5649f`` (repair on the extracted wires, the changed nets routed alone), fill and stream. Sign-off figures come from the whole sign-off run on that layout (flow of commit ``4e5649f``, SIGNOFF PASS). View figures come from the views written from its final database by ``make views`` and read back by ``make views-check`` in the same run (all pass: 625 arcs at 425 ports, every compared Liberty value within 2 ps of flat timing at SS and FF). Where a passage gives run N's figures without ECO, it says so. Run N was built stage by stage; the clean rebuild that the release needs will give its own figures (see Known limits).
+Unless a passage names another source, the figures come from run N's final layout with its ECO: floorplan to detailed route by the flow of commit ``13d13da`` on the synthesis of the frozen RTL, then the ECO stage of commit ``4e5649f`` (repair on the extracted wires, the changed nets routed alone), fill and stream. Sign-off figures come from the whole sign-off run on that layout (flow of commit ``4e5649f``, SIGNOFF PASS). View figures come from the views written from its final database by ``make views`` and read back by ``make views-check`` in the same run (all pass: 625 arcs at 425 ports, every compared Liberty value within 2 ps of flat timing at SS and FF). Where a passage gives run N's figures without ECO, it says so. Run N was built stage by stage. The release build (a clean clone of ``ec974d9`` through its detailed route, then the ECO stage, finish and sign-off of ``eca1801`` in the same build; SIGNOFF PASS) has the same floorplan, pins, placement and clock stage, and differs slightly in the figures below, which a chip team should take from it:
+
+================================== ============================== ==============================
+Figure                             Run N                          Release build
+================================== ============================== ==============================
+``clk_core`` mean, SS / TT / FF    431.1 / 315.0 / 249.5 ps       430.6 / 314.6 / 249.0 ps
+``clk_ahb`` mean, SS / TT / FF     466.6 / 336.0 / 259.9 ps       470.1 / 338.3 / 261.3 ps
+``clk_core`` min to max, SS / FF   310 to 430 / 192 to 269 ps     309.6 to 430.0 / 191.5 to 268.9 ps
+``clk_ahb`` min to max, SS / FF    424 to 459 / 241 to 258 ps     427.8 to 462.0 / 242.3 to 259.3 ps
+port-register skew, ``clk_core``   32.8 / 29.3 / 26.9 ps          29.8 / 22.3 / 18.3 ps
+setup at SS, hold at FF            +7.9 ps, +3.4 ps               +3.4 ps, +1.4 ps
+IR drop VDD, power                 2.30%, 65.45 mW                2.31%, 65.43 mW
+views read back                    625 arcs, within 2 ps          625 arcs at 425 ports, within 2.0 ps
+================================== ============================== ==============================
+
+The means are the sign-off run's, the minimum and maximum the views check's (no derate). The accuracy table and the clock-to-output figures at 10 fF below are run N's.
 
 Placement
 ---------
@@ -239,7 +254,7 @@ On run N's final database it finds no unlisted instance and an SLVT share of 9.4
 Known limits
 ------------
 
-* The block is signed off on run N's layout: the whole sign-off run on it after the ECO of ``4e5649f`` is SIGNOFF PASS (setup +7.9 ps at SS, hold +3.4 ps at FF, worst slew 317.6 ps against 320 ps, every port register within 32.8 ps of its clock's mean, every clock pin within 44.7 ps of slew). Run N was built stage by stage over several commits; a clean rebuild from an empty build, which the release needs, gives a new global route (not repeatable here) and so its own figures. The mean insertion of ``clk_core`` is 431.1, 315.0 and 249.5 ps at SS, TT and FF (``clk_ahb`` 466.6, 336.0 and 259.9 ps).
+* The release build's layout is SIGNOFF PASS in ``make signoff`` of ``eca1801`` (its stages to the detailed route are those of a clean clone of ``ec974d9``, kept by their input hashes when the ECO stage was fixed and run again; one uninterrupted run from an empty build has not been made). The block was signed off on run N's layout before: the whole sign-off run on it after the ECO of ``4e5649f`` is SIGNOFF PASS (setup +7.9 ps at SS, hold +3.4 ps at FF, worst slew 317.6 ps against 320 ps, every port register within 32.8 ps of its clock's mean, every clock pin within 44.7 ps of slew). Run N was built stage by stage over several commits; a clean rebuild from an empty build, which the release needs, gives a new global route (not repeatable here) and so its own figures. The mean insertion of ``clk_core`` is 431.1, 315.0 and 249.5 ps at SS, TT and FF (``clk_ahb`` 466.6, 336.0 and 259.9 ps).
 * Receive accepts data frames in order only, and the window memory holds the highest accepted number without the 64-frame bitmap of the original requirement. In-order acceptance keeps the writes of one peer in order, and the highest accepted number alone tells a duplicate from a new frame (*lse_slice specification*, section Sequence and window). The cost is that a lost frame makes its peer wait a retry timeout, ``RETRY_TIMEOUT`` x 64 cycles (4,096 at the reset value), while the later frames are discarded and resent in order (*Design review*, V14).
 * Acknowledgement-only frames are encrypted one at a time in one scratch replay entry. With about 40 quiet peers owed an acknowledgement at once, the last one can wait longer than the reset value of the retry timeout, and the peer at the other end then resends frames that did arrive, each resend counting toward its ``RETRY_LIMIT`` (*Design review*, V13). The review's case amounts to about 100 cycles for each acknowledgement-only frame (40 peers against 4,096 cycles). A chip that expects many quiet peers should set ``RETRY_TIMEOUT`` x 64 above about 100 cycles for each of them, on top of the rule in *Interface of lse_slice* (2 x ``ACK_DELAY`` plus the round trip of the link). No fix or test covers this yet.
 * The sign-off configuration charges 3.0 mW to every 256x128 macro and 1.5 mW to the 256x64 macro (19.5 mW in all), while the requirement gives 3.0 mW only to the three round-key stores and 1.5 mW to the other four macros (15.0 mW). The IR figures use the configured charge, which is the more severe.

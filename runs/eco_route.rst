@@ -299,4 +299,25 @@ The repair passes and round 1 repeated the second run exactly. Rounds::
 
 The stage failed again on one pair. Five nets took turns: ``_47777_`` met ``_48087_`` and ``_39208_`` met ``_46081_`` five times each over the twelve rounds, and no round routed all five, because only the direct partners of a named pair went with it. ``eca1801`` takes every net tied to a named net through any chain of earlier pairs, and allows sixteen rounds (rounds 9 to 12 took 2 to 4 minutes each). On the twelfth round's database, round 13 named seven nets (the five and two more, one pair) and round 14 routed them clean.
 
-The fourth run, with ``eca1801``, is recorded below.
+Fourth run (``eca1801``): clean in seven rounds
+-----------------------------------------------
+
+The repair passes repeated the earlier runs: ``repair_design`` found 115 slew misses, resized 11 cells and inserted 137 buffers; the slew step took 16 port drivers and one ``scan_en`` leaf; 7 threshold-voltage swaps and 1 resize for setup; 39 hold buffers in the functional pass and none in the shift pass; 356 nets to route. Rounds (fourteen threads; router markers per iteration)::
+
+    round  nets  markers per iteration            corner pairs  named for the next round   time
+    1      356   944, 65, 32, 9, 9, 8, 8, 8       55            49 routes, 58 routed nets  18 min 45 s
+    2      107   458, 41, 15, 5, 5, 3, 3, 3       20            33, 22                     15 min 33 s
+    3       55   344, 24, 19, 2, 2, 1, 1, 1       14            28, 15                      9 min 14 s
+    4       43   306, 41, 27, 5, 5, 4, 4, 4       10            33, 12                      9 min 52 s
+    5       45   323, 44, 32, 5, 5, 4, 4, 4        4            19, 5                       7 min 05 s
+    6       24   126, 15, 5, 4, 4, 4               0             1, 1                       3 min 52 s
+    7        2   7, 0                              0            (clean)                     1 min 16 s
+
+The stage took 4,898 s (1 h 21 min 38 s), of which the route rounds about 66 minutes; rounds 1 and 2 took 2 to 3 minutes longer than the same rounds of the earlier runs. Before and after, on parasitics extracted from the routed wires (the stage's reports)::
+
+    setup, func, SS     -16.1 ps, TNS -51.5 ps  ->  +3.4 ps, TNS 0
+    setup, shift, SS                            ->  +385.8 ps
+    hold                -6.8 ps                 ->  +2.3 ps (both modes)
+    cells               95,646                  ->  95,823
+
+Sign-off of this layout: ``runs/release.rst``.

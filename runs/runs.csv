@@ -107,3 +107,4 @@ release_ec974d9_eco_before,5_4_eco_before of the release build (extracted wires 
 release_ec974d9_eco_failed,ECO stage of ec974d9 on the release build: FAILED in the slew step (a port net driven by a BUFx3 that repair_design had put there; the step took only a BUFx2); fixed in 48d049e,,,,,,,,,ec974d9
 release_eco_48d049e,ECO stage of 48d049e on the release build: repair done (16 port drivers upsized; 356 nets to route); FAILED in the ECO route after 8 rounds on one corner pair (a cycle of two nets),,,,,,,,,48d049e
 release_eco_676684d,ECO stage of 676684d on the release build: FAILED in the ECO route after 12 rounds on one corner pair (a cycle of five nets),,,,,,,,,676684d
+release_eco_eca1801,ECO stage of eca1801 on the release build (356 nets routed in 7 rounds; 0 markers; 0 corner pairs; stage 4898 s on 14 threads),3.4,0.0,2.3,,0,,54.3,95823,eca1801

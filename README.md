@@ -4,72 +4,70 @@
 
 ![routed lse_slice (run N)](runs/lse_slice_routed.png)
 
-Run N's routed layout with the ECO of `4e5649f`, streamed from its final database: signal routing on M3 to M7, the seven SRAMs numbered and named, and the north-east keep-out. The placement by unit is in `runs/lse_slice_placed.png`.
+Run N's routed layout with the ECO of `4e5649f`, streamed from its final database: signal routing on M3 to M7, the seven SRAMs numbered and named, and the north-east keep-out. The picture has not been drawn again from the release build, whose floorplan, placement and clock stage repeat run N's. The placement by unit is in `runs/lse_slice_placed.png`.
 
 ## Targets and results
 
-The RTL is frozen at commit `70c103a` (*RTL freeze* in the specification): it differs from the first freeze (`dd2adf0`) only by the fix of review finding V10. Layout figures come from run N with its ECO: the flow of `13d13da` from the floorplan to the detailed route on the synthesis of run M (RTL of `70c103a`), routed in detail in 2 h 42 min on fourteen threads with no marker, then the ECO stage of commit `4e5649f` (repair on the extracted wires, the 224 changed nets routed alone in six rounds, 40 min on fourteen threads, `runs/eco_route.rst`), fill and stream, judged by the whole sign-off run of 2026-12-28 with the flow of commit `4e5649f` (`runs/signoff.csv`). Bench, coverage and mutant figures come from the same sign-off run. Paths through the SRAMs rest on the kit's typical-only SRAM views derated by 10%, and power and IR drop on the SRAM power that Liberty and the locked configuration give, so those figures are estimates.
+The RTL is frozen at commit `70c103a` (*RTL freeze* in the specification): it differs from the first freeze (`dd2adf0`) only by the fix of review finding V10. Figures come from the release build (`runs/release.rst`): a clean clone of `ec974d9` with an empty build folder, built by `make signoff FLOW_THREADS=14` through its detailed route (4 h 07 min, 0 markers), whose ECO stage then failed three times; after the fixes of `48d049e`, `676684d` and `eca1801` the same build ran `make signoff` again with the stages before the ECO kept by their input hashes, and the ECO stage (356 nets routed clean in seven rounds, `runs/eco_route.rst`), finish and the sign-off run of `eca1801` passed on 2026-12-28. Bench, coverage and mutant figures come from that sign-off run. Paths through the SRAMs rest on the kit's typical-only SRAM views derated by 10%, and power and IR drop on the SRAM power that Liberty and the locked configuration give, so those figures are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| sustained keystream, full duplex | at least 27,000 Mb/s | 27,453 Mb/s | bench `test=workload`, sign-off run |
-| uncontended verdict latency | at most 12 cycles | 9 cycles | bench `test=verdict`, sign-off run |
-| core clock, func mode, SS | 1.0 GHz, setup slack at least 0 | met: +7.9 ps at SS, +147.2 ps at TT, +208.3 ps at FF | sign-off `slack` |
-| hold, func mode | slack at least 0 | met: SS +17.0 ps, TT +9.8 ps, FF +3.4 ps | sign-off `slack` |
-| hold, shift mode | slack at least 0 | met: SS +17.0 ps, TT +9.8 ps, FF +3.4 ps; shift setup +377.9 ps at SS | sign-off `slack` |
+| sustained keystream, full duplex | at least 27,000 Mb/s | 27,453 Mb/s | bench `test=workload`, release build's sign-off run |
+| uncontended verdict latency | at most 12 cycles | 9 cycles | bench `test=verdict`, release build's sign-off run |
+| core clock, func mode, SS | 1.0 GHz, setup slack at least 0 | met: +3.4 ps at SS, +163.3 ps at TT, +221.7 ps at FF | sign-off `slack` |
+| hold, func mode | slack at least 0 | met: SS +10.3 ps, TT +7.5 ps, FF +1.4 ps | sign-off `slack` |
+| hold, shift mode | slack at least 0 | met: SS +10.3 ps, TT +7.5 ps, FF +1.4 ps; shift setup +379.0 ps at SS | sign-off `slack` |
 | AHB clock | 400 MHz | met (setup met on both clocks) | sign-off `slack` |
-| slew and capacitance | Liberty's limits (320 ps) | met: 0 pins over; worst 317.6 ps at SS (an output-port buffer), 301.3 ps at FF, 287.9 ps at TT; capacitance 18.5 fF at most (limit 23.04 fF) | sign-off `electrical` |
-| clock-pin slew | at most 60 ps | 44.7 ps at TT, 0 of 17,316 pins over | sign-off `clocks` |
-| port-register skew | within 50 ps of the mean | `clk_core` 32.8 ps at SS, 29.3 TT, 26.9 FF (0 of 391 over); `clk_ahb` 15.5 ps | sign-off `clocks` |
-| routing | no overflow, no router marker, no open or short | met: global route no overflow; detailed route and ECO route 0 markers; 0 opens, 0 shorts, 0 corner-spacing misses | run N, sign-off `routing`; `flow/analysis/eco_corner_check.py` |
-| DRC | clean | clean in the 96 sampled windows; 59,900 markers in rules that stock blocks break too are not judged | sign-off `drc` |
-| LVS | clean | pass: every wire and via of the database in the GDS, 0 opens of 96,753 nets, 0 shorts, 427 port labels (no device extraction: the kit has no LVS deck) | sign-off `lvs` |
-| static IR drop | at most 2.5% per rail | VDD 2.30% (16.1 mV), VSS 2.13% (14.9 mV), estimate | sign-off `ir` |
-| power | | 65.45 mW at TT on the workload (SRAMs 39.7 mW), estimate | sign-off `power` |
+| slew and capacitance | Liberty's limits (320 ps) | met: 0 pins over; worst at SS an output-port buffer printed at the limit (0.32 ns, two places), 316 ps at FF, 301 ps at TT; capacitance 18.34 fF at most (limit 23.04 fF) | sign-off `electrical` |
+| clock-pin slew | at most 60 ps | 55.1 ps at TT, 0 of 17,316 pins over | sign-off `clocks` |
+| port-register skew | within 50 ps of the mean | `clk_core` 29.8 ps at SS, 22.3 TT, 18.3 FF (0 of 391 over); `clk_ahb` 15.0 ps | sign-off `clocks` |
+| routing | no overflow, no router marker, no open or short | met: global route no overflow; detailed route and ECO route 0 markers; 0 opens, 0 shorts, 0 violations | release build, sign-off `routing` |
+| DRC | clean | clean in the 96 sampled windows; 59,492 markers in rules that stock blocks break too are not judged | sign-off `drc` |
+| LVS | clean | pass: every wire and via of the database in the GDS, 0 opens of 96,871 nets, 0 shorts, 427 port labels (no device extraction: the kit has no LVS deck) | sign-off `lvs` |
+| static IR drop | at most 2.5% per rail | VDD 2.31% (16.2 mV), VSS 2.13% (14.9 mV), estimate | sign-off `ir` |
+| power | | 65.43 mW at TT on the workload (SRAMs 39.7 mW), estimate | sign-off `power` |
 | outline | rectangle, 1.6:1, long side north-south | 170 x 272 um | *Outline derivation* |
-| utilization | 52% on the placed design of the frozen RTL | 51.8% (run M and N placement, RTL of `70c103a`); 52% would be 169.6 x 271.4 um | `make signoff-own` floorplan check on `3_place.odb` |
-| SLVT share | at most 35% of instances | 9.4% of 95,814 logic instances | cell report on run N's `6_final.odb` (`make signoff-own`) |
-| instances not on the cell list | 0 | 0 | cell report on run N (`make signoff-own`), CI; removed cells and their rules in `runs/removed_cells.tsv` |
-| scan | eight chains, within one flop | 2,164 and 2,165 flops; every chain shifts a pattern | `make signoff-own` (`check-scan`), run N |
-| keep-out, pin sides, macro orientation, layers | as specified | pass | `make signoff-own` floorplan check on run N's `6_final.odb` |
+| utilization | 52% on the placed design of the frozen RTL | 51.8% (RTL of `70c103a`); 52% would be 169.6 x 271.4 um | `make signoff-own` floorplan check on `3_place.odb` |
+| SLVT share | at most 35% of instances | 9.5% of 95,823 logic instances | cell report on the final database (`make signoff-own`, `runs/cell_report_release.txt`) |
+| instances not on the cell list | 0 | 0 | cell report (`make signoff-own`), CI; removed cells and their rules in `runs/removed_cells.tsv` |
+| scan | eight chains, within one flop | 2,164 and 2,165 flops; every chain shifts a pattern | `make signoff-own` (`check-scan`) |
+| keep-out, pin sides, macro orientation, layers | as specified | pass | `make signoff-own` floorplan check on `6_final.odb` |
 | bench coverage | 90% of lines and branches | pass | sign-off `coverage`, CI |
 | mutants | 26 of 30, 14 of 20 in control | pass, 29 of 30 and 18 of 20 (3 set aside by rule) | sign-off `mutants`, CI; `runs/mutant_survivors.rst` |
 | gate-level runs, equivalence, RTL match, crossings, structure | pass | all pass on the final netlist | sign-off `gatesim`, `equiv`, `rtl`, `crossings`, `structure` |
-| synthesized size | about 50,000 cells | 86,179 cells at three round units (95,814 instances in the routed layout) | synthesis; sign-off `size` |
+| synthesized size | about 50,000 cells | 86,179 cells at three round units (95,823 instances in the routed layout) | synthesis; sign-off `size` |
 
-Insertion delay (mean arrival at the port registers) at SS, TT and FF: `clk_core` 431.1, 315.0 and 249.5 ps; `clk_ahb` 466.6, 336.0 and 259.9 ps (sign-off `clocks`).
+Insertion delay (mean arrival at the port registers) at SS, TT and FF: `clk_core` 430.6, 314.6 and 249.0 ps; `clk_ahb` 470.1, 338.3 and 261.3 ps (sign-off `clocks`). Sink span of `clk_core`'s registers 115.5, 84.5 and 75.3 ps, of `clk_ahb`'s 21.8, 15.6 and 11.7 ps (`runs/clock_report_release.txt`).
 
 ## Status
 
-Closed: the specification and interface (`doc/`), the two Murphi protocol models (`make model`), the Python reference model, the whole RTL at full size with its own unit benches, the top-level bench, coverage and mutants, the restricted cell list and its report, the SDC of both modes, the sign-off configuration, the flow from synthesis to GDS with scan chains, clock tree, routing, the ECO stage, fill and the stream, and the hand-off views with their read-back (`make views-check`, `doc/integration.rst`). Review finding V10 is fixed in the RTL and covered by the bench (`test=stale_ack`, run with `test=ack`). Run N's layout with the ECO of `4e5649f` is **SIGNOFF PASS**: every check passed and `signoff/pending` is empty. CI (`.ci/run`) runs the bench, coverage and mutants, the flow through global placement with its checks, `signoff run --early` and the floorplan and cell-list checks; it passed on `b95d142` in 18 minutes.
+Closed: the specification and interface (`doc/`), the two Murphi protocol models (`make model`), the Python reference model, the whole RTL at full size with its own unit benches, the top-level bench, coverage and mutants, the restricted cell list and its report, the SDC of both modes, the sign-off configuration, the flow from synthesis to GDS with scan chains, clock tree, routing, the ECO stage, fill and the stream, and the hand-off views with their read-back (`make views-check`, `doc/integration.rst`). Review finding V10 is fixed in the RTL and covered by the bench (`test=stale_ack`, run with `test=ack`). The release build's layout is **SIGNOFF PASS** in `make signoff` of `eca1801` (every check passed, the views were written and read back, the project's own checks passed), and `signoff/pending` is empty; run N's layout was SIGNOFF PASS before it. CI (`.ci/run`) runs the bench, coverage and mutants, the flow through global placement with its checks, `signoff run --early` and the floorplan and cell-list checks; it passed on `ddf0512` in 17 minutes.
 
 Open:
 
-* The clean rebuild. Run N was built stage by stage over several commits (floorplan to route by `13d13da`, the ECO by `4e5649f`), so it is not the clean rebuild that the sign-off asks for. `make signoff FLOW_THREADS=14` from an empty build of `4e5649f` reached the end of its detailed route (0 markers, 3 h 20 min on fourteen threads, 31.6 GB peak; `runs/route_time.rst`) and was stopped in its ECO stage when the machine had to be given up; it has not reached a sign-off run. Its global route differs from run N's (global routing is not repeatable here), so its figures will differ.
-* Route time: the stages before the ECO took about 4 h 20 min in that rebuild, which shared the machine for its first two hours; with run N's detailed route time (2 h 42 min alone) a rebuild with nothing beside it comes to about 5 h 10 min with its ECO and sign-off, over the five-hour target.
+* The release as asked: one uninterrupted `make signoff` from an empty build of the release commit. The release build's stages to the detailed route are those of `ec974d9` and its ECO stage onwards those of `eca1801`, run again in the same build after three ECO failures (`runs/release.rst`); no commit between them changed an input of the earlier stages, but the single run of `eca1801` from an empty build has not been made. `signoff run --release` on this layout: see `runs/release.rst`.
+* Route time: the release build's stages to the end of the detailed route took 4 h 07 min alone on the machine (detailed route 3 h 17 min); with its passing ECO stage (1 h 22 min), finish and the sign-off run, one uninterrupted `make signoff` would take about 5 h 54 min, over the five-hour target (`runs/release.rst`, `runs/route_time.rst`).
 * The synthesized size is 86,179 cells against about 50,000 planned (reasons in the specification); the locked size limit is met.
 * The locked IR configuration charges 3.0 mW to every 256x128 macro, while the requirements give 3.0 mW only to the round-key stores and 1.5 mW to the other macros. The locked figure is the more severe one and is kept.
 * Review finding V13 is recorded without a fix.
 
 ## Sign-off run
 
-`signoff run signoff/lse_slice.toml -j 8 --record` on run N's final layout after the ECO stage of commit `4e5649f` (45 minutes beside other runs), recorded in `runs/signoff.csv`. Its last line:
+The `signoff run signoff/lse_slice.toml -j 12` of the release build's `make signoff` (commit `eca1801`, 23 minutes with `make views` and `make signoff-own` beside it; `runs/release.rst`). Its last line:
 
-    SIGNOFF PASS lse_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lse_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 | Check | Result | Figure |
 |---|---|---|
-| lock, size, placement, structure, design, grid, crossings, bench, coverage, equiv, parasitics, corners, macros, power, ir, exceptions, constrained, sdc, gatesim, rtl, lvs, mutants, goals | pass | design 14/14, crossings 8/8, bench 16/16, coverage 3/3, equiv 6/6, gatesim 24/24, lvs 7/7, ir 2/2, goals 3/3 |
-| slack | pass | setup +7.9 ps at SS (func), hold +3.4 ps at FF |
-| clocks | pass | port-register skew 32.8 ps, clock-pin slew 44.7 ps |
-| electrical | pass | worst slew 317.6 ps at SS, capacitance 18.5 fF |
-| routing, drc | pass | 0 router markers, 0 corner-spacing misses; 0 deck violations in the 96 sampled windows |
+| lock, size, placement, structure, design, grid, crossings, bench, coverage, equiv, parasitics, corners, macros, power, ir, exceptions, constrained, sdc, gatesim, rtl, lvs, mutants, goals, record | pass | design 14/14, crossings 8/8, bench 16/16, coverage 3/3, equiv 6/6, gatesim 24/24, lvs 7/7, ir 2/2, goals 3/3, record 18/18 (within 2% of `runs/signoff.csv`, run N's) |
+| slack | pass | setup +3.4 ps at SS (func), hold +1.4 ps at FF |
+| clocks | pass | port-register skew 29.8 ps, clock-pin slew 55.1 ps |
+| electrical | pass | worst slew at SS printed at the limit (0.32 ns), capacitance 18.34 fF |
+| routing, drc | pass | 0 opens, 0 shorts, 0 violations; 0 deck violations in the 96 sampled windows |
 | antenna | N/A | the kit has no antenna rules |
-| rebuilt, frozen, levels, faults, record | N/A | nothing listed; record written to `runs/signoff.csv` |
+| rebuilt, frozen, levels, faults | N/A | nothing listed |
 
-The previous whole run, on run N's layout with the ECO of `238dbe7`, was SIGNOFF FAIL on 29 corner-spacing misses between ECO routes and untouched wires and 26 pins over the slew limit; the ECO stage of `4e5649f` tests corner spacing against the untouched wires by the rule and repairs the slew that `repair_design` left (`runs/eco_route.rst`).
-
-The project's own checks (`make signoff-own`) on the same layout passed: the four-state reset run (600 cycles; its bad case fails, 592 cycles with an unknown control output), the scan shift of every chain (8 chains of 2,164 and 2,165 flops, no mismatch), the cell report (0 unlisted, SLVT 9.4% of 95,814 logic instances; its bad cases fail), and the floorplan check on the placed database (utilization 51.8%) and on the final one. The SDC sets no clock transition limit, so there is no clock-pin slew check of the project's own; signoff's `clocks` check judges the locked 60 ps. The hand-off views of this layout were written and read back by `make views` beside the sign-off run (all pass; `doc/integration.rst`).
+The project's own checks (`make signoff-own`) beside it passed: the four-state reset run (600 cycles; its bad case fails, 592 cycles with an unknown control output), the scan shift of every chain (8 chains of 2,164 and 2,165 flops, no mismatch), the cell report (0 unlisted, SLVT 9.5% of 95,823 logic instances; its bad cases fail), and the floorplan check on the placed database (utilization 51.8%) and on the final one. The SDC sets no clock transition limit, so there is no clock-pin slew check of the project's own; signoff's `clocks` check judges the locked 60 ps. `make views` wrote the hand-off views of this layout and read each back (625 arcs at 425 ports, every compared Liberty value within 2.0 ps of flat timing at SS and FF; `doc/integration.rst`).
 
 ## Layout of the repository
 
