@@ -58,3 +58,20 @@ Sinks per clock from the project's own report (``flow/analysis/clock_report.tcl`
     FF      265.3   230.3-305.6   75.3  278.0   269.1-280.8  11.7
 
 The project's own checks beside it (``make signoff-own``) passed: the four-state reset run (600 cycles; its bad case fails with 592 cycles of unknown control output), the scan shift of every chain (8 chains of 2,164 and 2,165 flops, 0 mismatches), the cell report (``runs/cell_report_release.txt``: 0 of 95,823 logic instances unlisted, SLVT 9.5%; its bad cases fail), and the floorplan checks (utilization 51.8% on the placed database; pin sides, macro orientation and position, layers, 8 balanced scan chains on the final one). ``make views`` wrote every view and read each back (625 arcs at 425 ports at SS and at FF, every compared Liberty value within 2.0 ps of the flat timing; both SDCs read clean).
+
+signoff run --release
+---------------------
+
+``signoff run signoff/lse_slice.toml --release -j 14`` on its own output folder, on the same layout after ``make signoff`` ended, nothing else running (1,587 s)::
+
+    SIGNOFF PASS lse_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The report marks the run as a release run and lists no check as left out. Its figures equal those of the ``make signoff`` run above (setup +3.4 ps at SS, hold +1.4 ps at FF, port-register skew 29.8 ps, clock-pin slew 55.1 ps, 65.43 mW, IR 2.31%, keystream 27,453 Mb/s, verdict 9 cycles, mutants 29 of 30 and 18 of 20), and ``record`` passed against ``runs/signoff.csv``.
+
+What this record does not show
+-------------------------------
+
+- One uninterrupted ``make signoff`` from an empty build of a single commit: the build above ran the stages to the route at ``ec974d9`` and the rest at ``eca1801``.
+- The five-hour target for ``make signoff`` from an empty build: by the times above it would take about 5 h 54 min.
+- The worst slew at SS (``output426/Y``) is printed at its limit, 0.32 ns, by a check that rounds to two places; it passes, with no margin to speak of.
+- ``04cfaa0``, after this build, adds ``flow/lse_slice/eco_wires.py`` to the ECO stage's inputs in the Makefile (a change to that file alone would not have redone the stage); it changes no figure.

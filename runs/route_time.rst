@@ -230,3 +230,5 @@ Synthesis, placement and the clock stage repeat the earlier builds (86,179 cells
     whole                 3 h 17 min 26 s, peak 30.7 GB; 1.055 M um of wire, 1,062,687 vias
 
 Alone on the machine, iterations 0 and 1 took 14 and 15 minutes more than run N's (41 and 63 min; cpu 9 h 11 min and 14 h 12 min): between run N and this build, whose placement and clock stage gave the same reports, the first two iterations differ by a quarter to a third, with the global route as the only difference found. The memory peak stays under 40 GB; the time does not meet the target. The stages to the end of the route alone took 4 h 07 min, and the ECO stage of this build stopped in its slew step (a port net driven by a BUFx3, where the step took only a BUFx2; fixed in ``48d049e``).
+
+After three fixes the ECO stage of ``eca1801`` passed in the same build (4,898 s), then finish (113 s) and the sign-off run with the views and own checks beside it (1,395 s): 21,218 s (5 h 54 min) for the stages of one build, over the five-hour target (``runs/release.rst``).

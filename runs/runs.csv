@@ -108,3 +108,5 @@ release_ec974d9_eco_failed,ECO stage of ec974d9 on the release build: FAILED in 
 release_eco_48d049e,ECO stage of 48d049e on the release build: repair done (16 port drivers upsized; 356 nets to route); FAILED in the ECO route after 8 rounds on one corner pair (a cycle of two nets),,,,,,,,,48d049e
 release_eco_676684d,ECO stage of 676684d on the release build: FAILED in the ECO route after 12 rounds on one corner pair (a cycle of five nets),,,,,,,,,676684d
 release_eco_eca1801,ECO stage of eca1801 on the release build (356 nets routed in 7 rounds; 0 markers; 0 corner pairs; stage 4898 s on 14 threads),3.4,0.0,2.3,,0,,54.3,95823,eca1801
+release_signoff_eca1801,make signoff of the release build with eca1801 (SIGNOFF PASS: 29 passed; setup SS +3.4 ps; hold FF +1.4 ps; port-register skew 29.8 ps; clock-pin slew 55.1 ps; views and own checks pass),3.4,0,1.4,0,0,15233.8,54.3,95823,eca1801
+release_signoff_release_eca1801,signoff run --release on the release build's layout (SIGNOFF PASS: 29 passed; 1587 s; same figures),3.4,0,1.4,0,0,15233.8,54.3,95823,eca1801
