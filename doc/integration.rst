@@ -18,7 +18,7 @@ IR drop VDD, power                 2.30%, 65.45 mW                2.31%, 65.43 m
 views read back                    625 arcs, within 2 ps          625 arcs at 425 ports, within 2.0 ps
 ================================== ============================== ==============================
 
-The means are the sign-off run's, the minimum and maximum the views check's (no derate). The accuracy table and the clock-to-output figures at 10 fF below are run N's.
+The means are the sign-off run's, the minimum and maximum the views check's (no derate). The accuracy tables and the clock-to-output figures at 10 fF below are the release build's, from the views check of its ``make signoff``.
 
 Placement
 ---------
@@ -169,14 +169,14 @@ Accuracy
 ==================== =========== ============= =============
 Port                 Check       SS (ps)       FF (ps)
 ==================== =========== ============= =============
-``mac_rx_tdata[0]``  setup, hold -279.7, 314.6 -170.8, 192.0
-``mac_tx_tready``    setup, hold -10.4, 273.0  -11.2, 164.4
-``flit_tx_valid``    setup, hold -47.9, 256.4  -22.3, 151.1
-``ahb_hsel``         setup, hold -152.6, 331.5 -92.0, 189.2
-``mac_tx_tdata[0]``  output      572.4         340.8
-``flit_rx_data[63]`` output      540.0         317.9
-``tag_retire_valid`` output      520.1         316.4
-``ahb_hrdata[0]``    output      584.3         321.9
+``mac_rx_tdata[0]``  setup, hold -277.4, 312.1 -168.6, 189.6
+``mac_tx_tready``    setup, hold -15.6, 274.8  -11.7, 165.8
+``flit_tx_valid``    setup, hold -64.5, 276.0  -44.8, 169.3
+``ahb_hsel``         setup, hold -129.6, 336.3 -72.4, 191.6
+``mac_tx_tdata[0]``  output      563.0         332.9
+``flit_rx_data[63]`` output      548.3         321.2
+``tag_retire_valid`` output      516.6         310.5
+``ahb_hrdata[0]``    output      587.7         323.3
 ==================== =========== ============= =============
 
 The models and the flat timing part once an outside load is added. At the SDC's 10 fF the models' clock-to-output reads early on every compared output.
@@ -184,15 +184,15 @@ The models and the flat timing part once an outside load is added. At the SDC's 
 ==================== =============== ============ =============== ============
 Port                 SS Liberty (ps) SS flat (ps) FF Liberty (ps) FF flat (ps)
 ==================== =============== ============ =============== ============
-``mac_tx_tdata[0]``  598.0           610.5        352.4           368.8
-``mac_tx_tvalid``    600.4           609.0        349.8           361.2
-``flit_rx_data[63]`` 565.5           572.3        329.5           338.4
-``tag_retire_valid`` 545.6           559.0        327.9           347.2
-``ahb_hrdata[0]``    609.8           613.3        333.4           338.1
-``flit_tx_credit``   634.6           658.1        395.2           425.5
+``mac_tx_tdata[0]``  588.5           598.8        344.4           358.5
+``mac_tx_tvalid``    605.6           616.8        353.9           368.8
+``flit_rx_data[63]`` 573.7           579.2        332.8           339.3
+``tag_retire_valid`` 542.1           554.1        322.0           338.9
+``ahb_hrdata[0]``    613.3           616.7        334.9           339.4
+``flit_tx_credit``   584.6           622.0        375.2           416.1
 ==================== =============== ============ =============== ============
 
-``write_timing_model`` times each output with the block's own load alone and adds the outside load through the output buffer's delay table. That leaves out how the outside load slows the block's long output wires (on run K, 108 ps from the output buffer to ``mac_tx_tdata[0]`` at SS). On the ten compared outputs the models read 3.5 ps to 23.5 ps early at SS and 4.7 ps to 30.3 ps early at FF, ``flit_tx_credit`` the most. The chip should time its paths from the block's outputs with that margin, or on the netlist and its SPEF.
+``write_timing_model`` times each output with the block's own load alone and adds the outside load through the output buffer's delay table. That leaves out how the outside load slows the block's long output wires (on run K, 108 ps from the output buffer to ``mac_tx_tdata[0]`` at SS). On the ten compared outputs of the release build's views the models read 3.4 ps to 37.4 ps early at SS and 4.5 ps to 40.8 ps early at FF, ``flit_tx_credit`` the most (run N's views: 3.5 to 23.5 ps and 4.7 to 30.3 ps). The chip should time its paths from the block's outputs with that margin, or on the netlist and its SPEF.
 
 Views
 -----
@@ -259,4 +259,4 @@ Known limits
 * Acknowledgement-only frames are encrypted one at a time in one scratch replay entry. With about 40 quiet peers owed an acknowledgement at once, the last one can wait longer than the reset value of the retry timeout, and the peer at the other end then resends frames that did arrive, each resend counting toward its ``RETRY_LIMIT`` (*Design review*, V13). The review's case amounts to about 100 cycles for each acknowledgement-only frame (40 peers against 4,096 cycles). A chip that expects many quiet peers should set ``RETRY_TIMEOUT`` x 64 above about 100 cycles for each of them, on top of the rule in *Interface of lse_slice* (2 x ``ACK_DELAY`` plus the round trip of the link). No fix or test covers this yet.
 * The sign-off configuration charges 3.0 mW to every 256x128 macro and 1.5 mW to the 256x64 macro (19.5 mW in all), while the requirement gives 3.0 mW only to the three round-key stores and 1.5 mW to the other four macros (15.0 mW). The IR figures use the configured charge, which is the more severe.
 * The kit's SRAM views are typical only. Every path through an SRAM is derated by 10% in the block's SDC and stays an estimate, and so do the SRAM arcs inside both Liberty models, the power (39.7 mW of the 65.45 mW are SRAM) and the IR drop.
-* The Liberty models cover the functional mode only, and their clock-to-output reads up to 23.5 ps early at SS and 30.3 ps early at FF at a 10 fF load (see Accuracy).
+* The Liberty models cover the functional mode only, and their clock-to-output reads up to 37.4 ps early at SS and 40.8 ps early at FF at a 10 fF load on the release build's views (see Accuracy).

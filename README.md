@@ -2,9 +2,9 @@
 
 `lse_slice` is the AES-256-GCM link-security slice of a memory-over-Ethernet tunnel. It packs 64-byte memory flits into fixed 288-byte frames, encrypts and tags them, holds each frame until the peer acknowledges it, and on receive decrypts, authenticates, checks the anti-replay window and delivers the flits in order. Thirty-two slices share one 400GbE port. The block is built on the ASAP7 kit at 1.0 GHz from a restricted cell list, with three AES round units in a keystream ring and seven SRAMs.
 
-![routed lse_slice (run N)](runs/lse_slice_routed.png)
+![routed lse_slice (release build)](runs/lse_slice_routed.png)
 
-Run N's routed layout with the ECO of `4e5649f`, streamed from its final database: signal routing on M3 to M7, the seven SRAMs numbered and named, and the north-east keep-out. The picture has not been drawn again from the release build, whose floorplan, placement and clock stage repeat run N's. The placement by unit is in `runs/lse_slice_placed.png`.
+The release build's routed layout (stages to the detailed route from `ec974d9`, ECO stage onwards from `eca1801`), drawn by `flow/picture_routed.py` from its final GDS and DEF: signal routing on M3 to M7, the seven SRAMs numbered and named, and the north-east keep-out. The placement by unit is in `runs/lse_slice_placed.png`.
 
 ## Targets and results
 
