@@ -232,3 +232,28 @@ Synthesis, placement and the clock stage repeat the earlier builds (86,179 cells
 Alone on the machine, iterations 0 and 1 took 14 and 15 minutes more than run N's (41 and 63 min; cpu 9 h 11 min and 14 h 12 min): between run N and this build, whose placement and clock stage gave the same reports, the first two iterations differ by a quarter to a third, with the global route as the only difference found. The memory peak stays under 40 GB; the time does not meet the target. The stages to the end of the route alone took 4 h 07 min, and the ECO stage of this build stopped in its slew step (a port net driven by a BUFx3, where the step took only a BUFx2; fixed in ``48d049e``).
 
 After three fixes the ECO stage of ``eca1801`` passed in the same build (4,898 s), then finish (113 s) and the sign-off run with the views and own checks beside it (1,395 s): 21,218 s (5 h 54 min) for the stages of one build, over the five-hour target (``runs/release.rst``).
+
+Where the clock stage's cost comes from: the tree's non-default rules
+---------------------------------------------------------------------
+
+The release build's detailed route took five times as long as its placement alone would. Each database below, from the release build of ``ec974d9``, was routed globally again with the route stage's layer settings, then the detailed router's first iteration ran on fourteen threads (cores 0 to 13, one run at a time, 2026-12-28) at least to the end of its third batch of workers (30%). The scripts were scratch copies of the route stage's commands, not in the flow::
+
+    ===================================== ======= ======= ======= ============ ==========
+    database                              10%     20%     30%     markers at   memory at
+                                                                  30%          30%
+    ===================================== ======= ======= ======= ============ ==========
+    placement (3_place)                   0:49    1:46    2:40    3,171        9.5 GB
+    placement without cell padding        0:39    1:42    2:22    3,661        9.4 GB
+    clock stage (4_cts)                   1:18    3:23    5:12    5,188        18.2 GB
+    4_cts, clock nets on M2 to M7         1:20    3:22
+    4_cts, non-default rules taken off    1:08    2:40    3:56    3,441        17.9 GB
+    the same, clock nets typed SIGNAL     1:10    2:44    4:06    3,441        18.2 GB
+    4_cts, every rule's nets on one rule  1:13    2:45    4:11    5,188        18.2 GB
+    repaired global route (5_1) as built  1:23    3:25    5:29    4,759        18.3 GB
+    ===================================== ======= ======= ======= ============ ==========
+
+- The placement's whole first iteration took 10 min 52 s (cpu 2 h 19 min, 20,348 markers, 13.1 GB peak); the same iteration on the repaired global route took 55 min 27 s in the release build (cpu 11 h 56 min, 24,226 markers). The cost comes with the clock stage, not with the route stage's repair: the clock stage's database and the repaired global route reach each batch within a few percent of each other.
+- Cell padding is not the cause. The same netlist placed without it (the placement stage with no padding; HPWL 788 k um against 882 k um) took 10 min 28 s for its whole first iteration (cpu 2 h 16 min) and left 22,221 markers against 20,348; its pin access took 4 min 51 s against 14 s (540 unique instance patterns against 487), a cost that each ECO round would pay again. The padding stays.
+- Nor are the clock nets' layers (M2 to M7 in place of M4 to M7 at global route) or their net type.
+- The tree builder gives every tree it builds a non-default rule of its own: 462 rules on 942 nets, all alike (default widths, double spacing on every layer). With every net on the first rule the router found the same 5,188 markers at 30% as with the 462 rules, a sign of the same routes, a fifth faster (4:11 against 5:12), and the global route was the same to the micrometre (1,246,661 um; 4,811,272 usage). The router's cost grows with the number of rules, not with the spacing that they give: taking the rules off saved only 15 s more. The clock stage now moves every net to the first rule right after the tree is built (``merge_clock_ndrs`` in ``flow/lib/kit.tcl``, which stops where two rules differ); every net keeps its double spacing. The tree pass with it, run on the release build's placement, gave the same report and the same clock lines as the release build's.
+- What the clock stage still adds (4:11 against 2:40 at 30%, and twice the memory) comes with its cells: 3,430 tree buffers (2,883 BUFx12 driving 5.8 sinks on average, 547 BUFx8) and about 3,600 hold buffers, 7% more instances and 4% more pins. That is not changed here.

@@ -68,6 +68,54 @@ proc open_stage {db corners {sdc ""}} {
   read_sdc [expr {$sdc eq "" ? $sdc_func : $sdc}]
 }
 
+# ONE NON-DEFAULT RULE FOR THE CLOCK TREE
+# Every net on a non-default rule moves to the first rule of the block. The rules must be alike:
+# the same width and spacing on every routing layer and the same hard-spacing flag; the stage stops
+# where two differ. Returns the number of nets moved.
+proc ndr_signature {rule} {
+  set signature [list hard [$rule getHardSpacing]]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} {
+      lappend signature [$layer getName] none
+    } else {
+      lappend signature [$layer getName] [$layer_rule getWidth] [$layer_rule getSpacing]
+    }
+  }
+  return $signature
+}
+
+proc merge_clock_ndrs {} {
+  set block [ord::get_db_block]
+  set rules [$block getNonDefaultRules]
+  if {[llength $rules] == 0} {
+    puts "clock: no non-default rule to merge"
+    return 0
+  }
+  set first [lindex $rules 0]
+  set signature [ndr_signature $first]
+  foreach rule $rules {
+    if {[ndr_signature $rule] ne $signature} {
+      error "clock: non-default rules [$first getName] and [$rule getName] differ: $signature against [ndr_signature $rule]"
+    }
+  }
+  set moved 0
+  set kept 0
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} continue
+    if {[$rule getName] eq [$first getName]} {
+      incr kept
+    } else {
+      $net setNonDefaultRule $first
+      incr moved
+    }
+  }
+  puts "clock: [llength $rules] alike non-default rules; [expr {$moved + $kept}] nets now on [$first getName] ($moved moved)"
+  return $moved
+}
+
 # CLOCK TREE HELD DURING REPAIR
 # repair_timing treats the tree's buffers as cells it may swap or take out: on run M's clock stage
 # it took 2 of the tree builder's delay buffers out and swapped 13 tree buffers to SLVT, and the

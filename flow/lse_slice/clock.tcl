@@ -161,6 +161,16 @@ if {$pass eq "tree"} {
   clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers -sink_clustering_enable \
     -repair_clock_nets -dont_use_dummy_load
 
+  # ONE NON-DEFAULT RULE FOR THE TREE
+  # The tree builder gives every tree that it builds a non-default rule of its own: on the release
+  # build of ec974d9, 462 rules, all alike (default widths, double spacing), on 942 nets. The
+  # detailed router's cost grows with the number of rules, not with the nets on them: its first
+  # iteration on that build's clock stage (fourteen threads, to the end of its first batch) took
+  # 5 min 12 s with the rules as built and 4 min 11 s with every net on the first rule, with the
+  # same 5,188 markers, and the global route came out the same (1,246,661 um). Every net keeps
+  # double spacing; the rules are checked alike before the nets move (runs/route_time.rst).
+  merge_clock_ndrs
+
   # UNGATED REGISTERS
   # The tree builder hangs the ungated registers on a tree of their own (clk_core_regs) behind a
   # chain of delay buffers, meant to match them to the registers behind the clock gates. On run K
