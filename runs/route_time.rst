@@ -256,4 +256,4 @@ The release build's detailed route took five times as long as its placement alon
 - Cell padding is not the cause. The same netlist placed without it (the placement stage with no padding; HPWL 788 k um against 882 k um) took 10 min 28 s for its whole first iteration (cpu 2 h 16 min) and left 22,221 markers against 20,348; its pin access took 4 min 51 s against 14 s (540 unique instance patterns against 487), a cost that each ECO round would pay again. The padding stays.
 - Nor are the clock nets' layers (M2 to M7 in place of M4 to M7 at global route) or their net type.
 - The tree builder gives every tree it builds a non-default rule of its own: 462 rules on 942 nets, all alike (default widths, double spacing on every layer). With every net on the first rule the router found the same 5,188 markers at 30% as with the 462 rules, a sign of the same routes, a fifth faster (4:11 against 5:12), and the global route was the same to the micrometre (1,246,661 um; 4,811,272 usage). The router's cost grows with the number of rules, not with the spacing that they give: taking the rules off saved only 15 s more. The clock stage now moves every net to the first rule right after the tree is built (``merge_clock_ndrs`` in ``flow/lib/kit.tcl``, which stops where two rules differ); every net keeps its double spacing. The tree pass with it, run on the release build's placement, gave the same report and the same clock lines as the release build's.
-- What the clock stage still adds (4:11 against 2:40 at 30%, and twice the memory) comes with its cells: 3,430 tree buffers (2,883 BUFx12 driving 5.8 sinks on average, 547 BUFx8) and about 3,600 hold buffers, 7% more instances and 4% more pins. That is not changed here.
+- What the clock stage still adds (4:11 against 2:40 at 30%, and twice the memory) comes with its cells: 3,430 tree buffers (2,883 BUFx12 driving 5.8 sinks on average, 547 BUFx8) and 3,648 more BUFx2 (hold and repair buffers, counted between the placement and the repaired global route), 7% more instances and 4% more pins. That is not changed here.
