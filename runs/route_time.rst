@@ -257,3 +257,26 @@ The release build's detailed route took five times as long as its placement alon
 - Nor are the clock nets' layers (M2 to M7 in place of M4 to M7 at global route) or their net type.
 - The tree builder gives every tree it builds a non-default rule of its own: 462 rules on 942 nets, all alike (default widths, double spacing on every layer). With every net on the first rule the router found the same 5,188 markers at 30% as with the 462 rules, a sign of the same routes, a fifth faster (4:11 against 5:12), and the global route was the same to the micrometre (1,246,661 um; 4,811,272 usage). The router's cost grows with the number of rules, not with the spacing that they give: taking the rules off saved only 15 s more. The clock stage now moves every net to the first rule right after the tree is built (``merge_clock_ndrs`` in ``flow/lib/kit.tcl``, which stops where two rules differ); every net keeps its double spacing. The tree pass with it, run on the release build's placement, gave the same report and the same clock lines as the release build's.
 - What the clock stage still adds (4:11 against 2:40 at 30%, and twice the memory) comes with its cells: 3,430 tree buffers (2,883 BUFx12 driving 5.8 sinks on average, 547 BUFx8) and 3,648 more BUFx2 (hold and repair buffers, counted between the placement and the repaired global route), 7% more instances and 4% more pins. That is not changed here.
+
+The release build's detailed route with one rule
+------------------------------------------------
+
+The release build's repaired global route (``5_1_global_route.odb``), with every net of its 462 rules moved to the first (the same step as ``merge_clock_ndrs``, by a scratch script), was routed in detail by the route stage's own detail pass (``ROUTE_PASS=detail FLOW_THREADS=14``, cores 0 to 13; the clock stage's trial below ran on core 14), 2026-12-28/29. The router's own lines against the release build's::
+
+    =========== ========== ================= =================
+    iteration   markers    release build     one rule
+    =========== ========== ================= =================
+    0           24,226     55 min 27 s       38 min 01 s
+    1            2,438     1 h 17 min 48 s   1 h 11 min 22 s
+    2            1,235     31 min 31 s       37 min 10 s
+    3               36     15 min 03 s       15 min 45 s
+    4, 5        16, 10     2 min 19 s        2 min 48 s
+    stubborn     0         15 min 11 s       15 min 24 s
+    whole                  3 h 17 min 26 s,  3 h 00 min 37 s,
+                           cpu 42 h 17 min,  cpu 38 h 46 min,
+                           peak 30.7 GB      peak 31.6 GB
+    =========== ========== ================= =================
+
+Every iteration left the same markers, and the result is the same route: 1,054,999 um of wire, 1,062,687 vias, and the same stage report (``5_3_route``). The one rule saved 17 minutes of the detailed route, all of it in the first iteration (a third of that iteration); the later iterations took about as long as before. At 3 h 01 min the detailed route alone is still over half of the five hours.
+
+The clock stage of the flow with ``merge_clock_ndrs`` was run on the release build's placement (one core, 8 threads): the tree, functional and shift passes gave the same reports as the release build's (``4_1_cts_tree``, ``4_2_cts_func``, ``4_3_cts_shift``). Its route stage's split and global passes on that clock stage then gave a repaired global route that differs from the release build's (-21.4 ps against -24.7 ps, hold -12.7 against -9.3 ps, 96,051 cells against 95,646). That run had one core for its eight threads, so it does not separate a difference of scheduling from one of the pass itself; the earlier clean rebuilds, on full cores, also gave global routes of their own (run N against the rebuild of ``4e5649f``). A clean rebuild should therefore be expected to get its own global route and its own detailed-route time.

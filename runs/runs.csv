@@ -110,3 +110,9 @@ release_eco_676684d,ECO stage of 676684d on the release build: FAILED in the ECO
 release_eco_eca1801,ECO stage of eca1801 on the release build (356 nets routed in 7 rounds; 0 markers; 0 corner pairs; stage 4898 s on 14 threads),3.4,0.0,2.3,,0,,54.3,95823,eca1801
 release_signoff_eca1801,make signoff of the release build with eca1801 (SIGNOFF PASS: 29 passed; setup SS +3.4 ps; hold FF +1.4 ps; port-register skew 29.8 ps; clock-pin slew 55.1 ps; views and own checks pass),3.4,0,1.4,0,0,15233.8,54.3,95823,eca1801
 release_signoff_release_eca1801,signoff run --release on the release build's layout (SIGNOFF PASS: 29 passed; 1587 s; same figures),3.4,0,1.4,0,0,15233.8,54.3,95823,eca1801
+dr_probe_place,first detailed-route iteration on the release build's placement after a fresh global route (10 min 52 s on 14 threads; 20348 markers),,,,0,20348,,,95575,b993547
+dr_probe_place_nopad,placement of the same netlist without cell padding; first detailed-route iteration 10 min 28 s on 14 threads (22221 markers; pin access 4 min 51 s),,,,0,22221,,45.6,95575,uncommitted
+dr_probe_cts_rules,first 30% of the detailed router's first iteration on the release build's clock stage: 5 min 12 s with 462 rules; 4 min 11 s with one rule (same 5188 markers); 3 min 56 s with none (3441),,,,0,,,,,b993547
+cts_tree_one_rule,clock stage (tree; func; shift) with merge_clock_ndrs on the release build's placement: same reports as the release build's,,,,,,,,,b993547
+gr_repaired_one_rule,route stage split and global passes on that clock stage (one core; 8 threads): differs from the release build's repaired global route,-21.4,-26.3,-12.7,0,,,54.3,96051,b993547
+route_release_one_rule,detailed route of the release build's repaired global route with one rule (3 h 00 min 37 s on 14 threads against 3 h 17 min 26 s; same markers each iteration; same route),98.7,0.0,-60.3,0,0,,54.2,95646,b993547
