@@ -280,3 +280,5 @@ The release build's repaired global route (``5_1_global_route.odb``), with every
 Every iteration left the same markers, and the result is the same route: 1,054,999 um of wire, 1,062,687 vias, and the same stage report (``5_3_route``). The one rule saved 17 minutes of the detailed route, all of it in the first iteration (a third of that iteration); the later iterations took about as long as before. At 3 h 01 min the detailed route alone is still over half of the five hours.
 
 The clock stage of the flow with ``merge_clock_ndrs`` was run on the release build's placement (one core, 8 threads): the tree, functional and shift passes gave the same reports as the release build's (``4_1_cts_tree``, ``4_2_cts_func``, ``4_3_cts_shift``). Its route stage's split and global passes on that clock stage then gave a repaired global route that differs from the release build's (-21.4 ps against -24.7 ps, hold -12.7 against -9.3 ps, 96,051 cells against 95,646). That run had one core for its eight threads, so it does not separate a difference of scheduling from one of the pass itself; the earlier clean rebuilds, on full cores, also gave global routes of their own (run N against the rebuild of ``4e5649f``). A clean rebuild should therefore be expected to get its own global route and its own detailed-route time.
+
+The ECO stage's commands (as the Makefile's recipe, fourteen threads) then ran on that route: the same 356 nets, the same rounds (55, 20, 14, 10, 4, 0 corner pairs; clean in the seventh) and the same report (setup +3.4 ps, hold +2.3 ps), in 4,552 s against 4,898 s (ECO route 57 min 30 s; rounds 1 to 3: 973, 780 and 429 s against 1,125, 933 and 554 s). With the detailed route, about 23 minutes of the 5 h 54 min are saved, about 5 h 31 min by these stage times: the five-hour target is still missed.

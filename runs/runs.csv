@@ -116,3 +116,4 @@ dr_probe_cts_rules,first 30% of the detailed router's first iteration on the rel
 cts_tree_one_rule,clock stage (tree; func; shift) with merge_clock_ndrs on the release build's placement: same reports as the release build's,,,,,,,,,b993547
 gr_repaired_one_rule,route stage split and global passes on that clock stage (one core; 8 threads): differs from the release build's repaired global route,-21.4,-26.3,-12.7,0,,,54.3,96051,b993547
 route_release_one_rule,detailed route of the release build's repaired global route with one rule (3 h 00 min 37 s on 14 threads against 3 h 17 min 26 s; same markers each iteration; same route),98.7,0.0,-60.3,0,0,,54.2,95646,b993547
+eco_release_one_rule,ECO stage on the one-rule route (same 356 nets; 7 rounds; same report; 4552 s against 4898 s),3.4,0.0,2.3,,0,,54.3,95823,b993547
