@@ -305,9 +305,12 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   # Threshold-voltage swaps first: the kit's LVT, RVT and SLVT cells share their layout, so a swap
   # needs no legalisation and no new wire (run N: 26 swaps took setup from -31.8 to -22.1 ps and
-  # left one endpoint). The other moves then work on what is left.
+  # left one endpoint). The other moves then work on what is left, with up to 20 passes and the
+  # last-gasp moves: on the clean build of 1e4ba58 four passes stopped at -16.3 ps on
+  # u_replay.u_read_tags.bank_hit[5]_reg/D (the broadcast of u_deframer.response_check_tag[2]),
+  # and this setting reached +2.9 ps on the same database in 13 iterations.
   repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -skip_last_gasp
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 4 -skip_last_gasp
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 20
   repair_timing -hold -hold_margin $hold_margin
   release_clock_tree $held
 } else {
