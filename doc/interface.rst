@@ -24,7 +24,7 @@ Core reset alone
    Every register of the core domain is cleared, in-flight frames are abandoned, replay entries and read tags are freed and the keystream ring is emptied. Memory contents are kept, but the configuration registers return to their reset values, so every key slot reads as not valid. After release the block clears the state of all 256 peers (enable cleared, numbers zero), which takes 256 cycles of ``clk_core``. During the reset and that clearance ``mac_rx_tready`` is low, no ``flit_tx_credit`` is issued, and no frame, flit, verdict or retire leaves the block. The MAC and the fabric on ``clk_core`` are expected to share ``rst_core_n``, so the fabric starts again with no ``flit_tx_`` credit and issues ``flit_rx_`` credit afresh. An AHB access during the core reset completes with an ERROR response, and ``ahb_irq`` is low.
 
 AHB reset alone
-   The AHB slave returns to idle with ``ahb_hreadyout`` high and ``ahb_hresp`` low. An access that was waiting for the core is dropped. If the core had already taken it, it is still carried out in the core, exactly once, but its response is lost. The core keeps every register and carries on with its traffic. The first access after the AHB reset ends is served normally.
+   The AHB slave returns to idle with ``ahb_hreadyout`` high and ``ahb_hresp`` low. An access that was waiting for the core is dropped. If the core had already taken it, it is still carried out in the core, exactly once, but its response is lost. The core keeps every register and carries on with its traffic. The first access after the AHB reset ends is served normally. ``ahb_irq`` keeps following ``IRQ_STATUS`` and ``IRQ_ENABLE`` throughout.
 
 Both resets together
    The same as the core reset, with the AHB side idle.
@@ -113,7 +113,7 @@ First beat Field  Meaning
 15:8       tag    read tag of a read request or read response
 ========== ====== ==================================================================================
 
-Beat k of the flit in slot s is beat 3 + 8s + k of the frame, with the same byte lanes, so the opcode is the first byte of the slot. An entry fills its slots from slot 0 in the order in which its flits arrive, so a frame with fewer than four flits has mask 4'b0001, 4'b0011 or 4'b0111. A NOP slot is sent as 64 zero bytes. A slot whose mask bit is clear is never delivered, whatever its content.
+Beat k of the flit in slot s is beat 3 + 8s + k of the frame, with the same byte lanes, so the opcode is the first byte of the slot. An entry fills its slots from slot 0 in the order in which its flits arrive, so a frame with fewer than four flits has mask 4'b0001, 4'b0011 or 4'b0111. A NOP slot is sent as 64 zero bytes. A slot whose mask bit is clear is never delivered, whatever its content. A slot whose mask bit is set is delivered whatever its opcode, 8'h00 included, unless it is a read response that is dropped (below).
 
 Flit ports (east)
 -----------------
@@ -146,7 +146,7 @@ Each credit stands for a whole replay entry that the slice holds free for that f
 * A flit opens a new entry when its peer has no open entry, and uses the entry that its credit reserved.
 * A flit for a peer that already has an open entry is packed into it, and the reservation of its credit is returned as a new credit.
 * Up to four entries are open at once, one for each of four peers. A flit for a fifth peer closes the entry that has been open longest.
-* An entry closes when it holds four flits or ``PACK_TIMEOUT`` cycles after its first flit arrived, whichever is first. Its unused slots are NOP.
+* An entry closes when it holds four flits or ``PACK_TIMEOUT`` cycles after the first beat of its first flit, whichever is first, but never before that flit is complete. Its unused slots are NOP.
 * An entry is freed, and its credit returned, when an acknowledgement releases it, when its frame is dropped at numbering, or when its peer reaches the retry limit. An entry is never freed while its frame is being sent on ``mac_tx_``. An acknowledgement or a retry limit that falls during the transmission takes effect when the last beat has been taken, and a retransmission that is queued but not started is cancelled.
 
 Read requests are recorded at the first beat of the flit: the tag is marked outstanding with the flit's peer. If the tag is already outstanding, the newer peer replaces the older one. The fabric must not reuse a tag that is outstanding, except after it has given up on the request. A request whose entry is dropped at numbering or freed at the retry limit keeps its tag outstanding, and no retire will come for it, so the fabric must time out such requests itself.
@@ -163,7 +163,7 @@ Flits of a frame are delivered in slot order, and frames of one peer in packet-n
 Verdicts
 ~~~~~~~~
 
-Every frame received on ``mac_rx_`` gives exactly one verdict pulse, at most 12 cycles after its last beat was taken when no transmit frame competes for the hash unit. ``flit_rx_verdict_ok`` is high when the tag verified. A frame dropped at its header (below) gives a verdict with ``ok`` low.
+Every frame received on ``mac_rx_`` gives exactly one verdict pulse, at most 12 cycles after its last beat was taken when no transmit frame competes for the hash unit. ``flit_rx_verdict_ok`` is high when the tag verified. A frame dropped at its header (below) gives a verdict with ``ok`` low. Verdicts come in the order in which the frames were received.
 
 Receive rules
 ~~~~~~~~~~~~~
@@ -177,18 +177,18 @@ A frame that passes the header check is decrypted and its tag checked. A frame w
 * A data frame whose number is exactly one more than the highest number accepted from that peer is accepted, if the receive buffer is free. Its flits are delivered, the highest number becomes its number, and an acknowledgement becomes owed to the peer. It is counted in ``RX_ACCEPTED``.
 * A data frame whose number is at most the highest accepted is a duplicate. It is dropped, counted in ``RX_DUPLICATE``, and an acknowledgement-only frame is sent to the peer soon after. This holds whether or not the receive buffer is free.
 * A data frame whose number is higher than the next is discarded with the window unchanged and counted in ``RX_DISCARD``. The sender will retransmit it.
-* While the receive buffer holds an earlier frame whose delivery waits for ``flit_rx_`` credit, the next frame is held at the MAC port. Once the delivery has waited 256 consecutive cycles, the next frame is taken, verified only, and discarded the same way, and its acknowledgement is still applied. The bound lies well below ``RETRY_TIMEOUT`` x 64 at its reset value (4,096 cycles).
+* While the receive buffer holds an earlier frame whose delivery waits for ``flit_rx_`` credit, the next frame is held at the MAC port. Once the delivery has waited 256 consecutive cycles, the next frame is taken, verified only, and discarded the same way, and its acknowledgement is still applied. The bound lies well below ``RETRY_TIMEOUT`` x 64 at its reset value (4,096 cycles). A frame whose reception spans the cycle in which the wait reaches 256 may be accepted or discarded.
 
 Frames of one peer are checked and their window updated one at a time, in arrival order. A frame that follows another of the same peer sees that frame's update, so two copies of one frame can never both be accepted. A per-peer write from the AHB port is applied between two frames' updates, never inside one.
 
 Transmit rules
 ~~~~~~~~~~~~~~
 
-When an entry closes, it is numbered: it takes the peer's next packet number and the key slot of the peer's domain at its current phase (``KEY_PHASE``), and its header carries the highest number accepted from that peer as the acknowledgement. If the peer is disabled, its slot is not valid, or its next number is 2^48 - 1, the entry's flits are dropped, the entry is freed and ``TX_DROPPED`` counts one. The last case also sets ``IRQ_STATUS.TX_EXHAUSTED``, and every later entry to that peer is dropped the same way until its next number is written again. Retransmissions and acknowledgement-only frames to it go on.
+When an entry closes, it is numbered: it takes the peer's next packet number and the key slot of the peer's domain at its current phase (``KEY_PHASE``), and its header carries the highest number accepted from that peer as the acknowledgement. If the peer is disabled, its slot is not valid, or its next number is 2^48 - 1, the entry's flits are dropped, the entry is freed and ``TX_DROPPED`` counts one. The peer's next number stays as it was. The last case also sets ``IRQ_STATUS.TX_EXHAUSTED``, and every later entry to that peer is dropped the same way until its next number is written again. Retransmissions and acknowledgement-only frames to it go on.
 
-Data frames are sent once their tag is known. A frame that has not been acknowledged ``RETRY_TIMEOUT`` x 64 cycles after its last transmission ended is sent again, unchanged, at most ``RETRY_LIMIT`` times. A frame is therefore sent at most 1 + ``RETRY_LIMIT`` times. ``RETRY_TIMEOUT`` x 64 must exceed 2 x ``ACK_DELAY`` plus the round trip of the link, or a peer that acknowledges late is resent to needlessly. At its next timeout, the peer's entries are all freed, open and queued ones included, the peer is disabled for both directions, ``IRQ_STATUS.RETRY_LIMIT`` is set and ``IRQ_PEER`` names the peer.
+Data frames are sent once their tag is known. A frame that has not been acknowledged ``RETRY_TIMEOUT`` x 64 cycles after its last transmission ended is sent again, unchanged, at most ``RETRY_LIMIT`` times. A frame is therefore sent at most 1 + ``RETRY_LIMIT`` times. On an idle ``mac_tx_``, a frame that is due starts again within about ``RETRY_TIMEOUT`` x 64 + 150 cycles of the end of its last transmission. ``RETRY_TIMEOUT`` x 64 must exceed 2 x ``ACK_DELAY`` plus the round trip of the link, or a peer that acknowledges late is resent to needlessly. At its next timeout, the peer's entries are all freed, open and queued ones included, the peer is disabled for both directions, ``IRQ_STATUS.RETRY_LIMIT`` is set and ``IRQ_PEER`` names the peer.
 
-An acknowledgement owed to a peer is carried by the next data frame numbered for that peer. If none is numbered within ``ACK_DELAY`` to 2 x ``ACK_DELAY`` cycles, an acknowledgement-only frame is sent: four NOP slots, type 1, its number taken from the peer's acknowledgement counter. An acknowledgement-only frame takes none of the 27 data entries and is never acknowledged or resent. A receiver applies it only through its acknowledgement field, so a copy does nothing. The frame carries the highest number accepted from the peer and the current phase of the peer's domain. It is not sent while the peer is disabled or that slot is not valid, and the owed acknowledgement is then forgotten. When an acknowledgement-only frame is due and the counter is 2^48 - 1, no frame is sent, acknowledgement-only frames to that peer stop and ``IRQ_STATUS.ACK_EXHAUSTED`` is set. Acknowledgements still travel in data frames.
+An acknowledgement owed to a peer is carried by the next data frame numbered for that peer. If none is numbered within ``ACK_DELAY`` to 2 x ``ACK_DELAY`` cycles, an acknowledgement-only frame is sent: four NOP slots, type 1, its number taken from the peer's acknowledgement counter. An acknowledgement-only frame takes none of the 27 data entries and is never acknowledged or resent. A receiver applies it only through its acknowledgement field, so a copy does nothing. The frame carries the highest number accepted from the peer when it was requested, and the current phase of the peer's domain. It is not sent while the peer is disabled or that slot is not valid, and the owed acknowledgement is then forgotten. Up to two acknowledgement-only frames of one peer can be requested and not yet sent, one in the scratch entry and one waiting for it. With ``mac_tx_`` free and no data frame waiting, the first beat follows the request by about 125 cycles, and by up to about 500 cycles beside full receive traffic. When an acknowledgement-only frame is due and the counter is 2^48 - 1, no frame is sent, acknowledgement-only frames to that peer stop and ``IRQ_STATUS.ACK_EXHAUSTED`` is set. Acknowledgements still travel in data frames.
 
 The order in which first transmissions, retransmissions and acknowledgement-only frames leave on ``mac_tx_`` is free, except that first transmissions of one peer leave in packet-number order.
 
@@ -199,7 +199,7 @@ Each of the 16 key slots holds the 15 round keys of an AES-256 key and its hash 
 
 A load into a slot waits while the slot is busy: while it is valid and the current phase of its domain, while any replay entry holds a frame of that slot, while any keystream block of that slot is in flight, or while a received frame of that slot is between its header and its verdict. ``KEY_BUSY`` shows the busy slots. The wait has no time limit, so a key load does not hold the AHB port: ``STATUS.KEY_PENDING`` is set until the word has been written into every round unit. A write to ``KEY_CMD`` while a load is pending gets an ERROR response.
 
-After reset no slot is valid, so the first keys may be loaded into either phase. A key rollover for domain ``d`` is done as follows. Load the other phase's slot, set its bit in ``KEY_VALID``, then flip bit ``d`` of ``KEY_PHASE`` at both ends. Frames already numbered keep their slot, and retransmissions use it. The old slot becomes free to load once its last frame is acknowledged.
+After reset no slot is valid, so the first keys may be loaded into either phase. A key rollover for domain ``d`` is done as follows. Load the other phase's slot, set its bit in ``KEY_VALID``, then flip bit ``d`` of ``KEY_PHASE`` at both ends. Frames already numbered keep their slot, and retransmissions use it. The old slot may be loaded again once ``KEY_BUSY`` shows it free at both ends, since each end's ``KEY_BUSY`` covers only the frames that it sent and receives.
 
 AHB-Lite port (north)
 ---------------------
@@ -220,7 +220,7 @@ ahb_hrdata    out 32    read data
 ahb_irq       out 1     interrupt, level, on clk_ahb
 ============= === ===== =======================================
 
-Only 32-bit accesses to word-aligned addresses are supported. Any other size, an unaligned address, an address outside the register map, a write to a read-only register, or any access while the core is in reset gets the two-cycle ERROR response of AHB-Lite. Every register lives in the core domain, so each access waits for one request and acknowledge round trip between the clocks, six wait cycles of ``clk_ahb`` at the nominal clocks. A ``PEER_CMD`` write waits until the command is complete. Accesses are served one at a time, in order.
+Only 32-bit accesses to word-aligned addresses are supported. Any other size, an unaligned address, an address outside the register map, a write to a read-only register, or any access while the core is in reset gets the two-cycle ERROR response of AHB-Lite. Every register lives in the core domain, so each access waits for one request and acknowledge round trip between the clocks, at most six wait cycles of ``clk_ahb`` at the nominal clocks. A ``PEER_CMD`` write waits until the command is complete. Accesses are served one at a time, in order.
 
 ``ahb_irq`` is high while any bit of ``IRQ_STATUS`` is set together with its bit in ``IRQ_ENABLE``.
 
@@ -267,16 +267,18 @@ Offset Name           Access Reset      Fields
 0x094  RX_AUTH_FAIL   RW     0          frames whose tag failed
 0x098  RX_HEADER_DROP RW     0          frames dropped at the header or malformed
 0x09C  RX_DUPLICATE   RW     0          duplicate data frames
-0x0A0  RX_DISCARD     RW     0          data frames discarded out of order or while the buffer was held
-0x0A4  RESPONSE_DROP  RW     0          read responses dropped
+0x0A0  RX_DISCARD     RW     0          data frames discarded out of order, while the buffer was held, or whose peer was disabled or moved to another domain after the header lookup
+0x0A4  RESPONSE_DROP  RW     0          read responses of accepted frames dropped
 ====== ============== ====== ========== ========================================================================
 
-Counters count events and wrap at 2^32. A write of any value clears a counter, and an event in the same cycle as the write leaves it at 1. A write to ``IRQ_STATUS`` clears the bits written as one, and a bit set by an event in that cycle stays set. When a retry-limit event and a number event coincide, ``IRQ_PEER`` takes the retry-limit peer. ``KEY_DATA`` may be written while a load is pending, and the load uses the words as they were at the ``KEY_CMD`` write. ``PEER_CMD`` with both bits set, or zero, gets an ERROR response, and a read of it returns zero.
+Bits outside a register's fields read as zero, and writes to them are ignored. Counters count events and wrap at 2^32. A write of any value clears a counter, and an event in the same cycle as the write leaves it at 1. A write to ``IRQ_STATUS`` clears the bits written as one, and a bit set by an event in that cycle stays set. When a retry-limit event and a number event coincide, ``IRQ_PEER`` takes the retry-limit peer. ``KEY_DATA`` may be written while a load is pending, and the load uses the words as they were at the ``KEY_CMD`` write. ``PEER_CMD`` with both bits set, or zero, gets an ERROR response, and a read of it returns zero.
 
 Per-peer state
 ~~~~~~~~~~~~~~
 
-A ``PEER_CMD`` write copies ``PEER_CONFIG``, ``PEER_TX``, ``PEER_RX`` and ``PEER_ACK`` into the peer's transmit and receive state in one step, and a read copies them back. Against traffic, the write lands between frames. A frame of the peer numbered before it keeps its number, and one whose verdict comes after it sees the new state. Disabling a peer while a frame of it is being received makes that frame's window check fail (the frame is discarded), and its flits are not delivered. A peer is normally set up with enable set, ``PEER_TX`` = 1, ``PEER_RX`` = 0 and ``PEER_ACK`` = 1.
+A ``PEER_CMD`` write copies ``PEER_CONFIG``, ``PEER_TX``, ``PEER_RX`` and ``PEER_ACK`` into the peer's transmit and receive state in one step, and a read copies them back. Against traffic, the write lands between frames. A frame of the peer numbered before it keeps its number, and one whose verdict comes after it sees the new state. Disabling a peer while a frame of it is being received makes that frame's window check fail (the frame is discarded), and its flits are not delivered. Frames numbered before a ``PEER_CMD`` write disables the peer are still sent and resent.
+
+A ``PEER_CMD`` write must never set ``PEER_TX`` or ``PEER_ACK`` to a number that the peer has already used under a key that is still loaded in its domain, because the IV would then repeat under that key. A peer is therefore set up afresh (enable set, ``PEER_TX`` = 1, ``PEER_RX`` = 0, ``PEER_ACK`` = 1) at both ends, and only after both slots of its domain have been loaded with new keys. This also holds after a retry limit. Any other write, such as one that changes only the enable bit or the domain, writes back the numbers that a ``PEER_CMD`` read returned. While the peer is disabled none of its numbers can change, so such a write is exact. Against an enabled peer, an entry or acknowledgement-only frame may be numbered between the read and the write, and the write then sets a number that was already used. A write that disables an enabled peer is therefore allowed, but the peer may afterwards only be set up afresh as above.
 
 Read and write ordering
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -293,6 +295,7 @@ acknowledgement and entry numbering        an acknowledgement releases only entr
 peer write and a received acknowledgement  a frame looked up before the write has its acknowledgement dropped
 credit return and flit arrival             free, the credit count never exceeds the free entries
 read request and response with one tag     the request is recorded at its first beat, before it can be sent
+KEY_VALID or NODE_ID write, header check   either order, the check sees the old or the new value
 two counters events in one cycle           both counted
 ========================================== ==================================================================================
 

@@ -102,9 +102,9 @@ hash cycles a frame                 18 x 4 = 72
 full duplex, cycles a frame pair    160 (ring) against 144 (hash)
 =================================== ===================================
 
-At N = 4 the ring needs 60 cycles a frame and the hash, at 144 cycles a frame pair, sets the rate at 30.2 Gb/s. Thirty-two slices at 27.2 Gb/s carry 870 Gb/s of keystream, which covers 800 Gb/s full duplex with the header and tag overhead of 32 bytes in 288.
+At N = 4 the ring needs 60 cycles a frame, but the limit stays 27 Gb/s. The hash, at 144 cycles a frame pair, then bounds the rate at 30.2 Gb/s (about 29.8 Gb/s is measured). Thirty-two slices at 27.2 Gb/s carry 870 Gb/s of keystream, which covers 800 Gb/s full duplex with the header and tag overhead of 32 bytes in 288.
 
-Receive alone takes about 86 cycles a frame, bound by the hash and the header lookup, and about 158 cycles beside transmit with the ring shared. The sustained-load test is therefore full duplex, and the figure is taken over a steady window of at least 40 frame pairs with no key loads in it.
+Receive alone takes 88 cycles a frame at N = 3 and 90 at N = 4 (87.9 and 89.9 measured), bound by the hash and the header lookup, and about 158 cycles beside transmit with the ring shared. Receive goes first on the ring and on the hash, so when receive alone would fill them, transmit gets only what receive leaves (about 11.9 Gb/s at N = 3 and 6.4 Gb/s at N = 4 with receive saturated). The sustained-load test is therefore full duplex, and the figure is taken over a steady window of at least 40 frame pairs with no key loads in it.
 
 The verdict follows the last beat by the last payload block's hash (four cycles), the length block (four more), the compare and the output register, about 10 cycles against the limit of 12.
 
