@@ -117,3 +117,6 @@ cts_tree_one_rule,clock stage (tree; func; shift) with merge_clock_ndrs on the r
 gr_repaired_one_rule,route stage split and global passes on that clock stage (one core; 8 threads): differs from the release build's repaired global route,-21.4,-26.3,-12.7,0,,,54.3,96051,b993547
 route_release_one_rule,detailed route of the release build's repaired global route with one rule (3 h 00 min 37 s on 14 threads against 3 h 17 min 26 s; same markers each iteration; same route),98.7,0.0,-60.3,0,0,,54.2,95646,b993547
 eco_release_one_rule,ECO stage on the one-rule route (same 356 nets; 7 rounds; same report; 4552 s against 4898 s),3.4,0.0,2.3,,0,,54.3,95823,b993547
+build_1e4ba58_route,clean build of 1e4ba58 to the detailed route (3 h 29 min; detailed route 2 h 36 min 45 s on 14 threads; 0 markers),98.7,,-60.3,0,0,,,95979,1e4ba58
+build_1e4ba58_eco,ECO stage of that build: second setup repair stopped at -16.3 ps on u_replay.u_read_tags.bank_hit[5]_reg/D (4 passes; RSZ-0075); stopped in the second ECO route round,-16.3,,,,,,,,1e4ba58
+build_4eb6db3_eco,ECO stage resumed at 4eb6db3 on that route: functional repair +2.9 ps; hold +3.1 ps (57 buffers); 373 nets to the ECO route; ended in its first round with the machine,2.9,0,3.1,,,,,,4eb6db3

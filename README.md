@@ -46,7 +46,7 @@ Closed: the specification and interface (`doc/`), the two Murphi protocol models
 Open:
 
 * The release as asked: one uninterrupted `make signoff` from an empty build of the release commit. The release build's stages to the detailed route are those of `ec974d9` and its ECO stage onwards those of `eca1801`, run again in the same build after three ECO failures (`runs/release.rst`); no commit between them changed an input of the earlier stages, but the single run of `eca1801` from an empty build has not been made. `signoff run --release` on this layout, on its own output folder, is SIGNOFF PASS (29 passed) with the same figures.
-* Route time: the release build's stages to the end of the detailed route took 4 h 07 min alone on the machine (detailed route 3 h 17 min); with its passing ECO stage (1 h 22 min), finish and the sign-off run, one uninterrupted `make signoff` would take about 5 h 54 min, over the five-hour target. Most of the router's cost comes with the clock stage, not with the placement or its cell padding. Since `b993547` the clock stage puts every net of the tree builder's 462 alike non-default rules on one rule: the release build's global route, so routed, gave the same route (same markers in every iteration, same wire and vias) in 3 h 01 min in place of 3 h 17 min, and the ECO stage on it repeated the release build's in 4,552 s in place of 4,898 s; that brings the estimate to about 5 h 31 min, still over the target (`runs/route_time.rst`). The figures above come from the release build, made before that commit; the commit changes no route on that global route.
+* Route time: the release build's stages to the end of the detailed route took 4 h 07 min alone on the machine (detailed route 3 h 17 min); with its passing ECO stage (1 h 22 min), finish and the sign-off run, one uninterrupted `make signoff` would take about 5 h 54 min, over the five-hour target. Most of the router's cost comes with the clock stage, not with the placement or its cell padding. Since `b993547` the clock stage puts every net of the tree builder's 462 alike non-default rules on one rule: the release build's global route, so routed, gave the same route (same markers in every iteration, same wire and vias) in 3 h 01 min in place of 3 h 17 min, and the ECO stage on it repeated the release build's in 4,552 s in place of 4,898 s; that brings the estimate to about 5 h 31 min, still over the target (`runs/route_time.rst`). The figures above come from the release build, made before that commit. The clean build of `1e4ba58`, the first with that clock stage, gave a different repaired global route (-21.5 ps, hold -14.1 ps, 95,979 cells), routed clean in 3 h 29 min from its start, and stopped in its ECO stage at -16.3 ps; `4eb6db3` changed the ECO repair after it, and no layout of either commit was finished (`runs/build_1e4ba58.rst`).
 * The synthesized size is 86,179 cells against about 50,000 planned (reasons in the specification); the locked size limit is met.
 * The locked IR configuration charges 3.0 mW to every 256x128 macro, while the requirements give 3.0 mW only to the round-key stores and 1.5 mW to the other macros. The locked figure is the more severe one and is kept.
 * Review finding V13 is recorded without a fix.
