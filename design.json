@@ -61,12 +61,12 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=verdict",
-      "+test=order",
+      "+test=verdict,verdict_short",
+      "+test=order,tag_reissue,response_credit",
       "+test=keys",
       "+test=rollover",
-      "+test=retry",
-      "+test=ack,stale_ack",
+      "+test=retry,retry_open,retry_queued",
+      "+test=ack,stale_ack,ack_disabled,ack_invalid",
       "+test=interleave",
       "+test=registers",
       "+test=reset_core",

@@ -66,6 +66,7 @@ module lse_slice_tb;
   localparam int          PEER_WINDOW  = 28;
   localparam int          VERDICT_LIMIT = 12;
   localparam int          CLEAR_CYCLES = 256;
+  localparam int          LIMIT_FREE_CYCLES = 8;   // first to last credit of the entries freed at a retry limit
 
   localparam int EXPECT_PASS   = 0;
   localparam int EXPECT_FAIL   = 1;
@@ -290,6 +291,7 @@ module lse_slice_tb;
   int            fabric_read_percent = 0;
   bit            fabric_serves = 1'b1;
   int            fabric_skipped = 0;
+  longint        fabric_hold_until = 0;   // no flit starts before this cycle
   bit            entries_full_seen = 1'b0;
   bit            tag_reserved [256];
   bit            tag_outstanding [256];
@@ -325,11 +327,14 @@ module lse_slice_tb;
   int            verdict_measured_count = 0;
   int            verdict_timeout = 400;
   bit            verdict_last_ok = 1'b0;
+  longint        verdict_last_cycle = 0;
+  int            verdict_last_latency = 0;
 
   int            tx_ready_percent = 100;
   int            tx_stall_left = 0;
   logic [7:0]    stall_peer = '0;
   bit            stall_armed = 1'b0;
+  bit            stall_after_frame = 1'b0;   // stall once the next frame's last beat is taken
   int            stall_length = 0;
   bit            tx_in_frame = 1'b0;
   int            tx_beat = 0;
@@ -445,6 +450,8 @@ module lse_slice_tb;
     tx_answered = 1'b0;
     tx_stall_left = 0;
     stall_armed = 1'b0;
+    stall_after_frame = 1'b0;
+    fabric_hold_until = 0;
     for (int p = 0; p < 256; p++) begin
       tag_reserved[p] = 1'b0;
       tag_outstanding[p] = 1'b0;
@@ -948,6 +955,10 @@ module lse_slice_tb;
 
       if (tx_beat == 35) begin
         tx_in_frame = 1'b0;
+        if (stall_after_frame) begin
+          stall_after_frame = 1'b0;
+          tx_stall_left = stall_length;
+        end
         tx_frame_ends.push_back(cycle);
         peer_receive(tx_frame, tx_start_cycle);
       end else begin
@@ -988,6 +999,8 @@ module lse_slice_tb;
         $display("[%0d] verdict %b from %h for number %0d", cycle, flit_rx_verdict_ok, entry.peer, entry.number);
       latency = int'(cycle - entry.last_cycle);
       verdict_last_ok = flit_rx_verdict_ok;
+      verdict_last_cycle = cycle;
+      verdict_last_latency = latency;
       if (entry.outcome == EXPECT_PASS && flit_rx_verdict_ok !== 1'b1)
         fail($sformatf("frame from peer %h number %0d got a failing verdict", entry.peer, entry.number));
       if (entry.outcome == EXPECT_FAIL && flit_rx_verdict_ok !== 1'b0)
@@ -1155,7 +1168,8 @@ module lse_slice_tb;
         if (fabric_beat == 8)
           fabric_active = 1'b0;
       end
-    end else if (fabric_queue.size() > 0 && fabric_credits > 0 && !chance(fabric_gap_percent)) begin
+    end else if (fabric_queue.size() > 0 && fabric_credits > 0 && cycle >= fabric_hold_until &&
+                 !chance(fabric_gap_percent)) begin
       fabric_current = fabric_queue.pop_front();
       fabric_current.cycle = cycle;
       fabric_last_start[fabric_current.peer] = cycle;
@@ -3692,6 +3706,356 @@ module lse_slice_tb;
                        failures));
     endtask
 
+    // SCENARIO: RETRY LIMIT WITH AN OPEN ENTRY
+    task automatic test_retry_open();
+      longint timeout_cycle;
+      longint limit_cycle;
+      longint flit_cycle;
+      int     frames;
+      start_link(128, 2, 0, 3000);
+      set_key_valid(16'h0001);
+      peer_setup(PEER_A, 1'b1, 3'd0);
+
+      // Frame 1 to A is never acknowledged. One more flit opens an entry, which must be freed at the limit with frame 1.
+      set_case("retry limit with an open entry");
+      peer_deaf[PEER_A] = 1'b1;
+      peer_silent[PEER_A] = 1'b1;
+      fabric_push_write(PEER_A, 4);
+      wait_first_frames(PEER_A, 1, 3000);
+      timeout_cycle = slice_frame_end[{PEER_A, 48'd1}] + longint'(retry_timeout) * 64;
+      fabric_push_write(PEER_A, 1);
+      while (fabric_queue.size() > 0 || fabric_active)
+        @(posedge clk_core);
+      flit_cycle = fabric_last_start[PEER_A];
+      wait_cycles(12);
+      if (cycle >= timeout_cycle || fabric_credits != TX_CREDITS - 2)
+        fail($sformatf("bench error: %0d credits at cycle %0d, expected %0d before the retry timeout at %0d", fabric_credits,
+                       cycle, TX_CREDITS - 2, timeout_cycle));
+
+      // Frame 1's credit marks the limit, and the open entry's credit must follow at once.
+      while (fabric_credits < TX_CREDITS - 1) begin
+        @(posedge clk_core);
+        if (cycle > timeout_cycle + longint'(retry_timeout) * 64 + 200)
+          fail("no credit came back at the retry limit");
+      end
+      limit_cycle = cycle;
+      $display("retry limit: first credit back %0d cycles after the retry timeout", limit_cycle - timeout_cycle);
+      while (fabric_credits != TX_CREDITS) begin
+        @(posedge clk_core);
+        if (cycle > limit_cycle + LIMIT_FREE_CYCLES)
+          fail($sformatf("the fabric holds %0d flit_tx_ credits %0d cycles after the retry limit returned the first, expected %0d",
+                         fabric_credits, cycle - limit_cycle, TX_CREDITS));
+      end
+      wait_irq_bit(IRQ_RETRY_LIMIT, 200);
+      reg_expect(REG_IRQ_PEER, {24'h0, PEER_A}, 32'hffff_ffff);
+      slice_peer_enabled[PEER_A] = 1'b0;
+      expect_counter(TX_DROPPED, 0);
+      if (forget_tx_flits(PEER_A) != 1)
+        fail("bench error: the flit of the open entry is not in the scoreboard");
+
+      // The peer is set up again before the old entry's PACK_TIMEOUT, and its flit must still never leave.
+      set_case("peer set up again after the retry limit");
+      frames = tx_frame_ends.size();
+      peer_setup(PEER_A, 1'b1, 3'd0);
+      while (cycle < flit_cycle + pack_timeout + 400)
+        @(posedge clk_core);
+      if (tx_frame_ends.size() != frames || peer_first_frames[PEER_A] != 1)
+        fail("a frame left on mac_tx_ after the retry limit freed the open entry");
+      expect_counter(TX_DROPPED, 0);
+
+      set_case("drain");
+      peer_deaf[PEER_A] = 1'b0;
+      finish_checks(6000);
+    endtask
+
+    // SCENARIO: RETRY LIMIT WITH FIRST TRANSMISSIONS QUEUED FOR MAC_TX_
+    task automatic test_retry_queued();
+      longint timeout_cycle;
+      int     frames;
+      start_link(128, 2, 0, 3000);
+      set_key_valid(16'h0001);
+      peer_setup(PEER_B, 1'b1, 3'd0);
+
+      // Sixteen flits make frames 1 to 4. mac_tx_tready falls as frame 1 ends, so frame 2 is offered and held when the
+      // limit for frame 1 falls, and frames 3 and 4 are queued behind it.
+      set_case("retry limit with frames queued for mac_tx_");
+      peer_deaf[PEER_B] = 1'b1;
+      peer_silent[PEER_B] = 1'b1;
+      stall_length = 1000000;
+      stall_after_frame = 1'b1;
+      fabric_push_write(PEER_B, 16);
+      wait_first_frames(PEER_B, 1, 3000);
+      timeout_cycle = slice_frame_end[{PEER_B, 48'd1}] + longint'(retry_timeout) * 64;
+      wait_irq_bit(IRQ_RETRY_LIMIT, 1000);
+      if (!tx_in_frame || tx_stall_left == 0 || fabric_queue.size() > 0 || fabric_active)
+        fail("bench error: frame 2 is not offered on mac_tx_, or flits are still queued, when the retry limit falls");
+      reg_expect(REG_IRQ_PEER, {24'h0, PEER_B}, 32'hffff_ffff);
+      slice_peer_enabled[PEER_B] = 1'b0;
+      while (cycle < timeout_cycle + 300)
+        @(posedge clk_core);
+      if (fabric_credits != TX_CREDITS - 1)
+        fail($sformatf("the fabric holds %0d flit_tx_ credits 300 cycles after the retry timeout with frame 2 held on mac_tx_, expected %0d",
+                       fabric_credits, TX_CREDITS - 1));
+
+      // Only the frame already offered may complete.
+      set_case("mac_tx_tready raised after the retry limit");
+      frames = tx_frame_ends.size();
+      tx_stall_left = 0;
+      wait_first_frames(PEER_B, 2, 400);
+      wait_credits_home(100);
+      wait_cycles(600);
+      if (tx_frame_ends.size() != frames + 1 || peer_first_frames[PEER_B] != 2)
+        fail($sformatf("%0d frames to peer B left after the retry limit, expected only frame 2, which was already offered",
+                       tx_frame_ends.size() - frames));
+      if (forget_tx_flits(PEER_B) != 8)
+        fail("bench error: the flits of frames 3 and 4 are not in the scoreboard");
+
+      set_case("drain");
+      peer_deaf[PEER_B] = 1'b0;
+      finish_checks(6000);
+    endtask
+
+    // SCENARIO: READ TAG REISSUED WHILE A STALE RESPONSE IS VERIFIED
+    // A's response for tag t verifies at cycle V, and the fabric, which gave t up, sends a new request with t to B whose
+    // first beat is at V + k. A's response must be dropped and B's must retire t. Every frame here is uncontended, so
+    // the verdict follows the last beat by the latency measured on a frame of the same form.
+    task automatic test_tag_reissue();
+      rx_item_t item;
+      int       tags [9];
+      int       latency;
+      int       ends;
+      longint   verdict_cycle;
+      longint   start;
+      start_link(16'hffff, 64, 7, 16);
+      set_key_valid(16'h0001);
+      peer_setup(PEER_A, 1'b1, 3'd0);
+      peer_setup(PEER_B, 1'b1, 3'd0);
+      peer_retry_cycles = 1000000;
+
+      set_case("requests to peer A acknowledged");
+      peer_serves[PEER_A] = 1'b0;
+      foreach (tags[k]) begin
+        tags[k] = free_tag();
+        fabric_push_read(PEER_A, 8'(tags[k]));
+      end
+      wait_credits_home(4000);
+      peer_push(PEER_A, make_flit(OP_WRITE, 8'h00, PEER_A), 1'b0);
+      peer_push(PEER_A, make_flit(OP_WRITE, 8'h00, PEER_A), 1'b0);
+      send_rx(peer_frame(PEER_A, 1'b0, 2));
+      wait_delivered(2000);
+      latency = verdict_last_latency;
+
+      for (int k = 0; k < 9; k++) begin
+        set_case($sformatf("stale response, tag reissued at V+%0d", k));
+        peer_push(PEER_A, make_flit(OP_RESPONSE, 8'(tags[k]), PEER_A), 1'b1);
+        peer_push(PEER_A, make_flit(OP_WRITE, 8'h00, PEER_A), 1'b0);
+        item = peer_frame(PEER_A, 1'b0, 2);
+        ends = rx_frame_ends.size();
+        send_rx(item);
+        start = cycle;
+        while (rx_frame_ends.size() == ends) begin
+          @(posedge clk_core);
+          if (cycle - start > 1000)
+            fail("bench error: the frame with the stale response was not taken");
+        end
+        verdict_cycle = rx_frame_ends[ends] + latency;
+        fabric_hold_until = verdict_cycle + k - 1;
+        fabric_push_read(PEER_B, 8'(tags[k]));
+        wait_verdicts(1000);
+        if (verdict_last_cycle != verdict_cycle)
+          fail($sformatf("bench error: verdict %0d cycles after the last beat, %0d for the same frame before",
+                         verdict_last_latency, latency));
+        while (fabric_queue.size() > 0)
+          @(posedge clk_core);
+        if (fabric_last_start[PEER_B] + 1 != verdict_cycle + k)
+          fail($sformatf("bench error: the request to peer B started %0d cycles after the verdict, expected %0d",
+                         fabric_last_start[PEER_B] + 1 - verdict_cycle, k));
+        fabric_hold_until = 0;
+        start = cycle;
+        while (tag_outstanding[tags[k]] || slice_expected.size() > 0) begin
+          @(posedge clk_core);
+          settle_drops();
+          if (cycle - start > 3000)
+            fail($sformatf("peer B's response never retired tag %h", tags[k]));
+        end
+        expect_counter(RESPONSE_DROP, k + 1);
+        wait_cycles(100);
+      end
+
+      set_case("drain");
+      reg_write(REG_ACK_DELAY, 64);
+      ack_delay = 64;
+      peer_serves[PEER_A] = 1'b1;
+      finish_checks(8000);
+    endtask
+
+    // SCENARIO: RESPONSE TO DROP WHILE FLIT_RX_ CREDIT IS SHORT
+    task automatic test_response_credit();
+      rx_item_t    item;
+      logic [31:0] accepted;
+      logic [31:0] discarded;
+      logic [31:0] dropped;
+      logic [31:0] value;
+      int          tag;
+      start_link(128, 64, 7, 64);
+      set_key_valid(16'h0001);
+      peer_setup(PEER_A, 1'b1, 3'd0);
+      peer_retry_cycles = 1000000;
+
+      // The slice spends every credit it holds, and the fabric then grants exactly one.
+      set_case("slice credit spent");
+      rx_credit_percent = 0;
+      wait_cycles(2);
+      while (rx_credits_held > 0) begin
+        send_rx(peer_write_frame(PEER_A, rx_credits_held < 4 ? rx_credits_held : 4));
+        wait_delivered(2000);
+      end
+      rx_credit_limit = 1;
+      rx_credit_percent = 100;
+      while (rx_credits_held == 0)
+        @(posedge clk_core);
+      rx_credit_percent = 0;
+      rx_credit_limit = RX_CREDIT_MAX;
+
+      // Frame A carries an ordinary flit and a response for a tag that is not outstanding, and frame B follows it at once.
+      set_case("response dropped without credit");
+      read_counter(RX_ACCEPTED, accepted);
+      read_counter(RX_DISCARD, discarded);
+      read_counter(RESPONSE_DROP, dropped);
+      tag = free_tag();
+      peer_push(PEER_A, make_flit(OP_WRITE, 8'h00, PEER_A), 1'b0);
+      peer_push(PEER_A, make_flit(OP_RESPONSE, 8'(tag), PEER_A), 1'b1);
+      item = peer_frame(PEER_A, 1'b0, 2);
+      send_rx(item);
+      send_rx(peer_write_frame(PEER_A, 2));
+      wait_verdicts(1000);
+      wait_cycles(600);
+      read_counter(RESPONSE_DROP, value);
+      if (value != dropped + 1)
+        fail($sformatf("RESPONSE_DROP rose by %0d with no credit left, expected 1", value - dropped));
+      read_counter(RX_DISCARD, value);
+      if (value != discarded)
+        fail($sformatf("RX_DISCARD rose by %0d, expected 0: the frame behind the dropped response was discarded",
+                       value - discarded));
+      read_counter(RX_ACCEPTED, value);
+      if (value != accepted + 2)
+        fail($sformatf("RX_ACCEPTED rose by %0d, expected 2", value - accepted));
+
+      set_case("drain");
+      rx_credit_percent = 100;
+      finish_checks(6000);
+    endtask
+
+    // SCENARIO: SHORT FRAME RIGHT BEHIND A GOOD ONE
+    // No transmit frame competes for the hash unit, so every verdict is measured against the limit. The good frames
+    // use slot 0, and the short frames alternate between slots 1 and 2, so each short frame that passes its header
+    // check has its key context fetched.
+    task automatic test_verdict_short();
+      rx_item_t item;
+      int       lengths [6];
+      int       count;
+      start_link(16'hffff, 1000, 7, 64);
+      load_key(1, random_key());
+      load_key(2, random_key());
+      set_key_valid(16'h0007);
+      peer_setup(PEER_A, 1'b1, 3'd0);
+      peer_setup(PEER_B, 1'b1, 3'd1);
+      peer_retry_cycles = 1000000;
+
+      // The short frame's first beat is offered 1 to 8 cycles after the good frame's last beat was taken.
+      set_case("short frame behind a good one");
+      lengths = '{1, 2, 3, 4, 5, 40};
+      verdict_measure = 1'b1;
+      count = 0;
+      foreach (lengths[i]) begin
+        for (int gap = 1; gap <= 8; gap++) begin
+          case_name = $sformatf("%0d-beat frame %0d cycles behind a good one", lengths[i], gap);
+          send_rx(peer_write_frame(PEER_A, 1));
+          item = (count % 2 == 0) ? forged_frame(PEER_A, NODE, 4'd1, 1'b1) : forged_frame(PEER_B, NODE, 4'd2, 1'b0);
+          item.length = lengths[i];
+          item.pause_beat = 0;
+          item.pause_cycles = gap - 1;
+          send_rx(item);
+          wait_verdicts(2000);
+          count++;
+        end
+      end
+      verdict_measure = 1'b0;
+      wait_delivered(2000);
+      expect_counter(RX_HEADER_DROP, count);
+
+      set_case("drain");
+      reg_write(REG_ACK_DELAY, 64);
+      ack_delay = 64;
+      finish_checks(6000);
+    endtask
+
+    // SCENARIO: ACKNOWLEDGEMENT-ONLY FRAME HELD BEHIND MAC_TX_
+    // The acknowledgement-only frame to the peer is sealed and waits behind a data frame to C held on mac_tx_. The peer
+    // is then disabled, or its slot cleared in KEY_VALID, and the frame must not leave.
+    task automatic ack_held_case(logic [7:0] peer, bit clear_valid);
+      logic [31:0] config_value;
+      logic [31:0] ack_low;
+      longint      start;
+      int          count;
+      start_link(16, 64, 7, 64);
+      load_key(2, random_key());
+      set_key_valid(16'h0005);
+      peer_setup(peer, 1'b1, clear_valid ? 3'd1 : 3'd0);
+      peer_setup(PEER_C, 1'b1, 3'd0);
+
+      set_case(clear_valid ? "slot cleared while its acknowledgement-only frame waits" :
+                             "peer disabled while its acknowledgement-only frame waits");
+      tx_stall_left = 1000000;
+      fabric_push_write(PEER_C, 4);
+      start = cycle;
+      while (!tx_in_frame) begin
+        @(posedge clk_core);
+        if (cycle - start > 2000)
+          fail("bench error: the frame to peer C was not offered on mac_tx_");
+      end
+      count = peer_ack_only_seen[peer];
+      send_rx(peer_write_frame(peer, 1));
+      wait_verdicts(1000);
+      wait_cycles(400);
+      reg_write(REG_PEER_INDEX, {24'h0, peer});
+      reg_write(REG_PEER_CMD, 32'h2);
+      reg_read(REG_PEER_CONFIG, config_value);
+      reg_read(REG_PEER_ACK_LO, ack_low);
+      if (ack_low != peer_ack_only_expected[peer][31:0] + 1)
+        fail($sformatf("bench error: PEER_ACK of peer %h reads %0d, so no acknowledgement-only frame is waiting", peer,
+                       ack_low));
+      if (clear_valid) begin
+        set_key_valid(key_valid & ~16'h0004);
+      end else begin
+        reg_write(REG_PEER_CONFIG, config_value & ~32'h8);
+        reg_write(REG_PEER_CMD, 32'h1);
+        slice_peer_enabled[peer] = 1'b0;
+      end
+      ack_only_guard = 1'b1;
+      wait_cycles(50);
+      tx_stall_left = 0;
+      wait_first_frames(PEER_C, 1, 400);
+      wait_cycles(400);
+      if (peer_ack_only_seen[peer] != count)
+        fail($sformatf("the acknowledgement-only frame to peer %h was sent", peer));
+      ack_only_guard = 1'b0;
+      expect_counter(TX_ACK_ONLY, expected_counter[TX_ACK_ONLY]);
+
+      set_case("drain");
+      peer_silent[peer] = 1'b1;
+      forget_peer_frames(peer);
+      finish_checks(6000);
+    endtask
+
+    task automatic test_ack_disabled();
+      ack_held_case(PEER_A, 1'b0);
+    endtask
+
+    task automatic test_ack_invalid();
+      ack_held_case(PEER_B, 1'b1);
+    endtask
+
     task automatic run(string name);
       case (name)
         "workload":   begin watchdog_cycles = cycle + 60000;  test_workload();   end
@@ -3707,6 +4071,13 @@ module lse_slice_tb;
         "reset_ahb":  begin watchdog_cycles = cycle + 150000; test_reset_ahb();  end
         "stress":     begin watchdog_cycles = cycle + 150000; test_stress();     end
         "stale_ack":  begin watchdog_cycles = cycle + 40000;  test_stale_ack();  end
+        "retry_open":      begin watchdog_cycles = cycle + 20000; test_retry_open();      end
+        "retry_queued":    begin watchdog_cycles = cycle + 20000; test_retry_queued();    end
+        "tag_reissue":     begin watchdog_cycles = cycle + 40000; test_tag_reissue();     end
+        "response_credit": begin watchdog_cycles = cycle + 30000; test_response_credit(); end
+        "verdict_short":   begin watchdog_cycles = cycle + 30000; test_verdict_short();   end
+        "ack_disabled":    begin watchdog_cycles = cycle + 20000; test_ack_disabled();    end
+        "ack_invalid":     begin watchdog_cycles = cycle + 20000; test_ack_invalid();     end
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
