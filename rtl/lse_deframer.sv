@@ -232,6 +232,7 @@ module lse_deframer (
   logic        beat_bad;
   logic        frame_bad;
   logic        frame_end;
+  logic        frame_cut;                  // a short frame ended before its body
 
   assign beat_bad = ~beat_keep_ok | (beat_last ^ beat_final);
   assign frame_end = beat_take & beat_last;
@@ -302,7 +303,7 @@ module lse_deframer (
   end
 
   assign header_slot = {lookup_domain, frame_phase};
-  assign header_pass = receiver_match & lookup_enable & phase_key_valid[lookup_domain] & ~frame_bad;
+  assign header_pass = receiver_match & lookup_enable & phase_key_valid[lookup_domain] & ~frame_bad & ~frame_cut;
 
   always_ff @(posedge clk) begin
     if (engine == ENGINE_LOOKUP & lookup_done) begin
@@ -321,7 +322,7 @@ module lse_deframer (
   logic       fetch_accept;
 
   assign check_pass = (engine == ENGINE_LOOKUP) & lookup_done & header_pass;
-  assign fetch_valid = (engine == ENGINE_FETCH) & (outstanding[~frame_context] == 5'd0);
+  assign fetch_valid = (engine == ENGINE_FETCH) & ~frame_cut & (outstanding[~frame_context] == 5'd0);
   assign fetch_slot = frame_slot;
   assign fetch_context = ~frame_context;
   assign fetch_accept = fetch_valid & fetch_ready;
@@ -442,7 +443,7 @@ module lse_deframer (
   logic frame_normal;
   logic fill_active;
 
-  assign mode_open = (engine == ENGINE_MODE) & ~request_active & (buffer_state != BUFFER_HELD);
+  assign mode_open = (engine == ENGINE_MODE) & ~frame_cut & ~request_active & (buffer_state != BUFFER_HELD);
   assign mode_normal = mode_open & ~frame_ack_only &
                        ((buffer_state == BUFFER_FREE) | ((buffer_state == BUFFER_DELIVERING) & ~delivery_held));
   assign mode_verify = mode_open & (frame_ack_only | ((buffer_state == BUFFER_DELIVERING) & delivery_held));
@@ -612,6 +613,33 @@ module lse_deframer (
   assign body_take = (engine == ENGINE_BODY) & beat_valid & body_ready;
   assign plain_write = body_take & body_payload & frame_normal & ~beat_bad & ~beat_last;
 
+  // EARLY FRAME END
+  // A frame whose tlast is among the two beats held ahead of the engine is
+  // short, so it is dropped. Its beats are taken while its header is still
+  // being looked up or its key fetched, and the verdict does not wait for
+  // those steps. The engine then finishes the lookup or fetch in flight and
+  // goes back to the header.
+  logic next_last;                         // the beat behind the current one is a tlast
+  logic early_end;
+  logic early_take;
+  logic cut_allowed;
+  logic cut_leave;
+
+  assign next_last = (skid_count == 2'd2) ? skid_entry[1][65] : ((skid_count == 2'd1) & port_valid & port_last);
+  assign early_end = beat_valid & (beat_last | next_last);
+  assign cut_allowed = ((engine == ENGINE_LOOKUP) & ~lookup_done) | (engine == ENGINE_FETCH) |
+                       ((engine == ENGINE_MODE) & ~mode_open);
+  assign early_take = cut_allowed & early_end & ~frame_cut;
+  assign cut_leave = frame_cut & ((engine == ENGINE_FETCH) | ((engine == ENGINE_MODE) & key_ready));
+
+  always_ff @(posedge clk) begin
+    if (rst | (engine == ENGINE_HEADER)) begin
+      frame_cut <= 1'b0;
+    end else if (early_take & beat_last) begin
+      frame_cut <= 1'b1;
+    end
+  end
+
   always_comb begin
     case (engine)
       ENGINE_HEADER: begin
@@ -619,6 +647,9 @@ module lse_deframer (
       end
       ENGINE_DRAIN: begin
         beat_take = beat_valid;
+      end
+      ENGINE_LOOKUP, ENGINE_FETCH, ENGINE_MODE: begin
+        beat_take = early_take;
       end
       ENGINE_BODY: begin
         beat_take = body_take;
@@ -693,7 +724,7 @@ module lse_deframer (
   end
 
   always_ff @(posedge clk) begin
-    if (rst | frame_abandon) begin
+    if (rst | frame_abandon | cut_leave) begin
       hash_full <= 1'b0;
       length_pending <= 1'b0;
     end else begin
@@ -798,7 +829,8 @@ module lse_deframer (
   assign verdict_valid = (engine == ENGINE_VERDICT) & ~decision_pending;
   assign verdict_accept = verdict_valid & verdict_ready;
   assign header_drop = frame_end & ((engine == ENGINE_HEADER) | (engine == ENGINE_DRAIN) |
-                                    (engine == ENGINE_BODY & (beat_bad | frame_bad)));
+                                    (engine == ENGINE_LOOKUP) | (engine == ENGINE_FETCH) |
+                                    (engine == ENGINE_MODE) | (engine == ENGINE_BODY & (beat_bad | frame_bad)));
   assign frame_abandon = (engine == ENGINE_BODY) & beat_take & (beat_bad | frame_bad);
 
   // Requests still running for a frame that will never be delivered are cut
@@ -819,19 +851,25 @@ module lse_deframer (
           end
         end
         ENGINE_LOOKUP: begin
-          if (lookup_done & header_pass) begin
+          if (lookup_done & frame_cut) begin
+            engine <= ENGINE_HEADER;
+          end else if (lookup_done & header_pass) begin
             engine <= ENGINE_FETCH;
           end else if (lookup_done) begin
             engine <= ENGINE_DRAIN;
           end
         end
         ENGINE_FETCH: begin
-          if (fetch_accept) begin
+          if (cut_leave) begin
+            engine <= ENGINE_HEADER;
+          end else if (fetch_accept) begin
             engine <= ENGINE_MODE;
           end
         end
         ENGINE_MODE: begin
-          if (mode_normal | mode_verify) begin
+          if (cut_leave) begin
+            engine <= ENGINE_HEADER;
+          end else if (mode_normal | mode_verify) begin
             engine <= ENGINE_BODY;
           end
         end
@@ -949,7 +987,7 @@ module lse_deframer (
       frame_slot_held <= 1'b0;
     end else if (check_pass) begin
       frame_slot_held <= 1'b1;
-    end else if (frame_abandon | (engine == ENGINE_COMPARE)) begin
+    end else if (frame_abandon | cut_leave | (engine == ENGINE_COMPARE)) begin
       frame_slot_held <= 1'b0;
     end
   end
