@@ -83,6 +83,14 @@ module lse_deframer (
   output logic [7:0]   response_check_peer,
   input  logic         response_result_valid,
   input  logic         response_result_hit,
+  output logic         tag_retire_valid,
+  output logic [7:0]   tag_retire_tag,
+
+  // READ REQUESTS ON FLIT_TX
+  input  logic         flit_tx_valid,
+  input  logic [7:0]   flit_tx_opcode,
+  input  logic [7:0]   flit_tx_tag,
+  input  logic [7:0]   flit_tx_peer,
 
   // STATUS AND EVENTS
   output logic [15:0]  slot_in_receive,
@@ -119,6 +127,7 @@ module lse_deframer (
   } deliver_t;
 
   localparam logic [127:0] LENGTH_BLOCK = 128'h0000000000000080_0000000000000800;
+  localparam logic [7:0]   OPCODE_READ_REQUEST = 8'h01;
   localparam logic [7:0]   OPCODE_READ_RESPONSE = 8'h02;
 
   // Wire order puts byte lane 0 first, while a GCM block keeps its first byte
@@ -1082,6 +1091,10 @@ module lse_deframer (
   logic       has_credit;
   logic       send_first;
   logic       send_next;
+  logic       response_send;
+  logic       response_cancel;
+  logic       response_fresh;              // the response's first beat was offered in the last cycle
+  logic       response_judged;             // and it was delivered
   logic       slot_skip;
   logic       slot_done;
   logic [3:0] slot_response;               // the slot opens with a read response
@@ -1104,13 +1117,13 @@ module lse_deframer (
   assign has_credit = (credit_count != 5'd0);
 
   assign slot_skip = delivering & (deliver == DELIVER_SLOT) & ~slot_present;
-  assign send_first = delivering & has_credit &
-                      (((deliver == DELIVER_SLOT) & slot_present & slot_ready & ~slot_is_response) |
-                       ((deliver == DELIVER_CHECK) & response_result_valid & response_result_hit));
-  assign send_next = delivering & (deliver == DELIVER_SEND);
-  assign credit_spend = send_first;
-  assign slot_done = slot_skip | (send_next & delivery_beat == 3'd7) |
-                     ((deliver == DELIVER_CHECK) & response_result_valid & ~response_result_hit);
+  assign send_first = delivering & has_credit & (deliver == DELIVER_SLOT) & slot_present & slot_ready &
+                      ~slot_is_response;
+  assign response_send = delivering & (deliver == DELIVER_CHECK) & response_result_valid;
+  assign response_cancel = delivering & (deliver == DELIVER_SEND) & response_fresh & ~response_judged;
+  assign send_next = delivering & (deliver == DELIVER_SEND) & ~response_cancel;
+  assign credit_spend = send_first | (send_next & response_fresh);
+  assign slot_done = slot_skip | (send_next & delivery_beat == 3'd7) | response_cancel;
   assign delivery_finished = delivering & slot_done & (delivery_slot == 2'd3);
   assign delivery_stalled = delivering & (deliver == DELIVER_SLOT) & slot_present & ~has_credit;
   assign delivery_held = delivery_stalled & stall_cycles[8];
@@ -1139,7 +1152,7 @@ module lse_deframer (
       deliver_next = DELIVER_SLOT;
       delivery_slot_next = delivery_slot + 2'd1;
       delivery_beat_next = 3'd0;
-    end else if (send_first) begin
+    end else if (send_first | response_send) begin
       deliver_next = DELIVER_SEND;
       delivery_beat_next = 3'd1;
     end else if (send_next) begin
@@ -1180,16 +1193,76 @@ module lse_deframer (
     end
   end
 
+  // RESPONSE JUDGEMENT
+  // A read response is judged in the cycle before its first beat would leave, against every read
+  // request whose first beat came on flit_tx_ before that first beat. The scoreboard lookup covers
+  // requests up to three cycles before the check. Later ones are followed here from the flit_tx_
+  // port: the registered request of the cycle before, and the one on the port in the judging cycle.
+  // The state machine moves as if the response were sent, and the verdict acts only on the beat and
+  // retire registers. A response turned down there is cancelled in the next cycle.
+  logic [2:0] request_beat;
+  logic       request_now;                 // first beat of a read request on flit_tx_
+  logic       request_held;                // that request, one cycle later
+  logic [7:0] request_held_tag;
+  logic [7:0] request_held_peer;
+  logic       held_match;
+  logic       held_match_slot;
+  logic       held_ours;
+  logic       now_match;
+  logic       tag_known;                   // a request of the tag came after the lookup's sample
+  logic       tag_ours;                    // and the latest one went to the sender
+  logic       owner_before;
+  logic       response_ok;
+
+  assign request_now = flit_tx_valid & (request_beat == 3'd0) & (flit_tx_opcode == OPCODE_READ_REQUEST);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_beat <= 3'd0;
+      request_held <= 1'b0;
+    end else begin
+      request_beat <= request_beat + {2'd0, flit_tx_valid};
+      request_held <= request_now;
+    end
+    request_held_tag <= flit_tx_tag;
+    request_held_peer <= flit_tx_peer;
+  end
+
+  assign held_match = request_held & (request_held_tag == response_check_tag);
+  assign held_match_slot = request_held & (request_held_tag == read_beat[15:8]);
+  assign held_ours = (request_held_peer == delivery_peer);
+  assign now_match = request_now & (flit_tx_tag == response_check_tag);
+  assign owner_before = held_match ? held_ours : (tag_known ? tag_ours : response_result_hit);
+  assign response_ok = now_match ? (flit_tx_peer == delivery_peer) : owner_before;
+
+  always_ff @(posedge clk) begin
+    if (deliver == DELIVER_SLOT) begin
+      tag_known <= held_match_slot;
+      tag_ours <= held_ours;
+    end else if (held_match) begin
+      tag_known <= 1'b1;
+      tag_ours <= held_ours;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       response_check_valid <= 1'b0;
       response_check_tag <= 8'd0;
       response_check_peer <= 8'd0;
+      response_fresh <= 1'b0;
+      response_judged <= 1'b0;
+      tag_retire_valid <= 1'b0;
+      tag_retire_tag <= 8'd0;
     end else begin
       response_check_valid <= delivering & (deliver == DELIVER_SLOT) & slot_present & slot_ready &
                               slot_is_response & has_credit;
       response_check_tag <= read_beat[15:8];
       response_check_peer <= delivery_peer;
+      response_fresh <= response_send;
+      response_judged <= response_ok;
+      tag_retire_valid <= response_send & response_ok;
+      tag_retire_tag <= response_check_tag;
     end
   end
 
@@ -1199,8 +1272,8 @@ module lse_deframer (
       flit_rx_data <= 64'd0;
       flit_rx_peer <= 8'd0;
     end else begin
-      flit_rx_valid <= send_first | send_next;
-      if (send_first | send_next) begin
+      flit_rx_valid <= send_first | send_next | (response_send & response_ok);
+      if (send_first | send_next | response_send) begin
         flit_rx_data <= read_beat;
         flit_rx_peer <= delivery_peer;
       end
@@ -1222,8 +1295,7 @@ module lse_deframer (
       event_rx_header_drop <= header_drop;
       event_rx_duplicate <= decision_valid & decision_pending & decision_duplicate;
       event_rx_discard <= decision_valid & decision_pending & decision_discard & ~pending_ack_only;
-      event_response_drop <= delivering & (deliver == DELIVER_CHECK) & response_result_valid &
-                             ~response_result_hit;
+      event_response_drop <= response_cancel;
     end
   end
 

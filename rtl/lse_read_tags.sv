@@ -30,10 +30,9 @@ module lse_read_tags (
 
   // STORAGE
   // Every tag has its own clock gate, so the peer and valid flops load the shared buses directly.
-  // A hit clears its tag in the cycle after the result, from the result stage.
+  // A check clears its tag five cycles after it was made, from registers of the last stage.
   logic [255:0] tag_valid;
   logic [7:0]   tag_peer [256];
-  logic [7:0]   result_tag;
   logic [255:0] record_select;
   logic [255:0] retire_select;
 
@@ -41,7 +40,7 @@ module lse_read_tags (
     record_select = '0;
     retire_select = '0;
     record_select[record_tag]  = record_valid;
-    retire_select[result_tag]  = result_valid && result_hit;
+    retire_select[retire_tag]  = retire_valid;
   end
 
   for (genvar tag = 0; tag < 256; tag++) begin : g_tag
@@ -88,21 +87,99 @@ module lse_read_tags (
     end
   end
 
-  // LOOKUP, SECOND STAGE AND RETIRE
+  // LOOKUP, SECOND STAGE
+  logic [7:0] result_tag;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       result_valid <= 1'b0;
       result_hit   <= 1'b0;
       result_tag   <= 8'd0;
-      retire_valid <= 1'b0;
-      retire_tag   <= 8'd0;
     end else begin
       result_valid <= lookup_valid;
       result_hit   <= lookup_valid && bank_hit[lookup_tag[7:4]];
       result_tag   <= lookup_tag;
-      retire_valid <= result_valid && result_hit;
-      retire_tag   <= result_tag;
     end
+  end
+
+  // COMPARE AND CLEAR
+  // A check made in cycle C stands for a response whose first beat would leave in C + 3. Its tag
+  // is cleared in C + 5 only if it is then outstanding with the checked peer, counting every
+  // record up to C + 4. The lookup sampled the scoreboard in C, so the records of C to C + 4 are
+  // followed beside the lookup, and a record in C + 5 itself wins over the clear. The record of C
+  // is compared a cycle late from its own register, which keeps extra loads off the check tag.
+  logic       record_last_valid;
+  logic [7:0] record_last_tag;
+  logic [7:0] record_last_peer;
+  logic [7:0] lookup_peer;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_last_valid <= 1'b0;
+    end else begin
+      record_last_valid <= record_valid;
+    end
+    record_last_tag  <= record_tag;
+    record_last_peer <= record_peer;
+    lookup_peer      <= check_peer;
+  end
+
+  function automatic logic recorded(input logic [7:0] tag);
+    recorded = record_valid && record_tag == tag;
+  endfunction
+
+  logic       lookup_seen;                     // a record of the tag came after the sample
+  logic       lookup_ours;                     // and the latest one went to the checked peer
+  logic [7:0] result_peer;
+  logic       result_seen;
+  logic       result_ours;
+  logic       hold_valid;
+  logic [7:0] hold_tag;
+  logic [7:0] hold_peer;
+  logic       hold_hit;
+  logic       hold_seen;
+  logic       hold_ours;
+  logic       last_valid;
+  logic [7:0] last_tag;
+  logic [7:0] last_peer;
+  logic       last_hit;
+  logic       last_seen;
+  logic       last_ours;
+
+  assign lookup_seen = record_last_valid && record_last_tag == lookup_tag;
+  assign lookup_ours = record_last_peer == lookup_peer;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_valid   <= 1'b0;
+      last_valid   <= 1'b0;
+      retire_valid <= 1'b0;
+      retire_tag   <= 8'd0;
+    end else begin
+      hold_valid   <= result_valid;
+      last_valid   <= hold_valid;
+      retire_valid <= last_valid &&
+                      (recorded(last_tag) ? record_peer == last_peer : last_seen ? last_ours : last_hit);
+      retire_tag   <= last_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_peer <= lookup_peer;
+    result_seen <= lookup_seen || recorded(lookup_tag);
+    result_ours <= recorded(lookup_tag) ? record_peer == lookup_peer : lookup_ours;
+
+    hold_tag  <= result_tag;
+    hold_peer <= result_peer;
+    hold_hit  <= result_hit;
+    hold_seen <= result_seen || recorded(result_tag);
+    hold_ours <= recorded(result_tag) ? record_peer == result_peer : result_ours;
+
+    last_tag  <= hold_tag;
+    last_peer <= hold_peer;
+    last_hit  <= hold_hit;
+    last_seen <= hold_seen || recorded(hold_tag);
+    last_ours <= recorded(hold_tag) ? record_peer == hold_peer : hold_ours;
   end
 
 endmodule

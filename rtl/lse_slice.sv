@@ -242,6 +242,13 @@ module lse_slice #(
   logic         response_result_valid;
   logic         response_result_hit;
 
+  // The scoreboard's own clear strobe is not the port's retire, because a check clears its tag two
+  // cycles after the response's first beat would leave. The deframer drives tag_retire_.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic         scoreboard_clear_valid;
+  logic [7:0]   scoreboard_clear_tag;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   logic         disable_valid;
   logic         disable_ready;
   logic [7:0]   disable_peer;
@@ -535,6 +542,12 @@ module lse_slice #(
     .response_check_peer   (response_check_peer),
     .response_result_valid (response_result_valid),
     .response_result_hit   (response_result_hit),
+    .tag_retire_valid      (tag_retire_valid),
+    .tag_retire_tag        (tag_retire_tag),
+    .flit_tx_valid         (flit_tx_valid),
+    .flit_tx_opcode        (flit_tx_data[7:0]),
+    .flit_tx_tag           (flit_tx_data[15:8]),
+    .flit_tx_peer          (flit_tx_peer),
     .slot_in_receive       (slot_in_receive),
     .event_rx_accepted     (event_rx_accepted),
     .event_rx_auth_fail    (event_rx_auth_fail),
@@ -557,8 +570,8 @@ module lse_slice #(
     .flit_tx_data          (flit_tx_data),
     .flit_tx_peer          (flit_tx_peer),
     .flit_tx_credit        (flit_tx_credit),
-    .tag_retire_valid      (tag_retire_valid),
-    .tag_retire_tag        (tag_retire_tag),
+    .tag_retire_valid      (scoreboard_clear_valid),
+    .tag_retire_tag        (scoreboard_clear_tag),
     .ack_valid             (ack_valid),
     .ack_peer              (ack_peer),
     .ack_number            (ack_number),

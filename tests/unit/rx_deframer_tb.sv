@@ -130,6 +130,12 @@ module rx_deframer_tb;
   logic [7:0]   response_check_peer;
   logic         response_result_valid = 1'b0;
   logic         response_result_hit = 1'b0;
+  logic         tag_retire_valid;
+  logic [7:0]   tag_retire_tag;
+  logic         flit_tx_valid = 1'b0;
+  logic [7:0]   flit_tx_opcode = 8'h00;
+  logic [7:0]   flit_tx_tag = 8'h00;
+  logic [7:0]   flit_tx_peer = 8'h00;
   logic [15:0]  slot_in_receive;
   logic         event_rx_accepted;
   logic         event_rx_auth_fail;
@@ -324,7 +330,6 @@ module rx_deframer_tb;
   // REPLAY MODEL
   logic        tag_outstanding [256];
   logic [7:0]  tag_owner [256];
-  int          retire_cycle = -1;
   int          acks_seen = 0;
   logic [7:0]  last_ack_peer;
   logic [47:0] last_ack_number;
@@ -339,7 +344,6 @@ module rx_deframer_tb;
       response_result_hit <= hit;
       if (hit) begin
         tag_outstanding[response_check_tag] <= 1'b0;
-        retire_cycle <= cycle + 2;
       end
     end
     if (ack_valid) begin
@@ -568,6 +572,9 @@ module rx_deframer_tb;
   end
 
   always @(posedge clk) begin
+    if (tag_retire_valid && (!flit_rx_valid || flit_beat != 0)) begin
+      fail("retire outside the first beat of a flit");
+    end
     if (flit_rx_valid) begin
       if (flit_beat != 0 && cycle != previous_flit_cycle + 1) begin
         fail("flit beats not consecutive");
@@ -588,8 +595,11 @@ module rx_deframer_tb;
             if (flits_started > credit_granted) begin
               fail("flit sent without credit");
             end
-            if (flit_rx_data[7:0] == 8'h02 && cycle != retire_cycle) begin
+            if (flit_rx_data[7:0] == 8'h02 && (tag_retire_valid !== 1'b1 || tag_retire_tag !== flit_rx_data[15:8])) begin
               fail("read response not aligned with its retire");
+            end
+            if (flit_rx_data[7:0] != 8'h02 && tag_retire_valid !== 1'b0) begin
+              fail("retire with a flit that is not a read response");
             end
           end
           if (flit_rx_data !== flit_queue[0].flits[flit_slot][flit_beat]) begin

@@ -297,7 +297,10 @@ module tx_replay_tb;
     resend_ready = 1'b0;
   endtask
 
-  task automatic check_tag(input logic [7:0] tag, input logic [7:0] peer, input logic expected_hit);
+  // The scoreboard clears a checked tag three cycles after the result, if it is then still outstanding
+  // with the checked peer. expected_clear says whether that clear is issued.
+  task automatic check_tag(input logic [7:0] tag, input logic [7:0] peer, input logic expected_hit,
+                           input logic expected_clear);
     int retires_before;
     retires_before = retire_count;
     response_check_valid = 1'b1;
@@ -316,13 +319,20 @@ module tx_replay_tb;
     if (tag_retire_valid) begin
       fail("retire in the cycle of the result");
     end
+    for (int wait_count = 0; wait_count < 2; wait_count++) begin
+      @(negedge clk);
+      if (tag_retire_valid) begin
+        fail($sformatf("tag %02x cleared before the third cycle after the result", tag));
+      end
+    end
     @(negedge clk);
-    if (expected_hit && !(tag_retire_valid && tag_retire_tag == tag)) begin
-      fail($sformatf("tag %02x not retired one cycle after the result", tag));
+    if (expected_clear && !(tag_retire_valid && tag_retire_tag == tag)) begin
+      fail($sformatf("tag %02x not cleared three cycles after the result", tag));
     end
-    if (!expected_hit && tag_retire_valid) begin
-      fail($sformatf("tag %02x retired on a miss", tag));
+    if (!expected_clear && tag_retire_valid) begin
+      fail($sformatf("tag %02x cleared, expected it kept", tag));
     end
+    @(negedge clk);
   endtask
 
   task automatic expect_credits(input int expected, input string text);
@@ -456,13 +466,44 @@ module tx_replay_tb;
     // READ TAGS
     send_flit(8'h71, 8'h01, 8'h33, 40);
     send_flit(8'h71, 8'h02, 8'h34, 41);
-    check_tag(8'h33, 8'h72, 1'b0);
-    check_tag(8'h34, 8'h71, 1'b0);
-    check_tag(8'h33, 8'h71, 1'b1);
-    check_tag(8'h33, 8'h71, 1'b0);
+    check_tag(8'h33, 8'h72, 1'b0, 1'b0);
+    check_tag(8'h34, 8'h71, 1'b0, 1'b0);
+    check_tag(8'h33, 8'h71, 1'b1, 1'b1);
+    check_tag(8'h33, 8'h71, 1'b0, 1'b0);
     take_close(8'h71, 4'b0011, entry_a);
     number_entry(entry_a, 1'b0, 48'd0, 4'd0);
     expect_credits(27, "read-request entry dropped");
+
+    // A request recorded between a check and its clear is kept, and so is one recorded in the
+    // clearing cycle itself.
+    send_flit(8'h73, 8'h01, 8'h35, 42);
+    fork
+      check_tag(8'h35, 8'h73, 1'b1, 1'b0);
+      begin
+        @(negedge clk);
+        send_flit(8'h74, 8'h01, 8'h35, 43);
+      end
+    join
+    check_tag(8'h35, 8'h74, 1'b1, 1'b1);
+    take_close(8'h73, 4'b0001, entry_a);
+    number_entry(entry_a, 1'b0, 48'd0, 4'd0);
+    take_close(8'h74, 4'b0001, entry_b);
+    number_entry(entry_b, 1'b0, 48'd0, 4'd0);
+    send_flit(8'h73, 8'h01, 8'h35, 44);
+    fork
+      check_tag(8'h35, 8'h73, 1'b1, 1'b1);
+      begin
+        repeat (3) @(negedge clk);
+        send_flit(8'h74, 8'h01, 8'h35, 45);
+      end
+    join
+    check_tag(8'h35, 8'h74, 1'b1, 1'b1);
+    check_tag(8'h35, 8'h74, 1'b0, 1'b0);
+    take_close(8'h73, 4'b0001, entry_a);
+    number_entry(entry_a, 1'b0, 48'd0, 4'd0);
+    take_close(8'h74, 4'b0001, entry_b);
+    number_entry(entry_b, 1'b0, 48'd0, 4'd0);
+    expect_credits(27, "read-request entries dropped");
 
     // A QUEUED RETRANSMISSION IS CANCELLED BY AN ACKNOWLEDGEMENT
     retry_limit = 4'd7;
