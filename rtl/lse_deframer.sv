@@ -123,7 +123,8 @@ module lse_deframer (
   typedef enum logic [1:0] {
     DELIVER_SLOT,
     DELIVER_CHECK,
-    DELIVER_SEND
+    DELIVER_SEND,
+    DELIVER_WAIT
   } deliver_t;
 
   localparam logic [127:0] LENGTH_BLOCK = 128'h0000000000000080_0000000000000800;
@@ -1119,13 +1120,16 @@ module lse_deframer (
   assign slot_skip = delivering & (deliver == DELIVER_SLOT) & ~slot_present;
   assign send_first = delivering & has_credit & (deliver == DELIVER_SLOT) & slot_present & slot_ready &
                       ~slot_is_response;
-  assign response_send = delivering & (deliver == DELIVER_CHECK) & response_result_valid;
-  assign response_cancel = delivering & (deliver == DELIVER_SEND) & response_fresh & ~response_judged;
+  assign response_send = delivering & (deliver == DELIVER_CHECK) & response_result_valid & has_credit;
+  assign response_cancel = delivering & ~response_judged &
+                           (((deliver == DELIVER_SEND) & response_fresh) | (deliver == DELIVER_WAIT));
   assign send_next = delivering & (deliver == DELIVER_SEND) & ~response_cancel;
   assign credit_spend = send_first | (send_next & response_fresh);
   assign slot_done = slot_skip | (send_next & delivery_beat == 3'd7) | response_cancel;
   assign delivery_finished = delivering & slot_done & (delivery_slot == 2'd3);
-  assign delivery_stalled = delivering & (deliver == DELIVER_SLOT) & slot_present & ~has_credit;
+  assign delivery_stalled = delivering & ~has_credit &
+                            (((deliver == DELIVER_SLOT) & slot_present & ~(slot_ready & slot_is_response)) |
+                             ((deliver == DELIVER_WAIT) & response_judged));
   assign delivery_held = delivery_stalled & stall_cycles[8];
 
   // CREDIT WAIT
@@ -1157,7 +1161,11 @@ module lse_deframer (
       delivery_beat_next = 3'd1;
     end else if (send_next) begin
       delivery_beat_next = delivery_beat + 3'd1;
-    end else if ((deliver == DELIVER_SLOT) & slot_present & slot_ready & slot_is_response & has_credit) begin
+    end else if ((deliver == DELIVER_SLOT) & slot_present & slot_ready & slot_is_response) begin
+      deliver_next = DELIVER_CHECK;
+    end else if ((deliver == DELIVER_CHECK) & response_result_valid) begin
+      deliver_next = DELIVER_WAIT;
+    end else if ((deliver == DELIVER_WAIT) & has_credit) begin
       deliver_next = DELIVER_CHECK;
     end
   end
@@ -1197,9 +1205,14 @@ module lse_deframer (
   // A read response is judged in the cycle before its first beat would leave, against every read
   // request whose first beat came on flit_tx_ before that first beat. The scoreboard lookup covers
   // requests up to three cycles before the check. Later ones are followed here from the flit_tx_
-  // port: the registered request of the cycle before, and the one on the port in the judging cycle.
-  // The state machine moves as if the response were sent, and the verdict acts only on the beat and
-  // retire registers. A response turned down there is cancelled in the next cycle.
+  // port: the registered request of the last cycle, and the one on the port in the judging cycle.
+  // The state machine moves as if the response were sent, and the judgement reaches only the beat
+  // and retire registers. A response turned down there is cancelled in the next cycle.
+  //
+  // The check needs no credit. A response found outstanding without credit waits in DELIVER_WAIT,
+  // is judged again every cycle and is dropped once turned down. Its check has already cleared the
+  // tag, so it is checked once more when credit comes, which clears a request of its sender
+  // recorded during the wait.
   logic [2:0] request_beat;
   logic       request_now;                 // first beat of a read request on flit_tx_
   logic       request_held;                // that request, one cycle later
@@ -1239,9 +1252,9 @@ module lse_deframer (
     if (deliver == DELIVER_SLOT) begin
       tag_known <= held_match_slot;
       tag_ours <= held_ours;
-    end else if (held_match) begin
+    end else if (held_match | ((deliver == DELIVER_CHECK) & response_result_valid)) begin
       tag_known <= 1'b1;
-      tag_ours <= held_ours;
+      tag_ours <= owner_before;
     end
   end
 
@@ -1255,8 +1268,8 @@ module lse_deframer (
       tag_retire_valid <= 1'b0;
       tag_retire_tag <= 8'd0;
     end else begin
-      response_check_valid <= delivering & (deliver == DELIVER_SLOT) & slot_present & slot_ready &
-                              slot_is_response & has_credit;
+      response_check_valid <= delivering & (((deliver == DELIVER_SLOT) & slot_present & slot_ready & slot_is_response) |
+                                            ((deliver == DELIVER_WAIT) & response_judged & has_credit));
       response_check_tag <= read_beat[15:8];
       response_check_peer <= delivery_peer;
       response_fresh <= response_send;
