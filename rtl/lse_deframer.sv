@@ -83,6 +83,14 @@ module lse_deframer (
   output logic [7:0]   response_check_peer,
   input  logic         response_result_valid,
   input  logic         response_result_hit,
+  output logic         tag_retire_valid,
+  output logic [7:0]   tag_retire_tag,
+
+  // READ REQUESTS ON FLIT_TX
+  input  logic         flit_tx_valid,
+  input  logic [7:0]   flit_tx_opcode,
+  input  logic [7:0]   flit_tx_tag,
+  input  logic [7:0]   flit_tx_peer,
 
   // STATUS AND EVENTS
   output logic [15:0]  slot_in_receive,
@@ -115,10 +123,12 @@ module lse_deframer (
   typedef enum logic [1:0] {
     DELIVER_SLOT,
     DELIVER_CHECK,
-    DELIVER_SEND
+    DELIVER_SEND,
+    DELIVER_WAIT
   } deliver_t;
 
   localparam logic [127:0] LENGTH_BLOCK = 128'h0000000000000080_0000000000000800;
+  localparam logic [7:0]   OPCODE_READ_REQUEST = 8'h01;
   localparam logic [7:0]   OPCODE_READ_RESPONSE = 8'h02;
 
   // Wire order puts byte lane 0 first, while a GCM block keeps its first byte
@@ -232,6 +242,7 @@ module lse_deframer (
   logic        beat_bad;
   logic        frame_bad;
   logic        frame_end;
+  logic        frame_cut;                  // a short frame ended before its body
 
   assign beat_bad = ~beat_keep_ok | (beat_last ^ beat_final);
   assign frame_end = beat_take & beat_last;
@@ -302,7 +313,7 @@ module lse_deframer (
   end
 
   assign header_slot = {lookup_domain, frame_phase};
-  assign header_pass = receiver_match & lookup_enable & phase_key_valid[lookup_domain] & ~frame_bad;
+  assign header_pass = receiver_match & lookup_enable & phase_key_valid[lookup_domain] & ~frame_bad & ~frame_cut;
 
   always_ff @(posedge clk) begin
     if (engine == ENGINE_LOOKUP & lookup_done) begin
@@ -321,7 +332,7 @@ module lse_deframer (
   logic       fetch_accept;
 
   assign check_pass = (engine == ENGINE_LOOKUP) & lookup_done & header_pass;
-  assign fetch_valid = (engine == ENGINE_FETCH) & (outstanding[~frame_context] == 5'd0);
+  assign fetch_valid = (engine == ENGINE_FETCH) & ~frame_cut & (outstanding[~frame_context] == 5'd0);
   assign fetch_slot = frame_slot;
   assign fetch_context = ~frame_context;
   assign fetch_accept = fetch_valid & fetch_ready;
@@ -442,7 +453,7 @@ module lse_deframer (
   logic frame_normal;
   logic fill_active;
 
-  assign mode_open = (engine == ENGINE_MODE) & ~request_active & (buffer_state != BUFFER_HELD);
+  assign mode_open = (engine == ENGINE_MODE) & ~frame_cut & ~request_active & (buffer_state != BUFFER_HELD);
   assign mode_normal = mode_open & ~frame_ack_only &
                        ((buffer_state == BUFFER_FREE) | ((buffer_state == BUFFER_DELIVERING) & ~delivery_held));
   assign mode_verify = mode_open & (frame_ack_only | ((buffer_state == BUFFER_DELIVERING) & delivery_held));
@@ -612,6 +623,33 @@ module lse_deframer (
   assign body_take = (engine == ENGINE_BODY) & beat_valid & body_ready;
   assign plain_write = body_take & body_payload & frame_normal & ~beat_bad & ~beat_last;
 
+  // EARLY FRAME END
+  // A frame whose tlast is among the two beats held ahead of the engine is
+  // short, so it is dropped. Its beats are taken while its header is still
+  // being looked up or its key fetched, and the verdict does not wait for
+  // those steps. The engine then finishes the lookup or fetch in flight and
+  // goes back to the header.
+  logic next_last;                         // the beat behind the current one is a tlast
+  logic early_end;
+  logic early_take;
+  logic cut_allowed;
+  logic cut_leave;
+
+  assign next_last = (skid_count == 2'd2) ? skid_entry[1][65] : ((skid_count == 2'd1) & port_valid & port_last);
+  assign early_end = beat_valid & (beat_last | next_last);
+  assign cut_allowed = ((engine == ENGINE_LOOKUP) & ~lookup_done) | (engine == ENGINE_FETCH) |
+                       ((engine == ENGINE_MODE) & ~mode_open);
+  assign early_take = cut_allowed & early_end & ~frame_cut;
+  assign cut_leave = frame_cut & ((engine == ENGINE_FETCH) | ((engine == ENGINE_MODE) & key_ready));
+
+  always_ff @(posedge clk) begin
+    if (rst | (engine == ENGINE_HEADER)) begin
+      frame_cut <= 1'b0;
+    end else if (early_take & beat_last) begin
+      frame_cut <= 1'b1;
+    end
+  end
+
   always_comb begin
     case (engine)
       ENGINE_HEADER: begin
@@ -619,6 +657,9 @@ module lse_deframer (
       end
       ENGINE_DRAIN: begin
         beat_take = beat_valid;
+      end
+      ENGINE_LOOKUP, ENGINE_FETCH, ENGINE_MODE: begin
+        beat_take = early_take;
       end
       ENGINE_BODY: begin
         beat_take = body_take;
@@ -693,7 +734,7 @@ module lse_deframer (
   end
 
   always_ff @(posedge clk) begin
-    if (rst | frame_abandon) begin
+    if (rst | frame_abandon | cut_leave) begin
       hash_full <= 1'b0;
       length_pending <= 1'b0;
     end else begin
@@ -798,7 +839,8 @@ module lse_deframer (
   assign verdict_valid = (engine == ENGINE_VERDICT) & ~decision_pending;
   assign verdict_accept = verdict_valid & verdict_ready;
   assign header_drop = frame_end & ((engine == ENGINE_HEADER) | (engine == ENGINE_DRAIN) |
-                                    (engine == ENGINE_BODY & (beat_bad | frame_bad)));
+                                    (engine == ENGINE_LOOKUP) | (engine == ENGINE_FETCH) |
+                                    (engine == ENGINE_MODE) | (engine == ENGINE_BODY & (beat_bad | frame_bad)));
   assign frame_abandon = (engine == ENGINE_BODY) & beat_take & (beat_bad | frame_bad);
 
   // Requests still running for a frame that will never be delivered are cut
@@ -819,19 +861,25 @@ module lse_deframer (
           end
         end
         ENGINE_LOOKUP: begin
-          if (lookup_done & header_pass) begin
+          if (lookup_done & frame_cut) begin
+            engine <= ENGINE_HEADER;
+          end else if (lookup_done & header_pass) begin
             engine <= ENGINE_FETCH;
           end else if (lookup_done) begin
             engine <= ENGINE_DRAIN;
           end
         end
         ENGINE_FETCH: begin
-          if (fetch_accept) begin
+          if (cut_leave) begin
+            engine <= ENGINE_HEADER;
+          end else if (fetch_accept) begin
             engine <= ENGINE_MODE;
           end
         end
         ENGINE_MODE: begin
-          if (mode_normal | mode_verify) begin
+          if (cut_leave) begin
+            engine <= ENGINE_HEADER;
+          end else if (mode_normal | mode_verify) begin
             engine <= ENGINE_BODY;
           end
         end
@@ -949,7 +997,7 @@ module lse_deframer (
       frame_slot_held <= 1'b0;
     end else if (check_pass) begin
       frame_slot_held <= 1'b1;
-    end else if (frame_abandon | (engine == ENGINE_COMPARE)) begin
+    end else if (frame_abandon | cut_leave | (engine == ENGINE_COMPARE)) begin
       frame_slot_held <= 1'b0;
     end
   end
@@ -1044,6 +1092,10 @@ module lse_deframer (
   logic       has_credit;
   logic       send_first;
   logic       send_next;
+  logic       response_send;
+  logic       response_cancel;
+  logic       response_fresh;              // the response's first beat was offered in the last cycle
+  logic       response_judged;             // and it was delivered
   logic       slot_skip;
   logic       slot_done;
   logic [3:0] slot_response;               // the slot opens with a read response
@@ -1066,15 +1118,18 @@ module lse_deframer (
   assign has_credit = (credit_count != 5'd0);
 
   assign slot_skip = delivering & (deliver == DELIVER_SLOT) & ~slot_present;
-  assign send_first = delivering & has_credit &
-                      (((deliver == DELIVER_SLOT) & slot_present & slot_ready & ~slot_is_response) |
-                       ((deliver == DELIVER_CHECK) & response_result_valid & response_result_hit));
-  assign send_next = delivering & (deliver == DELIVER_SEND);
-  assign credit_spend = send_first;
-  assign slot_done = slot_skip | (send_next & delivery_beat == 3'd7) |
-                     ((deliver == DELIVER_CHECK) & response_result_valid & ~response_result_hit);
+  assign send_first = delivering & has_credit & (deliver == DELIVER_SLOT) & slot_present & slot_ready &
+                      ~slot_is_response;
+  assign response_send = delivering & (deliver == DELIVER_CHECK) & response_result_valid & has_credit;
+  assign response_cancel = delivering & ~response_judged &
+                           (((deliver == DELIVER_SEND) & response_fresh) | (deliver == DELIVER_WAIT));
+  assign send_next = delivering & (deliver == DELIVER_SEND) & ~response_cancel;
+  assign credit_spend = send_first | (send_next & response_fresh);
+  assign slot_done = slot_skip | (send_next & delivery_beat == 3'd7) | response_cancel;
   assign delivery_finished = delivering & slot_done & (delivery_slot == 2'd3);
-  assign delivery_stalled = delivering & (deliver == DELIVER_SLOT) & slot_present & ~has_credit;
+  assign delivery_stalled = delivering & ~has_credit &
+                            (((deliver == DELIVER_SLOT) & slot_present & ~(slot_ready & slot_is_response)) |
+                             ((deliver == DELIVER_WAIT) & response_judged));
   assign delivery_held = delivery_stalled & stall_cycles[8];
 
   // CREDIT WAIT
@@ -1101,12 +1156,16 @@ module lse_deframer (
       deliver_next = DELIVER_SLOT;
       delivery_slot_next = delivery_slot + 2'd1;
       delivery_beat_next = 3'd0;
-    end else if (send_first) begin
+    end else if (send_first | response_send) begin
       deliver_next = DELIVER_SEND;
       delivery_beat_next = 3'd1;
     end else if (send_next) begin
       delivery_beat_next = delivery_beat + 3'd1;
-    end else if ((deliver == DELIVER_SLOT) & slot_present & slot_ready & slot_is_response & has_credit) begin
+    end else if ((deliver == DELIVER_SLOT) & slot_present & slot_ready & slot_is_response) begin
+      deliver_next = DELIVER_CHECK;
+    end else if ((deliver == DELIVER_CHECK) & response_result_valid) begin
+      deliver_next = DELIVER_WAIT;
+    end else if ((deliver == DELIVER_WAIT) & has_credit) begin
       deliver_next = DELIVER_CHECK;
     end
   end
@@ -1142,16 +1201,81 @@ module lse_deframer (
     end
   end
 
+  // RESPONSE JUDGEMENT
+  // A read response is judged in the cycle before its first beat would leave, against every read
+  // request whose first beat came on flit_tx_ before that first beat. The scoreboard lookup covers
+  // requests up to three cycles before the check. Later ones are followed here from the flit_tx_
+  // port: the registered request of the last cycle, and the one on the port in the judging cycle.
+  // The state machine moves as if the response were sent, and the judgement reaches only the beat
+  // and retire registers. A response turned down there is cancelled in the next cycle.
+  //
+  // The check needs no credit. A response found outstanding without credit waits in DELIVER_WAIT,
+  // is judged again every cycle and is dropped once turned down. Its check has already cleared the
+  // tag, so it is checked once more when credit comes, which clears a request of its sender
+  // recorded during the wait.
+  logic [2:0] request_beat;
+  logic       request_now;                 // first beat of a read request on flit_tx_
+  logic       request_held;                // that request, one cycle later
+  logic [7:0] request_held_tag;
+  logic [7:0] request_held_peer;
+  logic       held_match;
+  logic       held_match_slot;
+  logic       held_ours;
+  logic       now_match;
+  logic       tag_known;                   // a request of the tag came after the lookup's sample
+  logic       tag_ours;                    // and the latest one went to the sender
+  logic       owner_before;
+  logic       response_ok;
+
+  assign request_now = flit_tx_valid & (request_beat == 3'd0) & (flit_tx_opcode == OPCODE_READ_REQUEST);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_beat <= 3'd0;
+      request_held <= 1'b0;
+    end else begin
+      request_beat <= request_beat + {2'd0, flit_tx_valid};
+      request_held <= request_now;
+    end
+    request_held_tag <= flit_tx_tag;
+    request_held_peer <= flit_tx_peer;
+  end
+
+  assign held_match = request_held & (request_held_tag == response_check_tag);
+  assign held_match_slot = request_held & (request_held_tag == read_beat[15:8]);
+  assign held_ours = (request_held_peer == delivery_peer);
+  assign now_match = request_now & (flit_tx_tag == response_check_tag);
+  assign owner_before = held_match ? held_ours : (tag_known ? tag_ours : response_result_hit);
+  assign response_ok = now_match ? (flit_tx_peer == delivery_peer) : owner_before;
+
+  always_ff @(posedge clk) begin
+    if (deliver == DELIVER_SLOT) begin
+      tag_known <= held_match_slot;
+      tag_ours <= held_ours;
+    end else if (held_match | ((deliver == DELIVER_CHECK) & response_result_valid)) begin
+      tag_known <= 1'b1;
+      tag_ours <= owner_before;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       response_check_valid <= 1'b0;
       response_check_tag <= 8'd0;
       response_check_peer <= 8'd0;
+      response_fresh <= 1'b0;
+      response_judged <= 1'b0;
+      tag_retire_valid <= 1'b0;
+      tag_retire_tag <= 8'd0;
     end else begin
-      response_check_valid <= delivering & (deliver == DELIVER_SLOT) & slot_present & slot_ready &
-                              slot_is_response & has_credit;
+      response_check_valid <= delivering & (((deliver == DELIVER_SLOT) & slot_present & slot_ready & slot_is_response) |
+                                            ((deliver == DELIVER_WAIT) & response_judged & has_credit));
       response_check_tag <= read_beat[15:8];
       response_check_peer <= delivery_peer;
+      response_fresh <= response_send;
+      response_judged <= response_ok;
+      tag_retire_valid <= response_send & response_ok;
+      tag_retire_tag <= response_check_tag;
     end
   end
 
@@ -1161,8 +1285,8 @@ module lse_deframer (
       flit_rx_data <= 64'd0;
       flit_rx_peer <= 8'd0;
     end else begin
-      flit_rx_valid <= send_first | send_next;
-      if (send_first | send_next) begin
+      flit_rx_valid <= send_first | send_next | (response_send & response_ok);
+      if (send_first | send_next | response_send) begin
         flit_rx_data <= read_beat;
         flit_rx_peer <= delivery_peer;
       end
@@ -1184,8 +1308,7 @@ module lse_deframer (
       event_rx_header_drop <= header_drop;
       event_rx_duplicate <= decision_valid & decision_pending & decision_duplicate;
       event_rx_discard <= decision_valid & decision_pending & decision_discard & ~pending_ack_only;
-      event_response_drop <= delivering & (deliver == DELIVER_CHECK) & response_result_valid &
-                             ~response_result_hit;
+      event_response_drop <= response_cancel;
     end
   end
 
