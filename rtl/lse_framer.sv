@@ -66,11 +66,14 @@ module lse_framer (
   output logic         event_tx_dropped,
 
   // REPLAY
+  input  logic         limit_cancel_valid,
+  input  logic [7:0]   limit_cancel_peer,
   input  logic         close_valid,
   output logic         close_ready,
   input  logic [4:0]   close_entry,
   input  logic [7:0]   close_peer,
   input  logic [3:0]   close_mask,
+  input  logic         close_cancel,         // peer reached the retry limit
   output logic         numbered_valid,
   output logic [4:0]   numbered_entry,
   output logic         numbered_ok,
@@ -79,6 +82,11 @@ module lse_framer (
   input  logic         resend_valid,
   output logic         resend_ready,
   input  logic [4:0]   resend_entry,
+  input  logic [7:0]   resend_peer,
+  output logic         sealed_valid,
+  output logic [4:0]   sealed_entry,
+  output logic         offer_valid,
+  output logic [4:0]   offer_entry,
   output logic         sent_valid,
   output logic [4:0]   sent_entry,
   output logic         send_read_valid,
@@ -110,6 +118,7 @@ module lse_framer (
   logic        frame_valid     [2];
   logic        frame_fetched   [2];
   logic        frame_requested [2];
+  logic        frame_cancel    [2];          // peer reached the retry limit, sealed but not queued
   logic        frame_ack_only  [2];
   logic [4:0]  frame_entry     [2];
   logic [7:0]  frame_sender    [2];
@@ -141,14 +150,16 @@ module lse_framer (
   logic [4:0]    number_entry_q;
   logic [7:0]    number_peer_q;
   logic [3:0]    number_mask_q;
+  logic          number_cancel;               // peer reached the retry limit
 
   assign admit_free           = !frame_valid[admit_context] && number_state == NUMBER_IDLE;
   assign ack_frame_ready      = admit_free && !scratch_busy && (prefer_ack || !close_valid);
   assign load_ack             = ack_frame_valid && ack_frame_ready;
   assign close_ready          = admit_free && !load_ack;
-  assign number_request_valid = number_state == NUMBER_REQUEST;
+  assign number_request_valid = number_state == NUMBER_REQUEST && !number_cancel;
   assign number_request_peer  = number_peer_q;
-  assign load_data            = number_state == NUMBER_WAIT && number_response_valid && number_response_ok;
+  assign load_data            = number_state == NUMBER_WAIT && number_response_valid && number_response_ok &&
+                                !number_cancel;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -168,7 +179,9 @@ module lse_framer (
           end
         end
         NUMBER_REQUEST: begin
-          if (number_request_ready) begin
+          if (number_cancel) begin
+            number_state <= NUMBER_IDLE;
+          end else if (number_request_ready) begin
             number_state <= NUMBER_WAIT;
           end
         end
@@ -186,19 +199,33 @@ module lse_framer (
     end
   end
 
+  // An entry whose peer has reached the retry limit is handed back as not numbered, and it is not
+  // counted as dropped. It asks for no number unless its request was granted before the limit.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      number_cancel <= 1'b0;
+    end else if (number_state == NUMBER_IDLE && close_valid && close_ready) begin
+      number_cancel <= close_cancel || (limit_cancel_valid && close_peer == limit_cancel_peer);
+    end else if (limit_cancel_valid && number_peer_q == limit_cancel_peer) begin
+      number_cancel <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       numbered_valid   <= 1'b0;
       event_tx_dropped <= 1'b0;
     end else begin
-      numbered_valid   <= number_state == NUMBER_WAIT && number_response_valid;
-      event_tx_dropped <= number_state == NUMBER_WAIT && number_response_valid && !number_response_ok;
+      numbered_valid   <= (number_state == NUMBER_WAIT && number_response_valid) ||
+                          (number_state == NUMBER_REQUEST && number_cancel);
+      event_tx_dropped <= number_state == NUMBER_WAIT && number_response_valid && !number_response_ok &&
+                          !number_cancel;
     end
   end
 
   always_ff @(posedge clk) begin
     numbered_entry  <= number_entry_q;
-    numbered_ok     <= number_response_ok;
+    numbered_ok     <= number_response_ok && !number_cancel;
     numbered_number <= number_response_number;
     numbered_slot   <= number_response_slot;
   end
@@ -476,7 +503,8 @@ module lse_framer (
   // BUFFER PORT
   // The tag write goes first, then the cipher register, then plaintext reads. A data frame writes
   // its tag only when the first-transmission queue has room, so it is sealed in that cycle.
-  assign tag_request        = tag_writing && (frame_ack_only[tag_context] || first_count < 4'(FIRST_DEPTH));
+  assign tag_request        = tag_writing && (frame_ack_only[tag_context] || frame_cancel[tag_context] ||
+                                              first_count < 4'(FIRST_DEPTH));
   assign encrypt_valid      = tag_request || (cipher_valid && cipher_write) || read_request;
   assign encrypt_write      = tag_request || (cipher_valid && cipher_write);
   assign encrypt_entry      = tag_request ? frame_entry[tag_context] :
@@ -597,11 +625,18 @@ module lse_framer (
         frame_valid[c]     <= 1'b0;
         frame_fetched[c]   <= 1'b0;
         frame_requested[c] <= 1'b0;
+        frame_cancel[c]    <= 1'b0;
       end
     end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (limit_cancel_valid && frame_valid[c] && !frame_ack_only[c] && frame_peer[c] == limit_cancel_peer) begin
+          frame_cancel[c] <= 1'b1;
+        end
+      end
       if (load_ack || load_data) begin
-        frame_valid[admit_context] <= 1'b1;
-        admit_context              <= !admit_context;
+        frame_valid[admit_context]  <= 1'b1;
+        frame_cancel[admit_context] <= load_data && limit_cancel_valid && number_peer_q == limit_cancel_peer;
+        admit_context               <= !admit_context;
       end
       if (fetch_finish) begin
         frame_fetched[fetch_context_q] <= 1'b1;
@@ -621,18 +656,26 @@ module lse_framer (
   end
 
   // FIRST TRANSMISSIONS
-  // Frames are sealed in numbering order, so this queue keeps every peer's frames in order.
-  logic [4:0] first_queue [FIRST_DEPTH];
+  // Frames are sealed in numbering order, so this queue keeps every peer's frames in order. A frame
+  // whose peer reaches the retry limit is marked and leaves the queue unsent.
+  logic [4:0] first_queue  [FIRST_DEPTH];
+  logic [7:0] first_peer   [FIRST_DEPTH];
+  logic       first_cancel [FIRST_DEPTH];
   logic [1:0] first_write_pointer;
   logic [1:0] first_read_pointer;
   logic       first_push;
   logic       first_pop;
+  logic       first_skip;
+  logic       first_waiting;
 
-  assign first_push = seal && !frame_ack_only[tag_context];
+  assign first_push    = seal && !frame_ack_only[tag_context] && !frame_cancel[tag_context];
+  assign first_skip    = first_count != 4'd0 && first_cancel[first_read_pointer];
+  assign first_waiting = first_count != 4'd0 && !first_cancel[first_read_pointer];
 
   always_ff @(posedge clk) begin
     if (first_push) begin
       first_queue[first_write_pointer] <= frame_entry[tag_context];
+      first_peer[first_write_pointer]  <= frame_peer[tag_context];
     end
   end
 
@@ -641,6 +684,9 @@ module lse_framer (
       first_write_pointer <= 2'd0;
       first_read_pointer  <= 2'd0;
       first_count         <= 4'd0;
+      for (int i = 0; i < FIRST_DEPTH; i++) begin
+        first_cancel[i] <= 1'b0;
+      end
     end else begin
       if (first_push) begin
         first_write_pointer <= first_write_pointer + 2'd1;
@@ -649,13 +695,24 @@ module lse_framer (
         first_read_pointer <= first_read_pointer + 2'd1;
       end
       first_count <= first_count + 4'(first_push) - 4'(first_pop);
+      for (int i = 0; i < FIRST_DEPTH; i++) begin
+        if (limit_cancel_valid && first_peer[i] == limit_cancel_peer) begin
+          first_cancel[i] <= 1'b1;
+        end
+      end
+      if (first_push) begin
+        first_cancel[first_write_pointer] <= limit_cancel_valid && frame_peer[tag_context] == limit_cancel_peer;
+      end
     end
   end
 
   // TRANSMIT SELECTION
-  // Retransmissions go first, then first transmissions, then acknowledgement-only frames.
-  logic [1:0] flight_kind  [2];
-  logic [4:0] flight_entry [2];
+  // Retransmissions go first, then first transmissions, then acknowledgement-only frames. A data
+  // frame whose peer reaches the retry limit is cancelled until its first beat is offered.
+  logic [1:0] flight_kind   [2];
+  logic [4:0] flight_entry  [2];
+  logic [7:0] flight_peer   [2];
+  logic       flight_cancel [2];
   logic       flight_write_pointer;
   logic       flight_read_pointer;
   logic [1:0] flight_count;
@@ -670,23 +727,30 @@ module lse_framer (
   logic       start;
   logic [1:0] start_kind;
   logic [4:0] start_entry;
+  logic [7:0] start_peer;
+  logic       start_cancel;
+  logic       offer;
+  logic       flush;
 
   assign start_ready  = !egress_reading && flight_count != 2'd2;
   assign resend_ready = start_ready;
   assign start_resend = start_ready && resend_valid;
-  assign start_first  = start_ready && !resend_valid && first_count != 4'd0;
-  assign start_ack    = start_ready && !resend_valid && first_count == 4'd0 && scratch_ready;
+  assign start_first  = start_ready && !resend_valid && first_waiting;
+  assign start_ack    = start_ready && !resend_valid && !first_waiting && scratch_ready;
   assign start        = start_resend || start_first || start_ack;
   assign start_kind   = start_resend ? KIND_RESEND : (start_first ? KIND_FIRST : KIND_ACK);
   assign start_entry  = start_resend ? resend_entry :
                         (start_first ? first_queue[first_read_pointer] : SCRATCH_ENTRY);
-  assign first_pop    = start_first;
+  assign start_peer   = start_resend ? resend_peer : first_peer[first_read_pointer];
+  assign start_cancel = !start_ack && limit_cancel_valid && start_peer == limit_cancel_peer;
+  assign first_pop    = start_first || first_skip;
   assign flight_end   = mac_tx_tvalid && mac_tx_tready && mac_tx_tlast;
 
   always_ff @(posedge clk) begin
     if (start) begin
       flight_kind[flight_write_pointer]  <= start_kind;
       flight_entry[flight_write_pointer] <= start_entry;
+      flight_peer[flight_write_pointer]  <= start_peer;
     end
   end
 
@@ -696,18 +760,29 @@ module lse_framer (
       flight_read_pointer  <= 1'b0;
       flight_count         <= 2'd0;
       scratch_ready        <= 1'b0;
+      for (int j = 0; j < 2; j++) begin
+        flight_cancel[j] <= 1'b0;
+      end
     end else begin
       if (start) begin
         flight_write_pointer <= !flight_write_pointer;
       end
-      if (flight_end) begin
+      if (flight_end || flush) begin
         flight_read_pointer <= !flight_read_pointer;
       end
-      flight_count <= flight_count + 2'(start) - 2'(flight_end);
+      flight_count <= flight_count + 2'(start) - 2'(flight_end || flush);
       if (seal && frame_ack_only[tag_context]) begin
         scratch_ready <= 1'b1;
       end else if (start_ack) begin
         scratch_ready <= 1'b0;
+      end
+      for (int j = 0; j < 2; j++) begin
+        if (flight_kind[j] != KIND_ACK && limit_cancel_valid && flight_peer[j] == limit_cancel_peer) begin
+          flight_cancel[j] <= 1'b1;
+        end
+      end
+      if (start) begin
+        flight_cancel[flight_write_pointer] <= start_cancel;
       end
     end
   end
@@ -724,12 +799,14 @@ module lse_framer (
   logic         word_pop;
   logic         beat_half;
   logic         beat_accept;
+  logic         beat_opening;                // the next beat is the first of a frame
+  logic         skid_valid;
   logic         skid_ready;
   logic [63:0]  beat_data;
   logic         beat_last;
   logic [128:0] word_head;
 
-  assign send_read_valid = egress_reading && 3'(word_count) + 3'(read_inflight) < 3'd3;
+  assign send_read_valid = egress_reading && 3'(word_count) + 3'(read_inflight) < 3'd3 && !flush;
   assign send_read_entry = egress_entry;
   assign send_read_word  = egress_word;
 
@@ -747,6 +824,8 @@ module lse_framer (
         egress_reading <= 1'b1;
         egress_entry   <= start_entry;
         egress_word    <= 5'd0;
+      end else if (flush) begin
+        egress_reading <= 1'b0;
       end else if (send_read_valid) begin
         egress_word <= egress_word + 5'd1;
         if (egress_word == 5'd17) begin
@@ -774,9 +853,18 @@ module lse_framer (
     assign word_buffer[i] = word_q;
   end
 
+  // OFFER
+  // The first beat of a frame enters the skid register only when it is empty, so the beat is
+  // offered on mac_tx_ in the next cycle. A cancelled frame is emptied from the word buffer
+  // there instead. Its later reads are not issued, and the frame in front has left.
   assign word_head   = word_buffer[word_read_pointer];
-  assign beat_accept = word_count != 2'd0 && skid_ready;
+  assign offer       = beat_opening && word_count != 2'd0 && !mac_tx_tvalid && !flight_cancel[flight_read_pointer];
+  assign flush       = beat_opening && word_count != 2'd0 && !mac_tx_tvalid && flight_cancel[flight_read_pointer];
+  assign skid_valid  = word_count != 2'd0 && (!beat_opening || offer);
+  assign beat_accept = skid_valid && skid_ready;
   assign word_pop    = beat_accept && beat_half;
+  assign offer_valid = offer && flight_kind[flight_read_pointer] != KIND_ACK;
+  assign offer_entry = flight_entry[flight_read_pointer];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -784,6 +872,11 @@ module lse_framer (
       word_read_pointer  <= 2'd0;
       word_count         <= 2'd0;
       beat_half          <= 1'b0;
+      beat_opening       <= 1'b1;
+    end else if (flush) begin
+      word_write_pointer <= 2'd0;
+      word_read_pointer  <= 2'd0;
+      word_count         <= 2'd0;
     end else begin
       if (read_inflight) begin
         word_write_pointer <= word_write_pointer == 2'd2 ? 2'd0 : word_write_pointer + 2'd1;
@@ -793,7 +886,8 @@ module lse_framer (
       end
       word_count <= word_count + 2'(read_inflight) - 2'(word_pop);
       if (beat_accept) begin
-        beat_half <= !beat_half;
+        beat_half    <= !beat_half;
+        beat_opening <= beat_last;
       end
     end
   end
@@ -814,7 +908,7 @@ module lse_framer (
     .clk       (clk),
     .rst       (rst),
     .scan_en   (scan_en),
-    .in_valid  (word_count != 2'd0),
+    .in_valid  (skid_valid),
     .in_ready  (skid_ready),
     .in_data   ({beat_last, beat_data}),
     .out_valid (mac_tx_tvalid),
@@ -829,25 +923,30 @@ module lse_framer (
     if (rst) begin
       sent_valid          <= 1'b0;
       sent_entry          <= 5'd0;
+      sealed_valid        <= 1'b0;
+      sealed_entry        <= 5'd0;
       event_tx_frame      <= 1'b0;
       event_tx_retransmit <= 1'b0;
       event_tx_ack_only   <= 1'b0;
     end else begin
       sent_valid          <= flight_end && flight_kind[flight_read_pointer] != KIND_ACK;
       sent_entry          <= flight_entry[flight_read_pointer];
+      sealed_valid        <= seal && !frame_ack_only[tag_context];
+      sealed_entry        <= frame_entry[tag_context];
       event_tx_frame      <= flight_end && flight_kind[flight_read_pointer] == KIND_FIRST;
       event_tx_retransmit <= flight_end && flight_kind[flight_read_pointer] == KIND_RESEND;
       event_tx_ack_only   <= flight_end && flight_kind[flight_read_pointer] == KIND_ACK;
     end
   end
 
-  // The scratch entry is reused only after its frame has left, because the frame is read from it.
+  // The scratch entry is reused only after its frame has left or been cancelled, because the frame
+  // is read from it.
   always_ff @(posedge clk) begin
     if (rst) begin
       scratch_busy <= 1'b0;
     end else if (load_ack) begin
       scratch_busy <= 1'b1;
-    end else if (flight_end && flight_kind[flight_read_pointer] == KIND_ACK) begin
+    end else if ((flight_end || flush) && flight_kind[flight_read_pointer] == KIND_ACK) begin
       scratch_busy <= 1'b0;
     end
   end

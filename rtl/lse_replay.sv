@@ -36,6 +36,8 @@ module lse_replay (
   output logic [7:0]   disable_peer,
   output logic         irq_retry_limit,
   output logic [7:0]   irq_retry_peer,
+  output logic         limit_cancel_valid,
+  output logic [7:0]   limit_cancel_peer,
 
   output logic [15:0]  slot_in_replay,
 
@@ -45,6 +47,7 @@ module lse_replay (
   output logic [4:0]   close_entry,
   output logic [7:0]   close_peer,
   output logic [3:0]   close_mask,
+  output logic         close_cancel,
   input  logic         numbered_valid,
   input  logic [4:0]   numbered_entry,
   input  logic         numbered_ok,
@@ -53,6 +56,11 @@ module lse_replay (
   output logic         resend_valid,
   input  logic         resend_ready,
   output logic [4:0]   resend_entry,
+  output logic [7:0]   resend_peer,
+  input  logic         sealed_valid,
+  input  logic [4:0]   sealed_entry,
+  input  logic         offer_valid,
+  input  logic [4:0]   offer_entry,
   input  logic         sent_valid,
   input  logic [4:0]   sent_entry,
   input  logic         send_read_valid,
@@ -74,8 +82,8 @@ module lse_replay (
   localparam logic [2:0] FREE     = 3'd0;
   localparam logic [2:0] RESERVED = 3'd1;     // held for a granted credit
   localparam logic [2:0] OPEN     = 3'd2;
-  localparam logic [2:0] FRAMING  = 3'd3;     // closed, owned by the framer until its first transmission ends
-  localparam logic [2:0] SENDING  = 3'd4;     // retransmission in progress
+  localparam logic [2:0] FRAMING  = 3'd3;     // closed, not yet sealed
+  localparam logic [2:0] SENDING  = 3'd4;     // sealed or resent, until its transmission ends
   localparam logic [2:0] WAITING  = 3'd5;
   localparam logic [2:0] DUE      = 3'd6;
 
@@ -83,6 +91,8 @@ module lse_replay (
   logic [2:0]  entry_state    [ENTRIES];
   logic        entry_numbered [ENTRIES];
   logic        entry_release  [ENTRIES];     // freed when its transmission ends
+  logic        entry_cancel   [ENTRIES];     // retry limit, freed when the framer lets go
+  logic        entry_offered  [ENTRIES];     // first beat offered on mac_tx_
   logic [3:0]  entry_retries  [ENTRIES];
   logic [7:0]  entry_peer     [ENTRIES];
   logic [47:0] entry_number   [ENTRIES];
@@ -174,6 +184,7 @@ module lse_replay (
   logic [2:0]  open_count [4];
   logic [15:0] open_timer [4];
   logic [3:0]  open_older [4];               // bit j set when this one was opened before j
+  logic [3:0]  open_limit;                   // freed by the retry limit in this cycle
 
   logic [2:0]  beat_q;
   logic [1:0]  current_open;
@@ -301,6 +312,12 @@ module lse_replay (
         open_valid[close_index] <= 1'b0;
       end
 
+      for (int i = 0; i < 4; i++) begin
+        if (open_limit[i]) begin
+          open_valid[i] <= 1'b0;
+        end
+      end
+
       if (pack) begin
         open_count[hit_index] <= open_count[hit_index] + 3'd1;
       end
@@ -322,6 +339,7 @@ module lse_replay (
   end
 
   // CURRENT FLIT
+  // A flit whose entry is freed by the retry limit, at its first beat or later, writes no more words.
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_q           <= 3'd0;
@@ -329,13 +347,18 @@ module lse_replay (
       current_entry    <= 5'd0;
       current_position <= 2'd0;
       current_discard  <= 1'b0;
-    end else if (flit_valid_s) begin
-      beat_q <= beat_q + 3'd1;
-      if (beat_q == 3'd0) begin
-        current_open     <= hit_any ? hit_index : new_index;
-        current_entry    <= hit_any ? open_entry[hit_index] : reserved_index;
-        current_position <= hit_any ? open_count[hit_index][1:0] : 2'd0;
-        current_discard  <= !hit_any && !reserved_any;
+    end else begin
+      if (flit_valid_s) begin
+        beat_q <= beat_q + 3'd1;
+        if (beat_q == 3'd0) begin
+          current_open     <= hit_any ? hit_index : new_index;
+          current_entry    <= hit_any ? open_entry[hit_index] : reserved_index;
+          current_position <= hit_any ? open_count[hit_index][1:0] : 2'd0;
+          current_discard  <= (!hit_any && !reserved_any) || |(hit_vector & open_limit);
+        end
+      end
+      if (beat_q != 3'd0 && open_limit[current_open]) begin
+        current_discard <= 1'b1;
       end
     end
   end
@@ -419,7 +442,8 @@ module lse_replay (
 
   // CLOSED ENTRIES
   // A close is registered before it reaches the entry state and the queue. Its open entry is
-  // released at once, so no flit can reach the entry in that cycle.
+  // released at once, so no flit can reach the entry in that cycle. An entry that the retry limit
+  // frees in the cycle of its close is not queued.
   logic       close_event_q;
   logic [4:0] close_entry_q;
   logic [1:0] close_fill_q;                  // flits minus one
@@ -434,7 +458,7 @@ module lse_replay (
       close_entry_q <= 5'd0;
       close_fill_q  <= 2'd0;
     end else begin
-      close_event_q <= close_now;
+      close_event_q <= close_now && !open_limit[close_index];
       close_entry_q <= open_entry[close_index];
       close_fill_q  <= 2'(open_count[close_index] - 3'd1);
     end
@@ -460,10 +484,11 @@ module lse_replay (
     end
   end
 
-  assign close_valid = close_write_pointer != close_read_pointer;
-  assign close_entry = close_fifo[close_read_pointer[4:0]][4:0];
-  assign close_fill  = close_fifo[close_read_pointer[4:0]][6:5];
-  assign close_peer  = entry_peer[close_entry];
+  assign close_valid  = close_write_pointer != close_read_pointer;
+  assign close_entry  = close_fifo[close_read_pointer[4:0]][4:0];
+  assign close_fill   = close_fifo[close_read_pointer[4:0]][6:5];
+  assign close_peer   = entry_peer[close_entry];
+  assign close_cancel = entry_cancel[close_entry];
 
   always_comb begin
     case (close_fill)
@@ -570,6 +595,9 @@ module lse_replay (
   end
 
   // RETRY LIMIT
+  // The limit takes effect in the cycle after limit_valid_q, for entries and open slots alike. An
+  // entry opened in the cycle of limit_valid_q is left open, and the framer gets the peer in the
+  // cycle of the effect.
   logic               limit_valid_q;
   logic [7:0]         limit_peer_q;
   logic [ENTRIES-1:0] release_limit_q;
@@ -577,13 +605,23 @@ module lse_replay (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      release_limit_q <= '0;
+      release_limit_q    <= '0;
+      open_limit         <= 4'd0;
+      limit_cancel_valid <= 1'b0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        release_limit_q[e] <= limit_valid_q && holds_closed[e] && entry_peer[e] == limit_peer_q;
+        release_limit_q[e] <= limit_valid_q && (holds_closed[e] || entry_state[e] == OPEN) &&
+                              entry_peer[e] == limit_peer_q;
       end
+      for (int i = 0; i < 4; i++) begin
+        open_limit[i] <= limit_valid_q && open_valid[i] && open_peer[i] == limit_peer_q &&
+                         !(open_new && new_index == 2'(i));
+      end
+      limit_cancel_valid <= limit_valid_q;
     end
   end
+
+  assign limit_cancel_peer = limit_peer_q;
 
   assign release_vector = release_ack_q | release_limit_q;
 
@@ -704,12 +742,18 @@ module lse_replay (
   end
 
   assign resend_valid = |(resend_onehot & due_vector);
+  assign resend_peer  = entry_peer[resend_entry];
 
   // ENTRY STATE UPDATE
+  // At the retry limit an entry is freed at once unless the framer holds it. One that waits to be
+  // numbered, or is being numbered or encrypted, is freed when the framer hands it back unsealed,
+  // and one whose first beat has been offered is freed when its last beat has been taken.
   logic [ENTRIES-1:0] sent_vector;
   logic [ENTRIES-1:0] numbered_vector;
   logic [ENTRIES-1:0] closed_vector;
   logic [ENTRIES-1:0] resend_vector;
+  logic [ENTRIES-1:0] sealed_vector;
+  logic [ENTRIES-1:0] offer_vector;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -717,6 +761,8 @@ module lse_replay (
       numbered_vector[e] = numbered_valid && numbered_entry == 5'(e);
       closed_vector[e]   = close_event_q && close_entry_q == 5'(e);
       resend_vector[e]   = resend_onehot[e] && due_vector[e] && resend_ready;
+      sealed_vector[e]   = sealed_valid && sealed_entry == 5'(e);
+      offer_vector[e]    = offer_valid && offer_entry == 5'(e);
     end
   end
 
@@ -726,6 +772,8 @@ module lse_replay (
         entry_state[e]    <= FREE;
         entry_numbered[e] <= 1'b0;
         entry_release[e]  <= 1'b0;
+        entry_cancel[e]   <= 1'b0;
+        entry_offered[e]  <= 1'b0;
         entry_retries[e]  <= 4'd0;
       end
     end else begin
@@ -734,6 +782,8 @@ module lse_replay (
           FREE: begin
             entry_numbered[e] <= 1'b0;
             entry_release[e]  <= 1'b0;
+            entry_cancel[e]   <= 1'b0;
+            entry_offered[e]  <= 1'b0;
             if (grant_onehot[e]) begin
               entry_state[e] <= RESERVED;
             end
@@ -747,12 +797,18 @@ module lse_replay (
           end
           OPEN: begin
             if (closed_vector[e]) begin
-              entry_state[e] <= FRAMING;
+              entry_state[e]  <= FRAMING;
+              entry_cancel[e] <= release_limit_q[e];
+            end else if (release_limit_q[e]) begin
+              entry_state[e] <= FREE;
             end
           end
-          FRAMING, SENDING: begin
-            if (release_vector[e]) begin
+          FRAMING: begin
+            if (release_ack_q[e]) begin
               entry_release[e] <= 1'b1;
+            end
+            if (release_limit_q[e]) begin
+              entry_cancel[e] <= 1'b1;
             end
             if (numbered_vector[e] && numbered_ok) begin
               entry_numbered[e] <= 1'b1;
@@ -760,8 +816,22 @@ module lse_replay (
             end
             if (numbered_vector[e] && !numbered_ok) begin
               entry_state[e] <= FREE;
+            end else if (sealed_vector[e]) begin
+              entry_state[e] <= (entry_cancel[e] || release_limit_q[e]) ? FREE : SENDING;
+            end
+          end
+          SENDING: begin
+            if (offer_vector[e]) begin
+              entry_offered[e] <= 1'b1;
+            end
+            if (release_ack_q[e] || (release_limit_q[e] && (entry_offered[e] || offer_vector[e]))) begin
+              entry_release[e] <= 1'b1;
+            end
+            if (release_limit_q[e] && !entry_offered[e] && !offer_vector[e]) begin
+              entry_state[e] <= FREE;
             end else if (sent_vector[e]) begin
-              entry_state[e] <= (entry_release[e] || release_vector[e]) ? FREE : WAITING;
+              entry_state[e]   <= (entry_release[e] || release_vector[e]) ? FREE : WAITING;
+              entry_offered[e] <= 1'b0;
             end
           end
           WAITING: begin

@@ -252,6 +252,7 @@ module lse_slice #(
   logic [4:0]   close_entry;
   logic [7:0]   close_peer;
   logic [3:0]   close_mask;
+  logic         close_cancel;         // entry cancelled by the retry limit
   logic         numbered_valid;
   logic [4:0]   numbered_entry;
   logic         numbered_ok;
@@ -260,6 +261,13 @@ module lse_slice #(
   logic         resend_valid;
   logic         resend_ready;
   logic [4:0]   resend_entry;
+  logic [7:0]   resend_peer;
+  logic         limit_cancel_valid;   // retry limit takes effect
+  logic [7:0]   limit_cancel_peer;
+  logic         sealed_valid;         // tag of a data frame written
+  logic [4:0]   sealed_entry;
+  logic         offer_valid;          // first beat of a data frame offered in the next cycle
+  logic [4:0]   offer_entry;
   logic         sent_valid;           // last beat of a data frame taken by the MAC
   logic [4:0]   sent_entry;
   logic         send_read_valid;      // never refused
@@ -573,11 +581,14 @@ module lse_slice #(
     .slot_in_replay        (slot_in_replay),
     .irq_retry_limit       (irq_retry_limit),
     .irq_retry_peer        (irq_retry_peer),
+    .limit_cancel_valid    (limit_cancel_valid),
+    .limit_cancel_peer     (limit_cancel_peer),
     .close_valid           (close_valid),
     .close_ready           (close_ready),
     .close_entry           (close_entry),
     .close_peer            (close_peer),
     .close_mask            (close_mask),
+    .close_cancel          (close_cancel),
     .numbered_valid        (numbered_valid),
     .numbered_entry        (numbered_entry),
     .numbered_ok           (numbered_ok),
@@ -586,6 +597,11 @@ module lse_slice #(
     .resend_valid          (resend_valid),
     .resend_ready          (resend_ready),
     .resend_entry          (resend_entry),
+    .resend_peer           (resend_peer),
+    .sealed_valid          (sealed_valid),
+    .sealed_entry          (sealed_entry),
+    .offer_valid           (offer_valid),
+    .offer_entry           (offer_entry),
     .sent_valid            (sent_valid),
     .sent_entry            (sent_entry),
     .send_read_valid       (send_read_valid),
@@ -656,11 +672,14 @@ module lse_slice #(
     .event_tx_retransmit    (event_tx_retransmit),
     .event_tx_ack_only      (event_tx_ack_only),
     .event_tx_dropped       (event_tx_dropped),
+    .limit_cancel_valid     (limit_cancel_valid),
+    .limit_cancel_peer      (limit_cancel_peer),
     .close_valid            (close_valid),
     .close_ready            (close_ready),
     .close_entry            (close_entry),
     .close_peer             (close_peer),
     .close_mask             (close_mask),
+    .close_cancel           (close_cancel),
     .numbered_valid         (numbered_valid),
     .numbered_entry         (numbered_entry),
     .numbered_ok            (numbered_ok),
@@ -669,6 +688,11 @@ module lse_slice #(
     .resend_valid           (resend_valid),
     .resend_ready           (resend_ready),
     .resend_entry           (resend_entry),
+    .resend_peer            (resend_peer),
+    .sealed_valid           (sealed_valid),
+    .sealed_entry           (sealed_entry),
+    .offer_valid            (offer_valid),
+    .offer_entry            (offer_entry),
     .sent_valid             (sent_valid),
     .sent_entry             (sent_entry),
     .send_read_valid        (send_read_valid),

@@ -112,6 +112,7 @@ module tx_framer_tb;
   logic [4:0]   close_entry;
   logic [7:0]   close_peer;
   logic [3:0]   close_mask;
+  logic         close_cancel;
   logic         numbered_valid;
   logic [4:0]   numbered_entry;
   logic         numbered_ok;
@@ -120,6 +121,13 @@ module tx_framer_tb;
   logic         resend_valid;
   logic         resend_ready;
   logic [4:0]   resend_entry;
+  logic [7:0]   resend_peer;
+  logic         limit_cancel_valid;
+  logic [7:0]   limit_cancel_peer;
+  logic         sealed_valid;
+  logic [4:0]   sealed_entry;
+  logic         offer_valid;
+  logic [4:0]   offer_entry;
   logic         sent_valid;
   logic [4:0]   sent_entry;
   logic         send_read_valid;
@@ -252,12 +260,15 @@ module tx_framer_tb;
     .disable_peer          (disable_peer),
     .irq_retry_limit       (irq_retry_limit),
     .irq_retry_peer        (irq_retry_peer),
+    .limit_cancel_valid    (limit_cancel_valid),
+    .limit_cancel_peer     (limit_cancel_peer),
     .slot_in_replay        (slot_in_replay),
     .close_valid           (close_valid),
     .close_ready           (close_ready),
     .close_entry           (close_entry),
     .close_peer            (close_peer),
     .close_mask            (close_mask),
+    .close_cancel          (close_cancel),
     .numbered_valid        (numbered_valid),
     .numbered_entry        (numbered_entry),
     .numbered_ok           (numbered_ok),
@@ -266,6 +277,11 @@ module tx_framer_tb;
     .resend_valid          (resend_valid),
     .resend_ready          (resend_ready),
     .resend_entry          (resend_entry),
+    .resend_peer           (resend_peer),
+    .sealed_valid          (sealed_valid),
+    .sealed_entry          (sealed_entry),
+    .offer_valid           (offer_valid),
+    .offer_entry           (offer_entry),
     .sent_valid            (sent_valid),
     .sent_entry            (sent_entry),
     .send_read_valid       (send_read_valid),
@@ -335,11 +351,14 @@ module tx_framer_tb;
     .event_tx_retransmit    (event_tx_retransmit),
     .event_tx_ack_only      (event_tx_ack_only),
     .event_tx_dropped       (event_tx_dropped),
+    .limit_cancel_valid     (limit_cancel_valid),
+    .limit_cancel_peer      (limit_cancel_peer),
     .close_valid            (close_valid),
     .close_ready            (close_ready),
     .close_entry            (close_entry),
     .close_peer             (close_peer),
     .close_mask             (close_mask),
+    .close_cancel           (close_cancel),
     .numbered_valid         (numbered_valid),
     .numbered_entry         (numbered_entry),
     .numbered_ok            (numbered_ok),
@@ -348,6 +367,11 @@ module tx_framer_tb;
     .resend_valid           (resend_valid),
     .resend_ready           (resend_ready),
     .resend_entry           (resend_entry),
+    .resend_peer            (resend_peer),
+    .sealed_valid           (sealed_valid),
+    .sealed_entry           (sealed_entry),
+    .offer_valid            (offer_valid),
+    .offer_entry            (offer_entry),
     .sent_valid             (sent_valid),
     .sent_entry             (sent_entry),
     .send_read_valid        (send_read_valid),

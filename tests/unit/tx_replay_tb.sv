@@ -55,6 +55,7 @@ module tx_replay_tb;
   logic [4:0]   close_entry;
   logic [7:0]   close_peer;
   logic [3:0]   close_mask;
+  logic         close_cancel;
   logic         numbered_valid = 1'b0;
   logic [4:0]   numbered_entry = '0;
   logic         numbered_ok = 1'b0;
@@ -63,6 +64,13 @@ module tx_replay_tb;
   logic         resend_valid;
   logic         resend_ready = 1'b0;
   logic [4:0]   resend_entry;
+  logic [7:0]   resend_peer;
+  logic         limit_cancel_valid;
+  logic [7:0]   limit_cancel_peer;
+  logic         sealed_valid = 1'b0;
+  logic [4:0]   sealed_entry = '0;
+  logic         offer_valid = 1'b0;
+  logic [4:0]   offer_entry = '0;
   logic         sent_valid = 1'b0;
   logic [4:0]   sent_entry = '0;
   logic         send_read_valid = 1'b0;
@@ -100,12 +108,15 @@ module tx_replay_tb;
     .disable_peer          (disable_peer),
     .irq_retry_limit       (irq_retry_limit),
     .irq_retry_peer        (irq_retry_peer),
+    .limit_cancel_valid    (limit_cancel_valid),
+    .limit_cancel_peer     (limit_cancel_peer),
     .slot_in_replay        (slot_in_replay),
     .close_valid           (close_valid),
     .close_ready           (close_ready),
     .close_entry           (close_entry),
     .close_peer            (close_peer),
     .close_mask            (close_mask),
+    .close_cancel          (close_cancel),
     .numbered_valid        (numbered_valid),
     .numbered_entry        (numbered_entry),
     .numbered_ok           (numbered_ok),
@@ -114,6 +125,11 @@ module tx_replay_tb;
     .resend_valid          (resend_valid),
     .resend_ready          (resend_ready),
     .resend_entry          (resend_entry),
+    .resend_peer           (resend_peer),
+    .sealed_valid          (sealed_valid),
+    .sealed_entry          (sealed_entry),
+    .offer_valid           (offer_valid),
+    .offer_entry           (offer_entry),
     .sent_valid            (sent_valid),
     .sent_entry            (sent_entry),
     .send_read_valid       (send_read_valid),
@@ -152,6 +168,8 @@ module tx_replay_tb;
   logic [7:0] retire_last = '0;
   int irq_count = 0;
   logic [7:0] irq_last = '0;
+  int cancel_count = 0;
+  logic [7:0] cancel_last = '0;
 
   always @(negedge clk) begin
     if (tag_retire_valid) begin
@@ -161,6 +179,10 @@ module tx_replay_tb;
     if (irq_retry_limit) begin
       irq_count++;
       irq_last = irq_retry_peer;
+    end
+    if (limit_cancel_valid) begin
+      cancel_count++;
+      cancel_last = limit_cancel_peer;
     end
   end
 
@@ -260,6 +282,27 @@ module tx_replay_tb;
     numbered_valid = 1'b0;
   endtask
 
+  task automatic seal_frame(input logic [4:0] entry);
+    sealed_valid = 1'b1;
+    sealed_entry = entry;
+    @(negedge clk);
+    sealed_valid = 1'b0;
+  endtask
+
+  task automatic offer_frame(input logic [4:0] entry);
+    offer_valid = 1'b1;
+    offer_entry = entry;
+    @(negedge clk);
+    offer_valid = 1'b0;
+  endtask
+
+  // A whole first transmission: sealed, first beat offered and last beat taken.
+  task automatic transmit(input logic [4:0] entry);
+    seal_frame(entry);
+    offer_frame(entry);
+    send_done(entry);
+  endtask
+
   task automatic send_done(input logic [4:0] entry);
     sent_valid = 1'b1;
     sent_entry = entry;
@@ -336,6 +379,7 @@ module tx_replay_tb;
   logic [4:0] entry_a;
   logic [4:0] entry_b;
   logic [4:0] entry_c;
+  logic [4:0] entry_d;
   logic [4:0] taken;
   logic       found;
   int         waited;
@@ -372,7 +416,7 @@ module tx_replay_tb;
     if (slot_in_replay != 16'h0008) begin
       fail($sformatf("slot use %h after numbering in slot 3", slot_in_replay));
     end
-    send_done(entry_a);
+    transmit(entry_a);
     acknowledge(8'h22, 48'd4);
     expect_credits(26, "an acknowledgement below the number");
     acknowledge(8'h23, 48'd9);
@@ -402,7 +446,7 @@ module tx_replay_tb;
     number_entry(entry_a, 1'b0, 48'd0, 4'd0);
     expect_credits(26, "an entry dropped at numbering");
     number_entry(entry_b, 1'b1, 48'd1, 4'd6);
-    send_done(entry_b);
+    transmit(entry_b);
     acknowledge(8'h32, 48'd3);
     expect_credits(27, "second entry released");
 
@@ -438,12 +482,12 @@ module tx_replay_tb;
       send_flit(8'h81, 8'h03, 8'h00, 35 + i);
       take_close(8'h81, 4'b0001, entry_a);
       number_entry(entry_a, 1'b1, 48'd20 + 48'(i), 4'd2);
-      send_done(entry_a);
+      transmit(entry_a);
     end
     send_flit(8'h82, 8'h03, 8'h00, 38);
     take_close(8'h82, 4'b0001, entry_b);
     number_entry(entry_b, 1'b1, 48'd21, 4'd2);
-    send_done(entry_b);
+    transmit(entry_b);
     acknowledge(8'h81, 48'd21);
     expect_credits(25, "acknowledgement of two of three entries");
     acknowledge(8'h81, 48'd19);
@@ -470,7 +514,7 @@ module tx_replay_tb;
     send_flit(8'h61, 8'h03, 8'h00, 50);
     take_close(8'h61, 4'b0001, entry_a);
     number_entry(entry_a, 1'b1, 48'd9, 4'd1);
-    send_done(entry_a);
+    transmit(entry_a);
     start_cycle = cycle;
     wait_resend(200, found, waited);
     if (!found || cycle - start_cycle < 65 || cycle - start_cycle > 64 + 94) begin
@@ -487,33 +531,63 @@ module tx_replay_tb;
     send_flit(8'h61, 8'h03, 8'h00, 51);
     take_close(8'h61, 4'b0001, entry_a);
     number_entry(entry_a, 1'b1, 48'd10, 4'd1);
-    send_done(entry_a);
+    transmit(entry_a);
     wait_resend(200, found, waited);
     take_resend(taken);
     if (!found || taken != entry_a) begin
       fail("retransmission of the entry not offered");
     end
+    if (resend_peer != 8'h61) begin
+      fail($sformatf("retransmission peer %02x, expected 61", resend_peer));
+    end
+    offer_frame(taken);
     acknowledge(8'h61, 48'd10);
     expect_credits(26, "acknowledgement during a transmission");
     send_done(entry_a);
     expect_credits(27, "release at the end of the transmission");
 
     // RETRY LIMIT
-    // Entry a times out and is resent twice; entry b of the same peer is still with the framer.
+    // Entry a times out and is resent twice. Of the same peer, entry b is still being encrypted, c is
+    // sealed and waits for the MAC, d has been offered, e waits to be numbered and f is open.
     retry_limit = 4'd2;
     disable_ready = 1'b0;
     send_flit(8'h51, 8'h03, 8'h00, 60);
     take_close(8'h51, 4'b0001, entry_a);
     send_flit(8'h51, 8'h03, 8'h00, 61);
     take_close(8'h51, 4'b0001, entry_b);
+    send_flit(8'h51, 8'h03, 8'h00, 62);
+    take_close(8'h51, 4'b0001, entry_c);
+    send_flit(8'h51, 8'h03, 8'h00, 63);
+    take_close(8'h51, 4'b0001, entry_d);
+    send_flit(8'h51, 8'h03, 8'h00, 64);
+    waited = 0;
+    while (!close_valid && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!close_valid || close_cancel) begin
+      fail("entry e not closed, or closed as cancelled");
+    end
+    pack_timeout = 16'd3000;
+    send_flit(8'h51, 8'h03, 8'h00, 65);
     number_entry(entry_a, 1'b1, 48'd7, 4'd4);
     number_entry(entry_b, 1'b1, 48'd8, 4'd4);
-    send_done(entry_a);
+    number_entry(entry_c, 1'b1, 48'd9, 4'd4);
+    number_entry(entry_d, 1'b1, 48'd10, 4'd4);
+    seal_frame(entry_c);
+    seal_frame(entry_d);
+    offer_frame(entry_d);
+    transmit(entry_a);
+    expect_credits(21, "six entries of the peer held");
+    if (cancel_count != 0) begin
+      fail("limit cancel before the retry limit");
+    end
     resends = 0;
     for (int i = 0; i < 3; i++) begin
       wait_resend(200, found, waited);
       if (found) begin
         take_resend(taken);
+        offer_frame(taken);
         resends++;
         wait_cycles(5);
         send_done(taken);
@@ -528,6 +602,9 @@ module tx_replay_tb;
     if (!disable_valid || disable_peer != 8'h51) begin
       fail("peer disable not requested");
     end
+    if (cancel_count != 1 || cancel_last != 8'h51) begin
+      fail($sformatf("%0d limit cancels, last for peer %02x", cancel_count, cancel_last));
+    end
     wait_cycles(3);
     disable_ready = 1'b1;
     wait_cycles(1);
@@ -537,9 +614,17 @@ module tx_replay_tb;
       fail("peer disable held after it was taken");
     end
     disable_ready = 1'b1;
-    expect_credits(26, "retry limit frees the idle entry");
-    send_done(entry_b);
-    expect_credits(27, "retry limit frees the entry held by the framer at its end");
+    expect_credits(24, "retry limit frees the waiting, queued and open entries");
+    if (!close_valid || !close_cancel || close_peer != 8'h51) begin
+      fail("entry e not marked cancelled for the framer");
+    end
+    take_close(8'h51, 4'b0001, entry_c);
+    number_entry(entry_c, 1'b0, 48'd0, 4'd0);
+    expect_credits(25, "retry limit frees the entry waiting to be numbered when it is handed back");
+    seal_frame(entry_b);
+    expect_credits(26, "retry limit frees the entry in encryption when it is sealed");
+    send_done(entry_d);
+    expect_credits(27, "retry limit frees the offered entry at its end");
     if (resend_valid) begin
       fail("retransmission offered after the retry limit");
     end
