@@ -5,6 +5,7 @@ module lse_framer (
   input  logic         scan_en,
   input  logic [7:0]   node_id,
   input  logic [7:0]   key_phase,            // not used, the numbering response carries the slot
+  input  logic [15:0]  key_valid,
 
   // MAC TRANSMIT
   output logic         mac_tx_tvalid,
@@ -58,6 +59,11 @@ module lse_framer (
   input  logic [47:0]  ack_frame_number,
   input  logic [3:0]   ack_frame_slot,
   input  logic [47:0]  ack_frame_ack,
+
+  // PEER UPDATES
+  input  logic         peer_update_valid,    // peer disabled or written
+  input  logic [7:0]   peer_update_peer,
+  input  logic         peer_update_enable,
 
   // EVENTS
   output logic         event_tx_frame,
@@ -706,9 +712,44 @@ module lse_framer (
     end
   end
 
+  // ACKNOWLEDGEMENT-ONLY CHECK
+  // The peer's enable is followed from the request to the end of the frame, so a disable or a write
+  // of the peer in between is seen.
+  logic       request_enabled;                // peer of the waiting request
+  logic       request_enabled_next;
+  logic       scratch_enabled;                // peer of the frame in entry 27
+  logic       scratch_enabled_next;
+  logic [7:0] scratch_peer;
+  logic [3:0] scratch_slot;
+  logic       scratch_blocked;
+
+  assign request_enabled_next = peer_update_valid && peer_update_peer == ack_frame_peer ? peer_update_enable
+                                                                                        : request_enabled;
+  assign scratch_enabled_next = load_ack ? request_enabled_next :
+                                (peer_update_valid && peer_update_peer == scratch_peer ? peer_update_enable
+                                                                                       : scratch_enabled);
+  assign scratch_blocked      = !scratch_enabled_next || !key_valid[scratch_slot];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_enabled <= 1'b1;
+      scratch_enabled <= 1'b0;
+      scratch_peer    <= 8'd0;
+      scratch_slot    <= 4'd0;
+    end else begin
+      request_enabled <= ack_frame_valid ? request_enabled_next : 1'b1;
+      scratch_enabled <= scratch_enabled_next;
+      if (load_ack) begin
+        scratch_peer <= ack_frame_peer;
+        scratch_slot <= ack_frame_slot;
+      end
+    end
+  end
+
   // TRANSMIT SELECTION
-  // Retransmissions go first, then first transmissions, then acknowledgement-only frames. A data
-  // frame whose peer reaches the retry limit is cancelled until its first beat is offered.
+  // Retransmissions go first, then first transmissions, then acknowledgement-only frames. A frame
+  // is cancelled until its first beat is offered: a data frame when its peer reaches the retry
+  // limit, an acknowledgement-only frame while its peer is disabled or its slot not valid.
   logic [1:0] flight_kind   [2];
   logic [4:0] flight_entry  [2];
   logic [7:0] flight_peer   [2];
@@ -742,7 +783,7 @@ module lse_framer (
   assign start_entry  = start_resend ? resend_entry :
                         (start_first ? first_queue[first_read_pointer] : SCRATCH_ENTRY);
   assign start_peer   = start_resend ? resend_peer : first_peer[first_read_pointer];
-  assign start_cancel = !start_ack && limit_cancel_valid && start_peer == limit_cancel_peer;
+  assign start_cancel = start_ack ? scratch_blocked : limit_cancel_valid && start_peer == limit_cancel_peer;
   assign first_pop    = start_first || first_skip;
   assign flight_end   = mac_tx_tvalid && mac_tx_tready && mac_tx_tlast;
 
@@ -777,7 +818,9 @@ module lse_framer (
         scratch_ready <= 1'b0;
       end
       for (int j = 0; j < 2; j++) begin
-        if (flight_kind[j] != KIND_ACK && limit_cancel_valid && flight_peer[j] == limit_cancel_peer) begin
+        if (flight_kind[j] == KIND_ACK) begin
+          flight_cancel[j] <= scratch_blocked;
+        end else if (limit_cancel_valid && flight_peer[j] == limit_cancel_peer) begin
           flight_cancel[j] <= 1'b1;
         end
       end

@@ -63,6 +63,9 @@ module lse_sequence (
   output logic [47:0] peer_response_tx_number,
   output logic [47:0] peer_response_rx_number,
   output logic [47:0] peer_response_ack_number,
+  output logic        peer_update_valid,     // peer disabled or written, in the cycle of the write
+  output logic [7:0]  peer_update_peer,
+  output logic        peer_update_enable,
 
   // INTERRUPTS
   output logic        irq_tx_exhausted,
@@ -506,9 +509,11 @@ module lse_sequence (
       number_response_valid <= 1'b0;
       decision_valid <= 1'b0;
       peer_response_valid <= 1'b0;
+      peer_update_valid <= 1'b0;
       irq_tx_exhausted <= 1'b0;
       irq_ack_exhausted <= 1'b0;
     end else begin
+      peer_update_valid <= computing & (operation == OPERATION_WRITE | operation == OPERATION_DISABLE);
       lookup_done <= (step == STEP_CAPTURE & operation == OPERATION_LOOKUP);
       number_response_valid <= computing & (operation == OPERATION_NUMBER);
       decision_valid <= computing & (operation == OPERATION_VERDICT);
@@ -533,6 +538,13 @@ module lse_sequence (
       decision_duplicate <= duplicate;
       decision_discard <= ~accept & ~duplicate;
       irq_number_peer <= operation_peer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (computing) begin
+      peer_update_peer <= operation_peer;
+      peer_update_enable <= (operation == OPERATION_WRITE) & rx_peer_enable;
     end
   end
 

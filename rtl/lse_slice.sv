@@ -116,6 +116,9 @@ module lse_slice #(
   logic [47:0]  peer_response_tx_number;
   logic [47:0]  peer_response_rx_number;
   logic [47:0]  peer_response_ack_number;
+  logic         peer_update_valid;    // peer disabled or written
+  logic [7:0]   peer_update_peer;
+  logic         peer_update_enable;
   logic         init_busy;
 
   // EVENTS
@@ -467,6 +470,9 @@ module lse_slice #(
     .peer_response_tx_number  (peer_response_tx_number),
     .peer_response_rx_number  (peer_response_rx_number),
     .peer_response_ack_number (peer_response_ack_number),
+    .peer_update_valid        (peer_update_valid),
+    .peer_update_peer         (peer_update_peer),
+    .peer_update_enable       (peer_update_enable),
     .irq_tx_exhausted         (irq_tx_exhausted),
     .irq_ack_exhausted        (irq_ack_exhausted),
     .irq_number_peer          (irq_number_peer)
@@ -625,6 +631,7 @@ module lse_slice #(
     .scan_en                (scan_en),
     .node_id                (node_id),
     .key_phase              (key_phase),
+    .key_valid              (key_valid),
     .mac_tx_tvalid          (mac_tx_tvalid),
     .mac_tx_tready          (mac_tx_tready),
     .mac_tx_tdata           (mac_tx_tdata),
@@ -668,6 +675,9 @@ module lse_slice #(
     .ack_frame_number       (ack_frame_number),
     .ack_frame_slot         (ack_frame_slot),
     .ack_frame_ack          (ack_frame_ack),
+    .peer_update_valid      (peer_update_valid),
+    .peer_update_peer       (peer_update_peer),
+    .peer_update_enable     (peer_update_enable),
     .event_tx_frame         (event_tx_frame),
     .event_tx_retransmit    (event_tx_retransmit),
     .event_tx_ack_only      (event_tx_ack_only),

@@ -78,6 +78,9 @@ module rx_sequence_tb;
   logic [47:0] peer_response_tx_number;
   logic [47:0] peer_response_rx_number;
   logic [47:0] peer_response_ack_number;
+  logic        peer_update_valid;
+  logic [7:0]  peer_update_peer;
+  logic        peer_update_enable;
   logic        irq_tx_exhausted;
   logic        irq_ack_exhausted;
   logic [7:0]  irq_number_peer;
@@ -200,6 +203,7 @@ module rx_sequence_tb;
       command_t expected;
       request = command_requests.pop_front();
       if (request.write) begin
+        updates_expected.push_back({request.peer, request.enable});
         model_tx[request.peer] = request.tx_number;
         model_rx[request.peer] = request.rx_number;
         model_ack[request.peer] = request.ack_number;
@@ -231,6 +235,7 @@ module rx_sequence_tb;
 
   always @(posedge clk) begin
     if (disable_valid && disable_ready) begin
+      updates_expected.push_back({disable_requests[0], 1'b0});
       model_enable[disable_requests.pop_front()] = 1'b0;
     end
     if (disable_requests.size() != 0 && !rst) begin
@@ -242,6 +247,21 @@ module rx_sequence_tb;
   end
 
   // RESPONSE MONITORS
+  // Peer writes and disables are served in grant order, and each reports its peer once.
+  logic [8:0] updates_expected [$];
+  int         updates_seen = 0;
+
+  always @(posedge clk) begin
+    if (peer_update_valid) begin
+      updates_seen <= updates_seen + 1;
+      if (updates_expected.size() == 0) begin
+        fail($sformatf("peer update for peer %0d without a write or disable", peer_update_peer));
+      end else if ({peer_update_peer, peer_update_enable} !== updates_expected.pop_front()) begin
+        fail($sformatf("peer update for peer %0d enable %b out of order", peer_update_peer, peer_update_enable));
+      end
+    end
+  end
+
   always @(posedge clk) begin
     if (decision_valid) begin
       int seen;
@@ -709,6 +729,9 @@ module rx_sequence_tb;
       fail("acknowledgement-only request after the reset");
     end
     decisions_seen.delete();
+    if (updates_expected.size() != 0 || updates_seen == 0) begin
+      fail($sformatf("%0d peer updates seen, %0d still expected", updates_seen, updates_expected.size()));
+    end
 
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -39,6 +39,8 @@ module tx_framer_tb;
   logic [15:0] pack_timeout = 16'd60;
   logic        init_busy = 1'b1;
   logic        mac_ready_random = 1'b0;
+  logic        mac_hold = 1'b0;
+  logic [15:0] key_valid = 16'hffff;
   logic        mac_tx_tready = 1'b1;
 
   // FLIT PORT
@@ -62,6 +64,9 @@ module tx_framer_tb;
   logic [47:0] ack_frame_number = '0;
   logic [3:0]  ack_frame_slot = '0;
   logic [47:0] ack_frame_ack = '0;
+  logic        peer_update_valid = 1'b0;
+  logic [7:0]  peer_update_peer = '0;
+  logic        peer_update_enable = 1'b0;
 
   // DEFRAMER STAND-IN
   logic        ack_valid = 1'b0;
@@ -304,6 +309,7 @@ module tx_framer_tb;
     .scan_en                (1'b0),
     .node_id                (node_id),
     .key_phase              (8'd0),
+    .key_valid              (key_valid),
     .mac_tx_tvalid          (mac_tx_tvalid),
     .mac_tx_tready          (mac_tx_tready),
     .mac_tx_tdata           (mac_tx_tdata),
@@ -347,6 +353,9 @@ module tx_framer_tb;
     .ack_frame_number       (ack_frame_number),
     .ack_frame_slot         (ack_frame_slot),
     .ack_frame_ack          (ack_frame_ack),
+    .peer_update_valid      (peer_update_valid),
+    .peer_update_peer       (peer_update_peer),
+    .peer_update_enable     (peer_update_enable),
     .event_tx_frame         (event_tx_frame),
     .event_tx_retransmit    (event_tx_retransmit),
     .event_tx_ack_only      (event_tx_ack_only),
@@ -636,7 +645,7 @@ module tx_framer_tb;
 
   // The ready for the coming edge is chosen first, and the beat counts as taken at that edge.
   always @(negedge clk) begin
-    mac_tx_tready = mac_ready_random ? $urandom_range(0, 3) != 0 : 1'b1;
+    mac_tx_tready = mac_hold ? 1'b0 : (mac_ready_random ? $urandom_range(0, 3) != 0 : 1'b1);
     if (!rst) begin
       if (held_valid && !(mac_tx_tvalid && {mac_tx_tlast, mac_tx_tdata} == held_beat)) begin
         fail("MAC beat changed or dropped while tready was low");
@@ -803,8 +812,57 @@ module tx_framer_tb;
     ack_valid = 1'b0;
   endtask
 
+  task automatic update_peer(input logic [7:0] peer, input logic enable);
+    peer_update_valid  = 1'b1;
+    peer_update_peer   = peer;
+    peer_update_enable = enable;
+    @(negedge clk);
+    peer_update_valid = 1'b0;
+  endtask
+
+  // A data frame of peer 22 is offered and held on mac_tx_, and an acknowledgement-only frame of
+  // peer 33 in slot 3 is sealed behind it. After the given change the MAC takes both.
+  task automatic held_ack_frame(input int change, input logic [47:0] number, output int ack_frames_sent);
+    int ack_events_before;
+    int frames_before_case;
+    ack_events_before  = ack_only_events;
+    frames_before_case = frames_seen;
+    mac_hold = 1'b1;
+    numbering_plan.push_back('{1'b1, number, 4'd3, 48'd0});
+    expected_frames.push_back(-1);
+    for (int f = 0; f < 4; f++) begin
+      send_flit(8'h22, 8'h03, 8'h00, 200 + f);
+    end
+    wait_cycles(300);
+    if (!mac_tx_tvalid) begin
+      fail("data frame not offered while the MAC is held");
+    end
+    send_ack_frame(8'h33, number, 4'd3, 48'd0);
+    wait_cycles(300);
+    case (change)
+      0: update_peer(8'h33, 1'b0);
+      1: key_valid = 16'hfff7;
+      2: update_peer(8'h34, 1'b0);
+      default: update_peer(8'h33, 1'b1);
+    endcase
+    wait_cycles(50);
+    mac_hold = 1'b0;
+    wait_cycles(300);
+    key_valid = 16'hffff;
+    if (frames_seen - frames_before_case < 1) begin
+      fail("held data frame not sent");
+    end
+    acknowledge(8'h22, number);
+    ack_frames_sent = frames_seen - frames_before_case - 1;
+    if (ack_only_events - ack_events_before != ack_frames_sent) begin
+      fail($sformatf("%0d acknowledgement-only frames counted, %0d sent", ack_only_events - ack_events_before,
+                     ack_frames_sent));
+    end
+  endtask
+
   // TESTS
   int frames_before;
+  int ack_sent;
   int window_start;
   int window_frames;
   logic [47:0] number_of_peer [2];
@@ -931,6 +989,29 @@ module tx_framer_tb;
     if (first_events != 4 + 60 || resend_events != 2 || ack_only_events != 1) begin
       fail($sformatf("events: %0d first, %0d resent, %0d acknowledgement-only", first_events,
                      resend_events, ack_only_events));
+    end
+    if (numbering_plan.size() != 0) begin
+      fail("numbering answers left over");
+    end
+
+    // ACKNOWLEDGEMENT-ONLY FRAME CHECKED WHEN IT WOULD BE OFFERED
+    rate_run = 1'b0;
+    mac_ready_random = 1'b0;
+    held_ack_frame(0, 48'd700, ack_sent);
+    if (ack_sent != 0) begin
+      fail("acknowledgement-only frame sent after its peer was disabled");
+    end
+    held_ack_frame(1, 48'd701, ack_sent);
+    if (ack_sent != 0) begin
+      fail("acknowledgement-only frame sent after its slot was made not valid");
+    end
+    held_ack_frame(2, 48'd702, ack_sent);
+    if (ack_sent != 1) begin
+      fail("acknowledgement-only frame not sent after another peer was disabled");
+    end
+    held_ack_frame(3, 48'd703, ack_sent);
+    if (ack_sent != 1) begin
+      fail("acknowledgement-only frame not sent after its peer was written enabled");
     end
     if (numbering_plan.size() != 0) begin
       fail("numbering answers left over");
