@@ -116,6 +116,9 @@ module lse_slice #(
   logic [47:0]  peer_response_tx_number;
   logic [47:0]  peer_response_rx_number;
   logic [47:0]  peer_response_ack_number;
+  logic         peer_update_valid;    // peer disabled or written
+  logic [7:0]   peer_update_peer;
+  logic         peer_update_enable;
   logic         init_busy;
 
   // EVENTS
@@ -259,6 +262,7 @@ module lse_slice #(
   logic [4:0]   close_entry;
   logic [7:0]   close_peer;
   logic [3:0]   close_mask;
+  logic         close_cancel;         // entry cancelled by the retry limit
   logic         numbered_valid;
   logic [4:0]   numbered_entry;
   logic         numbered_ok;
@@ -267,6 +271,13 @@ module lse_slice #(
   logic         resend_valid;
   logic         resend_ready;
   logic [4:0]   resend_entry;
+  logic [7:0]   resend_peer;
+  logic         limit_cancel_valid;   // retry limit takes effect
+  logic [7:0]   limit_cancel_peer;
+  logic         sealed_valid;         // tag of a data frame written
+  logic [4:0]   sealed_entry;
+  logic         offer_valid;          // first beat of a data frame offered in the next cycle
+  logic [4:0]   offer_entry;
   logic         sent_valid;           // last beat of a data frame taken by the MAC
   logic [4:0]   sent_entry;
   logic         send_read_valid;      // never refused
@@ -466,6 +477,9 @@ module lse_slice #(
     .peer_response_tx_number  (peer_response_tx_number),
     .peer_response_rx_number  (peer_response_rx_number),
     .peer_response_ack_number (peer_response_ack_number),
+    .peer_update_valid        (peer_update_valid),
+    .peer_update_peer         (peer_update_peer),
+    .peer_update_enable       (peer_update_enable),
     .irq_tx_exhausted         (irq_tx_exhausted),
     .irq_ack_exhausted        (irq_ack_exhausted),
     .irq_number_peer          (irq_number_peer)
@@ -586,11 +600,14 @@ module lse_slice #(
     .slot_in_replay        (slot_in_replay),
     .irq_retry_limit       (irq_retry_limit),
     .irq_retry_peer        (irq_retry_peer),
+    .limit_cancel_valid    (limit_cancel_valid),
+    .limit_cancel_peer     (limit_cancel_peer),
     .close_valid           (close_valid),
     .close_ready           (close_ready),
     .close_entry           (close_entry),
     .close_peer            (close_peer),
     .close_mask            (close_mask),
+    .close_cancel          (close_cancel),
     .numbered_valid        (numbered_valid),
     .numbered_entry        (numbered_entry),
     .numbered_ok           (numbered_ok),
@@ -599,6 +616,11 @@ module lse_slice #(
     .resend_valid          (resend_valid),
     .resend_ready          (resend_ready),
     .resend_entry          (resend_entry),
+    .resend_peer           (resend_peer),
+    .sealed_valid          (sealed_valid),
+    .sealed_entry          (sealed_entry),
+    .offer_valid           (offer_valid),
+    .offer_entry           (offer_entry),
     .sent_valid            (sent_valid),
     .sent_entry            (sent_entry),
     .send_read_valid       (send_read_valid),
@@ -622,6 +644,7 @@ module lse_slice #(
     .scan_en                (scan_en),
     .node_id                (node_id),
     .key_phase              (key_phase),
+    .key_valid              (key_valid),
     .mac_tx_tvalid          (mac_tx_tvalid),
     .mac_tx_tready          (mac_tx_tready),
     .mac_tx_tdata           (mac_tx_tdata),
@@ -665,15 +688,21 @@ module lse_slice #(
     .ack_frame_number       (ack_frame_number),
     .ack_frame_slot         (ack_frame_slot),
     .ack_frame_ack          (ack_frame_ack),
+    .peer_update_valid      (peer_update_valid),
+    .peer_update_peer       (peer_update_peer),
+    .peer_update_enable     (peer_update_enable),
     .event_tx_frame         (event_tx_frame),
     .event_tx_retransmit    (event_tx_retransmit),
     .event_tx_ack_only      (event_tx_ack_only),
     .event_tx_dropped       (event_tx_dropped),
+    .limit_cancel_valid     (limit_cancel_valid),
+    .limit_cancel_peer      (limit_cancel_peer),
     .close_valid            (close_valid),
     .close_ready            (close_ready),
     .close_entry            (close_entry),
     .close_peer             (close_peer),
     .close_mask             (close_mask),
+    .close_cancel           (close_cancel),
     .numbered_valid         (numbered_valid),
     .numbered_entry         (numbered_entry),
     .numbered_ok            (numbered_ok),
@@ -682,6 +711,11 @@ module lse_slice #(
     .resend_valid           (resend_valid),
     .resend_ready           (resend_ready),
     .resend_entry           (resend_entry),
+    .resend_peer            (resend_peer),
+    .sealed_valid           (sealed_valid),
+    .sealed_entry           (sealed_entry),
+    .offer_valid            (offer_valid),
+    .offer_entry            (offer_entry),
     .sent_valid             (sent_valid),
     .sent_entry             (sent_entry),
     .send_read_valid        (send_read_valid),
