@@ -49,7 +49,7 @@ mac_rx_tkeep  in  8     must be 8'hff on every beat of a well-formed frame
 mac_rx_tlast  in  1     last beat of a frame
 ============= === ===== ==========================================================
 
-A transmitted frame is sent without gaps: once its first beat is offered, ``mac_tx_tvalid`` stays high until the last beat has been taken. ``mac_tx_tready`` may be low in any cycle. On receive, the slice lowers ``mac_rx_tready`` as it needs to pace the stream to the keystream ring and the hash unit, and the MAC may lower ``mac_rx_tvalid`` in any cycle.
+A transmitted frame is sent without gaps: once its first beat is offered, ``mac_tx_tvalid`` stays high until the last beat has been taken. Frames are separated by at least one cycle with ``mac_tx_tvalid`` low. ``mac_tx_tready`` may be low in any cycle. On receive, the slice lowers ``mac_rx_tready`` as it needs to pace the stream to the keystream ring and the hash unit, and the MAC may lower ``mac_rx_tvalid`` in any cycle.
 
 Frame format
 ------------
@@ -147,7 +147,7 @@ Each credit stands for a whole replay entry that the slice holds free for that f
 * A flit for a peer that already has an open entry is packed into it, and the reservation of its credit is returned as a new credit.
 * Up to four entries are open at once, one for each of four peers. A flit for a fifth peer closes the entry that has been open longest.
 * An entry closes when it holds four flits or ``PACK_TIMEOUT`` cycles after the first beat of its first flit, whichever is first, but never before that flit is complete. Its unused slots are NOP.
-* An entry is freed, and its credit returned, when an acknowledgement releases it, when its frame is dropped at numbering, or when its peer reaches the retry limit. An entry is never freed while its frame is being sent on ``mac_tx_``. An acknowledgement or a retry limit that falls during the transmission takes effect when the last beat has been taken, and a retransmission that is queued but not started is cancelled.
+* An entry is freed, and its credit returned, when an acknowledgement releases it, when its frame is dropped at numbering, or when its peer reaches the retry limit. An entry is never freed while its frame is being sent on ``mac_tx_``, which starts in the cycle in which its first beat is offered. An acknowledgement or a retry limit that falls during the transmission takes effect when the last beat has been taken. A retry limit cancels every other frame of that peer that is queued but not yet offered, first transmission or retransmission, and an acknowledgement cancels the queued retransmission of a frame that it releases.
 
 Read requests are recorded at the first beat of the flit: the tag is marked outstanding with the flit's peer. If the tag is already outstanding, the newer peer replaces the older one. The fabric must not reuse a tag that is outstanding, except after it has given up on the request. A request whose entry is dropped at numbering or freed at the retry limit keeps its tag outstanding, and no retire will come for it, so the fabric must time out such requests itself.
 
@@ -158,7 +158,7 @@ The slice sends a flit only while it holds a credit from ``flit_rx_credit``, and
 
 The fabric must grant ``flit_rx_`` credit without waiting for ``flit_tx_`` credit, and must have room for every response that it can owe. If it held back ``flit_rx_`` credit until it could send, two ends that both serve requests could block each other for good. While credit is withheld, later frames of the same peer are discarded and resent, so a hold longer than (``RETRY_LIMIT`` + 1) x ``RETRY_TIMEOUT`` x 64 cycles (32,768 cycles at the reset values) disables the peer at the other end.
 
-Flits of a frame are delivered in slot order, and frames of one peer in packet-number order. A read response (opcode 8'h02) is delivered only if its tag is outstanding with the peer that sent the frame. It then retires the tag: ``tag_retire_valid`` pulses with the tag in the cycle of the flit's first beat on ``flit_rx_``. Any other response is dropped and counted in ``RESPONSE_DROP``.
+Flits of a frame are delivered in slot order, and frames of one peer in packet-number order. A read response (opcode 8'h02) is delivered only if its tag is outstanding with the peer that sent the frame, counting every read request whose first beat on ``flit_tx_`` came before the response's first beat on ``flit_rx_``. It then retires the tag: ``tag_retire_valid`` pulses with the tag in the cycle of the flit's first beat on ``flit_rx_``. A request of that tag whose first beat comes in that cycle or later stays outstanding. Any other response is dropped and counted in ``RESPONSE_DROP``. A dropped response needs no credit and does not count as a delivery that waits for credit.
 
 Verdicts
 ~~~~~~~~
@@ -188,7 +188,7 @@ When an entry closes, it is numbered: it takes the peer's next packet number and
 
 Data frames are sent once their tag is known. A frame that has not been acknowledged ``RETRY_TIMEOUT`` x 64 cycles after its last transmission ended is sent again, unchanged, at most ``RETRY_LIMIT`` times. A frame is therefore sent at most 1 + ``RETRY_LIMIT`` times. On an idle ``mac_tx_``, a frame that is due starts again within about ``RETRY_TIMEOUT`` x 64 + 150 cycles of the end of its last transmission. ``RETRY_TIMEOUT`` x 64 must exceed 2 x ``ACK_DELAY`` plus the round trip of the link, or a peer that acknowledges late is resent to needlessly. At its next timeout, the peer's entries are all freed, open and queued ones included, the peer is disabled for both directions, ``IRQ_STATUS.RETRY_LIMIT`` is set and ``IRQ_PEER`` names the peer.
 
-An acknowledgement owed to a peer is carried by the next data frame numbered for that peer. If none is numbered within ``ACK_DELAY`` to 2 x ``ACK_DELAY`` cycles, an acknowledgement-only frame is sent: four NOP slots, type 1, its number taken from the peer's acknowledgement counter. An acknowledgement-only frame takes none of the 27 data entries and is never acknowledged or resent. A receiver applies it only through its acknowledgement field, so a copy does nothing. The frame carries the highest number accepted from the peer when it was requested, and the current phase of the peer's domain. It is not sent while the peer is disabled or that slot is not valid, and the owed acknowledgement is then forgotten. Up to two acknowledgement-only frames of one peer can be requested and not yet sent, one in the scratch entry and one waiting for it. With ``mac_tx_`` free and no data frame waiting, the first beat follows the request by about 125 cycles, and by up to about 500 cycles beside full receive traffic. When an acknowledgement-only frame is due and the counter is 2^48 - 1, no frame is sent, acknowledgement-only frames to that peer stop and ``IRQ_STATUS.ACK_EXHAUSTED`` is set. Acknowledgements still travel in data frames.
+An acknowledgement owed to a peer is carried by the next data frame numbered for that peer. If none is numbered within ``ACK_DELAY`` to 2 x ``ACK_DELAY`` cycles, an acknowledgement-only frame is sent: four NOP slots, type 1, its number taken from the peer's acknowledgement counter. An acknowledgement-only frame takes none of the 27 data entries and is never acknowledged or resent. A receiver applies it only through its acknowledgement field, so a copy does nothing. The frame carries the highest number accepted from the peer when it was requested, and the current phase of the peer's domain. It is not sent if the peer is disabled or that slot is not valid in the cycle in which its first beat would be offered, and the owed acknowledgement is then forgotten. One whose first beat has been offered is sent whole. Up to two acknowledgement-only frames of one peer can be requested and not yet sent, one in the scratch entry and one waiting for it. With ``mac_tx_`` free and no data frame waiting, the first beat follows the request by about 125 cycles, and by up to about 500 cycles beside full receive traffic. When an acknowledgement-only frame is due and the counter is 2^48 - 1, no frame is sent, acknowledgement-only frames to that peer stop and ``IRQ_STATUS.ACK_EXHAUSTED`` is set. Acknowledgements still travel in data frames.
 
 The order in which first transmissions, retransmissions and acknowledgement-only frames leave on ``mac_tx_`` is free, except that first transmissions of one peer leave in packet-number order.
 
