@@ -575,12 +575,29 @@ module lse_keystream_ring #(
     assign slot_in_ring[slot] = |holders;
   end
 
+`ifndef SYNTHESIS
   // CHECKS
+  // The checks start only after a core reset has come through the reset synchronizer, whose
+  // output is unknown in the first two cycles.
+  logic [1:0] check_age;
+  logic       check_armed;
+
+  initial begin
+    check_age   = 2'd0;
+    check_armed = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (check_age != 2'd2) begin
+      check_age <= check_age + 2'd1;
+    end else if (rst) begin
+      check_armed <= 1'b1;
+    end
+    if (check_armed && !rst) begin
       assert ((exit_select & (exit_select - N'(1))) == '0);
       assert ((capture_select & (capture_select - N'(1))) == '0);
     end
   end
+`endif
 
 endmodule

@@ -1020,4 +1020,29 @@ module lse_replay (
   assign send_read_data    = send_from_hi_q ? hi_read_data : lo_read_data;
   assign encrypt_read_data = encrypt_from_hi_q ? hi_read_data : lo_read_data;
 
+`ifndef SYNTHESIS
+  // CHECKS
+  // The checks start only after a core reset has come through the reset synchronizer, whose
+  // output is unknown in the first two cycles.
+  logic [1:0] check_age;
+  logic       check_armed;
+
+  initial begin
+    check_age   = 2'd0;
+    check_armed = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_age != 2'd2) begin
+      check_age <= check_age + 2'd1;
+    end else if (rst) begin
+      check_armed <= 1'b1;
+    end
+    if (check_armed && !rst) begin
+      assert (!(ack_valid && ack_waiting && !ack_start));
+      assert (!(word_load && write_pending && !write_grant));
+    end
+  end
+`endif
+
 endmodule
