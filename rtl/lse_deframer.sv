@@ -1222,6 +1222,7 @@ module lse_deframer (
   logic       held_match_slot;
   logic       held_ours;
   logic       now_match;
+  logic [7:0] response_tag;
   logic       tag_known;                   // a request of the tag came after the lookup's sample
   logic       tag_ours;                    // and the latest one went to the sender
   logic       owner_before;
@@ -1241,12 +1242,20 @@ module lse_deframer (
     request_held_peer <= flit_tx_peer;
   end
 
-  assign held_match = request_held & (request_held_tag == response_check_tag);
+  assign held_match = request_held & (request_held_tag == response_tag);
   assign held_match_slot = request_held & (request_held_tag == read_beat[15:8]);
   assign held_ours = (request_held_peer == delivery_peer);
-  assign now_match = request_now & (flit_tx_tag == response_check_tag);
+  assign now_match = request_now & (flit_tx_tag == response_tag);
   assign owner_before = held_match ? held_ours : (tag_known ? tag_ours : response_result_hit);
   assign response_ok = now_match ? (flit_tx_peer == delivery_peer) : owner_before;
+
+  // The tag has its own register, loaded only between slots, to keep these compares off the
+  // check tag, which fans out across the scoreboard.
+  always_ff @(posedge clk) begin
+    if (deliver == DELIVER_SLOT) begin
+      response_tag <= read_beat[15:8];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (deliver == DELIVER_SLOT) begin
@@ -1275,7 +1284,7 @@ module lse_deframer (
       response_fresh <= response_send;
       response_judged <= response_ok;
       tag_retire_valid <= response_send & response_ok;
-      tag_retire_tag <= response_check_tag;
+      tag_retire_tag <= response_tag;
     end
   end
 
