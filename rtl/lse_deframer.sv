@@ -1095,7 +1095,7 @@ module lse_deframer (
   logic       response_send;
   logic       response_cancel;
   logic       response_fresh;              // the response's first beat was offered in the last cycle
-  logic       response_judged;             // and it was delivered
+  logic       response_judged;             // the last judgement found the tag with the sender
   logic       slot_skip;
   logic       slot_done;
   logic [3:0] slot_response;               // the slot opens with a read response
@@ -1277,8 +1277,9 @@ module lse_deframer (
       tag_retire_valid <= 1'b0;
       tag_retire_tag <= 8'd0;
     end else begin
-      response_check_valid <= delivering & (((deliver == DELIVER_SLOT) & slot_present & slot_ready & slot_is_response) |
-                                            ((deliver == DELIVER_WAIT) & response_judged & has_credit));
+      response_check_valid <= delivering &
+                              (((deliver == DELIVER_SLOT) & slot_present & slot_ready & slot_is_response) |
+                               ((deliver == DELIVER_WAIT) & response_judged & has_credit));
       response_check_tag <= read_beat[15:8];
       response_check_peer <= delivery_peer;
       response_fresh <= response_send;
