@@ -1095,7 +1095,7 @@ module lse_deframer (
   logic       response_send;
   logic       response_cancel;
   logic       response_fresh;              // the response's first beat was offered in the last cycle
-  logic       response_judged;             // and it was delivered
+  logic       response_judged;             // the last judgement found the tag with the sender
   logic       slot_skip;
   logic       slot_done;
   logic [3:0] slot_response;               // the slot opens with a read response
@@ -1222,6 +1222,7 @@ module lse_deframer (
   logic       held_match_slot;
   logic       held_ours;
   logic       now_match;
+  logic [7:0] response_tag;
   logic       tag_known;                   // a request of the tag came after the lookup's sample
   logic       tag_ours;                    // and the latest one went to the sender
   logic       owner_before;
@@ -1241,12 +1242,20 @@ module lse_deframer (
     request_held_peer <= flit_tx_peer;
   end
 
-  assign held_match = request_held & (request_held_tag == response_check_tag);
+  assign held_match = request_held & (request_held_tag == response_tag);
   assign held_match_slot = request_held & (request_held_tag == read_beat[15:8]);
   assign held_ours = (request_held_peer == delivery_peer);
-  assign now_match = request_now & (flit_tx_tag == response_check_tag);
+  assign now_match = request_now & (flit_tx_tag == response_tag);
   assign owner_before = held_match ? held_ours : (tag_known ? tag_ours : response_result_hit);
   assign response_ok = now_match ? (flit_tx_peer == delivery_peer) : owner_before;
+
+  // The tag has its own register, loaded only between slots, to keep these compares off the
+  // check tag, which fans out across the scoreboard.
+  always_ff @(posedge clk) begin
+    if (deliver == DELIVER_SLOT) begin
+      response_tag <= read_beat[15:8];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (deliver == DELIVER_SLOT) begin
@@ -1268,14 +1277,15 @@ module lse_deframer (
       tag_retire_valid <= 1'b0;
       tag_retire_tag <= 8'd0;
     end else begin
-      response_check_valid <= delivering & (((deliver == DELIVER_SLOT) & slot_present & slot_ready & slot_is_response) |
-                                            ((deliver == DELIVER_WAIT) & response_judged & has_credit));
+      response_check_valid <= delivering &
+                              (((deliver == DELIVER_SLOT) & slot_present & slot_ready & slot_is_response) |
+                               ((deliver == DELIVER_WAIT) & response_judged & has_credit));
       response_check_tag <= read_beat[15:8];
       response_check_peer <= delivery_peer;
       response_fresh <= response_send;
       response_judged <= response_ok;
       tag_retire_valid <= response_send & response_ok;
-      tag_retire_tag <= response_check_tag;
+      tag_retire_tag <= response_tag;
     end
   end
 
