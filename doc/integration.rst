@@ -3,7 +3,7 @@ Integration notes
 
 ``lse_slice`` is a hard block of 170 um by 272 um on the ASAP7 kit. It is one flat level built from the restricted cell list, with a 1.0 GHz core clock, a 400 MHz AHB clock and seven SRAM macros. These notes give what the chip team needs to place, connect, time and power it. What the ports do is in *Interface of lse_slice*, and the reasons behind the design are in *lse_slice specification*.
 
-Unless a passage names another source, the figures come from run N's final layout with its ECO: floorplan to detailed route by the flow of commit ``13d13da`` on the synthesis of the frozen RTL, then the ECO stage of commit ``4e5649f`` (repair on the extracted wires, the changed nets routed alone), fill and stream. Sign-off figures come from the whole sign-off run on that layout (flow of commit ``4e5649f``, SIGNOFF PASS). View figures come from the views written from its final database by ``make views`` and read back by ``make views-check`` in the same run (all pass: 625 arcs at 425 ports, every compared Liberty value within 2 ps of flat timing at SS and FF). Where a passage gives run N's figures without ECO, it says so. Run N was built stage by stage. The release build (a clean clone of ``ec974d9`` through its detailed route, then the ECO stage, finish and sign-off of ``eca1801`` in the same build; SIGNOFF PASS) has the same floorplan, pins, placement and clock stage, and differs slightly in the figures below, which a chip team should take from it:
+Every layout figure below belongs to the RTL of ``70c103a``. The current RTL changes how ``flit_rx_valid`` and ``tag_retire_valid`` are driven and has not been laid out, so its port timing and views will differ. Unless a passage names another source, the figures come from run N's final layout with its ECO: floorplan to detailed route by the flow of commit ``13d13da`` on the synthesis of the frozen RTL, then the ECO stage of commit ``4e5649f`` (repair on the extracted wires, the changed nets routed alone), fill and stream. Sign-off figures come from the whole sign-off run on that layout (flow of commit ``4e5649f``, SIGNOFF PASS). View figures come from the views written from its final database by ``make views`` and read back by ``make views-check`` in the same run (all pass: 625 arcs at 425 ports, every compared Liberty value within 2 ps of flat timing at SS and FF). Where a passage gives run N's figures without ECO, it says so. Run N was built stage by stage. The release build (a clean clone of ``ec974d9`` through its detailed route, then the ECO stage, finish and sign-off of ``eca1801`` in the same build; SIGNOFF PASS) has the same floorplan, pins, placement and clock stage, and differs slightly in the figures below, which a chip team should take from it:
 
 ================================== ============================== ==============================
 Figure                             Run N                          Release build

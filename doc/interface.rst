@@ -294,7 +294,7 @@ acknowledgement and retransmission         release waits for the end of a transm
 acknowledgement and entry numbering        an acknowledgement releases only entries numbered before it arrives
 peer write and a received acknowledgement  a frame looked up before the write has its acknowledgement dropped
 credit return and flit arrival             free, the credit count never exceeds the free entries
-read request and response with one tag     the request is recorded at its first beat, before it can be sent
+read request and response with one tag     the request is recorded at its first beat, before it can be sent, and a response sees the requests of earlier cycles
 KEY_VALID or NODE_ID write, header check   either order, the check sees the old or the new value
 two counters events in one cycle           both counted
 ========================================== ==================================================================================

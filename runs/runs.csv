@@ -120,3 +120,5 @@ eco_release_one_rule,ECO stage on the one-rule route (same 356 nets; 7 rounds; s
 build_1e4ba58_route,clean build of 1e4ba58 to the detailed route (3 h 29 min; detailed route 2 h 36 min 45 s on 14 threads; 0 markers),98.7,,-60.3,0,0,,,95979,1e4ba58
 build_1e4ba58_eco,ECO stage of that build: second setup repair stopped at -16.3 ps on u_replay.u_read_tags.bank_hit[5]_reg/D (4 passes; RSZ-0075); stopped in the second ECO route round,-16.3,,,,,,,,1e4ba58
 build_4eb6db3_eco,ECO stage resumed at 4eb6db3 on that route: functional repair +2.9 ps; hold +3.1 ps (57 buffers); 373 nets to the ECO route; ended in its first round with the machine,2.9,0,3.1,,,,,,4eb6db3
+trial_7e9f88e_place,3_place of the repaired RTL (fresh clone; make cts FLOW_THREADS=8),-474.5,-291051.5,27.7,,,,52.4,91050,7e9f88e
+trial_7e9f88e_cts,4_2_cts_func of the repaired RTL: new paths from the flit_tx_ ports and in the framer; replay and sequence units miss setup,-152.0,-4079.5,8.8,,,,54.7,97596,7e9f88e

@@ -1,0 +1,27 @@
+Clock stage of the repaired RTL
+===============================
+
+The RTL repairs merged at ``7e9f88e`` (retry limit, read-tag retire, short-frame verdict, credit wait of a dropped response, acknowledgement-only send) were taken through synthesis, placement and the clock stage in a fresh clone with an empty build folder (``make cts FLOW_THREADS=8``), to judge their timing before a whole layout.
+
+=================== ============ ============
+Figure              run N        ``7e9f88e``
+=================== ============ ============
+synthesized cells   86,040       88,719
+placed utilization  51.8%        52.4%
+4_2 clock stage WNS -68.1 ps     -152.0 ps
+4_2 clock stage TNS -258.2 ps    -4,079.5 ps
+4_2 cells           95,025       97,596
+=================== ============ ============
+
+Stage times were 175 s for synthesis, 52 s for the floorplan, 217 s for placement and 1,036 s for the clock stage. The worst endpoints after the clock stage's own repair, at the slow corner::
+
+    u_deframer.flit_rx_valid_reg/D (SDFHx1_ASAP7_75t_L) 1374.52 1526.55 -152.03 (VIOLATED)
+    u_deframer.tag_retire_valid_reg/D (SDFHx1_ASAP7_75t_L) 1371.31 1500.80 -129.49 (VIOLATED)
+    u_deframer.response_judged_reg/D (SDFHx1_ASAP7_75t_L) 1374.49 1493.77 -119.28 (VIOLATED)
+    u_framer.number_cancel_reg/D (SDFHx1_ASAP7_75t_L) 1423.22 1537.58 -114.36 (VIOLATED)
+    u_replay.u_buffer_lo.u_ram/addr_in[5] (fakeram_256x128) 1317.24 1419.14 -101.89 (VIOLATED)
+    u_sequence.ack_exhausted_reg/D (SDFHx1_ASAP7_75t_L) 1353.25 1443.95 -90.70 (VIOLATED)
+
+The first three start at the ``flit_tx_`` input ports. The read-response judgement took the port's request into the deframer's first-beat, retire and judgement flops through seven levels, after the 500 ps input budget, and broke the rule that every input from a 350 ps or 500 ps port is registered at the port. The framer's ``number_cancel`` followed the close queue's 32:1 select and a 27:1 select of the entry state (about 20 levels). The replay buffer's address and the sequence unit's ``ack_exhausted`` gained select and decode levels from the retry-limit cancel and the peer-update report. The ring's ``stage_state`` endpoints (-56 ps) were there before and are repaired later in the flow.
+
+The paths were restructured in the RTL after this run. Neither this database nor a layout of the restructured RTL went further than the clock stage.
