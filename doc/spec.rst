@@ -58,6 +58,8 @@ The deframer checks the header against ``NODE_ID``, the peer's enable and the sl
 
 The next frame is decrypted into the buffer while the previous one is delivered. Its word w, and its keystream request for word w, wait until the older frame has sent word w, and the new frame owns the buffer from its verdict. ``mac_rx_tready`` paces the stream to the hash unit and to that room. The first tag beat is held until the tag mask is in, so the verdict time does not depend on the ring's share.
 
+A read response is judged against every read request taken on ``flit_tx_`` up to the cycle before its first beat on ``flit_rx_``. The deframer keeps its own port register of the request fields, so the request of that last cycle is only in a flop while the first beat is already on the port. The first beat and its retire therefore leave their flops unjudged, and ``flit_rx_valid`` and ``tag_retire_valid`` are gated at the output by that cycle's verdict. The verdict is a few levels of logic on flops, which fits the 500 ps and 450 ps output budgets. A response turned down there is cancelled in the same cycle, before its second beat.
+
 When the buffer holds a verified frame whose delivery has waited 256 consecutive cycles for ``flit_rx_`` credit, the next frame is received and verified all the same, and its acknowledgement is applied. A shorter wait only holds ``mac_rx_tready``, so ordinary credit latency does not turn into discards. Its payload is discarded and its window left unchanged, so the peer sends it again. A frame that is already being decrypted and finds itself behind a delivery that has run out of credit drops to the same verify-only mode. Without that rule, two ends whose buffers both wait for credit would never see the acknowledgements that free their replay entries.
 
 Sequence and window
@@ -162,7 +164,7 @@ At SS, 0.63 V, 100 C, the scan flop's clock to output (85 ps), its setup (33 ps)
 * Stage 1 of a round unit holds the S-box alone. A 16-level S-box takes about 705 ps in LVT and 567 ps in SLVT, so it uses SLVT cells where placed timing needs them.
 * Stage 2 starts from the key read, which arrives about 240 ps after the edge, and ends with MixColumns, AddRoundKey, the inject select and the link to the next unit, about 430 ps.
 * The hash multiplier is about 10 XOR levels a cycle.
-* Every input from a 350 ps or 500 ps port is registered at the port, and every such output comes from a flop.
+* Every input from a 350 ps or 500 ps port is registered at the port, and every such output comes from a flop. ``flit_rx_valid`` is the one exception, since a read response's first beat is gated there by the judgement of its cycle (*Receive*).
 
 If placed timing misses by more than 5%, the round unit gets a third stage with the S-box split in two (3N positions and 42 cycles of block latency). Rate and verdict budget are unchanged by that.
 

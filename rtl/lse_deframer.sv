@@ -1095,7 +1095,7 @@ module lse_deframer (
   logic       response_send;
   logic       response_cancel;
   logic       response_fresh;              // the response's first beat was offered in the last cycle
-  logic       response_judged;             // the last judgement found the tag with the sender
+  logic       response_judged;             // the tag is outstanding with the sender
   logic       slot_skip;
   logic       slot_done;
   logic [3:0] slot_response;               // the slot opens with a read response
@@ -1202,52 +1202,53 @@ module lse_deframer (
   end
 
   // RESPONSE JUDGEMENT
-  // A read response is judged in the cycle before its first beat would leave, against every read
-  // request whose first beat came on flit_tx_ before that first beat. The scoreboard lookup covers
-  // requests up to three cycles before the check. Later ones are followed here from the flit_tx_
-  // port: the registered request of the last cycle, and the one on the port in the judging cycle.
-  // The state machine moves as if the response were sent, and the judgement reaches only the beat
-  // and retire registers. A response turned down there is cancelled in the next cycle.
+  // A read response is judged against every read request whose first beat came on flit_tx_ before
+  // the response's first beat. The scoreboard lookup covers requests up to three cycles before the
+  // check, and later ones are followed here. The flit_tx_ fields are registered at the port, so the
+  // request of the cycle before the first beat is still in the port register while that beat is
+  // on flit_rx_. The first beat and its retire therefore leave their registers unjudged and are
+  // held back at the output by the verdict of that cycle. A response turned down there is
+  // cancelled in the same cycle, before its second beat is loaded.
   //
   // The check needs no credit. A response found outstanding without credit waits in DELIVER_WAIT,
   // is judged again every cycle and is dropped once turned down. Its check has already cleared the
   // tag, so it is checked once more when credit comes, which clears a request of its sender
   // recorded during the wait.
-  logic [2:0] request_beat;
-  logic       request_now;                 // first beat of a read request on flit_tx_
-  logic       request_held;                // that request, one cycle later
-  logic [7:0] request_held_tag;
-  logic [7:0] request_held_peer;
-  logic       held_match;
-  logic       held_match_slot;
-  logic       held_ours;
-  logic       now_match;
+  logic       request_valid;
+  logic [7:0] request_opcode;
+  logic [7:0] request_tag;
+  logic [7:0] request_peer;
+  logic [2:0] request_beat;                // beat of the flit in the port register
+  logic       request_read;                // it is the first beat of a read request
+  logic       request_match;
+  logic       request_match_slot;
+  logic       request_ours;
   logic [7:0] response_tag;
   logic       tag_known;                   // a request of the tag came after the lookup's sample
   logic       tag_ours;                    // and the latest one went to the sender
-  logic       owner_before;
-  logic       response_ok;
+  logic       flit_rx_offered;             // beat register of flit_rx_valid
+  logic       response_turned_down;
 
-  assign request_now = flit_tx_valid & (request_beat == 3'd0) & (flit_tx_opcode == OPCODE_READ_REQUEST);
-
+  // FLIT_TX PORT REGISTER
   always_ff @(posedge clk) begin
     if (rst) begin
+      request_valid <= 1'b0;
       request_beat <= 3'd0;
-      request_held <= 1'b0;
     end else begin
-      request_beat <= request_beat + {2'd0, flit_tx_valid};
-      request_held <= request_now;
+      request_valid <= flit_tx_valid;
+      request_beat <= request_beat + {2'd0, request_valid};
     end
-    request_held_tag <= flit_tx_tag;
-    request_held_peer <= flit_tx_peer;
+    request_opcode <= flit_tx_opcode;
+    request_tag <= flit_tx_tag;
+    request_peer <= flit_tx_peer;
   end
 
-  assign held_match = request_held & (request_held_tag == response_tag);
-  assign held_match_slot = request_held & (request_held_tag == read_beat[15:8]);
-  assign held_ours = (request_held_peer == delivery_peer);
-  assign now_match = request_now & (flit_tx_tag == response_tag);
-  assign owner_before = held_match ? held_ours : (tag_known ? tag_ours : response_result_hit);
-  assign response_ok = now_match ? (flit_tx_peer == delivery_peer) : owner_before;
+  // VERDICT
+  assign request_read = request_valid & (request_beat == 3'd0) & (request_opcode == OPCODE_READ_REQUEST);
+  assign request_match = request_read & (request_tag == response_tag);
+  assign request_match_slot = request_read & (request_tag == read_beat[15:8]);
+  assign request_ours = (request_peer == delivery_peer);
+  assign response_judged = request_match ? request_ours : (tag_known ? tag_ours : response_result_hit);
 
   // The tag has its own register, loaded only between slots, to keep these compares off the
   // check tag, which fans out across the scoreboard.
@@ -1259,11 +1260,11 @@ module lse_deframer (
 
   always_ff @(posedge clk) begin
     if (deliver == DELIVER_SLOT) begin
-      tag_known <= held_match_slot;
-      tag_ours <= held_ours;
-    end else if (held_match | ((deliver == DELIVER_CHECK) & response_result_valid)) begin
+      tag_known <= request_match_slot;
+      tag_ours <= request_ours;
+    end else if (request_match | ((deliver == DELIVER_CHECK) & response_result_valid)) begin
       tag_known <= 1'b1;
-      tag_ours <= owner_before;
+      tag_ours <= response_judged;
     end
   end
 
@@ -1273,8 +1274,6 @@ module lse_deframer (
       response_check_tag <= 8'd0;
       response_check_peer <= 8'd0;
       response_fresh <= 1'b0;
-      response_judged <= 1'b0;
-      tag_retire_valid <= 1'b0;
       tag_retire_tag <= 8'd0;
     end else begin
       response_check_valid <= delivering &
@@ -1283,25 +1282,30 @@ module lse_deframer (
       response_check_tag <= read_beat[15:8];
       response_check_peer <= delivery_peer;
       response_fresh <= response_send;
-      response_judged <= response_ok;
-      tag_retire_valid <= response_send & response_ok;
       tag_retire_tag <= response_tag;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      flit_rx_valid <= 1'b0;
+      flit_rx_offered <= 1'b0;
       flit_rx_data <= 64'd0;
       flit_rx_peer <= 8'd0;
     end else begin
-      flit_rx_valid <= send_first | send_next | (response_send & response_ok);
+      flit_rx_offered <= send_first | send_next | response_send;
       if (send_first | send_next | response_send) begin
         flit_rx_data <= read_beat;
         flit_rx_peer <= delivery_peer;
       end
     end
   end
+
+  // OUTPUT GATING
+  // These are the only gates between flops and the flit_rx_valid and tag_retire_valid pins. The
+  // verdict reads flops alone, so it fits the output budgets of both ports.
+  assign response_turned_down = response_fresh & ~response_judged;
+  assign flit_rx_valid = flit_rx_offered & ~response_turned_down;
+  assign tag_retire_valid = response_fresh & response_judged;
 
   // EVENTS
   always_ff @(posedge clk) begin
