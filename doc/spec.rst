@@ -164,7 +164,7 @@ At SS, 0.63 V, 100 C, the scan flop's clock to output (85 ps), its setup (33 ps)
 * Stage 1 of a round unit holds the S-box alone. A 16-level S-box takes about 705 ps in LVT and 567 ps in SLVT, so it uses SLVT cells where placed timing needs them.
 * Stage 2 starts from the key read, which arrives about 240 ps after the edge, and ends with MixColumns, AddRoundKey, the inject select and the link to the next unit, about 430 ps.
 * The hash multiplier is about 10 XOR levels a cycle.
-* Every input from a 350 ps or 500 ps port is registered at the port, and every such output comes from a flop. ``flit_rx_valid`` is the one exception, since a read response's first beat is gated there by the judgement of its cycle (*Receive*).
+* Every input from a 350 ps or 500 ps port is registered at the port, and every such output comes from a flop. ``flit_rx_valid`` and ``tag_retire_valid`` are the exceptions, since a read response's first beat and its retire are gated there by the judgement of their cycle (*Receive*).
 
 If placed timing misses by more than 5%, the round unit gets a third stage with the S-box split in two (3N positions and 42 cycles of block latency). Rate and verdict budget are unchanged by that.
 
