@@ -489,6 +489,7 @@ module lse_framer (
   logic         tag_request;
   logic         tag_load;
   logic         tag_accept;
+  logic         tag_unqueued;                 // acknowledgement-only or cancelled, not queued when sealed
 
   assign frame_ready   = frame_valid[hash_context] && frame_fetched[hash_context];
   assign step_payload  = hash_step >= 5'd1 && hash_step <= 5'd16;
@@ -509,8 +510,7 @@ module lse_framer (
   // BUFFER PORT
   // The tag write goes first, then the cipher register, then plaintext reads. A data frame writes
   // its tag only when the first-transmission queue has room, so it is sealed in that cycle.
-  assign tag_request        = tag_writing && (frame_ack_only[tag_context] || frame_cancel[tag_context] ||
-                                              first_count < 4'(FIRST_DEPTH));
+  assign tag_request        = tag_writing && (tag_unqueued || first_count < 4'(FIRST_DEPTH));
   assign encrypt_valid      = tag_request || (cipher_valid && cipher_write) || read_request;
   assign encrypt_write      = tag_request || (cipher_valid && cipher_write);
   assign encrypt_entry      = tag_request ? frame_entry[tag_context] :
@@ -619,6 +619,18 @@ module lse_framer (
       end else if (tag_accept) begin
         tag_writing <= 1'b0;
       end
+    end
+  end
+
+  // The tag context cannot change in the cycle before a tag write nor during one, so this copy of
+  // the frame's kind and cancel mark is exact whenever tag_writing is set. It keeps the context
+  // select out of the buffer address path.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_unqueued <= 1'b0;
+    end else begin
+      tag_unqueued <= frame_ack_only[tag_context] || frame_cancel[tag_context] ||
+                      (limit_cancel_valid && frame_peer[tag_context] == limit_cancel_peer);
     end
   end
 
@@ -993,5 +1005,29 @@ module lse_framer (
       scratch_busy <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  // CHECKS
+  // The checks start only after a core reset has come through the reset synchronizer, whose
+  // output is unknown in the first two cycles.
+  logic [1:0] check_age;
+  logic       check_armed;
+
+  initial begin
+    check_age   = 2'd0;
+    check_armed = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_age != 2'd2) begin
+      check_age <= check_age + 2'd1;
+    end else if (rst) begin
+      check_armed <= 1'b1;
+    end
+    if (check_armed && !rst && tag_writing) begin
+      assert (tag_unqueued == (frame_ack_only[tag_context] || frame_cancel[tag_context]));
+    end
+  end
+`endif
 
 endmodule

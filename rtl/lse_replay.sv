@@ -464,8 +464,27 @@ module lse_replay (
     end
   end
 
+  // The head of the queue is held in its own register, with its peer, so that the framer starts
+  // from flops when it checks the head against the retry limit. The store behind it is never
+  // occupied while the head is empty.
+  logic       head_valid;
+  logic [4:0] head_entry;
+  logic [1:0] head_fill;
+  logic [7:0] head_peer;
+  logic       head_take;
+  logic       store_any;
+  logic       head_from_store;
+  logic       head_from_close;
+  logic [6:0] head_next;
+
+  assign head_take       = head_valid && close_ready;
+  assign store_any       = close_write_pointer != close_read_pointer;
+  assign head_from_store = store_any && head_take;
+  assign head_from_close = close_event_q && !store_any && (!head_valid || head_take);
+  assign head_next       = head_from_store ? close_fifo[close_read_pointer[4:0]] : {close_fill_q, close_entry_q};
+
   always_ff @(posedge clk) begin
-    if (close_event_q) begin
+    if (close_event_q && !head_from_close) begin
       close_fifo[close_write_pointer[4:0]] <= {close_fill_q, close_entry_q};
     end
   end
@@ -475,20 +494,38 @@ module lse_replay (
       close_write_pointer <= 6'd0;
       close_read_pointer  <= 6'd0;
     end else begin
-      if (close_event_q) begin
+      if (close_event_q && !head_from_close) begin
         close_write_pointer <= close_write_pointer + 6'd1;
       end
-      if (close_valid && close_ready) begin
+      if (head_from_store) begin
         close_read_pointer <= close_read_pointer + 6'd1;
       end
     end
   end
 
-  assign close_valid  = close_write_pointer != close_read_pointer;
-  assign close_entry  = close_fifo[close_read_pointer[4:0]][4:0];
-  assign close_fill   = close_fifo[close_read_pointer[4:0]][6:5];
-  assign close_peer   = entry_peer[close_entry];
-  assign close_cancel = entry_cancel[close_entry];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      head_entry <= 5'd0;
+      head_fill  <= 2'd0;
+      head_peer  <= 8'd0;
+    end else begin
+      if (head_from_store || head_from_close) begin
+        head_valid <= 1'b1;
+        head_entry <= head_next[4:0];
+        head_fill  <= head_next[6:5];
+        head_peer  <= entry_peer[head_next[4:0]];
+      end else if (head_take) begin
+        head_valid <= 1'b0;
+      end
+    end
+  end
+
+  assign close_valid  = head_valid;
+  assign close_entry  = head_entry;
+  assign close_fill   = head_fill;
+  assign close_peer   = head_peer;
+  assign close_cancel = entry_cancel[head_entry];
 
   always_comb begin
     case (close_fill)
@@ -1041,6 +1078,8 @@ module lse_replay (
     if (check_armed && !rst) begin
       assert (!(ack_valid && ack_waiting && !ack_start));
       assert (!(word_load && write_pending && !write_grant));
+      assert (!(store_any && !head_valid));
+      assert (6'(close_write_pointer - close_read_pointer) <= 6'd32);
     end
   end
 `endif

@@ -394,14 +394,24 @@ module lse_sequence (
 
   // The all-ones compares are made on the way in, so that the compute step
   // starts from a register and does not chain them behind the slot check.
+  // Each source is compared on its own and grant_write picks the result,
+  // to keep the compare trees off the grant decode and its fanout.
   always_ff @(posedge tx_capture_clock) begin
     tx_word <= tx_captured;
-    number_exhausted <= (tx_captured[47:0] == LAST_NUMBER);
+    if (grant_write) begin
+      number_exhausted <= (peer_command_tx_number == LAST_NUMBER);
+    end else begin
+      number_exhausted <= (tx_read_data[47:0] == LAST_NUMBER);
+    end
   end
 
   always_ff @(posedge rx_capture_clock) begin
     rx_word <= rx_captured;
-    ack_exhausted <= (rx_captured[95:48] == LAST_NUMBER);
+    if (grant_write) begin
+      ack_exhausted <= (peer_command_ack_number == LAST_NUMBER);
+    end else begin
+      ack_exhausted <= (rx_read_data[95:48] == LAST_NUMBER);
+    end
   end
 
   always_ff @(posedge clk) begin
