@@ -296,6 +296,10 @@ module lse_slice_tb;
   bit            tag_reserved [256];
   bit            tag_outstanding [256];
   logic [7:0]    tag_owner [256];
+  bit            request_pending = 1'b0;  // read request whose first beat is on flit_tx_ next cycle
+  logic [7:0]    request_pending_tag;
+  logic [7:0]    request_pending_peer;
+  longint        retire_last_cycle = 0;
   int            tag_turn = 0;
   longint        flit_serial = 0;
 
@@ -336,6 +340,8 @@ module lse_slice_tb;
   bit            stall_armed = 1'b0;
   bit            stall_after_frame = 1'b0;   // stall once the next frame's last beat is taken
   int            stall_length = 0;
+  int            beat_stall_at = -1;         // stall once this beat of the next frame is taken
+  int            beat_stall_length = 0;
   bit            tx_in_frame = 1'b0;
   int            tx_beat = 0;
   longint        tx_start_cycle = 0;
@@ -419,6 +425,7 @@ module lse_slice_tb;
       clear_peer(8'(p));
       tag_reserved[p] = 1'b0;
       tag_outstanding[p] = 1'b0;
+      request_pending = 1'b0;
       tag_owner[p] = '0;
     end
     for (int s = 0; s < 16; s++) begin
@@ -451,10 +458,12 @@ module lse_slice_tb;
     tx_stall_left = 0;
     stall_armed = 1'b0;
     stall_after_frame = 1'b0;
+    beat_stall_at = -1;
     fabric_hold_until = 0;
     for (int p = 0; p < 256; p++) begin
       tag_reserved[p] = 1'b0;
       tag_outstanding[p] = 1'b0;
+      request_pending = 1'b0;
       peer_ack_owed[p] = 1'b0;
       peer_budget[p] = 0;
       slice_peer_enabled[p] = 1'b0;
@@ -953,6 +962,11 @@ module lse_slice_tb;
         tx_answered = 1'b0;
       end
 
+      if (tx_beat == beat_stall_at) begin
+        beat_stall_at = -1;
+        tx_stall_left = beat_stall_length;
+      end
+
       if (tx_beat == 35) begin
         tx_in_frame = 1'b0;
         if (stall_after_frame) begin
@@ -1048,6 +1062,7 @@ module lse_slice_tb;
                            flit_rx_peer));
           tag_outstanding[tag] = 1'b0;
           tag_reserved[tag] = 1'b0;
+          retire_last_cycle = cycle;
         end else if (tag_retire_valid) begin
           fail("tag_retire_valid with a flit that is not a response");
         end
@@ -1148,6 +1163,13 @@ module lse_slice_tb;
 
   // FABRIC TRANSMIT (flit_tx_)
   task fabric_tx_step();
+    // A request counts from the cycle of its first beat, which the response check of this cycle must not see.
+    if (request_pending) begin
+      tag_outstanding[request_pending_tag] = 1'b1;
+      tag_owner[request_pending_tag] = request_pending_peer;
+      request_pending = 1'b0;
+    end
+
     if (flit_tx_credit) begin
       fabric_credits++;
       tx_credit_pulses++;
@@ -1181,8 +1203,9 @@ module lse_slice_tb;
       fabric_beat = 1;
       fabric_sent.push_back(fabric_current);
       if (fabric_current.flit[0][7:0] == OP_READ) begin
-        tag_outstanding[fabric_current.flit[0][15:8]] = 1'b1;
-        tag_owner[fabric_current.flit[0][15:8]] = fabric_current.peer;
+        request_pending = 1'b1;
+        request_pending_tag = fabric_current.flit[0][15:8];
+        request_pending_peer = fabric_current.peer;
       end
     end else begin
       flit_tx_valid <= 1'b0;
@@ -2957,8 +2980,8 @@ module lse_slice_tb;
       settle(8000);
       if (peer_accepted[PEER_A] != last_item.number)
         fail("the discarded frame was not accepted when sent again");
-      reg_write(REG_RETRY_TIMEOUT, 8);
-      retry_timeout = 8;
+      reg_write(REG_RETRY_TIMEOUT, 16);
+      retry_timeout = 16;
 
       // Both ends serve reads, so the fabric answers while every replay entry is in use.
       set_case("two ends serving requests");
@@ -3810,8 +3833,45 @@ module lse_slice_tb;
       if (forget_tx_flits(PEER_B) != 8)
         fail("bench error: the flits of frames 3 and 4 are not in the scoreboard");
 
+      // Frames 1 to 24 to C fill entries 0 to 23. The MAC holds frame 2 for 250 cycles at its first beat, so frame 3
+      // is sealed behind it, and again after beat 34, so the start of frame 3 is read ahead. The limit falls there,
+      // with frame 3 read ahead and the last frames still waiting to be numbered. Frame 3 is emptied from the framer,
+      // the waiting entries are freed and not counted as dropped, and a frame to A that follows must leave whole.
+      set_case("retry limit with a frame read ahead and frames waiting to be numbered");
+      reg_write(REG_IRQ_STATUS, 32'h7);
+      reg_write(REG_RETRY_TIMEOUT, 16);
+      retry_timeout = 16;
+      peer_setup(PEER_A, 1'b1, 3'd0);
+      peer_setup(PEER_C, 1'b1, 3'd0);
+      peer_deaf[PEER_C] = 1'b1;
+      peer_silent[PEER_C] = 1'b1;
+      stall_length = 250;
+      stall_after_frame = 1'b1;
+      fabric_push_write(PEER_C, 96);
+      wait_first_frames(PEER_C, 1, 3000);
+      beat_stall_length = 1000000;
+      beat_stall_at = 33;
+      wait_irq_bit(IRQ_RETRY_LIMIT, 3000);
+      if (beat_stall_at >= 0 || !tx_in_frame || tx_stall_left == 0 || fabric_queue.size() > 0 || fabric_active)
+        fail("bench error: frame 2 is not held after beat 34 with every flit taken when the retry limit falls");
+      reg_expect(REG_IRQ_PEER, {24'h0, PEER_C}, 32'hffff_ffff);
+      slice_peer_enabled[PEER_C] = 1'b0;
+      frames = tx_frame_ends.size();
+      fabric_push_write(PEER_A, 4);
+      wait_cycles(100);
+      tx_stall_left = 0;
+      wait_first_frames(PEER_A, peer_first_frames[PEER_A] + 1, 1000);
+      wait_credits_home(1000);
+      if (tx_frame_ends.size() != frames + 2 || peer_first_frames[PEER_C] != 2)
+        fail($sformatf("%0d frames left after the retry limit, expected frame 2 to C and one frame to A",
+                       tx_frame_ends.size() - frames));
+      expect_counter(TX_DROPPED, 0);
+      if (forget_tx_flits(PEER_C) != 88)
+        fail("bench error: the flits of frames 3 to 24 are not in the scoreboard");
+
       set_case("drain");
       peer_deaf[PEER_B] = 1'b0;
+      peer_deaf[PEER_C] = 1'b0;
       finish_checks(6000);
     endtask
 
@@ -3822,6 +3882,9 @@ module lse_slice_tb;
     task automatic test_tag_reissue();
       rx_item_t item;
       int       tags [9];
+      int       tag;
+      int       delay;
+      int       drops;
       int       latency;
       int       ends;
       longint   verdict_cycle;
@@ -3872,7 +3935,7 @@ module lse_slice_tb;
                          fabric_last_start[PEER_B] + 1 - verdict_cycle, k));
         fabric_hold_until = 0;
         start = cycle;
-        while (tag_outstanding[tags[k]] || slice_expected.size() > 0) begin
+        while (request_pending || tag_outstanding[tags[k]] || slice_expected.size() > 0) begin
           @(posedge clk_core);
           settle_drops();
           if (cycle - start > 3000)
@@ -3881,6 +3944,127 @@ module lse_slice_tb;
         expect_counter(RESPONSE_DROP, k + 1);
         wait_cycles(100);
       end
+
+      // A response that retires its tag sets the delay D from the verdict to its first beat on flit_rx_.
+      set_case("response delivered after its verdict");
+      tag = free_tag();
+      fabric_push_read(PEER_A, 8'(tag));
+      wait_first_frames(PEER_A, peer_first_frames[PEER_A] + 1, 3000);
+      wait_cycles(peer_ack_delay + 100);
+      wait_delivered(2000);
+      peer_push(PEER_A, make_flit(OP_RESPONSE, 8'(tag), PEER_A), 1'b0);
+      peer_push(PEER_A, make_flit(OP_WRITE, 8'h00, PEER_A), 1'b0);
+      send_rx(peer_frame(PEER_A, 1'b0, 2));
+      wait_delivered(2000);
+      if (tag_outstanding[tag])
+        fail($sformatf("peer A's response did not retire tag %h", tag));
+      delay = int'(retire_last_cycle - verdict_last_cycle);
+      drops = $size(tags);
+      $display("tag reissue: a response's first beat follows its verdict by %0d cycles", delay);
+
+      // The tag is outstanding with B, and the fabric gives it up and sends it to A at V + D - 1 and then at V + D. A's
+      // response counts the first request and retires the tag. The second shares the response's first cycle, so the
+      // response is dropped and the tag stays with A.
+      peer_serves[PEER_B] = 1'b0;
+      for (int offset = -1; offset <= 0; offset++) begin
+        if (offset < 0)
+          set_case("stale response, tag reissued to the same peer at V+D-1");
+        else
+          set_case("stale response, tag reissued to the same peer at V+D");
+        tag = free_tag();
+        fabric_push_read(PEER_B, 8'(tag));
+        wait_first_frames(PEER_B, peer_first_frames[PEER_B] + 1, 3000);
+        wait_cycles(peer_ack_delay + 100);
+        wait_delivered(2000);
+        peer_push(PEER_A, make_flit(OP_RESPONSE, 8'(tag), PEER_A), offset == 0);
+        peer_push(PEER_A, make_flit(OP_WRITE, 8'h00, PEER_A), 1'b0);
+        ends = rx_frame_ends.size();
+        send_rx(peer_frame(PEER_A, 1'b0, 2));
+        start = cycle;
+        while (rx_frame_ends.size() == ends) begin
+          @(posedge clk_core);
+          if (cycle - start > 1000)
+            fail("bench error: the frame with the response was not taken");
+        end
+        verdict_cycle = rx_frame_ends[ends] + latency;
+        fabric_hold_until = verdict_cycle + delay + offset - 1;
+        fabric_push_read(PEER_A, 8'(tag));
+        wait_verdicts(1000);
+        while (fabric_queue.size() > 0 || request_pending)
+          @(posedge clk_core);
+        if (verdict_last_cycle != verdict_cycle || fabric_last_start[PEER_A] + 1 != verdict_cycle + delay + offset)
+          fail($sformatf("bench error: verdict at V + %0d and the request to peer A at V + %0d, expected V and V + %0d",
+                         verdict_last_cycle - verdict_cycle, fabric_last_start[PEER_A] + 1 - verdict_cycle, delay + offset));
+        fabric_hold_until = 0;
+        wait_delivered(2000);
+        settle_drops();
+        if (offset < 0) begin
+          if (tag_outstanding[tag] || retire_last_cycle != verdict_cycle + delay)
+            fail($sformatf("a request one cycle ahead of the response did not let it retire tag %h", tag));
+          expect_counter(RESPONSE_DROP, drops);
+
+          // The retire must also clear the tag inside the slice, so a second response is dropped.
+          peer_push(PEER_A, make_flit(OP_RESPONSE, 8'(tag), PEER_A), 1'b1);
+          peer_push(PEER_A, make_flit(OP_WRITE, 8'h00, PEER_A), 1'b0);
+          send_rx(peer_frame(PEER_A, 1'b0, 2));
+          wait_delivered(2000);
+          drops++;
+          expect_counter(RESPONSE_DROP, drops);
+        end else begin
+          if (!tag_outstanding[tag] || tag_owner[tag] != PEER_A)
+            fail("bench error: the model does not hold the tag with peer A");
+          drops++;
+          expect_counter(RESPONSE_DROP, drops);
+          peer_push(PEER_A, make_flit(OP_RESPONSE, 8'(tag), PEER_A), 1'b0);
+          peer_push(PEER_A, make_flit(OP_WRITE, 8'h00, PEER_A), 1'b0);
+          send_rx(peer_frame(PEER_A, 1'b0, 2));
+          wait_delivered(2000);
+          if (tag_outstanding[tag])
+            fail($sformatf("the request that shared the response's first cycle did not keep tag %h outstanding", tag));
+        end
+        wait_cycles(100);
+      end
+      peer_serves[PEER_B] = 1'b1;
+
+      // The tag is outstanding with A and is reissued to B at V + D. A's response still finds it with A and retires it,
+      // and B's request stays outstanding until B's own response.
+      set_case("response from the old peer, tag reissued at V+D");
+      tag = free_tag();
+      fabric_push_read(PEER_A, 8'(tag));
+      wait_first_frames(PEER_A, peer_first_frames[PEER_A] + 1, 3000);
+      wait_cycles(peer_ack_delay + 100);
+      wait_delivered(2000);
+      peer_push(PEER_A, make_flit(OP_RESPONSE, 8'(tag), PEER_A), 1'b0);
+      peer_push(PEER_A, make_flit(OP_WRITE, 8'h00, PEER_A), 1'b0);
+      ends = rx_frame_ends.size();
+      send_rx(peer_frame(PEER_A, 1'b0, 2));
+      start = cycle;
+      while (rx_frame_ends.size() == ends) begin
+        @(posedge clk_core);
+        if (cycle - start > 1000)
+          fail("bench error: the frame with the response was not taken");
+      end
+      verdict_cycle = rx_frame_ends[ends] + latency;
+      fabric_hold_until = verdict_cycle + delay - 1;
+      fabric_push_read(PEER_B, 8'(tag));
+      wait_verdicts(1000);
+      while (fabric_queue.size() > 0 || request_pending)
+        @(posedge clk_core);
+      if (verdict_last_cycle != verdict_cycle || fabric_last_start[PEER_B] + 1 != verdict_cycle + delay)
+        fail($sformatf("bench error: verdict at V + %0d and the request to peer B at V + %0d, expected V and V + %0d",
+                       verdict_last_cycle - verdict_cycle, fabric_last_start[PEER_B] + 1 - verdict_cycle, delay));
+      fabric_hold_until = 0;
+      wait_delivered(2000);
+      if (retire_last_cycle != verdict_cycle + delay || !tag_outstanding[tag] || tag_owner[tag] != PEER_B)
+        fail($sformatf("peer A's response did not retire tag %h in the cycle of B's request", tag));
+      start = cycle;
+      while (tag_outstanding[tag] || slice_expected.size() > 0) begin
+        @(posedge clk_core);
+        settle_drops();
+        if (cycle - start > 3000)
+          fail($sformatf("peer B's response never retired tag %h", tag));
+      end
+      expect_counter(RESPONSE_DROP, drops);
 
       set_case("drain");
       reg_write(REG_ACK_DELAY, 64);
