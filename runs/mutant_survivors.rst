@@ -118,3 +118,71 @@ test=ack      54 us                  73 us
 ============= ====================== ======================
 
 The whole mutation check was not run again, nor any gate-level run. The sign-off's netlist was made from the RTL before commit ``70c103a``, which changed ``ack_valid`` in ``lse_deframer``. None of the five mutants is in that logic, and the clean runs, scratch copies and proofs use the current RTL. The change may move the sign-off's draw. The next run should catch 22 and 32, and it will list 21, 99 and 105 again, with this record as their answer.
+
+Second draw
+===========
+
+The next mutant check (``signoff run signoff/lse_slice.toml --only mutants``) drew a new sample on the current RTL and left seven survivors. Mutants 21 and 100 are the 21 and 99 above under new numbers. The other five are answered here. Each was run in the exact form, against ``mutants/mutated.v`` with the sign-off's Verilator command line, and the clean runs use the same bench on ``rtl/``::
+
+    cd /work/wt_tb && $SCRATCH/obj_netlist/bench +verilator+seed+1 +test=retry,retry_open,retry_queued +period_ns=1 +signoff_mutant=27
+
+======= ====================================================== =================================================== ======================
+Mutant  Effect                                                 Answer                                              Result
+======= ====================================================== =================================================== ======================
+0       scoreboard clear compares the peer with bit 0 cleared  ``test=tag_reissue``, second response after retire  caught
+27      retry limit does not mark entry 23 cancelled in FRAMING ``test=retry_queued``, limit with entries waiting   caught
+29      a flushed frame leaves ``beat_half`` set               ``test=retry_queued``, limit with a frame read ahead caught
+101     invalid state of entry 17 no longer returns to FREE    none, the state is never written                    no output changes
+104     a cut frame leaves early in the lookup                 none, every target is already clear there           no output changes
+======= ====================================================== =================================================== ======================
+
+Mutant 0: scoreboard clear
+--------------------------
+
+The port's delivery and ``tag_retire_valid`` come from the deframer, which follows ``flit_tx_`` itself. The scoreboard clears its own copy of the tag two cycles after the response's first beat, and only that clear compares the record with ``lookup_peer``. With bit 0 forced low, a request to peer A (8'h11) in the response's shadow does not let the clear go ahead, so the tag stays outstanding inside the slice after the port retired it.
+
+``tag_reissue`` now measures the delay from the verdict to a response's first beat (9 cycles). A tag held by B is reissued to A one cycle before A's response would start. The response is delivered and retires the tag, and a second response from A for the same tag must then be dropped. The mutant delivers it::
+
+    BENCH FAIL ... case stale response, tag reissued to the same peer at V+D-1, cycle 58472: response for tag 0d delivered from peer 11, but that tag is not outstanding with it
+
+Mutant 27: cancel of entry 23
+-----------------------------
+
+The inverted constant makes entry 23's cancel flag look for OPEN instead of FRAMING. An entry that waits in the close queue when its peer reaches the limit is then numbered later as if live. Its peer is disabled by then, so it is dropped at numbering and ``TX_DROPPED`` counts one.
+
+The new case of ``retry_queued`` sends 24 frames to a silent peer C, which fills entries 0 to 23, with ``RETRY_TIMEOUT`` at 16 so that the limit falls after the last frame has closed. ``TX_DROPPED`` must stay at zero::
+
+    BENCH FAIL ... case retry limit with a frame read ahead and frames waiting to be numbered, cycle 42919: counter 3 reads 1, expected 0
+
+Mutant 29: beat phase after a flush
+-----------------------------------
+
+A cancelled frame whose first words were already read is emptied from the word buffer (the flush). The mutant leaves the beat phase at the second half there, so the next frame on ``mac_tx_`` is one beat out of step. The same case holds frame 2 for 250 cycles at its first beat, so frame 3 is sealed, and again after its 34th beat, so the start of frame 3 is read ahead when the limit falls. A frame to A sent after the limit must leave whole::
+
+    BENCH FAIL ... case retry limit with a frame read ahead and frames waiting to be numbered, cycle 42764: mac_tx_tlast is 1 on beat 35
+
+Mutant 101: default state arm
+-----------------------------
+
+The netlist shows the mutated net as the enable of ``entry_state[17] <= FREE`` in the ``default`` arm of the state case, which is taken only for the unused code 3'd7. Every assignment of ``entry_state`` writes a code from 0 to 6 and the reset writes FREE, so the arm is unreachable after the first reset, and no output can change. No proof was run.
+
+Mutant 104: early leave from a cut frame
+----------------------------------------
+
+``cut_leave`` is used by the FETCH and MODE arms of the engine, where the mutant does not change it, and to clear ``hash_full``, ``length_pending`` and ``frame_slot_held``. The mutant can also raise it while ``frame_cut`` is set in LOOKUP or in the first HEADER cycle after a cut. In those cycles no ``check_pass`` has been made for the frame, and the previous frame left all three registers clear (its hash finished before COMPARE, or an abandon or cut cleared them). No output can change. No proof was run.
+
+Read-tag model
+--------------
+
+The bench marked a read request outstanding in the cycle before its first beat on ``flit_tx_``, so a response whose first beat shared that cycle would have seen it. The mark now lands after the ``flit_rx_`` check of the first-beat cycle. ``tag_reissue`` covers both sides of that cycle: a request to the responding peer in the response's first cycle leaves the response dropped and the tag outstanding, and a request to another peer in that cycle leaves the old peer's response delivered. With the old model, the second case fails on correct RTL::
+
+    BENCH FAIL test tag_reissue, case response from the old peer, tag reissued at V+D, cycle 9977: response for tag 0d delivered from peer 11, but that tag is not outstanding with it
+
+==================================== ========================= ==========================
+Run                                  Simulated time before     Simulated time after
+==================================== ========================= ==========================
+test=order,tag_reissue,...           63 us                     66 us
+test=retry,retry_open,retry_queued   41 us                     44 us
+==================================== ========================= ==========================
+
+``signoff run signoff/lse_slice.toml --only design,bench`` passes (16 of 16). The mutant check was not run again with the new bench, so its next run will draw afresh and list 101 and 104 again, with this record as their answer.
