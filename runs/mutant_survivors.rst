@@ -124,17 +124,17 @@ Second draw
 
 The next mutant check (``signoff run signoff/lse_slice.toml --only mutants``) drew a new sample on the current RTL and left seven survivors. Mutants 21 and 100 are the 21 and 99 above under new numbers. The other five are answered here. Each was run in the exact form, against ``mutants/mutated.v`` with the sign-off's Verilator command line, and the clean runs use the same bench on ``rtl/``::
 
-    cd /work/wt_tb && $SCRATCH/obj_netlist/bench +verilator+seed+1 +test=retry,retry_open,retry_queued +period_ns=1 +signoff_mutant=27
+    cd /work/main && $SCRATCH/obj_netlist/bench +verilator+seed+1 +test=retry,retry_open,retry_queued +period_ns=1 +signoff_mutant=27
 
-======= ====================================================== =================================================== ======================
-Mutant  Effect                                                 Answer                                              Result
-======= ====================================================== =================================================== ======================
-0       scoreboard clear compares the peer with bit 0 cleared  ``test=tag_reissue``, second response after retire  caught
-27      retry limit does not mark entry 23 cancelled in FRAMING ``test=retry_queued``, limit with entries waiting   caught
-29      a flushed frame leaves ``beat_half`` set               ``test=retry_queued``, limit with a frame read ahead caught
-101     invalid state of entry 17 no longer returns to FREE    none, the state is never written                    no output changes
-104     a cut frame leaves early in the lookup                 none, every target is already clear there           no output changes
-======= ====================================================== =================================================== ======================
+====== ======================================================= ==================================================== =================
+Mutant Effect                                                  Answer                                               Result
+====== ======================================================= ==================================================== =================
+0      scoreboard clear compares the peer with bit 0 cleared   ``test=tag_reissue``, second response after retire   caught
+27     retry limit does not mark entry 23 cancelled in FRAMING ``test=retry_queued``, limit with entries waiting    caught
+29     a flushed frame leaves ``beat_half`` set                ``test=retry_queued``, limit with a frame read ahead caught
+101    invalid state of entry 17 no longer returns to FREE     none, the state is never written                     no output changes
+104    a cut frame leaves early in the lookup                  none, every target is already clear there            no output changes
+====== ======================================================= ==================================================== =================
 
 Mutant 0: scoreboard clear
 --------------------------
@@ -186,3 +186,17 @@ test=retry,retry_open,retry_queued   41 us                     44 us
 ==================================== ========================= ==========================
 
 ``signoff run signoff/lse_slice.toml --only design,bench`` passes (16 of 16). The mutant check was not run again with the new bench, so its next run will draw afresh and list 101 and 104 again, with this record as their answer.
+
+Run at 2b23ad6
+==============
+
+The function run of ``2b23ad6``, whose RTL is that of ``49f3e82`` (``signoff run signoff/lse_slice.toml --only design,bench,coverage,mutants``, with the cases above in the bench), passed its bars with 28 of 30 mutants caught over all modules and 16 of 20 in control logic. Mutants 15 and 19 were set aside by rule. Six survived::
+
+    survivor 21 (all): rtl/lse_sequence.sv:698: u_core_reset.stage_last inverted in 'ack_state[peer] <= ACK_NONE', in the logic of u_sequence.ack_state
+    survivor 31 (all): rtl/lse_deframer.sv:731: u_deframer.body_take stuck at 1 in 'body_take & body_payload', in the logic of u_deframer.hash_high
+    survivor 100 (control): rtl/lse_keystream_ring.sv:334: u_regs.u_file.g_counters[0].u_counter.rst stuck at 0 in '(selected & capture_round_key0) | rst', in the logic of u_ring.g_context[2].u_round_key0_gate.enable
+    survivor 101 (control): rtl/lse_replay.sv:808: the value after 'if (release_vector[e]) begin' stuck at 0 in 'for (int e = 0; e < ENTRIES; e++) begin', in the logic of u_replay.entry_state
+    survivor 103 (control): rtl/lse_deframer.sv:643: 'engine == ENGINE_MODE' stuck at 1 in '(engine == ENGINE_MODE) & key_ready', in the logic of u_deframer.cut_leave
+    survivor 110 (control): rtl/lse_deframer.sv:624: '~beat_last' stuck at 1, in the logic of u_deframer.plain_write
+
+Mutants 21, 100 and 110 are the first draw's 21, 99 and 105, and 101 and 103 are the second draw's 101 and 104, answered above. Mutant 31 is new and has no answer yet. It forces ``body_take`` high in the term ``body_take & body_payload`` that feeds ``hash_high``, and neither a test nor a proof has been made for it.

@@ -122,3 +122,5 @@ build_1e4ba58_eco,ECO stage of that build: second setup repair stopped at -16.3 
 build_4eb6db3_eco,ECO stage resumed at 4eb6db3 on that route: functional repair +2.9 ps; hold +3.1 ps (57 buffers); 373 nets to the ECO route; ended in its first round with the machine,2.9,0,3.1,,,,,,4eb6db3
 trial_7e9f88e_place,3_place of the repaired RTL (fresh clone; make cts FLOW_THREADS=8),-474.5,-291051.5,27.7,,,,52.4,91050,7e9f88e
 trial_7e9f88e_cts,4_2_cts_func of the repaired RTL: new paths from the flit_tx_ ports and in the framer; replay and sequence units miss setup,-152.0,-4079.5,8.8,,,,54.7,97596,7e9f88e
+trial_49f3e82_place,3_place of the restructured RTL (fresh clone; make cts FLOW_THREADS=8),-310.1,-220708.3,30.7,,,,52.5,91086,49f3e82
+trial_49f3e82_cts,4_2_cts_func of the restructured RTL: worst u_sequence.ack_exhausted_reg/D,-94.5,-1129.5,6.5,,,,54.7,97061,49f3e82

@@ -24,4 +24,23 @@ Stage times were 175 s for synthesis, 52 s for the floorplan, 217 s for placemen
 
 The first three start at the ``flit_tx_`` input ports. The read-response judgement took the port's request into the deframer's first-beat, retire and judgement flops through seven levels, after the 500 ps input budget, and broke the rule that every input from a 350 ps or 500 ps port is registered at the port. The framer's ``number_cancel`` followed the close queue's 32:1 select and a 27:1 select of the entry state (about 20 levels). The replay buffer's address and the sequence unit's ``ack_exhausted`` gained select and decode levels from the retry-limit cancel and the peer-update report. The ring's ``stage_state`` endpoints (-56 ps) were there before and are repaired later in the flow.
 
-The paths were restructured in the RTL after this run. Neither this database nor a layout of the restructured RTL went further than the clock stage.
+The deframer now registers the ``flit_tx_`` request at the port and gates ``flit_rx_valid`` and ``tag_retire_valid`` at the output with the judgement of the first-beat cycle. The replay unit keeps the close queue's head in registers, the framer qualifies its tag write from a register, and the sequence unit compares the command and memory words for exhaustion before the select. The same steps on ``49f3e82`` (fresh clone, ``make cts FLOW_THREADS=8``) gave:
+
+=================== ============ ============
+Figure              ``7e9f88e``  ``49f3e82``
+=================== ============ ============
+synthesized cells   88,719       88,682
+3_place WNS         -474.5 ps    -310.1 ps
+4_2 clock stage WNS -152.0 ps    -94.5 ps
+4_2 clock stage TNS -4,079.5 ps  -1,129.5 ps
+4_2 hold            +8.8 ps      +6.5 ps
+4_2 cells           97,596       97,061
+=================== ============ ============
+
+The port paths and the framer's ``number_cancel`` left the list, and the replay buffer's address is no longer among the worst ten. ``u_sequence.ack_exhausted_reg/D`` still misses by 94.5 ps, so the change to its compare did not shorten the path that binds. The other endpoints are clock-gate enables and state registers between -56 and -21 ps, of the kind that the flow repaired at global route in earlier runs::
+
+    u_sequence.ack_exhausted_reg/D (SDFHx1_ASAP7_75t_L) 1353.40 1447.94  -94.53 (VIOLATED)
+    u_ring.u_inject_gate.u_icg/ENA (ICGx2_ASAP7_75t_R) 1209.91 1265.56  -55.65 (VIOLATED)
+    u_replay.u_flit_port_gate.u_icg/ENA (ICGx2_ASAP7_75t_R) 1208.55 1255.93  -47.37 (VIOLATED)
+
+Neither database went past the clock stage. The global route, the detailed route, the ECO stage and a sign-off of ``49f3e82`` have not been run.
