@@ -381,38 +381,50 @@ module lse_sequence (
     .gated_clk   (rx_capture_clock)
   );
 
+  // The words are chosen by the step and operation registers, not by the
+  // grant, whose decode and fanout would otherwise sit in front of every
+  // captured bit. A gated edge that is not a capture of a read is a grant of
+  // a peer write, or the capture that ends a lookup, which uses rx_read_data
+  // directly and leaves the words unread: every later operation that uses
+  // them captures them again.
+  logic capture_tx_read;
+  logic capture_rx_read;
+  logic number_exhausted_next;
+  logic ack_exhausted_next;
+
+  assign capture_tx_read = (step == STEP_CAPTURE) & reads_tx;
+  assign capture_rx_read = (step == STEP_CAPTURE) & reads_rx & (operation != OPERATION_LOOKUP);
+
   always_comb begin
-    if (grant_write) begin
+    if (capture_tx_read) begin
+      tx_captured = tx_read_data;
+      number_exhausted_next = (tx_read_data[47:0] == LAST_NUMBER);
+    end else begin
       tx_captured = {12'd0, peer_command_enable, peer_command_domain, peer_command_tx_number};
+      number_exhausted_next = (peer_command_tx_number == LAST_NUMBER);
+    end
+    if (capture_rx_read) begin
+      rx_captured = rx_read_data;
+      ack_exhausted_next = (rx_read_data[95:48] == LAST_NUMBER);
+    end else begin
       rx_captured = {28'd0, peer_command_enable, peer_command_domain, peer_command_ack_number,
                      peer_command_rx_number};
-    end else begin
-      tx_captured = tx_read_data;
-      rx_captured = rx_read_data;
+      ack_exhausted_next = (peer_command_ack_number == LAST_NUMBER);
     end
   end
 
-  // The all-ones compares are made on the way in, so that the compute step
-  // starts from a register and does not chain them behind the slot check.
-  // Each source is compared on its own and grant_write picks the result,
-  // to keep the compare trees off the grant decode and its fanout.
   always_ff @(posedge tx_capture_clock) begin
     tx_word <= tx_captured;
-    if (grant_write) begin
-      number_exhausted <= (peer_command_tx_number == LAST_NUMBER);
-    end else begin
-      number_exhausted <= (tx_read_data[47:0] == LAST_NUMBER);
-    end
+    number_exhausted <= number_exhausted_next;
   end
 
   always_ff @(posedge rx_capture_clock) begin
     rx_word <= rx_captured;
-    if (grant_write) begin
-      ack_exhausted <= (peer_command_ack_number == LAST_NUMBER);
-    end else begin
-      ack_exhausted <= (rx_read_data[95:48] == LAST_NUMBER);
-    end
+    ack_exhausted <= ack_exhausted_next;
   end
+
+  // The all-ones compares are made on the way in, so that the compute step
+  // starts from a register and does not chain them behind the slot check.
 
   always_ff @(posedge clk) begin
     if (step == STEP_CAPTURE & operation == OPERATION_LOOKUP) begin

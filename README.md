@@ -96,7 +96,7 @@ The project needs the tools installed on the build machine: Yosys (with `read_sl
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` |
-| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early`, the floorplan and scan target check and the cell-list self-test |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early`, the placement stage with the floorplan and scan target check on its legalised database, and the cell-list self-test |
 | `make place`, `make cts`, `make route`, `make eco`, `make finish`, `make views` | the flow stage by stage, each redone when its inputs change; `FLOW_THREADS=14` gives the detailed router fourteen threads, `ROUTE_END_ITER=N` limits it, `ECO_REPAIR=0` makes the ECO stage report only |
 | `make picture`, `make picture-routed` | the placement picture, and the routed picture from the GDS and DEF |
 | `make views-check` | reads each hand-off view back in the tool that consumes it and compares the Liberty with flat timing; `make views` runs it after writing the views |
