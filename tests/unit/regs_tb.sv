@@ -495,9 +495,13 @@ module regs_tb;
   function automatic logic [31:0] busy_slots();
     logic [31:0] busy;
 
+    // Interface of lse_slice, Keys: a slot is busy while it is valid and the current phase
+    // of its domain, or while traffic holds it.
     busy = {16'd0, slot_busy};
     for (int domain = 0; domain < 8; domain++) begin
-      busy[2 * domain + 32'(expected[3][domain])] = 1'b1;
+      if (expected[4][2 * domain + 32'(expected[3][domain])]) begin
+        busy[2 * domain + 32'(expected[3][domain])] = 1'b1;
+      end
     end
     return busy;
   endfunction
@@ -751,16 +755,18 @@ module regs_tb;
     logic [31:0] busy;
     logic [7:0]  address;
 
-    // Current phase: domain 2 at phase 0 holds slot 4 until the phase flips.
+    // Current phase: domain 2 at phase 0 holds its valid slot 4 until the phase flips.
     expected[3] = 32'h0000_0000;
     write_word(12'h00c, expected[3]);
+    expected[4] = expected[4] | 32'h0000_0010;
+    write_word(12'h010, expected[4]);
     address = 8'h45;
     load_key_word(address);
     wait_ahb_cycles(20);
     check_word(12'h008, 32'h0000_0001);
     read_word(12'h014, busy);
-    if (busy !== 32'h0000_5555) begin
-      fail($sformatf("KEY_BUSY %08h, expected 00005555", busy));
+    if (busy !== busy_slots()) begin
+      fail($sformatf("KEY_BUSY %08h, expected %08h", busy, busy_slots()));
     end
     expect_error(12'h018, 1'b1, SIZE_WORD, 32'h0000_0046);
     check_word(12'h018, {24'd0, address});
@@ -778,8 +784,8 @@ module regs_tb;
     @(negedge clk_core);
     slot_busy = 16'h0080;
     read_word(12'h014, busy);
-    if (busy !== 32'h0000_55e5) begin
-      fail($sformatf("KEY_BUSY %08h with slot 7 in use", busy));
+    if (busy !== busy_slots() || !busy[7]) begin
+      fail($sformatf("KEY_BUSY %08h with slot 7 in use, expected %08h", busy, busy_slots()));
     end
     load_key_word(8'h7f);
     wait_ahb_cycles(30);
