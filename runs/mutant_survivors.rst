@@ -200,3 +200,16 @@ The function run of ``2b23ad6``, whose RTL is that of ``49f3e82`` (``signoff run
     survivor 110 (control): rtl/lse_deframer.sv:624: '~beat_last' stuck at 1, in the logic of u_deframer.plain_write
 
 Mutants 21, 100 and 110 are the first draw's 21, 99 and 105, and 101 and 103 are the second draw's 101 and 104, answered above. Mutant 31 is new and has no answer yet. It forces ``body_take`` high in the term ``body_take & body_payload`` that feeds ``hash_high``, and neither a test nor a proof has been made for it.
+
+Run at d9f8757
+==============
+
+The function run of ``d9f8757`` (``signoff run signoff/lse_slice.toml --only lock,design,bench,coverage,mutants``), whose RTL changes only the word capture of the sequence unit, passed its bars: bench 16 of 16 (27,453 Mb/s, verdict 9 cycles, 45.8 s of simulation in all), 99.5% of lines and 99.4% of branches, 29 of 30 mutants caught or equivalent over all modules and 16 of 20 caught in control logic. Mutants 15 and 19 were set aside by rule. The draw kept its numbers. Five survived::
+
+    survivor 21 (all): rtl/lse_sequence.sv:710: u_core_reset.stage_last inverted in 'ack_state[peer] <= ACK_NONE', in the logic of u_sequence.ack_state
+    survivor 100 (control): rtl/lse_keystream_ring.sv:334: u_regs.u_file.g_counters[0].u_counter.rst stuck at 0 in '(selected & capture_round_key0) | rst', in the logic of u_ring.g_context[2].u_round_key0_gate.enable
+    survivor 101 (control): rtl/lse_replay.sv:808: the value after 'if (release_vector[e]) begin' stuck at 0 in 'for (int e = 0; e < ENTRIES; e++) begin', in the logic of u_replay.entry_state
+    survivor 103 (control): rtl/lse_deframer.sv:643: 'engine == ENGINE_MODE' stuck at 1 in '(engine == ENGINE_MODE) & key_ready', in the logic of u_deframer.cut_leave
+    survivor 110 (control): rtl/lse_deframer.sv:624: '~beat_last' stuck at 1, in the logic of u_deframer.plain_write
+
+Each is the mutant of the same text answered above: 21 by the sequence unit bench, 100 and 110 by their proofs, and 101 and 103 by the arguments of the second draw, which have no proof. Those answers were not run again at ``d9f8757``, whose change lies outside their logic. The sign-off classed mutant 31 (``body_take`` stuck at 1 in the term that feeds ``hash_high``) and mutant 106 (``!output_free`` stuck at 1 in the framer's skid buffer) as equivalent in this run; the project has neither a test nor a proof of its own for 31.
