@@ -204,7 +204,7 @@ Mutants 21, 100 and 110 are the first draw's 21, 99 and 105, and 101 and 103 are
 Run at d9f8757
 ==============
 
-The function run of ``d9f8757`` (``signoff run signoff/lse_slice.toml --only lock,design,bench,coverage,mutants``), whose RTL changes only the word capture of the sequence unit, passed its bars: bench 16 of 16 (27,453 Mb/s, verdict 9 cycles, 45.8 s of simulation in all), 99.5% of lines and 99.4% of branches, 29 of 30 mutants caught or equivalent over all modules and 16 of 20 caught in control logic. Mutants 15 and 19 were set aside by rule. The draw kept its numbers. Five survived::
+The function run of ``d9f8757`` (``signoff run signoff/lse_slice.toml --only lock,design,bench,coverage,mutants``), whose RTL changes only the word capture of the sequence unit, passed its bars: bench 16 of 16 (27,453 Mb/s, verdict 9 cycles, 45.8 s of simulation in all), 99.5% of lines and 99.4% of branches, 29 of 30 mutants caught over all modules and 16 of 20 in control logic, with one more in each draw classed as equivalent. Mutants 15 and 19 were set aside by rule. The draw kept its numbers. Five survived::
 
     survivor 21 (all): rtl/lse_sequence.sv:710: u_core_reset.stage_last inverted in 'ack_state[peer] <= ACK_NONE', in the logic of u_sequence.ack_state
     survivor 100 (control): rtl/lse_keystream_ring.sv:334: u_regs.u_file.g_counters[0].u_counter.rst stuck at 0 in '(selected & capture_round_key0) | rst', in the logic of u_ring.g_context[2].u_round_key0_gate.enable
