@@ -124,3 +124,5 @@ trial_7e9f88e_place,3_place of the repaired RTL (fresh clone; make cts FLOW_THRE
 trial_7e9f88e_cts,4_2_cts_func of the repaired RTL: new paths from the flit_tx_ ports and in the framer; replay and sequence units miss setup,-152.0,-4079.5,8.8,,,,54.7,97596,7e9f88e
 trial_49f3e82_place,3_place of the restructured RTL (fresh clone; make cts FLOW_THREADS=8),-310.1,-220708.3,30.7,,,,52.5,91086,49f3e82
 trial_49f3e82_cts,4_2_cts_func of the restructured RTL: worst u_sequence.ack_exhausted_reg/D,-94.5,-1129.5,6.5,,,,54.7,97061,49f3e82
+build_d9f8757_place,3_place of the clean build of d9f8757 (make signoff FLOW_THREADS=14): worst u_replay.close_peer[1]_reg/D,-520.8,-212148.9,34.3,,,,52.4,90997,d9f8757
+build_d9f8757_cts,4_2_cts_func of the clean build of d9f8757: ack_exhausted left the list; worst u_replay.close_peer[1]_reg/D,-78.9,-564.5,9.7,,,,54.7,97902,d9f8757
