@@ -126,3 +126,4 @@ trial_49f3e82_place,3_place of the restructured RTL (fresh clone; make cts FLOW_
 trial_49f3e82_cts,4_2_cts_func of the restructured RTL: worst u_sequence.ack_exhausted_reg/D,-94.5,-1129.5,6.5,,,,54.7,97061,49f3e82
 build_d9f8757_place,3_place of the clean build of d9f8757 (make signoff FLOW_THREADS=14): worst u_replay.close_peer[1]_reg/D,-520.8,-212148.9,34.3,,,,52.4,90997,d9f8757
 build_d9f8757_cts,4_2_cts_func of the clean build of d9f8757: ack_exhausted left the list; worst u_replay.close_peer[1]_reg/D,-78.9,-564.5,9.7,,,,54.7,97902,d9f8757
+build_d9f8757_grt,5_2 repaired global route of the clean build of d9f8757 (no overflow; before repair -108.1 ps): worst u_ring.inject_state[45]_reg/D,-18.8,-21.7,10.0,0,,,54.8,98559,d9f8757
