@@ -65,8 +65,8 @@
       "+test=order,tag_reissue,response_credit",
       "+test=keys",
       "+test=rollover",
-      "+test=retry,retry_open,retry_queued",
-      "+test=ack,stale_ack,ack_disabled,ack_invalid",
+      "+test=retry,retry_open,retry_queued,retry_numbering",
+      "+test=ack,stale_ack,ack_disabled,ack_invalid,ack_queued",
       "+test=interleave",
       "+test=registers",
       "+test=reset_core",

@@ -67,6 +67,7 @@ module lse_slice_tb;
   localparam int          VERDICT_LIMIT = 12;
   localparam int          CLEAR_CYCLES = 256;
   localparam int          LIMIT_FREE_CYCLES = 8;   // first to last credit of the entries freed at a retry limit
+  localparam int          ACK_FREE_CYCLES = 16;    // verdict of an acknowledgement to the credit of an entry it frees
 
   localparam int EXPECT_PASS   = 0;
   localparam int EXPECT_FAIL   = 1;
@@ -3875,6 +3876,73 @@ module lse_slice_tb;
       finish_checks(6000);
     endtask
 
+    // SCENARIO: RETRY LIMIT WITH ENTRIES WAITING TO BE NUMBERED
+    task automatic test_retry_numbering();
+      longint timeout_cycle;
+      longint limit_cycle;
+      int     credits;
+      int     frames;
+      start_link(128, 12, 0, 64);
+      set_key_valid(16'h0001);
+      peer_setup(PEER_A, 1'b1, 3'd0);
+      peer_setup(PEER_B, 1'b1, 3'd0);
+
+      // Frame 1 to A is never acknowledged, and mac_tx_tready falls as it ends. Ten entries to B and then three to A
+      // fill up behind the held frame to B, so A's entries still wait to be numbered when A reaches the limit.
+      set_case("retry limit with entries waiting to be numbered");
+      peer_deaf[PEER_A] = 1'b1;
+      peer_silent[PEER_A] = 1'b1;
+      stall_length = 1000000;
+      stall_after_frame = 1'b1;
+      fabric_push_write(PEER_A, 4);
+      wait_first_frames(PEER_A, 1, 3000);
+      timeout_cycle = slice_frame_end[{PEER_A, 48'd1}] + longint'(retry_timeout) * 64;
+      fabric_push_write(PEER_B, 40);
+      fabric_push_write(PEER_A, 12);
+      while (fabric_queue.size() > 0 || fabric_active)
+        @(posedge clk_core);
+      wait_cycles(12);
+      credits = fabric_credits;
+      if (cycle >= timeout_cycle || credits != TX_CREDITS - 14 || !tx_in_frame || tx_stall_left == 0)
+        fail($sformatf("bench error: %0d credits at cycle %0d, expected %0d with a frame held on mac_tx_ before the retry timeout at %0d",
+                       credits, cycle, TX_CREDITS - 14, timeout_cycle));
+
+      // The first credit back marks the limit. Only B's ten entries may still be held 300 cycles later.
+      while (fabric_credits == credits) begin
+        @(posedge clk_core);
+        if (cycle > timeout_cycle + 400)
+          fail("no credit came back at the retry limit");
+      end
+      limit_cycle = cycle;
+      while (cycle < limit_cycle + 300)
+        @(posedge clk_core);
+      $display("retry limit %0d cycles after the retry timeout, %0d flit_tx_ credits 300 cycles later", limit_cycle - timeout_cycle,
+               fabric_credits);
+      if (fabric_credits != TX_CREDITS - 10)
+        fail($sformatf("the fabric holds %0d flit_tx_ credits 300 cycles after the retry limit of peer A, with B's ten entries held behind mac_tx_, expected %0d",
+                       fabric_credits, TX_CREDITS - 10));
+      wait_irq_bit(IRQ_RETRY_LIMIT, 200);
+      reg_expect(REG_IRQ_PEER, {24'h0, PEER_A}, 32'hffff_ffff);
+      slice_peer_enabled[PEER_A] = 1'b0;
+      expect_counter(TX_DROPPED, 0);
+
+      // B's frames leave, and none of A's
+      set_case("mac_tx_tready raised after the retry limit");
+      frames = tx_frame_ends.size();
+      tx_stall_left = 0;
+      wait_first_frames(PEER_B, 10, 3000);
+      wait_credits_home(1000);
+      wait_cycles(300);
+      if (peer_first_frames[PEER_A] != 1 || slice_frame_sends[{PEER_A, 48'd1}] != 1 || tx_frame_ends.size() != frames + 10)
+        fail($sformatf("%0d frames left after the retry limit, expected the ten frames to B only", tx_frame_ends.size() - frames));
+      expect_counter(TX_DROPPED, 0);
+      if (forget_tx_flits(PEER_A) != 12)
+        fail("bench error: the flits of A's three waiting entries are not in the scoreboard");
+
+      set_case("drain");
+      finish_checks(6000);
+    endtask
+
     // SCENARIO: READ TAG REISSUED WHILE A STALE RESPONSE IS VERIFIED
     // A's response for tag t verifies at cycle V, and the fabric, which gave t up, sends a new request with t to B whose
     // first beat is at V + k. A's response must be dropped and B's must retire t. Every frame here is uncontended, so
@@ -4240,6 +4308,87 @@ module lse_slice_tb;
       ack_held_case(PEER_B, 1'b1);
     endtask
 
+    // SCENARIO: ACKNOWLEDGEMENT OF A QUEUED RETRANSMISSION
+    task automatic test_ack_queued();
+      block_t header;
+      longint due_cycle;
+      longint verdict_cycle;
+      longint credit_cycle;
+      longint resend_cycle;
+      longint start;
+      int     credits;
+      start_link(128, 4, 3, 64);
+      set_key_valid(16'h0001);
+      peer_setup(PEER_A, 1'b1, 3'd0);
+      peer_setup(PEER_B, 1'b1, 3'd0);
+
+      // A holds back its acknowledgement of frame 1. The MAC holds the frame to B after its beat 30, so frame 1 falls
+      // due while that frame is still on mac_tx_.
+      set_case("acknowledgement of a retransmission queued behind a held frame");
+      peer_ack_hold[PEER_A] = 1'b1;
+      peer_ack_frozen[PEER_A] = '0;
+      fabric_push_write(PEER_A, 4);
+      wait_first_frames(PEER_A, 1, 3000);
+      due_cycle = slice_frame_end[{PEER_A, 48'd1}] + longint'(retry_timeout) * 64;
+      beat_stall_length = 1000000;
+      beat_stall_at = 29;
+      fabric_push_write(PEER_B, 4);
+      start = cycle;
+      while (beat_stall_at >= 0) begin
+        @(posedge clk_core);
+        if (cycle - start > 2000)
+          fail("bench error: the frame to peer B did not reach beat 30");
+      end
+      header = beats_to_block(tx_frame[0], tx_frame[1]);
+      if (header[127] || header[111:104] != PEER_B || cycle >= due_cycle)
+        fail($sformatf("bench error: frame %h held at cycle %0d, expected the frame to peer B before cycle %0d", header,
+                       cycle, due_cycle));
+
+      // The acknowledgement of frame 1 arrives 400 cycles after it fell due
+      while (cycle < due_cycle + 360)
+        @(posedge clk_core);
+      credits = fabric_credits;
+      if (credits != TX_CREDITS - 2 || slice_frame_sends[{PEER_A, 48'd1}] != 1)
+        fail($sformatf("bench error: %0d credits and %0d sends of frame 1 before the acknowledgement, expected %0d and 1",
+                       credits, slice_frame_sends[{PEER_A, 48'd1}], TX_CREDITS - 2));
+      peer_ack_frozen[PEER_A] = 48'd1;
+      send_rx(peer_frame(PEER_A, 1'b1, 0));
+      wait_verdicts(400);
+      verdict_cycle = verdict_last_cycle;
+      if (!verdict_last_ok || tx_beat != 30 || tx_stall_left == 0)
+        fail("bench error: the acknowledgement did not verify while the frame to peer B was held after beat 30");
+
+      // Frame 1's entry is not on mac_tx_, so its credit must come back at the verdict, and its retransmission must
+      // never start.
+      credit_cycle = -1;
+      resend_cycle = -1;
+      while (cycle < verdict_cycle + 700 && resend_cycle < 0) begin
+        if (credit_cycle < 0 && fabric_credits > credits)
+          credit_cycle = cycle;
+        if (cycle == verdict_cycle + 100)
+          tx_stall_left = 0;
+        if (tx_in_frame && tx_beat >= 2) begin
+          header = beats_to_block(tx_frame[0], tx_frame[1]);
+          if (!header[127] && header[111:104] == PEER_A && header[103:56] == 48'd1)
+            resend_cycle = tx_start_cycle;
+        end
+        @(posedge clk_core);
+      end
+      $display("acknowledgement of frame 1: credit back %0d cycles after the verdict, frame 1 started again %0d cycles after it (-1: never)",
+               credit_cycle < 0 ? -1 : credit_cycle - verdict_cycle, resend_cycle < 0 ? -1 : resend_cycle - verdict_cycle);
+      if (resend_cycle >= 0)
+        fail($sformatf("frame 1 to peer A started again %0d cycles after the verdict of the acknowledgement that released it, while its retransmission was still queued behind the held frame to peer B",
+                       resend_cycle - verdict_cycle));
+      if (credit_cycle < 0 || credit_cycle > verdict_cycle + ACK_FREE_CYCLES)
+        fail($sformatf("the credit of frame 1 to peer A was not back %0d cycles after the verdict of its acknowledgement",
+                       ACK_FREE_CYCLES));
+      if (peer_first_frames[PEER_B] != 1)
+        fail("the frame to peer B did not complete after mac_tx_tready rose");
+
+      set_case("drain");
+      finish_checks(6000);
+    endtask
+
     task automatic run(string name);
       case (name)
         "workload":   begin watchdog_cycles = cycle + 60000;  test_workload();   end
@@ -4262,6 +4411,8 @@ module lse_slice_tb;
         "verdict_short":   begin watchdog_cycles = cycle + 30000; test_verdict_short();   end
         "ack_disabled":    begin watchdog_cycles = cycle + 20000; test_ack_disabled();    end
         "ack_invalid":     begin watchdog_cycles = cycle + 20000; test_ack_invalid();     end
+        "ack_queued":      begin watchdog_cycles = cycle + 20000; test_ack_queued();      end
+        "retry_numbering": begin watchdog_cycles = cycle + 20000; test_retry_numbering(); end
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
