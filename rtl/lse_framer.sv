@@ -74,12 +74,13 @@ module lse_framer (
   // REPLAY
   input  logic         limit_cancel_valid,
   input  logic [7:0]   limit_cancel_peer,
+  input  logic         ack_cancel_valid,     // entry released by an acknowledgement
+  input  logic [4:0]   ack_cancel_entry,
   input  logic         close_valid,
   output logic         close_ready,
   input  logic [4:0]   close_entry,
   input  logic [7:0]   close_peer,
   input  logic [3:0]   close_mask,
-  input  logic         close_cancel,         // peer reached the retry limit
   output logic         numbered_valid,
   output logic [4:0]   numbered_entry,
   output logic         numbered_ok,
@@ -124,7 +125,7 @@ module lse_framer (
   logic        frame_valid     [2];
   logic        frame_fetched   [2];
   logic        frame_requested [2];
-  logic        frame_cancel    [2];          // peer reached the retry limit, sealed but not queued
+  logic        frame_cancel    [2];          // released, sealed but not queued
   logic        frame_ack_only  [2];
   logic [4:0]  frame_entry     [2];
   logic [7:0]  frame_sender    [2];
@@ -205,13 +206,14 @@ module lse_framer (
     end
   end
 
-  // An entry whose peer has reached the retry limit is handed back as not numbered, and it is not
-  // counted as dropped. It asks for no number unless its request was granted before the limit.
+  // An entry whose peer reaches the retry limit while it is being numbered is handed back as not
+  // numbered, and it is not counted as dropped. It asks for no number unless its request was
+  // granted before the limit. The close queue offers no entry that the limit has freed.
   always_ff @(posedge clk) begin
     if (rst) begin
       number_cancel <= 1'b0;
     end else if (number_state == NUMBER_IDLE && close_valid && close_ready) begin
-      number_cancel <= close_cancel || (limit_cancel_valid && close_peer == limit_cancel_peer);
+      number_cancel <= 1'b0;
     end else if (limit_cancel_valid && number_peer_q == limit_cancel_peer) begin
       number_cancel <= 1'b1;
     end
@@ -630,7 +632,8 @@ module lse_framer (
       tag_unqueued <= 1'b0;
     end else begin
       tag_unqueued <= frame_ack_only[tag_context] || frame_cancel[tag_context] ||
-                      (limit_cancel_valid && frame_peer[tag_context] == limit_cancel_peer);
+                      (limit_cancel_valid && frame_peer[tag_context] == limit_cancel_peer) ||
+                      (ack_cancel_valid && frame_entry[tag_context] == ack_cancel_entry);
     end
   end
 
@@ -648,6 +651,9 @@ module lse_framer (
     end else begin
       for (int c = 0; c < 2; c++) begin
         if (limit_cancel_valid && frame_valid[c] && !frame_ack_only[c] && frame_peer[c] == limit_cancel_peer) begin
+          frame_cancel[c] <= 1'b1;
+        end
+        if (ack_cancel_valid && frame_valid[c] && !frame_ack_only[c] && frame_entry[c] == ack_cancel_entry) begin
           frame_cancel[c] <= 1'b1;
         end
       end
@@ -675,7 +681,8 @@ module lse_framer (
 
   // FIRST TRANSMISSIONS
   // Frames are sealed in numbering order, so this queue keeps every peer's frames in order. A frame
-  // whose peer reaches the retry limit is marked and leaves the queue unsent.
+  // whose peer reaches the retry limit, or whose entry an acknowledgement releases, is marked and
+  // leaves the queue unsent.
   logic [4:0] first_queue  [FIRST_DEPTH];
   logic [7:0] first_peer   [FIRST_DEPTH];
   logic       first_cancel [FIRST_DEPTH];
@@ -714,12 +721,14 @@ module lse_framer (
       end
       first_count <= first_count + 4'(first_push) - 4'(first_pop);
       for (int i = 0; i < FIRST_DEPTH; i++) begin
-        if (limit_cancel_valid && first_peer[i] == limit_cancel_peer) begin
+        if ((limit_cancel_valid && first_peer[i] == limit_cancel_peer) ||
+            (ack_cancel_valid && first_queue[i] == ack_cancel_entry)) begin
           first_cancel[i] <= 1'b1;
         end
       end
       if (first_push) begin
-        first_cancel[first_write_pointer] <= limit_cancel_valid && frame_peer[tag_context] == limit_cancel_peer;
+        first_cancel[first_write_pointer] <= (limit_cancel_valid && frame_peer[tag_context] == limit_cancel_peer) ||
+                                             (ack_cancel_valid && frame_entry[tag_context] == ack_cancel_entry);
       end
     end
   end
@@ -761,7 +770,8 @@ module lse_framer (
   // TRANSMIT SELECTION
   // Retransmissions go first, then first transmissions, then acknowledgement-only frames. A frame
   // is cancelled until its first beat is offered: a data frame when its peer reaches the retry
-  // limit, an acknowledgement-only frame while its peer is disabled or its slot not valid.
+  // limit or an acknowledgement releases its entry, an acknowledgement-only frame while its peer
+  // is disabled or its slot not valid.
   logic [1:0] flight_kind   [2];
   logic [4:0] flight_entry  [2];
   logic [7:0] flight_peer   [2];
@@ -795,7 +805,8 @@ module lse_framer (
   assign start_entry  = start_resend ? resend_entry :
                         (start_first ? first_queue[first_read_pointer] : SCRATCH_ENTRY);
   assign start_peer   = start_resend ? resend_peer : first_peer[first_read_pointer];
-  assign start_cancel = start_ack ? scratch_blocked : limit_cancel_valid && start_peer == limit_cancel_peer;
+  assign start_cancel = start_ack ? scratch_blocked : (limit_cancel_valid && start_peer == limit_cancel_peer) ||
+                                                       (ack_cancel_valid && start_entry == ack_cancel_entry);
   assign first_pop    = start_first || first_skip;
   assign flight_end   = mac_tx_tvalid && mac_tx_tready && mac_tx_tlast;
 
@@ -832,7 +843,8 @@ module lse_framer (
       for (int j = 0; j < 2; j++) begin
         if (flight_kind[j] == KIND_ACK) begin
           flight_cancel[j] <= scratch_blocked;
-        end else if (limit_cancel_valid && flight_peer[j] == limit_cancel_peer) begin
+        end else if ((limit_cancel_valid && flight_peer[j] == limit_cancel_peer) ||
+                     (ack_cancel_valid && flight_entry[j] == ack_cancel_entry)) begin
           flight_cancel[j] <= 1'b1;
         end
       end

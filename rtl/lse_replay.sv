@@ -38,6 +38,8 @@ module lse_replay (
   output logic [7:0]   irq_retry_peer,
   output logic         limit_cancel_valid,
   output logic [7:0]   limit_cancel_peer,
+  output logic         ack_cancel_valid,
+  output logic [4:0]   ack_cancel_entry,
 
   output logic [15:0]  slot_in_replay,
 
@@ -47,7 +49,6 @@ module lse_replay (
   output logic [4:0]   close_entry,
   output logic [7:0]   close_peer,
   output logic [3:0]   close_mask,
-  output logic         close_cancel,
   input  logic         numbered_valid,
   input  logic [4:0]   numbered_entry,
   input  logic         numbered_ok,
@@ -91,8 +92,9 @@ module lse_replay (
   logic [2:0]  entry_state    [ENTRIES];
   logic        entry_numbered [ENTRIES];
   logic        entry_release  [ENTRIES];     // freed when its transmission ends
-  logic        entry_cancel   [ENTRIES];     // retry limit, freed when the framer lets go
+  logic        entry_cancel   [ENTRIES];     // released, freed when the framer lets go
   logic        entry_offered  [ENTRIES];     // first beat offered on mac_tx_
+  logic        entry_queued   [ENTRIES];     // closed, waiting in the close queue
   logic [3:0]  entry_retries  [ENTRIES];
   logic [7:0]  entry_peer     [ENTRIES];
   logic [47:0] entry_number   [ENTRIES];
@@ -156,8 +158,9 @@ module lse_replay (
   logic [ENTRIES-1:0] reserved_onehot;
   logic [4:0]         reserved_index;
   logic               reserved_any;
+  logic               grant_hold;            // close queue may run out of room
 
-  assign grant_onehot = init_busy ? '0 : free_vector & (~free_vector + 1'b1);
+  assign grant_onehot = init_busy || grant_hold ? '0 : free_vector & (~free_vector + 1'b1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -447,7 +450,10 @@ module lse_replay (
   logic       close_event_q;
   logic [4:0] close_entry_q;
   logic [1:0] close_fill_q;                  // flits minus one
-  logic [6:0] close_fifo [32];
+  logic [7:0] close_peer_q;
+  logic [6:0] close_fifo        [32];
+  logic [7:0] close_fifo_peer   [32];
+  logic       close_fifo_cancel [32];        // entry freed by the retry limit
   logic [5:0] close_write_pointer;
   logic [5:0] close_read_pointer;
   logic [1:0] close_fill;
@@ -457,35 +463,43 @@ module lse_replay (
       close_event_q <= 1'b0;
       close_entry_q <= 5'd0;
       close_fill_q  <= 2'd0;
+      close_peer_q  <= 8'd0;
     end else begin
       close_event_q <= close_now && !open_limit[close_index];
       close_entry_q <= open_entry[close_index];
       close_fill_q  <= 2'(open_count[close_index] - 3'd1);
+      close_peer_q  <= open_peer[close_index];
     end
   end
 
   // The head of the queue is held in its own register, with its peer, so that the framer starts
-  // from flops when it checks the head against the retry limit. The store behind it is never
-  // occupied while the head is empty.
+  // from flops. The store behind it is never occupied while the head is empty. Each element keeps
+  // its peer, and a head marked cancelled is dropped here without being offered.
   logic       head_valid;
+  logic       head_cancel;
   logic [4:0] head_entry;
   logic [1:0] head_fill;
   logic [7:0] head_peer;
   logic       head_take;
+  logic       head_free;
   logic       store_any;
   logic       head_from_store;
   logic       head_from_close;
   logic [6:0] head_next;
+  logic [7:0] head_next_peer;
 
-  assign head_take       = head_valid && close_ready;
+  assign head_take       = head_valid && !head_cancel && close_ready;
+  assign head_free       = !head_valid || head_cancel || close_ready;
   assign store_any       = close_write_pointer != close_read_pointer;
-  assign head_from_store = store_any && head_take;
-  assign head_from_close = close_event_q && !store_any && (!head_valid || head_take);
+  assign head_from_store = store_any && head_free;
+  assign head_from_close = close_event_q && !store_any && head_free;
   assign head_next       = head_from_store ? close_fifo[close_read_pointer[4:0]] : {close_fill_q, close_entry_q};
+  assign head_next_peer  = head_from_store ? close_fifo_peer[close_read_pointer[4:0]] : close_peer_q;
 
   always_ff @(posedge clk) begin
     if (close_event_q && !head_from_close) begin
-      close_fifo[close_write_pointer[4:0]] <= {close_fill_q, close_entry_q};
+      close_fifo[close_write_pointer[4:0]]      <= {close_fill_q, close_entry_q};
+      close_fifo_peer[close_write_pointer[4:0]] <= close_peer_q;
     end
   end
 
@@ -514,18 +528,17 @@ module lse_replay (
         head_valid <= 1'b1;
         head_entry <= head_next[4:0];
         head_fill  <= head_next[6:5];
-        head_peer  <= entry_peer[head_next[4:0]];
-      end else if (head_take) begin
+        head_peer  <= head_next_peer;
+      end else if (head_take || head_cancel) begin
         head_valid <= 1'b0;
       end
     end
   end
 
-  assign close_valid  = head_valid;
-  assign close_entry  = head_entry;
-  assign close_fill   = head_fill;
-  assign close_peer   = head_peer;
-  assign close_cancel = entry_cancel[head_entry];
+  assign close_valid = head_valid && !head_cancel;
+  assign close_entry = head_entry;
+  assign close_fill  = head_fill;
+  assign close_peer  = head_peer;
 
   always_comb begin
     case (close_fill)
@@ -539,9 +552,10 @@ module lse_replay (
   // ACKNOWLEDGEMENTS
   // An acknowledgement marks the numbered entries of its peer as candidates. A sweep then visits
   // one entry a cycle, registers its number, compares it in the next cycle and releases the entry
-  // in the cycle after. Candidates are not offered for retransmission, so a queued retransmission
-  // is cancelled. Acknowledgements come one per received frame, at least 36 cycles apart, and a
-  // sweep with its compare takes 30 cycles.
+  // in the cycle after. Candidates are not offered for retransmission, and each released entry is
+  // passed to the framer, which drops its frame if it is queued and not yet offered. Acknowledgements
+  // come one per received frame, at least 36 cycles apart, and a sweep with its compare takes 30
+  // cycles.
   logic               ack_waiting;
   logic [7:0]         ack_peer_q;
   logic [47:0]        ack_number_q;
@@ -555,6 +569,7 @@ module lse_replay (
   logic [ENTRIES-1:0] ack_position_onehot;
   logic               ack_select_valid;
   logic [ENTRIES-1:0] ack_select_onehot;
+  logic [4:0]         ack_select_entry;
   logic [47:0]        ack_select_number;
   logic [ENTRIES-1:0] release_ack_q;
   logic [ENTRIES-1:0] ack_hold;
@@ -601,7 +616,10 @@ module lse_replay (
       ack_candidates    <= '0;
       ack_select_valid  <= 1'b0;
       ack_select_onehot <= '0;
+      ack_select_entry  <= 5'd0;
       release_ack_q     <= '0;
+      ack_cancel_valid  <= 1'b0;
+      ack_cancel_entry  <= 5'd0;
     end else begin
       if (ack_valid) begin
         ack_waiting <= 1'b1;
@@ -627,7 +645,10 @@ module lse_replay (
 
       ack_select_valid  <= ack_sweeping && ack_candidates[ack_position] && holds_closed[ack_position];
       ack_select_onehot <= ack_position_onehot & ack_candidates & holds_closed;
+      ack_select_entry  <= ack_position;
       release_ack_q     <= ack_select_valid && ack_select_number <= ack_active_number ? ack_select_onehot : '0;
+      ack_cancel_valid  <= ack_select_valid && ack_select_number <= ack_active_number;
+      ack_cancel_entry  <= ack_select_entry;
     end
   end
 
@@ -661,6 +682,70 @@ module lse_replay (
   assign limit_cancel_peer = limit_peer_q;
 
   assign release_vector = release_ack_q | release_limit_q;
+
+  // CLOSE QUEUE CANCEL
+  // The retry limit marks the queued elements of its peer one cycle ahead of its effect, so the
+  // framer never takes an element whose entry is freed. The entries are freed at once, and their
+  // marked elements are dropped when they reach the head, by which time the entry may be in use
+  // again.
+  logic close_push_cancel;
+  logic head_next_cancel;
+
+  assign close_push_cancel = (limit_valid_q || limit_cancel_valid) && close_peer_q == limit_peer_q;
+  assign head_next_cancel  = head_from_store ? close_fifo_cancel[close_read_pointer[4:0]] ||
+                                               (limit_valid_q && close_fifo_peer[close_read_pointer[4:0]] == limit_peer_q)
+                                             : close_push_cancel;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_cancel <= 1'b0;
+      for (int i = 0; i < 32; i++) begin
+        close_fifo_cancel[i] <= 1'b0;
+      end
+    end else begin
+      for (int i = 0; i < 32; i++) begin
+        if (limit_valid_q && close_fifo_peer[i] == limit_peer_q) begin
+          close_fifo_cancel[i] <= 1'b1;
+        end
+      end
+      if (close_event_q && !head_from_close) begin
+        close_fifo_cancel[close_write_pointer[4:0]] <= close_push_cancel;
+      end
+      if (head_from_store || head_from_close) begin
+        head_cancel <= head_next_cancel;
+      end else if (limit_valid_q && head_peer == limit_peer_q) begin
+        head_cancel <= 1'b1;
+      end
+    end
+  end
+
+  // CLOSE QUEUE ROOM
+  // A cancelled element keeps its place until it reaches the head, which waits for as long as
+  // mac_tx_ stalls. Credits are held back while the queue, with every reserved and open entry that
+  // can still join it, could exceed its 33 places. Without cancelled elements the sum is at most 27.
+  logic [4:0] reserved_count;
+  logic [2:0] open_number;
+  logic [6:0] close_demand;
+
+  always_comb begin
+    open_number = 3'd0;
+    for (int i = 0; i < 4; i++) begin
+      open_number = open_number + 3'(open_valid[i]);
+    end
+  end
+
+  assign close_demand = 7'(6'(close_write_pointer - close_read_pointer)) + 7'(head_valid) + 7'(close_event_q) +
+                        7'(reserved_count) + 7'(open_number);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reserved_count <= 5'd0;
+      grant_hold     <= 1'b0;
+    end else begin
+      reserved_count <= reserved_count + 5'(|grant_onehot) - 5'(first_beat && reserved_any);
+      grant_hold     <= close_demand >= 7'd32;
+    end
+  end
 
   // TIMEOUT SCAN
   // Transmissions are stamped with a count of 64-cycle periods, and one entry is examined a cycle.
@@ -782,12 +867,14 @@ module lse_replay (
   assign resend_peer  = entry_peer[resend_entry];
 
   // ENTRY STATE UPDATE
-  // At the retry limit an entry is freed at once unless the framer holds it. One that waits to be
-  // numbered, or is being numbered or encrypted, is freed when the framer hands it back unsealed,
-  // and one whose first beat has been offered is freed when its last beat has been taken.
+  // A release by the retry limit or an acknowledgement frees an entry at once unless the framer
+  // holds it. One that is being numbered or encrypted is freed when the framer hands it back
+  // unsealed, and one whose first beat has been offered is freed when its last beat has been taken.
+  // Only the retry limit finds entries that wait in the close queue.
   logic [ENTRIES-1:0] sent_vector;
   logic [ENTRIES-1:0] numbered_vector;
   logic [ENTRIES-1:0] closed_vector;
+  logic [ENTRIES-1:0] taken_vector;
   logic [ENTRIES-1:0] resend_vector;
   logic [ENTRIES-1:0] sealed_vector;
   logic [ENTRIES-1:0] offer_vector;
@@ -797,6 +884,7 @@ module lse_replay (
       sent_vector[e]     = sent_valid && sent_entry == 5'(e);
       numbered_vector[e] = numbered_valid && numbered_entry == 5'(e);
       closed_vector[e]   = close_event_q && close_entry_q == 5'(e);
+      taken_vector[e]    = head_take && head_entry == 5'(e);
       resend_vector[e]   = resend_onehot[e] && due_vector[e] && resend_ready;
       sealed_vector[e]   = sealed_valid && sealed_entry == 5'(e);
       offer_vector[e]    = offer_valid && offer_entry == 5'(e);
@@ -811,6 +899,7 @@ module lse_replay (
         entry_release[e]  <= 1'b0;
         entry_cancel[e]   <= 1'b0;
         entry_offered[e]  <= 1'b0;
+        entry_queued[e]   <= 1'b0;
         entry_retries[e]  <= 4'd0;
       end
     end else begin
@@ -821,6 +910,7 @@ module lse_replay (
             entry_release[e]  <= 1'b0;
             entry_cancel[e]   <= 1'b0;
             entry_offered[e]  <= 1'b0;
+            entry_queued[e]   <= 1'b0;
             if (grant_onehot[e]) begin
               entry_state[e] <= RESERVED;
             end
@@ -833,38 +923,40 @@ module lse_replay (
             end
           end
           OPEN: begin
-            if (closed_vector[e]) begin
-              entry_state[e]  <= FRAMING;
-              entry_cancel[e] <= release_limit_q[e];
-            end else if (release_limit_q[e]) begin
+            if (release_limit_q[e]) begin
               entry_state[e] <= FREE;
+            end else if (closed_vector[e]) begin
+              entry_state[e]  <= FRAMING;
+              entry_queued[e] <= 1'b1;
             end
           end
           FRAMING: begin
-            if (release_ack_q[e]) begin
-              entry_release[e] <= 1'b1;
+            if (taken_vector[e]) begin
+              entry_queued[e] <= 1'b0;
             end
-            if (release_limit_q[e]) begin
+            if (release_vector[e]) begin
               entry_cancel[e] <= 1'b1;
             end
             if (numbered_vector[e] && numbered_ok) begin
               entry_numbered[e] <= 1'b1;
               entry_retries[e]  <= 4'd0;
             end
-            if (numbered_vector[e] && !numbered_ok) begin
+            if (release_limit_q[e] && entry_queued[e]) begin
+              entry_state[e] <= FREE;
+            end else if (numbered_vector[e] && !numbered_ok) begin
               entry_state[e] <= FREE;
             end else if (sealed_vector[e]) begin
-              entry_state[e] <= (entry_cancel[e] || release_limit_q[e]) ? FREE : SENDING;
+              entry_state[e] <= (entry_cancel[e] || release_vector[e]) ? FREE : SENDING;
             end
           end
           SENDING: begin
             if (offer_vector[e]) begin
               entry_offered[e] <= 1'b1;
             end
-            if (release_ack_q[e] || (release_limit_q[e] && (entry_offered[e] || offer_vector[e]))) begin
+            if (release_vector[e] && (entry_offered[e] || offer_vector[e])) begin
               entry_release[e] <= 1'b1;
             end
-            if (release_limit_q[e] && !entry_offered[e] && !offer_vector[e]) begin
+            if (release_vector[e] && !entry_offered[e] && !offer_vector[e]) begin
               entry_state[e] <= FREE;
             end else if (sent_vector[e]) begin
               entry_state[e]   <= (entry_release[e] || release_vector[e]) ? FREE : WAITING;
@@ -1080,6 +1172,10 @@ module lse_replay (
       assert (!(word_load && write_pending && !write_grant));
       assert (!(store_any && !head_valid));
       assert (6'(close_write_pointer - close_read_pointer) <= 6'd32);
+      assert (close_demand <= 7'd33);
+      assert (reserved_count == 5'($countones(reserved_vector)));
+      assert (!(head_take && !(entry_state[head_entry] == FRAMING && entry_queued[head_entry])));
+      assert (!(numbered_valid && numbered_ok && entry_state[numbered_entry] != FRAMING));
     end
   end
 `endif

@@ -262,7 +262,6 @@ module lse_slice #(
   logic [4:0]   close_entry;
   logic [7:0]   close_peer;
   logic [3:0]   close_mask;
-  logic         close_cancel;         // entry cancelled by the retry limit
   logic         numbered_valid;
   logic [4:0]   numbered_entry;
   logic         numbered_ok;
@@ -274,6 +273,8 @@ module lse_slice #(
   logic [7:0]   resend_peer;
   logic         limit_cancel_valid;   // retry limit takes effect
   logic [7:0]   limit_cancel_peer;
+  logic         ack_cancel_valid;     // entry released by an acknowledgement
+  logic [4:0]   ack_cancel_entry;
   logic         sealed_valid;         // tag of a data frame written
   logic [4:0]   sealed_entry;
   logic         offer_valid;          // first beat of a data frame offered in the next cycle
@@ -602,12 +603,13 @@ module lse_slice #(
     .irq_retry_peer        (irq_retry_peer),
     .limit_cancel_valid    (limit_cancel_valid),
     .limit_cancel_peer     (limit_cancel_peer),
+    .ack_cancel_valid      (ack_cancel_valid),
+    .ack_cancel_entry      (ack_cancel_entry),
     .close_valid           (close_valid),
     .close_ready           (close_ready),
     .close_entry           (close_entry),
     .close_peer            (close_peer),
     .close_mask            (close_mask),
-    .close_cancel          (close_cancel),
     .numbered_valid        (numbered_valid),
     .numbered_entry        (numbered_entry),
     .numbered_ok           (numbered_ok),
@@ -697,12 +699,13 @@ module lse_slice #(
     .event_tx_dropped       (event_tx_dropped),
     .limit_cancel_valid     (limit_cancel_valid),
     .limit_cancel_peer      (limit_cancel_peer),
+    .ack_cancel_valid       (ack_cancel_valid),
+    .ack_cancel_entry       (ack_cancel_entry),
     .close_valid            (close_valid),
     .close_ready            (close_ready),
     .close_entry            (close_entry),
     .close_peer             (close_peer),
     .close_mask             (close_mask),
-    .close_cancel           (close_cancel),
     .numbered_valid         (numbered_valid),
     .numbered_entry         (numbered_entry),
     .numbered_ok            (numbered_ok),

@@ -117,7 +117,6 @@ module tx_framer_tb;
   logic [4:0]   close_entry;
   logic [7:0]   close_peer;
   logic [3:0]   close_mask;
-  logic         close_cancel;
   logic         numbered_valid;
   logic [4:0]   numbered_entry;
   logic         numbered_ok;
@@ -129,6 +128,8 @@ module tx_framer_tb;
   logic [7:0]   resend_peer;
   logic         limit_cancel_valid;
   logic [7:0]   limit_cancel_peer;
+  logic         ack_cancel_valid;
+  logic [4:0]   ack_cancel_entry;
   logic         sealed_valid;
   logic [4:0]   sealed_entry;
   logic         offer_valid;
@@ -267,13 +268,14 @@ module tx_framer_tb;
     .irq_retry_peer        (irq_retry_peer),
     .limit_cancel_valid    (limit_cancel_valid),
     .limit_cancel_peer     (limit_cancel_peer),
+    .ack_cancel_valid      (ack_cancel_valid),
+    .ack_cancel_entry      (ack_cancel_entry),
     .slot_in_replay        (slot_in_replay),
     .close_valid           (close_valid),
     .close_ready           (close_ready),
     .close_entry           (close_entry),
     .close_peer            (close_peer),
     .close_mask            (close_mask),
-    .close_cancel          (close_cancel),
     .numbered_valid        (numbered_valid),
     .numbered_entry        (numbered_entry),
     .numbered_ok           (numbered_ok),
@@ -362,12 +364,13 @@ module tx_framer_tb;
     .event_tx_dropped       (event_tx_dropped),
     .limit_cancel_valid     (limit_cancel_valid),
     .limit_cancel_peer      (limit_cancel_peer),
+    .ack_cancel_valid       (ack_cancel_valid),
+    .ack_cancel_entry       (ack_cancel_entry),
     .close_valid            (close_valid),
     .close_ready            (close_ready),
     .close_entry            (close_entry),
     .close_peer             (close_peer),
     .close_mask             (close_mask),
-    .close_cancel           (close_cancel),
     .numbered_valid         (numbered_valid),
     .numbered_entry         (numbered_entry),
     .numbered_ok            (numbered_ok),

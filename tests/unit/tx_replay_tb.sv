@@ -55,7 +55,6 @@ module tx_replay_tb;
   logic [4:0]   close_entry;
   logic [7:0]   close_peer;
   logic [3:0]   close_mask;
-  logic         close_cancel;
   logic         numbered_valid = 1'b0;
   logic [4:0]   numbered_entry = '0;
   logic         numbered_ok = 1'b0;
@@ -67,6 +66,8 @@ module tx_replay_tb;
   logic [7:0]   resend_peer;
   logic         limit_cancel_valid;
   logic [7:0]   limit_cancel_peer;
+  logic         ack_cancel_valid;
+  logic [4:0]   ack_cancel_entry;
   logic         sealed_valid = 1'b0;
   logic [4:0]   sealed_entry = '0;
   logic         offer_valid = 1'b0;
@@ -110,13 +111,14 @@ module tx_replay_tb;
     .irq_retry_peer        (irq_retry_peer),
     .limit_cancel_valid    (limit_cancel_valid),
     .limit_cancel_peer     (limit_cancel_peer),
+    .ack_cancel_valid      (ack_cancel_valid),
+    .ack_cancel_entry      (ack_cancel_entry),
     .slot_in_replay        (slot_in_replay),
     .close_valid           (close_valid),
     .close_ready           (close_ready),
     .close_entry           (close_entry),
     .close_peer            (close_peer),
     .close_mask            (close_mask),
-    .close_cancel          (close_cancel),
     .numbered_valid        (numbered_valid),
     .numbered_entry        (numbered_entry),
     .numbered_ok           (numbered_ok),
@@ -606,8 +608,8 @@ module tx_replay_tb;
       @(negedge clk);
       waited++;
     end
-    if (!close_valid || close_cancel) begin
-      fail("entry e not closed, or closed as cancelled");
+    if (!close_valid) begin
+      fail("entry e not closed");
     end
     pack_timeout = 16'd3000;
     send_flit(8'h51, 8'h03, 8'h00, 65);
@@ -655,13 +657,10 @@ module tx_replay_tb;
       fail("peer disable held after it was taken");
     end
     disable_ready = 1'b1;
-    expect_credits(24, "retry limit frees the waiting, queued and open entries");
-    if (!close_valid || !close_cancel || close_peer != 8'h51) begin
-      fail("entry e not marked cancelled for the framer");
+    expect_credits(25, "retry limit frees the waiting, queued, open and closed entries");
+    if (close_valid) begin
+      fail("entry e offered to the framer after the retry limit freed it");
     end
-    take_close(8'h51, 4'b0001, entry_c);
-    number_entry(entry_c, 1'b0, 48'd0, 4'd0);
-    expect_credits(25, "retry limit frees the entry waiting to be numbered when it is handed back");
     seal_frame(entry_b);
     expect_credits(26, "retry limit frees the entry in encryption when it is sealed");
     send_done(entry_d);
