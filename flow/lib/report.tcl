@@ -60,3 +60,20 @@ proc report_stage {name} {
   close $handle
   puts "$name: [dict values $metrics]"
 }
+
+# Worst slew at a register's clock pin, the SRAMs included, on the parasitics of the session.
+proc report_clock_pin_slew {stage} {
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} continue
+    if {$slew > 60.0} { incr over }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "%s: worst clock pin slew %.1f ps at %s, %d pins over 60 ps" $stage $worst $worst_pin $over]
+}

@@ -171,6 +171,49 @@ if {$pass eq "tree"} {
   # double spacing; the rules are checked alike before the nets move (runs/route_time.rst).
   merge_clock_ndrs
 
+  # FAR LEAF BUFFERS
+  # The tree builder leaves the last buffer of a small gated clock's tree at its tap, which can lie
+  # far from the registers it drives. On the clean build of d9f8757, 48 such buffers stood more
+  # than 20 um from the middle of their registers; one leaf of the ring's exit clock, 27 um away,
+  # was routed through M2 and M3 in 115 um of wire and reached 124 ps of clock slew at TT (limit
+  # 60 ps). A buffer that drives no other buffer and stands more than 10 um from the middle of its
+  # sinks moves there, so that the long wire hangs on the tree net above it, on the clock layers.
+  set block [ord::get_db_block]
+  set leaf_moves 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_buffer $net]
+    if {$driver eq ""} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set sinks {}
+        break
+      }
+      set box [$iterm getBBox]
+      lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[llength $sinks] == 0} continue
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+      set sum_x [expr {$sum_x + [lindex $sink 0]}]
+      set sum_y [expr {$sum_y + [lindex $sink 1]}]
+    }
+    set middle_x [expr {$sum_x / [llength $sinks]}]
+    set middle_y [expr {$sum_y / [llength $sinks]}]
+    set box [$driver getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $middle_x) + abs(([$box yMin] + [$box yMax]) / 2 - $middle_y)}]
+    if {$distance <= 10000} continue
+    $driver setLocation [expr {$middle_x - [$box getDX] / 2}] [expr {$middle_y - [$box getDY] / 2}]
+    $driver setPlacementStatus PLACED
+    incr leaf_moves
+    puts [format "clock: leaf buffer %s moved %.1f um to its %d sinks" [$driver getName] [expr {$distance / 1000.0}] [llength $sinks]]
+  }
+  if {$leaf_moves > 0} { detailed_placement }
+  puts "clock: $leaf_moves leaf buffers moved to their sinks"
+
   # UNGATED REGISTERS
   # The tree builder hangs the ungated registers on a tree of their own (clk_core_regs) behind a
   # chain of delay buffers, meant to match them to the registers behind the clock gates. On run K
@@ -180,7 +223,6 @@ if {$pass eq "tree"} {
   # the tree's end, while the ungated mean stays more than half a stage after the gated mean.
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  set block [ord::get_db_block]
   set ungated_root [$block findNet clk_core_regs]
   if {$ungated_root eq "NULL"} { error "clock: the tree builder left no net clk_core_regs" }
   lassign [register_means] gated_mean ungated_mean

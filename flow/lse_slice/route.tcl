@@ -71,6 +71,7 @@ if {$pass eq "split"} {
   global_route -end_incremental
   estimate_parasitics -global_routing
   report_stage 5_2_global_route_repaired
+  report_clock_pin_slew 5_2_global_route_repaired
   write_db $build_dir/5_1_global_route.odb
 } else {
   # DETAILED ROUTE
