@@ -68,6 +68,7 @@ module lse_slice_tb;
   localparam int          CLEAR_CYCLES = 256;
   localparam int          LIMIT_FREE_CYCLES = 8;   // first to last credit of the entries freed at a retry limit
   localparam int          ACK_FREE_CYCLES = 16;    // verdict of an acknowledgement to the credit of an entry it frees
+  localparam int          LIMIT_FRAMING_CYCLES = 200;   // retry limit to the last credit, two frames in the framer
 
   localparam int EXPECT_PASS   = 0;
   localparam int EXPECT_FAIL   = 1;
@@ -3943,6 +3944,81 @@ module lse_slice_tb;
       finish_checks(6000);
     endtask
 
+    // SCENARIO: RETRY LIMIT WITH FRAMES BEING ENCRYPTED
+    task automatic test_retry_framing();
+      longint timeout_cycle;
+      longint limit_cycle;
+      longint home_cycle;
+      int     credits;
+      int     frames;
+      start_link(128, 26, 0, 64);
+      set_key_valid(16'h0001);
+      peer_setup(PEER_A, 1'b1, 3'd0);
+      peer_setup(PEER_B, 1'b1, 3'd0);
+
+      // B never answers. Frames 1 to 24 close faster than the framer can encrypt them and take entries 0 to 23 in
+      // order. RETRY_TIMEOUT 26 brings frame 1 to the limit once 22 frames have left, while frames 23 and 24 have been
+      // taken from the close queue and are not yet sealed.
+      set_case("retry limit with frames being encrypted");
+      peer_deaf[PEER_B] = 1'b1;
+      peer_silent[PEER_B] = 1'b1;
+      fabric_push_write(PEER_B, 96);
+      wait_first_frames(PEER_B, 1, 3000);
+      timeout_cycle = slice_frame_end[{PEER_B, 48'd1}] + longint'(retry_timeout) * 64;
+      while (fabric_queue.size() > 0 || fabric_active)
+        @(posedge clk_core);
+      wait_cycles(12);
+      credits = fabric_credits;
+      if (cycle >= timeout_cycle || credits != TX_CREDITS - 24)
+        fail($sformatf("bench error: %0d credits at cycle %0d, expected %0d before the retry timeout at %0d", credits, cycle,
+                       TX_CREDITS - 24, timeout_cycle));
+
+      // The first credit back marks the limit
+      while (fabric_credits == credits) begin
+        @(posedge clk_core);
+        if (cycle > timeout_cycle + 200)
+          fail("no credit came back at the retry limit");
+      end
+      limit_cycle = cycle;
+      frames = peer_first_frames[PEER_B];
+      if (frames < 21 || frames > 22)
+        fail($sformatf("bench error: %0d frames to peer B sent at the retry limit, expected 21 or 22 with frames 23 and 24 still in the framer",
+                       frames));
+      while (fabric_credits != TX_CREDITS) begin
+        @(posedge clk_core);
+        if (cycle > limit_cycle + LIMIT_FRAMING_CYCLES)
+          fail($sformatf("the fabric holds %0d flit_tx_ credits %0d cycles after the retry limit of peer B, expected %0d",
+                         fabric_credits, cycle - limit_cycle, TX_CREDITS));
+      end
+      home_cycle = cycle;
+      $display("retry limit %0d cycles after the retry timeout, every credit back %0d cycles later, %0d frames to peer B sent",
+               limit_cycle - timeout_cycle, home_cycle - limit_cycle, frames);
+      wait_irq_bit(IRQ_RETRY_LIMIT, 200);
+      reg_expect(REG_IRQ_PEER, {24'h0, PEER_B}, 32'hffff_ffff);
+      slice_peer_enabled[PEER_B] = 1'b0;
+
+      // Only a frame offered before the limit may leave, once
+      wait_cycles(400);
+      if (peer_first_start[PEER_B] > limit_cycle)
+        fail($sformatf("frame %0d to peer B started %0d cycles after the retry limit", peer_seen_max[PEER_B],
+                       peer_first_start[PEER_B] - limit_cycle));
+      if (slice_frame_sends[{PEER_B, 48'd1}] != 1)
+        fail($sformatf("frame 1 to peer B was sent %0d times with RETRY_LIMIT 0", slice_frame_sends[{PEER_B, 48'd1}]));
+      expect_counter(TX_DROPPED, 0);
+      if (forget_tx_flits(PEER_B) != 96 - 4 * peer_first_frames[PEER_B])
+        fail("bench error: the flits of the cancelled frames to peer B are not in the scoreboard");
+
+      // The framer must still carry a frame to A whole
+      set_case("frame to another peer after the retry limit");
+      frames = peer_first_frames[PEER_A];
+      fabric_push_write(PEER_A, 4);
+      wait_first_frames(PEER_A, frames + 1, 1000);
+
+      set_case("drain");
+      peer_deaf[PEER_B] = 1'b0;
+      finish_checks(6000);
+    endtask
+
     // SCENARIO: READ TAG REISSUED WHILE A STALE RESPONSE IS VERIFIED
     // A's response for tag t verifies at cycle V, and the fabric, which gave t up, sends a new request with t to B whose
     // first beat is at V + k. A's response must be dropped and B's must retire t. Every frame here is uncontended, so
@@ -4413,6 +4489,7 @@ module lse_slice_tb;
         "ack_invalid":     begin watchdog_cycles = cycle + 20000; test_ack_invalid();     end
         "ack_queued":      begin watchdog_cycles = cycle + 20000; test_ack_queued();      end
         "retry_numbering": begin watchdog_cycles = cycle + 20000; test_retry_numbering(); end
+        "retry_framing":   begin watchdog_cycles = cycle + 20000; test_retry_framing();   end
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
