@@ -65,8 +65,8 @@
       "+test=order,tag_reissue,response_credit",
       "+test=keys",
       "+test=rollover",
-      "+test=retry,retry_open,retry_queued,retry_numbering,retry_framing",
-      "+test=ack,stale_ack,ack_disabled,ack_invalid,ack_queued",
+      "+test=retry,retry_open,retry_queued,retry_numbering,retry_framing,retry_backlog",
+      "+test=ack,stale_ack,ack_disabled,ack_invalid,ack_queued,ack_backlog",
       "+test=interleave",
       "+test=registers",
       "+test=reset_core",

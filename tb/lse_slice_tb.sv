@@ -4019,6 +4019,86 @@ module lse_slice_tb;
       finish_checks(6000);
     endtask
 
+    // SCENARIO: RETRY LIMIT WITH A LONG BACKLOG
+    task automatic test_retry_backlog();
+      longint timeout_cycle;
+      longint limit_cycle;
+      longint last_cycle;
+      longint start;
+      int     credits;
+      int     frames;
+      start_link(128, 30, 0, 64);
+      set_key_valid(16'h0001);
+      peer_setup(PEER_B, 1'b1, 3'd0);
+
+      // B never answers. Frames 1 to 19 take entries 0 to 18 in order. The MAC holds frame 18 after its beat 30, so
+      // frame 19 is sealed and waits behind it when frame 1 reaches the limit.
+      set_case("retry limit with frame 19 sealed behind a held frame");
+      peer_deaf[PEER_B] = 1'b1;
+      peer_silent[PEER_B] = 1'b1;
+      fabric_push_write(PEER_B, 76);
+      wait_first_frames(PEER_B, 1, 3000);
+      timeout_cycle = slice_frame_end[{PEER_B, 48'd1}] + longint'(retry_timeout) * 64;
+      wait_first_frames(PEER_B, 17, 3000);
+      beat_stall_length = 1000000;
+      beat_stall_at = 29;
+      start = cycle;
+      while (beat_stall_at >= 0) begin
+        @(posedge clk_core);
+        if (cycle - start > 1000)
+          fail("bench error: frame 18 to peer B did not reach beat 30");
+      end
+      credits = fabric_credits;
+      if (cycle + 200 > timeout_cycle || credits != TX_CREDITS - 19 || fabric_queue.size() > 0 || fabric_active)
+        fail($sformatf("bench error: %0d credits with frame 18 held at cycle %0d, expected %0d at least 200 cycles before the retry timeout at %0d",
+                       credits, cycle, TX_CREDITS - 19, timeout_cycle));
+
+      // The first credit back marks the limit. Every entry but frame 18's is freed at once, and credits come one a cycle.
+      while (fabric_credits == credits) begin
+        @(posedge clk_core);
+        if (cycle > timeout_cycle + 200)
+          fail("no credit came back at the retry limit");
+      end
+      limit_cycle = cycle;
+      while (fabric_credits < TX_CREDITS - 1) begin
+        @(posedge clk_core);
+        if (cycle > limit_cycle + 17 + LIMIT_FREE_CYCLES)
+          fail($sformatf("the fabric holds %0d flit_tx_ credits %0d cycles after the retry limit of peer B with frame 18 held on mac_tx_, expected %0d",
+                         fabric_credits, cycle - limit_cycle, TX_CREDITS - 1));
+      end
+      last_cycle = cycle;
+      $display("retry limit %0d cycles after the retry timeout, last credit %0d cycles after the first", limit_cycle - timeout_cycle,
+               last_cycle - limit_cycle);
+      wait_irq_bit(IRQ_RETRY_LIMIT, 200);
+      reg_expect(REG_IRQ_PEER, {24'h0, PEER_B}, 32'hffff_ffff);
+      slice_peer_enabled[PEER_B] = 1'b0;
+      while (cycle < limit_cycle + 300)
+        @(posedge clk_core);
+      if (fabric_credits != TX_CREDITS - 1)
+        fail($sformatf("the fabric holds %0d flit_tx_ credits 300 cycles after the retry limit, expected %0d", fabric_credits,
+                       TX_CREDITS - 1));
+
+      // Frame 18 was offered before the limit and completes. Frame 19 must never leave.
+      set_case("mac_tx_tready raised after the retry limit");
+      frames = tx_frame_ends.size();
+      tx_stall_left = 0;
+      wait_first_frames(PEER_B, 18, 400);
+      wait_credits_home(100);
+      wait_cycles(400);
+      if (tx_frame_ends.size() != frames + 1 || peer_first_frames[PEER_B] != 18)
+        fail($sformatf("%0d frames left after the retry limit, expected only frame 18, which was already offered",
+                       tx_frame_ends.size() - frames));
+      if (slice_frame_sends[{PEER_B, 48'd1}] != 1)
+        fail($sformatf("frame 1 to peer B was sent %0d times with RETRY_LIMIT 0", slice_frame_sends[{PEER_B, 48'd1}]));
+      expect_counter(TX_DROPPED, 0);
+      if (forget_tx_flits(PEER_B) != 4)
+        fail("bench error: the flits of frame 19 are not in the scoreboard");
+
+      set_case("drain");
+      peer_deaf[PEER_B] = 1'b0;
+      finish_checks(6000);
+    endtask
+
     // SCENARIO: READ TAG REISSUED WHILE A STALE RESPONSE IS VERIFIED
     // A's response for tag t verifies at cycle V, and the fabric, which gave t up, sends a new request with t to B whose
     // first beat is at V + k. A's response must be dropped and B's must retire t. Every frame here is uncontended, so
@@ -4465,6 +4545,105 @@ module lse_slice_tb;
       finish_checks(6000);
     endtask
 
+    // SCENARIO: ACKNOWLEDGEMENT OF A QUEUED RETRANSMISSION BEHIND A LONG BACKLOG
+    task automatic test_ack_backlog();
+      block_t header;
+      longint due_cycle;
+      longint verdict_cycle;
+      longint credit_cycle;
+      longint resend_cycle;
+      longint start;
+      int     credits;
+      start_link(128, 28, 3, 64);
+      set_key_valid(16'h0001);
+      peer_setup(PEER_A, 1'b1, 3'd0);
+      peer_setup(PEER_B, 1'b1, 3'd0);
+
+      // A holds back its acknowledgements while frames 1 to 19 take entries 0 to 18 in order, then acknowledges frames
+      // 1 to 18 only. The MAC holds the frame to B after its beat 30, so frame 19 falls due while that frame is still
+      // on mac_tx_.
+      set_case("acknowledgement of a retransmission queued behind a held frame, after a long backlog");
+      peer_ack_hold[PEER_A] = 1'b1;
+      peer_ack_frozen[PEER_A] = '0;
+      fabric_push_write(PEER_A, 76);
+      wait_first_frames(PEER_A, 19, 3000);
+      due_cycle = slice_frame_end[{PEER_A, 48'd19}] + longint'(retry_timeout) * 64;
+      if (cycle >= slice_frame_end[{PEER_A, 48'd1}] + longint'(retry_timeout) * 64 - 200 || fabric_credits != TX_CREDITS - 19)
+        fail($sformatf("bench error: %0d credits with frame 19 sent at cycle %0d, expected %0d at least 200 cycles before frame 1 falls due",
+                       fabric_credits, cycle, TX_CREDITS - 19));
+
+      // Frames 1 to 18 acknowledged
+      peer_ack_frozen[PEER_A] = 48'd18;
+      send_rx(peer_frame(PEER_A, 1'b1, 0));
+      wait_verdicts(400);
+      wait_cycles(100);
+      if (fabric_credits != TX_CREDITS - 1)
+        fail($sformatf("the fabric holds %0d flit_tx_ credits after frames 1 to 18 were acknowledged, expected %0d",
+                       fabric_credits, TX_CREDITS - 1));
+
+      // Frame to B held before frame 19 falls due
+      while (cycle < due_cycle - 800)
+        @(posedge clk_core);
+      beat_stall_length = 1000000;
+      beat_stall_at = 29;
+      fabric_push_write(PEER_B, 4);
+      start = cycle;
+      while (beat_stall_at >= 0) begin
+        @(posedge clk_core);
+        if (cycle - start > 2000)
+          fail("bench error: the frame to peer B did not reach beat 30");
+      end
+      header = beats_to_block(tx_frame[0], tx_frame[1]);
+      if (header[127] || header[111:104] != PEER_B || cycle >= due_cycle)
+        fail($sformatf("bench error: frame %h held at cycle %0d, expected the frame to peer B before cycle %0d", header,
+                       cycle, due_cycle));
+
+      // The acknowledgement of frame 19 arrives 360 cycles after it fell due
+      while (cycle < due_cycle + 360)
+        @(posedge clk_core);
+      credits = fabric_credits;
+      if (credits != TX_CREDITS - 2 || slice_frame_sends[{PEER_A, 48'd19}] != 1)
+        fail($sformatf("bench error: %0d credits and %0d sends of frame 19 before the acknowledgement, expected %0d and 1",
+                       credits, slice_frame_sends[{PEER_A, 48'd19}], TX_CREDITS - 2));
+      peer_ack_frozen[PEER_A] = 48'd19;
+      send_rx(peer_frame(PEER_A, 1'b1, 0));
+      wait_verdicts(400);
+      verdict_cycle = verdict_last_cycle;
+      if (!verdict_last_ok || tx_beat != 30 || tx_stall_left == 0)
+        fail("bench error: the acknowledgement did not verify while the frame to peer B was held after beat 30");
+
+      // Frame 19's entry is not on mac_tx_, so its credit must come back at the verdict, and its retransmission must
+      // never start.
+      credit_cycle = -1;
+      resend_cycle = -1;
+      while (cycle < verdict_cycle + 700 && resend_cycle < 0) begin
+        if (credit_cycle < 0 && fabric_credits > credits)
+          credit_cycle = cycle;
+        if (cycle == verdict_cycle + 100)
+          tx_stall_left = 0;
+        if (tx_in_frame && tx_beat >= 2) begin
+          header = beats_to_block(tx_frame[0], tx_frame[1]);
+          if (!header[127] && header[111:104] == PEER_A && header[103:56] == 48'd19)
+            resend_cycle = tx_start_cycle;
+        end
+        @(posedge clk_core);
+      end
+      $display("acknowledgement of frame 19: credit back %0d cycles after the verdict, frame 19 started again %0d cycles after it (-1: never)",
+               credit_cycle < 0 ? -1 : credit_cycle - verdict_cycle, resend_cycle < 0 ? -1 : resend_cycle - verdict_cycle);
+      if (resend_cycle >= 0)
+        fail($sformatf("frame 19 to peer A started again %0d cycles after the verdict of the acknowledgement that released it, while its retransmission was still queued behind the held frame to peer B",
+                       resend_cycle - verdict_cycle));
+      // The release walks the entries one a cycle, so entry 18 may take up to 27 cycles longer than entry 0.
+      if (credit_cycle < 0 || credit_cycle > verdict_cycle + ACK_FREE_CYCLES + TX_CREDITS)
+        fail($sformatf("the credit of frame 19 to peer A was not back %0d cycles after the verdict of its acknowledgement",
+                       ACK_FREE_CYCLES + TX_CREDITS));
+      if (peer_first_frames[PEER_B] != 1)
+        fail("the frame to peer B did not complete after mac_tx_tready rose");
+
+      set_case("drain");
+      finish_checks(6000);
+    endtask
+
     task automatic run(string name);
       case (name)
         "workload":   begin watchdog_cycles = cycle + 60000;  test_workload();   end
@@ -4490,6 +4669,8 @@ module lse_slice_tb;
         "ack_queued":      begin watchdog_cycles = cycle + 20000; test_ack_queued();      end
         "retry_numbering": begin watchdog_cycles = cycle + 20000; test_retry_numbering(); end
         "retry_framing":   begin watchdog_cycles = cycle + 20000; test_retry_framing();   end
+        "retry_backlog":   begin watchdog_cycles = cycle + 20000; test_retry_backlog();   end
+        "ack_backlog":     begin watchdog_cycles = cycle + 20000; test_ack_backlog();     end
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
