@@ -50,7 +50,9 @@ proc dont_use_list {} {
   set_dont_use [get_lib_cells -quiet [concat $cells $synthesis_dont_use]]
 }
 
-# Open a stage's database with the kit, the cell list, wire parasitics and a mode's SDC.
+# Open a stage's database with the kit, the cell list, wire parasitics and a mode's SDC. With the
+# SDC deferred, the caller reads it once the parasitics are in, since the port budgets take their
+# reference register from the clock arrivals at the time the SDC is read.
 # PLACEMENT PADDING
 # Cells abutting each other left the detailed router too little room for pin access on M2 (end-of-line
 # keep-out markers first): every cell keeps one site free on each side, in global and detailed placement.
@@ -65,7 +67,7 @@ proc open_stage {db corners {sdc ""}} {
   read_kit_libs $corners
   dont_use_list
   set_kit_rc
-  read_sdc [expr {$sdc eq "" ? $sdc_func : $sdc}]
+  if {$sdc ne "deferred"} { read_sdc [expr {$sdc eq "" ? $sdc_func : $sdc}] }
 }
 
 # ONE NON-DEFAULT RULE FOR THE CLOCK TREE

@@ -36,19 +36,25 @@ set ::clock_tree_built 1
 # that already met, and with them most of the detailed router's 3,938 first-pass markers.
 set hold_margin 3
 set setup_margin 2
-open_stage $build_dir/$input.odb {SS FF} $sdc
+open_stage $build_dir/$input.odb {SS FF} deferred
 if {[info exists ::env(FLOW_THREADS)] && $::env(FLOW_THREADS) ne ""} {
   set_thread_count $::env(FLOW_THREADS)
 }
-set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 file mkdir $build_dir/eco
 
+# The SDC is read only after the routed parasitics. Its port budgets count from the register
+# nearest the clock's mean arrival when it is read: read before them, on the clean build of
+# d9f8757, it took another register than sign-off, and the hold of scan_in[2] came out at +18.0 ps
+# here and at -10.4 ps at SS in sign-off (-10.8 ps here with the SDC read after the parasitics).
 proc read_parasitics {spef} {
+  global sdc
   foreach corner {ss ff} {
     read_spef -corner $corner $spef
   }
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
 }
 
 # EXTRACTION AND REPORTS: sessions that write no database.
@@ -59,6 +65,7 @@ switch $mode {
     write_spef $build_dir/eco/$input.spef
     read_parasitics $build_dir/eco/$input.spef
     report_stage 5_4_eco_before
+    report_clock_pin_slew 5_4_eco_before
     exit 0
   }
   report {
@@ -67,6 +74,7 @@ switch $mode {
     write_spef $build_dir/eco/5_eco.spef
     read_parasitics $build_dir/eco/5_eco.spef
     report_stage 5_5_eco
+    report_clock_pin_slew 5_5_eco
     exit 0
   }
   report_shift {
@@ -140,6 +148,23 @@ proc input_net {inst} {
     if {[$iterm isInputSignal]} { return [$iterm getNet] }
   }
   return "NULL"
+}
+
+# The clk_core registers on paths from and to the data and scan ports, by their clock pins.
+proc port_register_clock_pins {} {
+  set ports {}
+  foreach port [all_inputs] {
+    if {[get_name $port] ni {clk_core clk_ahb rst_core_n rst_ahb_n scan_en}} { lappend ports $port }
+  }
+  set names [dict create]
+  foreach pin [concat [get_fanout -from $ports -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {![$pin is_top_level_port]} { dict set names [get_full_name [$pin instance]] 1 }
+  }
+  set found {}
+  foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    if {[dict exists $names [get_full_name [$pin instance]]]} { lappend found $pin }
+  }
+  return $found
 }
 
 # Pins over their slew limit on the parasitics of this session, at the slow and the fast corner.
@@ -294,6 +319,54 @@ if {$mode eq "func"} {
     odb::dbNet_destroy $output
   }
 
+  # PORT REGISTERS ON THE ROUTED TREE
+  # The clock stage puts late leaves behind BUFx2 stages (clkbuf_late_*) by estimated wire. On the
+  # clean build of d9f8757 the routed tree brought a leaf of flit_rx_data registers 53.5 ps after
+  # the port registers' mean at SS, over the 50 ps that sign-off allows. A leaf whose port
+  # registers come more than 40 ps after that mean loses as many of its BUFx2 stages as the excess
+  # holds, each reckoned at the stage's own delay here.
+  set port_pins [port_register_clock_pins]
+  set sum 0.0
+  foreach pin $port_pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+  set port_mean [expr {[llength $port_pins] ? $sum / [llength $port_pins] : 0.0}]
+  set late_leaves [dict create]
+  foreach pin $port_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival <= $port_mean + 40.0} continue
+    set leaf [net_driver [sta::sta_to_db_net [get_nets -of_objects $pin]]]
+    if {$leaf eq ""} continue
+    if {![dict exists $late_leaves [$leaf getName]] || [dict get $late_leaves [$leaf getName]] < $arrival} {
+      dict set late_leaves [$leaf getName] $arrival
+    }
+  }
+  set stages_out 0
+  dict for {name arrival} $late_leaves {
+    set excess [expr {$arrival - $port_mean - 35.0}]
+    set net [input_net [$block findInst $name]]
+    while {$excess > 0 && $net ne "NULL"} {
+      set stage [net_driver $net]
+      if {$stage eq "" || ![string match clkbuf_late_* [$stage getName]] || [[$stage getMaster] getName] ne "BUFx2_ASAP7_75t_L"} break
+      set input [input_net $stage]
+      set delay [expr {[get_property [get_pins [$stage getName]/Y] arrival_max_rise] - [get_property [get_pins [$stage getName]/A] arrival_max_rise]}]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $net
+      set net $input
+      set excess [expr {$excess - $delay}]
+      incr stages_out
+    }
+    if {$excess > 0} {
+      puts [format "eco: port registers of %s at %.1f ps, %.1f ps after their mean, with no BUFx2 stage left to take out" \
+        $name $arrival [expr {$arrival - $port_mean}]]
+    }
+  }
+  puts [format "eco: %d clk_core port registers, mean %.1f ps at SS; %d leaves over 40 ps after it, %d BUFx2 stages taken out" \
+    [llength $port_pins] $port_mean [dict size $late_leaves] $stages_out]
 
   # The scan_en tree is repaired too, with its case analysis lifted for the step. The clock tree's
   # buffers are held, so that repair leaves the balance just set.
