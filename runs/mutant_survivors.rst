@@ -213,3 +213,26 @@ The function run of ``d9f8757`` (``signoff run signoff/lse_slice.toml --only loc
     survivor 110 (control): rtl/lse_deframer.sv:624: '~beat_last' stuck at 1, in the logic of u_deframer.plain_write
 
 Each is the mutant of the same text answered above: 21 by the sequence unit bench, 100 and 110 by their proofs, and 101 and 103 by the arguments of the second draw, which have no proof. Those answers were not run again at ``d9f8757``, whose change lies outside their logic. The sign-off classed mutant 31 (``body_take`` stuck at 1 in the term that feeds ``hash_high``) and mutant 106 (``!output_free`` stuck at 1 in the framer's skid buffer) as equivalent in this run; the project has neither a test nor a proof of its own for 31.
+
+Run at 1eea48e and 1cedb41
+==========================
+
+The function run of ``1eea48e`` (the RTL that frees an acknowledged entry whose frame is picked but not offered, and the entries waiting to be numbered at the retry limit) passed its bars with 28 of 30 and 16 of 20 mutants caught, and left two new survivors::
+
+    survivor 27 (all): rtl/lse_replay.sv:933: bit 0 of a constant inverted in 'FRAMING: begin', in the logic of u_replay.entry_cancel (Yosys's $eq, pin B, bit 0 of 2)
+    survivor 101 (control): rtl/lse_replay.sv:896: the value after 'SENDING: begin' stuck at 0 in 'for (int e = 0; e < ENTRIES; e++) begin', in the logic of u_replay.entry_state
+
+In the mutated netlist, 27 changes only entry 23: its cancel flag is no longer set when the retry limit releases it while the framer encrypts its frame, so the entry goes to SENDING at its seal and keeps its credit. Mutant 101 changes only entry 18: released in SENDING before its first beat is offered, it is never freed. Its text is that of the old 101, but the net is another one, since the RTL moved.
+
+=========== ====================================================== ==============================================================
+Mutant      Answer                                                 Failure on the sign-off's mutated netlist
+=========== ====================================================== ==============================================================
+27          ``test=retry_framing``: limit while frames 23 and 24   26 credits 201 cycles after the retry limit, 27 expected
+            of peer B are encrypted
+101         ``test=retry_backlog`` and ``ack_backlog``: limit and  25 credits 26 cycles after the limit, 26 expected; no credit
+            acknowledgement on entry 18, sealed and not offered    43 cycles after the acknowledgement's verdict
+=========== ====================================================== ==============================================================
+
+Each new case passes on the RTL and with no mutant selected. The function run of ``1cedb41``, which carries them, passed: bench 16 of 16, 99.4% of lines and 99.3% of branches, 29 of 30 mutants caught over all modules and 17 of 20 in control, one more in each draw classed as equivalent (31 and 106). Mutants 27 and 101 are caught. Four survived, each with the answer given above for the same text: 21 by the sequence unit bench, 100 and 110 by their proofs, and 103 by an argument without a proof.
+
+The cases aim at one entry each through the order in which entries are granted and the framer's speed. Their guards on the ports catch a shift of about one frame time, and a smaller change to either could move the release out of its window without a failure.

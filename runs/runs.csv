@@ -127,3 +127,11 @@ trial_49f3e82_cts,4_2_cts_func of the restructured RTL: worst u_sequence.ack_exh
 build_d9f8757_place,3_place of the clean build of d9f8757 (make signoff FLOW_THREADS=14): worst u_replay.close_peer[1]_reg/D,-520.8,-212148.9,34.3,,,,52.4,90997,d9f8757
 build_d9f8757_cts,4_2_cts_func of the clean build of d9f8757: ack_exhausted left the list; worst u_replay.close_peer[1]_reg/D,-78.9,-564.5,9.7,,,,54.7,97902,d9f8757
 build_d9f8757_grt,5_2 repaired global route of the clean build of d9f8757 (no overflow; before repair -108.1 ps): worst u_ring.inject_state[45]_reg/D,-18.8,-21.7,10.0,0,,,54.8,98559,d9f8757
+build_d9f8757_route,5_3 detailed route of the clean build of d9f8757 (3 h 45 min 51 s; markers by iteration 25081 2543 1368 32 6 6 1 ... 0),,,,0,0,,54.8,98559,d9f8757
+build_d9f8757_eco,5_5_eco of the clean build of d9f8757 (extracted before repair -46.4 ps TNS -593.0 hold -3.0; six ECO route rounds for 186 nets),4.8,0.0,0.3,,0,,54.8,98655,d9f8757
+build_d9f8757_signoff,sign-off run of the clean build of d9f8757: SIGNOFF FAIL (hold -10.4 ps at SS on scan_in[2]; clk_core port skew 53.5 ps; clock pin slew 124.1 ps at TT; record),4.8,,-10.4,,0,15487,54.8,98655,d9f8757
+trial_leafmove_d9f8757_cts,4_2_cts_func of the d9f8757 build's placement with the clock stage of 704bae6 (150 leaf buffers moved; worst clock slew 34.2 ps),-79.0,-1038.8,9.1,,,,54.7,97909,704bae6
+trial_leafmove_d9f8757_grt,5_2 repaired global route of the same (5 leaves split in place of 17),-1.2,-1.2,9.6,0,,,54.8,98682,704bae6
+trial_1eea48e_place,3_place of the RTL of 1eea48e (scratch clone; synthesis 90643 cells),-367.7,-311418.7,21.3,,,,53.1,93027,1eea48e
+trial_1eea48e_cts,4_2_cts_func of the same with the clock stage of 704bae6 (111 leaf buffers moved): worst u_ring.u_inject_gate.u_icg/ENA,-76.6,-883.6,7.6,,,,55.3,99936,1eea48e
+trial_1eea48e_grt,5_2 repaired global route of the same (3 leaves split; worst clock pin slew 60.2 ps at SS): worst u_ring.u_inject_gate.u_icg/ENA; hold u_deframer.write_data[11],-20.7,-21.3,-19.1,0,,,55.5,100602,1eea48e

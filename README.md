@@ -8,12 +8,12 @@ The release build's routed layout of the RTL of `70c103a` (stages to the detaile
 
 ## Targets and results
 
-**The current commit is not signed off.** Its RTL (`d9f8757`, *RTL freeze* in the specification) adds to the RTL of `70c103a` the repairs of the retry limit, the read-tag retire, the verdict of a short frame, the credit wait of a dropped response and the send of an acknowledgement-only frame, each with a failing bench case, two restored replay assertions, and four shorter paths that trial clock stages asked for. That RTL has not been laid out in full. The bench, coverage, mutant and synthesis figures below are its own (`signoff run --only lock,design,bench,coverage,mutants` at `d9f8757`, and the synthesis of a clean build of `d9f8757`). Every layout figure, and the SIGNOFF PASS below, belong to the release build of the RTL of `70c103a`, which differs from the first freeze (`dd2adf0`) only by the fix of review finding V10. Layout figures come from the release build (`runs/release.rst`): a clean clone of `ec974d9` with an empty build folder, built by `make signoff FLOW_THREADS=14` through its detailed route (4 h 07 min, 0 markers), whose ECO stage then failed three times; after the fixes of `48d049e`, `676684d` and `eca1801` the same build ran `make signoff` again with the stages before the ECO kept by their input hashes, and the ECO stage (356 nets routed clean in seven rounds, `runs/eco_route.rst`), finish and the sign-off run of `eca1801` passed on 2026-12-28. Paths through the SRAMs rest on the kit's typical-only SRAM views derated by 10%, and power and IR drop on the SRAM power that Liberty and the locked configuration give, so those figures are estimates.
+**The current commit is not signed off.** Its RTL (`1eea48e`, *RTL freeze* in the specification) adds to the RTL of `70c103a` the repairs of the retry limit (open entries, queued frames and entries waiting to be numbered), the read-tag retire, the verdict of a short frame, the credit wait of a dropped response, the send of an acknowledgement-only frame and the cancel of a picked retransmission by an acknowledgement, each with a failing bench case, two restored replay assertions, and four shorter paths that trial clock stages asked for. That RTL has been laid out only as a trial, through the repaired global route (`runs/trial_1eea48e.rst`). The last whole build, of `d9f8757`, ended in SIGNOFF FAIL on hold at SS, port-register skew, one clock leaf's slew and the record (`runs/build_d9f8757.rst`); the flow now carries a fix for each, and the clean build of the current commit is the next step. The bench, coverage, mutant and synthesis figures below are the current RTL's own (`signoff run --only lock,design,bench,coverage,mutants` at `1cedb41`, and the synthesis of `1eea48e`). Every layout figure, and the SIGNOFF PASS below, belong to the release build of the RTL of `70c103a`, which differs from the first freeze (`dd2adf0`) only by the fix of review finding V10. Layout figures come from the release build (`runs/release.rst`): a clean clone of `ec974d9` with an empty build folder, built by `make signoff FLOW_THREADS=14` through its detailed route (4 h 07 min, 0 markers), whose ECO stage then failed three times; after the fixes of `48d049e`, `676684d` and `eca1801` the same build ran `make signoff` again with the stages before the ECO kept by their input hashes, and the ECO stage (356 nets routed clean in seven rounds, `runs/eco_route.rst`), finish and the sign-off run of `eca1801` passed on 2026-12-28. Paths through the SRAMs rest on the kit's typical-only SRAM views derated by 10%, and power and IR drop on the SRAM power that Liberty and the locked configuration give, so those figures are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| sustained keystream, full duplex | at least 27,000 Mb/s | 27,453 Mb/s | bench `test=workload` at `d9f8757` (same at `eca1801`) |
-| uncontended verdict latency | at most 12 cycles | 9 cycles | bench `test=verdict` at `d9f8757` |
+| sustained keystream, full duplex | at least 27,000 Mb/s | 27,453 Mb/s | bench `test=workload` at `1cedb41` (same at `eca1801`) |
+| uncontended verdict latency | at most 12 cycles | 9 cycles | bench `test=verdict` at `1cedb41` |
 | core clock, func mode, SS | 1.0 GHz, setup slack at least 0 | met: +3.4 ps at SS, +163.3 ps at TT, +221.7 ps at FF | sign-off `slack` |
 | hold, func mode | slack at least 0 | met: SS +10.3 ps, TT +7.5 ps, FF +1.4 ps | sign-off `slack` |
 | hold, shift mode | slack at least 0 | met: SS +10.3 ps, TT +7.5 ps, FF +1.4 ps; shift setup +379.0 ps at SS | sign-off `slack` |
@@ -32,28 +32,28 @@ The release build's routed layout of the RTL of `70c103a` (stages to the detaile
 | instances not on the cell list | 0 | 0 | cell report (`make signoff-own`), CI; removed cells and their rules in `runs/removed_cells.tsv` |
 | scan | eight chains, within one flop | 2,164 and 2,165 flops; every chain shifts a pattern | `make signoff-own` (`check-scan`) |
 | keep-out, pin sides, macro orientation, layers | as specified | pass | `make signoff-own` floorplan check on `6_final.odb` |
-| bench coverage | 90% of lines and branches | pass at `d9f8757`: 99.5% of lines, 99.4% of branches | sign-off `coverage`, CI |
-| mutants | 26 of 30, 14 of 20 in control | pass, 29 of 30 and 16 of 20 (2 set aside by rule, one classed equivalent in each draw); every survivor answered by a test, a proof or an argument | sign-off `mutants` at `d9f8757`, CI; `runs/mutant_survivors.rst` |
+| bench coverage | 90% of lines and branches | pass at `1cedb41`: 99.4% of lines, 99.3% of branches | sign-off `coverage`, CI |
+| mutants | 26 of 30, 14 of 20 in control | pass, 29 of 30 and 17 of 20 (2 set aside by rule, one classed equivalent in each draw); every survivor answered by a test, a proof or an argument | sign-off `mutants` at `1cedb41`, CI; `runs/mutant_survivors.rst` |
 | gate-level runs, equivalence, RTL match, crossings, structure | pass | all pass on the final netlist | sign-off `gatesim`, `equiv`, `rtl`, `crossings`, `structure` |
-| synthesized size | about 50,000 cells | 88,650 cells at three round units at `d9f8757` (`runs/synth_cells.txt`); the release build's RTL gave 86,179 and 95,823 instances in its routed layout | synthesis; sign-off `size` |
+| synthesized size | about 50,000 cells | 90,643 cells at three round units at `1eea48e` (`runs/synth_cells.txt`); the release build's RTL gave 86,179 and 95,823 instances in its routed layout | synthesis; sign-off `size` |
 
 Insertion delay (mean arrival at the port registers) at SS, TT and FF: `clk_core` 430.6, 314.6 and 249.0 ps; `clk_ahb` 470.1, 338.3 and 261.3 ps (sign-off `clocks`). Sink span of `clk_core`'s registers 115.5, 84.5 and 75.3 ps, of `clk_ahb`'s 21.8, 15.6 and 11.7 ps (`runs/clock_report_release.txt`).
 
 ## Status
 
-Closed: the specification and interface (`doc/`), the two Murphi protocol models (`make model`), the Python reference model, the whole RTL at full size with its own unit benches, the top-level bench, coverage and mutants, the restricted cell list and its report, the SDC of both modes, the sign-off configuration, the flow from synthesis to GDS with scan chains, clock tree, routing, the ECO stage, fill and the stream, and the hand-off views with their read-back (`make views-check`, `doc/integration.rst`). Review finding V10 is fixed in the RTL and covered by the bench (`test=stale_ack`, run with `test=ack`), and so are the repairs now in the RTL of `d9f8757` (`test=retry_open`, `retry_queued`, `tag_reissue`, `response_credit`, `verdict_short`, `ack_disabled`, `ack_invalid`). The release build's layout of the RTL of `70c103a` is **SIGNOFF PASS** in `make signoff` of `eca1801` (every check passed, the views were written and read back, the project's own checks passed), and `signoff/pending` is empty; run N's layout was SIGNOFF PASS before it. CI (`.ci/run`) runs the bench, coverage and mutants, the flow through global placement with its checks, `signoff run --early`, the placement stage with the floorplan check on its legalised database, and the cell-list self-test; it passed on `4eb6db3` in 15 minutes, and failed on `c38aef1` (after 22 minutes) because the floorplan check then read the global placement, where 11 cells overlapped the keep-out's edge that legalisation clears. The register unit bench (`make -f tests/unit/regs.mk`) passes all seven runs since its `KEY_BUSY` model follows *Interface of lse_slice*, Keys (a current-phase slot is busy only while valid).
+Closed: the specification and interface (`doc/`), the two Murphi protocol models (`make model`), the Python reference model, the whole RTL at full size with its own unit benches, the top-level bench, coverage and mutants, the restricted cell list and its report, the SDC of both modes, the sign-off configuration, the flow from synthesis to GDS with scan chains, clock tree, routing, the ECO stage, fill and the stream, and the hand-off views with their read-back (`make views-check`, `doc/integration.rst`). Review finding V10 is fixed in the RTL and covered by the bench (`test=stale_ack`, run with `test=ack`), and so are the repairs now in the RTL of `1eea48e` (`test=retry_open`, `retry_queued`, `retry_numbering`, `retry_framing`, `retry_backlog`, `tag_reissue`, `response_credit`, `verdict_short`, `ack_disabled`, `ack_invalid`, `ack_queued`, `ack_backlog`). The release build's layout of the RTL of `70c103a` is **SIGNOFF PASS** in `make signoff` of `eca1801` (every check passed, the views were written and read back, the project's own checks passed); run N's layout was SIGNOFF PASS before it. CI (`.ci/run`) runs the bench, coverage and mutants, the flow through global placement with its checks, `signoff run --early`, the placement stage with the floorplan check on its legalised database, and the cell-list self-test; it passed on `402352e` in 22 minutes, after the floorplan check moved to the legalised placement (it had failed on `c38aef1`, where global placement left 11 cells across the keep-out's edge). The register unit bench (`make -f tests/unit/regs.mk`) passes all seven runs since its `KEY_BUSY` model follows *Interface of lse_slice*, Keys (a current-phase slot is busy only while valid).
 
 Open:
 
-* Layout and sign-off of the current RTL. The repaired RTL has been taken only through synthesis, placement and the clock stage (`runs/trial_repaired_rtl.rst`): at `49f3e82` the clock stage ends at -94.5 ps (TNS -1,129.5 ps, 97,061 cells), with `u_sequence.ack_exhausted_reg/D` the worst endpoint and the rest between -56 and -21 ps. That endpoint needs an RTL change before the layout. One `make signoff` from an empty build of the commit that carries the repaired RTL is the next step; by the stage times of the clean build of `1e4ba58` it takes about 5 h 10 min.
+* Layout and sign-off of the current RTL. The clean build of `d9f8757` (6 h 10 min, `runs/build_d9f8757.rst`) met setup (+4.8 ps) and routed clean, and failed on three items: hold of `scan_in[2]` at -10.4 ps at SS, because the ECO stage read the SDC before the parasitics and took another reference register for the port budgets than sign-off; `clk_core` port-register skew of 53.5 ps at SS (limit 50 ps), from a late chain chosen on estimated wire; and 124.1 ps of clock slew at TT (limit 60 ps) on a leaf of the ring's exit clock whose buffer stood 27 um from its registers. The ECO stage now reads the SDC after the parasitics and trims the late chains of port registers; rerun on that build's routed database it gave hold +0.2 ps and port skew 45.3 ps. The clock stage now moves each leaf buffer to its sinks; on the trial of the current RTL (`runs/trial_1eea48e.rst`) the repaired global route shows 60.2 ps of clock slew at SS, -20.7 ps of setup and -19.1 ps of hold for the ECO stage to repair. Neither fix has yet been through a whole build. These misses stand in `signoff/pending`.
 * The release as asked: one uninterrupted `make signoff` from an empty build of the release commit. The release build's stages to the detailed route are those of `ec974d9` and its ECO stage onwards those of `eca1801`, run again in the same build after three ECO failures (`runs/release.rst`); no commit between them changed an input of the earlier stages, but the single run of `eca1801` from an empty build has not been made. `signoff run --release` on this layout, on its own output folder, is SIGNOFF PASS (29 passed) with the same figures.
-* Route time: the release build's stages to the end of the detailed route took 4 h 07 min alone on the machine (detailed route 3 h 17 min); with its passing ECO stage (1 h 22 min), finish and the sign-off run, one uninterrupted `make signoff` would take about 5 h 54 min, over the five-hour target. Most of the router's cost comes with the clock stage, not with the placement or its cell padding. Since `b993547` the clock stage puts every net of the tree builder's 462 alike non-default rules on one rule: the release build's global route, so routed, gave the same route (same markers in every iteration, same wire and vias) in 3 h 01 min in place of 3 h 17 min, and the ECO stage on it repeated the release build's in 4,552 s in place of 4,898 s; that brings the estimate to about 5 h 31 min, still over the target (`runs/route_time.rst`). The figures above come from the release build, made before that commit. The clean build of `1e4ba58`, the first with that clock stage, gave a different repaired global route (-21.5 ps, hold -14.1 ps, 95,979 cells), routed clean in 3 h 29 min from its start, and stopped in its ECO stage at -16.3 ps; `4eb6db3` changed the ECO repair after it, and no layout of either commit was finished (`runs/build_1e4ba58.rst`).
-* The synthesized size is 88,650 cells against about 50,000 planned (reasons in the specification); the locked size limit is met.
+* Route time: one uninterrupted `make signoff` of `d9f8757` took 6 h 10 min (detailed route 3 h 45 min 51 s, of which 33 min went to one marker through six stubborn-tiles iterations; ECO stage 1 h, sign-off run 24 min), over the five-hour target. The release build took about 5 h 54 min in its parts. Most of the router's cost comes with the clock stage, not with the placement or its cell padding, and merging the tree's non-default rules (`b993547`) took about a tenth off the detailed route (`runs/route_time.rst`). The cause of the rest is not found.
+* The synthesized size is 90,643 cells against about 50,000 planned (reasons in the specification); the locked size limit is met.
 * The locked IR configuration charges 3.0 mW to every 256x128 macro, while the requirements give 3.0 mW only to the round-key stores and 1.5 mW to the other macros. The locked figure is the more severe one and is kept.
 * Review finding V13 is recorded without a fix.
 * The register unit bench is in neither CI nor the sign-off.
-* Mutant 31 (`hash_high` in the deframer) survived the run at `2b23ad6` and was classed equivalent by the sign-off at `d9f8757`; the project has neither a test nor a proof of its own for it. Mutants 101 and 103 are answered by arguments without a proof (`runs/mutant_survivors.rst`).
-* Weaknesses found and left alone: an acknowledgement does not cancel a retransmission that the framer has picked but not yet offered, which is then sent and freed; at the retry limit an entry still waiting to be numbered returns its credit only when the framer reaches it (up to about 80 cycles for each frame ahead of it); a numbering granted in the cycle of the limit uses up a packet number that is never sent; a frame abandoned in the body after its key fetch was accepted may let the stale fetch completion mark the next frame's key ready early (suspected from the RTL, not shown by a test).
+* Mutant 31 (`hash_high` in the deframer) survived the run at `2b23ad6` and was classed equivalent by the sign-off at `d9f8757` and `1cedb41`; the project has neither a test nor a proof of its own for it. Mutant 103 is answered by an argument without a proof. The cases that catch mutants 27 and 101 aim at one entry each by timing (`runs/mutant_survivors.rst`).
+* Weaknesses found and left alone: a numbering granted in the cycle of the limit uses up a packet number that is never sent; a frame abandoned in the body after its key fetch was accepted may let the stale fetch completion mark the next frame's key ready early (suspected from the RTL, not shown by a test); an entry whose frame is being encrypted when its peer reaches the retry limit is freed when the framer hands it back, about 100 cycles later; a cancelled element keeps its place in the close queue until it reaches the head, and while `mac_tx_` stalls, with more than six such elements and nearly every entry in use, the credits of freed entries are held back until the queue drains (found by reasoning, not by a test); *Interface of lse_slice* states no bound on how soon an acknowledgement frees an entry, and the bench allows 16 cycles, 43 for entry 18.
 
 ## Sign-off run
 
