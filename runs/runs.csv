@@ -135,3 +135,4 @@ trial_leafmove_d9f8757_grt,5_2 repaired global route of the same (5 leaves split
 trial_1eea48e_place,3_place of the RTL of 1eea48e (scratch clone; synthesis 90643 cells),-367.7,-311418.7,21.3,,,,53.1,93027,1eea48e
 trial_1eea48e_cts,4_2_cts_func of the same with the clock stage of 704bae6 (111 leaf buffers moved): worst u_ring.u_inject_gate.u_icg/ENA,-76.6,-883.6,7.6,,,,55.3,99936,1eea48e
 trial_1eea48e_grt,5_2 repaired global route of the same (3 leaves split; worst clock pin slew 60.2 ps at SS): worst u_ring.u_inject_gate.u_icg/ENA; hold u_deframer.write_data[11],-20.7,-21.3,-19.1,0,,,55.5,100602,1eea48e
+trial_1eea48e_route,5_3 detailed route of the trial of 1eea48e (3 h 08 min 36 s beside other runs; markers 27039 2738 1295 63 9 8 8 0),,,,0,0,,55.5,100602,1eea48e

@@ -18,3 +18,5 @@ Database                            WNS (ps) TNS (ps)  hold (ps) cells
 - The worst setup endpoint at the clock stage and at the repaired global route is the enable of the ring's inject clock gate (``u_ring.u_inject_gate.u_icg/ENA``, -20.7 ps). The replay unit's ``close_peer``, the worst endpoint of ``d9f8757``, no longer appears among them.
 - Hold at the repaired global route is -19.1 ps at FF (TNS -179.9 ps), on ``u_ring.rx_stream_data[11]`` to ``u_deframer.write_data[11]``, with 69 ps between launch and capture clocks. Hold repair put in 301 buffers for 279 endpoints before the last electrical repair and legalisation. The ECO stage repairs hold on extracted wires, and its figure decides.
 - The global route has no overflow (1,312,881 um).
+
+The detailed route ended with no marker in 3 h 08 min 36 s (peak 32.4 GB), beside a CI run and an ECO rerun for its first two hours. Markers by iteration: 27,039, 2,738, 1,295, 63, 9, 8, 8 and 0 (stubborn tiles, seventh). Wire 1,097,830 um, 1,131,754 vias. The ECO stage, finish and a sign-off run were not made on this trial; clock slew, port skew and hold after the ECO are therefore not known for the current RTL.

@@ -8,7 +8,7 @@ The release build's routed layout of the RTL of `70c103a` (stages to the detaile
 
 ## Targets and results
 
-**The current commit is not signed off.** Its RTL (`1eea48e`, *RTL freeze* in the specification) adds to the RTL of `70c103a` the repairs of the retry limit (open entries, queued frames and entries waiting to be numbered), the read-tag retire, the verdict of a short frame, the credit wait of a dropped response, the send of an acknowledgement-only frame and the cancel of a picked retransmission by an acknowledgement, each with a failing bench case, two restored replay assertions, and four shorter paths that trial clock stages asked for. That RTL has been laid out only as a trial, through the repaired global route (`runs/trial_1eea48e.rst`). The last whole build, of `d9f8757`, ended in SIGNOFF FAIL on hold at SS, port-register skew, one clock leaf's slew and the record (`runs/build_d9f8757.rst`); the flow now carries a fix for each, and the clean build of the current commit is the next step. The bench, coverage, mutant and synthesis figures below are the current RTL's own (`signoff run --only lock,design,bench,coverage,mutants` at `1cedb41`, and the synthesis of `1eea48e`). Every layout figure, and the SIGNOFF PASS below, belong to the release build of the RTL of `70c103a`, which differs from the first freeze (`dd2adf0`) only by the fix of review finding V10. Layout figures come from the release build (`runs/release.rst`): a clean clone of `ec974d9` with an empty build folder, built by `make signoff FLOW_THREADS=14` through its detailed route (4 h 07 min, 0 markers), whose ECO stage then failed three times; after the fixes of `48d049e`, `676684d` and `eca1801` the same build ran `make signoff` again with the stages before the ECO kept by their input hashes, and the ECO stage (356 nets routed clean in seven rounds, `runs/eco_route.rst`), finish and the sign-off run of `eca1801` passed on 2026-12-28. Paths through the SRAMs rest on the kit's typical-only SRAM views derated by 10%, and power and IR drop on the SRAM power that Liberty and the locked configuration give, so those figures are estimates.
+**The current commit is not signed off.** Its RTL (`1eea48e`, *RTL freeze* in the specification) adds to the RTL of `70c103a` the repairs of the retry limit (open entries, queued frames and entries waiting to be numbered), the read-tag retire, the verdict of a short frame, the credit wait of a dropped response, the send of an acknowledgement-only frame and the cancel of a picked retransmission by an acknowledgement, each with a failing bench case, two restored replay assertions, and four shorter paths that trial clock stages asked for. That RTL has been laid out only as a trial, routed clean in detail with no ECO stage or sign-off after it (`runs/trial_1eea48e.rst`). The last whole build, of `d9f8757`, ended in SIGNOFF FAIL on hold at SS, port-register skew, one clock leaf's slew and the record (`runs/build_d9f8757.rst`); the flow now carries a fix for each, and the clean build of the current commit is the next step. The bench, coverage, mutant and synthesis figures below are the current RTL's own (`signoff run --only lock,design,bench,coverage,mutants` at `1cedb41`, and the synthesis of `1eea48e`). Every layout figure, and the SIGNOFF PASS below, belong to the release build of the RTL of `70c103a`, which differs from the first freeze (`dd2adf0`) only by the fix of review finding V10. Layout figures come from the release build (`runs/release.rst`): a clean clone of `ec974d9` with an empty build folder, built by `make signoff FLOW_THREADS=14` through its detailed route (4 h 07 min, 0 markers), whose ECO stage then failed three times; after the fixes of `48d049e`, `676684d` and `eca1801` the same build ran `make signoff` again with the stages before the ECO kept by their input hashes, and the ECO stage (356 nets routed clean in seven rounds, `runs/eco_route.rst`), finish and the sign-off run of `eca1801` passed on 2026-12-28. Paths through the SRAMs rest on the kit's typical-only SRAM views derated by 10%, and power and IR drop on the SRAM power that Liberty and the locked configuration give, so those figures are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
