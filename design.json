@@ -65,7 +65,7 @@
       "+test=order,tag_reissue,response_credit",
       "+test=keys",
       "+test=rollover",
-      "+test=retry,retry_open,retry_queued,retry_numbering,retry_framing,retry_backlog",
+      "+test=retry,retry_open,retry_queued,retry_numbering,retry_framing,retry_backlog,retry_marked,retry_context",
       "+test=ack,stale_ack,ack_disabled,ack_invalid,ack_queued,ack_backlog",
       "+test=interleave",
       "+test=registers",

@@ -68,7 +68,7 @@ module lse_slice_tb;
   localparam int          CLEAR_CYCLES = 256;
   localparam int          LIMIT_FREE_CYCLES = 8;   // first to last credit of the entries freed at a retry limit
   localparam int          ACK_FREE_CYCLES = 16;    // verdict of an acknowledgement to the credit of an entry it frees
-  localparam int          LIMIT_FRAMING_CYCLES = 200;   // retry limit to the last credit, two frames in the framer
+  localparam int          LIMIT_FRAMING_CYCLES = 40;    // retry limit to the last of 24 credits, one a cycle
 
   localparam int EXPECT_PASS   = 0;
   localparam int EXPECT_FAIL   = 1;
@@ -4099,6 +4099,115 @@ module lse_slice_tb;
       finish_checks(6000);
     endtask
 
+    // SCENARIO: RETRY LIMIT WITH SINGLE-FLIT ENTRIES BEHIND A HELD FRAME
+    // Each flit is queued once the last beat of the one before has been sampled, so that with PACK_TIMEOUT 0 it closes
+    // an entry of its own.
+    task automatic fabric_push_alone(logic [7:0] peer, int count);
+      longint start;
+      for (int i = 0; i < count; i++) begin
+        fabric_push_write(peer, 1);
+        start = cycle;
+        while (fabric_queue.size() > 0 || fabric_active) begin
+          @(posedge clk_core);
+          if (cycle - start > 100)
+            fail($sformatf("bench error: a single flit to peer %h was not sent within 100 cycles", peer));
+        end
+        wait_cycles(2);
+      end
+    endtask
+
+    // Frame 1 to A is never acknowledged, and mac_tx_tready falls as it ends. Single flits then take one entry each,
+    // first to B and then to A, while the first frame to B is offered and held. A's retry limit must free every
+    // entry of A wherever it waits, so that only B's entries still hold credits 300 cycles later.
+    task automatic retry_behind_held_frame(string name, int other_entries, int limit_entries);
+      block_t header;
+      longint timeout_cycle;
+      longint limit_cycle;
+      int     credits;
+      int     frames;
+      start_link(128, 12, 0, 0);
+      set_key_valid(16'h0001);
+      peer_setup(PEER_A, 1'b1, 3'd0);
+      peer_setup(PEER_B, 1'b1, 3'd0);
+
+      set_case(name);
+      peer_deaf[PEER_A] = 1'b1;
+      peer_silent[PEER_A] = 1'b1;
+      stall_length = 1000000;
+      stall_after_frame = 1'b1;
+      fabric_push_write(PEER_A, 1);
+      wait_first_frames(PEER_A, 1, 3000);
+      timeout_cycle = slice_frame_end[{PEER_A, 48'd1}] + longint'(retry_timeout) * 64;
+      fabric_push_alone(PEER_B, other_entries);
+      fabric_push_alone(PEER_A, limit_entries);
+      wait_cycles(12);
+      while (!tx_in_frame && cycle + 200 <= timeout_cycle)
+        @(posedge clk_core);
+
+      // One entry per flit, and the first frame to B held at its first beat
+      credits = fabric_credits;
+      header = beats_to_block(mac_tx_tdata, 64'h0);
+      if (cycle + 200 > timeout_cycle || credits != TX_CREDITS - 1 - other_entries - limit_entries)
+        fail($sformatf("bench error: %0d credits at cycle %0d, expected %0d at least 200 cycles before the retry timeout at %0d",
+                       credits, cycle, TX_CREDITS - 1 - other_entries - limit_entries, timeout_cycle));
+      if (!tx_in_frame || tx_beat != 0 || tx_stall_left == 0 || header[127] || header[111:104] != PEER_B)
+        fail("bench error: the first frame to peer B is not offered and held at its first beat");
+
+      // The first credit back marks the limit
+      while (fabric_credits == credits) begin
+        @(posedge clk_core);
+        if (cycle > timeout_cycle + 400)
+          fail("no credit came back at the retry limit");
+      end
+      limit_cycle = cycle;
+      if (!tx_in_frame || tx_beat != 0 || peer_first_frames[PEER_A] != 1 || peer_first_frames[PEER_B] != 0)
+        fail("bench error: the retry limit fell after a frame other than frame 1 to A had left, or with the frame to B not held");
+
+      while (cycle < limit_cycle + 300)
+        @(posedge clk_core);
+      $display("retry limit %0d cycles after the retry timeout, %0d flit_tx_ credits 300 cycles later",
+               limit_cycle - timeout_cycle, fabric_credits);
+      if (fabric_credits != TX_CREDITS - other_entries)
+        fail($sformatf("the fabric holds %0d flit_tx_ credits 300 cycles after the retry limit of peer A, with B's %0d entries held behind mac_tx_, expected %0d",
+                       fabric_credits, other_entries, TX_CREDITS - other_entries));
+      wait_irq_bit(IRQ_RETRY_LIMIT, 200);
+      reg_expect(REG_IRQ_PEER, {24'h0, PEER_A}, 32'hffff_ffff);
+      slice_peer_enabled[PEER_A] = 1'b0;
+      expect_counter(TX_DROPPED, 0);
+
+      // B's frames leave, and none of A's
+      while (cycle < limit_cycle + 600)
+        @(posedge clk_core);
+      set_case("mac_tx_tready raised after the retry limit");
+      frames = tx_frame_ends.size();
+      tx_stall_left = 0;
+      wait_first_frames(PEER_B, other_entries, 3000);
+      wait_credits_home(1000);
+      wait_cycles(300);
+      if (peer_first_frames[PEER_A] != 1 || slice_frame_sends[{PEER_A, 48'd1}] != 1 ||
+          tx_frame_ends.size() != frames + other_entries)
+        fail($sformatf("%0d frames left after the retry limit, expected the %0d frames to B only", tx_frame_ends.size() - frames,
+                       other_entries));
+      expect_counter(TX_DROPPED, 0);
+      if (forget_tx_flits(PEER_A) != limit_entries)
+        fail("bench error: the flits of A's single-flit entries are not in the scoreboard");
+
+      set_case("drain");
+      finish_checks(6000);
+    endtask
+
+    // Sixteen entries of A wait to be numbered behind B's, whose next frame waits for an encryption context and so
+    // for mac_tx_.
+    task automatic test_retry_marked();
+      retry_behind_held_frame("retry limit with sixteen entries of A waiting behind ten of B", 10, 16);
+    endtask
+
+    // B's first frame is held on mac_tx_ and the next four fill the queue behind it, so B's sixth frame waits to be
+    // sealed while A's first entry is being encrypted beside it.
+    task automatic test_retry_context();
+      retry_behind_held_frame("retry limit with an entry of A encrypted beside a frame of B waiting for room", 6, 2);
+    endtask
+
     // SCENARIO: READ TAG REISSUED WHILE A STALE RESPONSE IS VERIFIED
     // A's response for tag t verifies at cycle V, and the fabric, which gave t up, sends a new request with t to B whose
     // first beat is at V + k. A's response must be dropped and B's must retire t. Every frame here is uncontended, so
@@ -4670,6 +4779,8 @@ module lse_slice_tb;
         "retry_numbering": begin watchdog_cycles = cycle + 20000; test_retry_numbering(); end
         "retry_framing":   begin watchdog_cycles = cycle + 20000; test_retry_framing();   end
         "retry_backlog":   begin watchdog_cycles = cycle + 20000; test_retry_backlog();   end
+        "retry_marked":    begin watchdog_cycles = cycle + 20000; test_retry_marked();    end
+        "retry_context":   begin watchdog_cycles = cycle + 20000; test_retry_context();   end
         "ack_backlog":     begin watchdog_cycles = cycle + 20000; test_ack_backlog();     end
         default: fail($sformatf("unknown test %s", name));
       endcase
