@@ -120,12 +120,12 @@ module lse_framer (
   localparam logic [1:0]   KIND_ACK      = 2'd2;
 
   // FRAME CONTEXTS
-  // A frame holds key context 0 or 1 from its admission until its tag is written. Frames take the
+  // A frame holds key context 0 or 1 from its admission until it is sealed. Frames take the
   // contexts in turn, so the hash of one frame overlaps the keystream requests of the next.
   logic        frame_valid     [2];
   logic        frame_fetched   [2];
   logic        frame_requested [2];
-  logic        frame_cancel    [2];          // released, sealed but not queued
+  logic        frame_cancel    [2];          // released, writes nothing and is not queued
   logic        frame_ack_only  [2];
   logic [4:0]  frame_entry     [2];
   logic [7:0]  frame_sender    [2];
@@ -158,6 +158,7 @@ module lse_framer (
   logic [7:0]    number_peer_q;
   logic [3:0]    number_mask_q;
   logic          number_cancel;               // peer reached the retry limit
+  logic          number_dropped;
 
   assign admit_free           = !frame_valid[admit_context] && number_state == NUMBER_IDLE;
   assign ack_frame_ready      = admit_free && !scratch_busy && (prefer_ack || !close_valid);
@@ -165,8 +166,9 @@ module lse_framer (
   assign close_ready          = admit_free && !load_ack;
   assign number_request_valid = number_state == NUMBER_REQUEST && !number_cancel;
   assign number_request_peer  = number_peer_q;
+  assign number_dropped       = number_cancel || (limit_cancel_valid && number_peer_q == limit_cancel_peer);
   assign load_data            = number_state == NUMBER_WAIT && number_response_valid && number_response_ok &&
-                                !number_cancel;
+                                !number_dropped;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -206,9 +208,9 @@ module lse_framer (
     end
   end
 
-  // An entry whose peer reaches the retry limit while it is being numbered is handed back as not
-  // numbered, and it is not counted as dropped. It asks for no number unless its request was
-  // granted before the limit. The close queue offers no entry that the limit has freed.
+  // The replay frees an entry at the retry limit of its peer, so one that is being numbered then is
+  // left without a hand-back and is not counted as dropped. It asks for no number unless its
+  // request was granted before the limit. The close queue offers no entry that the limit has freed.
   always_ff @(posedge clk) begin
     if (rst) begin
       number_cancel <= 1'b0;
@@ -224,16 +226,15 @@ module lse_framer (
       numbered_valid   <= 1'b0;
       event_tx_dropped <= 1'b0;
     end else begin
-      numbered_valid   <= (number_state == NUMBER_WAIT && number_response_valid) ||
-                          (number_state == NUMBER_REQUEST && number_cancel);
+      numbered_valid   <= number_state == NUMBER_WAIT && number_response_valid && !number_dropped;
       event_tx_dropped <= number_state == NUMBER_WAIT && number_response_valid && !number_response_ok &&
-                          !number_cancel;
+                          !number_dropped;
     end
   end
 
   always_ff @(posedge clk) begin
     numbered_entry  <= number_entry_q;
-    numbered_ok     <= number_response_ok && !number_cancel;
+    numbered_ok     <= number_response_ok;
     numbered_number <= number_response_number;
     numbered_slot   <= number_response_slot;
   end
@@ -459,6 +460,8 @@ module lse_framer (
   logic         read_pending;
   logic         cipher_valid;
   logic         cipher_write;
+  logic         cipher_store;
+  logic         cipher_owner;
   logic         cipher_hash;
   logic         cipher_first;
   logic         cipher_last;
@@ -492,6 +495,8 @@ module lse_framer (
   logic         tag_load;
   logic         tag_accept;
   logic         tag_unqueued;                 // acknowledgement-only or cancelled, not queued when sealed
+  logic         tag_dropped;                  // cancelled data frame, its tag is not written
+  logic         tag_store;
 
   assign frame_ready   = frame_valid[hash_context] && frame_fetched[hash_context];
   assign step_payload  = hash_step >= 5'd1 && hash_step <= 5'd16;
@@ -511,17 +516,21 @@ module lse_framer (
 
   // BUFFER PORT
   // The tag write goes first, then the cipher register, then plaintext reads. A data frame writes
-  // its tag only when the first-transmission queue has room, so it is sealed in that cycle.
+  // its tag only when the first-transmission queue has room, so it is sealed in that cycle. The
+  // replay frees a cancelled frame's entry at once and may hand it out again, so from the cycle
+  // after the cancel that frame writes nothing, and its tag step only seals it.
   assign tag_request        = tag_writing && (tag_unqueued || first_count < 4'(FIRST_DEPTH));
-  assign encrypt_valid      = tag_request || (cipher_valid && cipher_write) || read_request;
-  assign encrypt_write      = tag_request || (cipher_valid && cipher_write);
-  assign encrypt_entry      = tag_request ? frame_entry[tag_context] :
+  assign tag_store          = tag_request && !tag_dropped;
+  assign cipher_store       = cipher_valid && cipher_write && !frame_cancel[cipher_owner];
+  assign encrypt_valid      = tag_store || cipher_store || read_request;
+  assign encrypt_write      = tag_store || cipher_store;
+  assign encrypt_entry      = tag_store ? frame_entry[tag_context] :
                               (cipher_valid ? cipher_entry : frame_entry[hash_context]);
-  assign encrypt_word       = tag_request ? 5'd17 : (cipher_valid ? cipher_word : hash_step);
-  assign encrypt_write_data = tag_request ? tag_data : cipher_data;
-  assign tag_accept         = tag_request && encrypt_ready;
-  assign write_accept       = !tag_request && cipher_valid && cipher_write && encrypt_ready;
-  assign read_accept        = !tag_request && read_request && encrypt_ready;
+  assign encrypt_word       = tag_store ? 5'd17 : (cipher_valid ? cipher_word : hash_step);
+  assign encrypt_write_data = tag_store ? tag_data : cipher_data;
+  assign tag_accept         = tag_request && (tag_dropped || encrypt_ready);
+  assign write_accept       = !tag_store && cipher_store && encrypt_ready;
+  assign read_accept        = !tag_store && read_request && encrypt_ready;
   assign hash_accept        = cipher_valid && cipher_hash && hash_ready;
 
   // HASH PORT
@@ -557,6 +566,7 @@ module lse_framer (
       read_pending <= 1'b0;
       cipher_valid <= 1'b0;
       cipher_write <= 1'b0;
+      cipher_owner <= 1'b0;
       cipher_hash  <= 1'b0;
       cipher_first <= 1'b0;
       cipher_last  <= 1'b0;
@@ -573,9 +583,10 @@ module lse_framer (
         cipher_last  <= length_load;
         cipher_word  <= hash_step;
         cipher_entry <= frame_entry[hash_context];
+        cipher_owner <= hash_context;
       end else begin
-        cipher_valid <= (cipher_write && !write_accept) || (cipher_hash && !hash_accept);
-        cipher_write <= cipher_write && !write_accept;
+        cipher_valid <= (cipher_store && !write_accept) || (cipher_hash && !hash_accept);
+        cipher_write <= cipher_store && !write_accept;
         cipher_hash  <= cipher_hash && !hash_accept;
       end
 
@@ -624,16 +635,22 @@ module lse_framer (
     end
   end
 
-  // The tag context cannot change in the cycle before a tag write nor during one, so this copy of
-  // the frame's kind and cancel mark is exact whenever tag_writing is set. It keeps the context
-  // select out of the buffer address path.
+  // The tag context cannot change in the cycle before a tag write nor during one, so these copies
+  // of the frame's kind and cancel mark are exact whenever tag_writing is set. They keep the
+  // context select out of the buffer address path.
+  logic tag_cancel_next;
+
+  assign tag_cancel_next = frame_cancel[tag_context] ||
+                           (limit_cancel_valid && frame_peer[tag_context] == limit_cancel_peer) ||
+                           (ack_cancel_valid && frame_entry[tag_context] == ack_cancel_entry);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       tag_unqueued <= 1'b0;
+      tag_dropped  <= 1'b0;
     end else begin
-      tag_unqueued <= frame_ack_only[tag_context] || frame_cancel[tag_context] ||
-                      (limit_cancel_valid && frame_peer[tag_context] == limit_cancel_peer) ||
-                      (ack_cancel_valid && frame_entry[tag_context] == ack_cancel_entry);
+      tag_unqueued <= frame_ack_only[tag_context] || tag_cancel_next;
+      tag_dropped  <= !frame_ack_only[tag_context] && tag_cancel_next;
     end
   end
 
@@ -659,7 +676,7 @@ module lse_framer (
       end
       if (load_ack || load_data) begin
         frame_valid[admit_context]  <= 1'b1;
-        frame_cancel[admit_context] <= load_data && limit_cancel_valid && number_peer_q == limit_cancel_peer;
+        frame_cancel[admit_context] <= 1'b0;
         admit_context               <= !admit_context;
       end
       if (fetch_finish) begin
@@ -998,7 +1015,7 @@ module lse_framer (
     end else begin
       sent_valid          <= flight_end && flight_kind[flight_read_pointer] != KIND_ACK;
       sent_entry          <= flight_entry[flight_read_pointer];
-      sealed_valid        <= seal && !frame_ack_only[tag_context];
+      sealed_valid        <= seal && !frame_ack_only[tag_context] && !tag_dropped;
       sealed_entry        <= frame_entry[tag_context];
       event_tx_frame      <= flight_end && flight_kind[flight_read_pointer] == KIND_FIRST;
       event_tx_retransmit <= flight_end && flight_kind[flight_read_pointer] == KIND_RESEND;
@@ -1038,6 +1055,7 @@ module lse_framer (
     end
     if (check_armed && !rst && tag_writing) begin
       assert (tag_unqueued == (frame_ack_only[tag_context] || frame_cancel[tag_context]));
+      assert (tag_dropped == (!frame_ack_only[tag_context] && frame_cancel[tag_context]));
     end
   end
 `endif

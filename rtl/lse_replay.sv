@@ -92,9 +92,7 @@ module lse_replay (
   logic [2:0]  entry_state    [ENTRIES];
   logic        entry_numbered [ENTRIES];
   logic        entry_release  [ENTRIES];     // freed when its transmission ends
-  logic        entry_cancel   [ENTRIES];     // released, freed when the framer lets go
   logic        entry_offered  [ENTRIES];     // first beat offered on mac_tx_
-  logic        entry_queued   [ENTRIES];     // closed, waiting in the close queue
   logic [3:0]  entry_retries  [ENTRIES];
   logic [7:0]  entry_peer     [ENTRIES];
   logic [47:0] entry_number   [ENTRIES];
@@ -158,9 +156,8 @@ module lse_replay (
   logic [ENTRIES-1:0] reserved_onehot;
   logic [4:0]         reserved_index;
   logic               reserved_any;
-  logic               grant_hold;            // close queue may run out of room
 
-  assign grant_onehot = init_busy || grant_hold ? '0 : free_vector & (~free_vector + 1'b1);
+  assign grant_onehot = init_busy ? '0 : free_vector & (~free_vector + 1'b1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -188,6 +185,8 @@ module lse_replay (
   logic [15:0] open_timer [4];
   logic [3:0]  open_older [4];               // bit j set when this one was opened before j
   logic [3:0]  open_limit;                   // freed by the retry limit in this cycle
+  logic        limit_valid_q;                // retry limit found, in effect in the next cycle
+  logic [7:0]  limit_peer_q;
 
   logic [2:0]  beat_q;
   logic [1:0]  current_open;
@@ -451,11 +450,6 @@ module lse_replay (
   logic [4:0] close_entry_q;
   logic [1:0] close_fill_q;                  // flits minus one
   logic [7:0] close_peer_q;
-  logic [6:0] close_fifo        [32];
-  logic [7:0] close_fifo_peer   [32];
-  logic       close_fifo_cancel [32];        // entry freed by the retry limit
-  logic [5:0] close_write_pointer;
-  logic [5:0] close_read_pointer;
   logic [1:0] close_fill;
 
   always_ff @(posedge clk) begin
@@ -472,65 +466,122 @@ module lse_replay (
     end
   end
 
-  // The head of the queue is held in its own register, with its peer, so that the framer starts
-  // from flops. The store behind it is never occupied while the head is empty. Each element keeps
-  // its peer, and a head marked cancelled is dropped here without being offered.
-  logic       head_valid;
-  logic       head_cancel;
-  logic [4:0] head_entry;
-  logic [1:0] head_fill;
-  logic [7:0] head_peer;
-  logic       head_take;
-  logic       head_free;
-  logic       store_any;
-  logic       head_from_store;
-  logic       head_from_close;
-  logic [6:0] head_next;
-  logic [7:0] head_next_peer;
+  // CLOSE QUEUE
+  // The head is held in its own register, with its peer, so that the framer starts from flops.
+  // Behind it an entry waits at most once, so the queue keeps a waiting flag per entry and the
+  // order of arrival of each pair of entries, and the oldest waiting entry moves up. The retry
+  // limit clears its peer's flags and the entries leave at once, so the queue never holds more
+  // than the 27 entries. A head of that peer is marked and dropped without being offered.
+  localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
 
-  assign head_take       = head_valid && !head_cancel && close_ready;
-  assign head_free       = !head_valid || head_cancel || close_ready;
-  assign store_any       = close_write_pointer != close_read_pointer;
-  assign head_from_store = store_any && head_free;
-  assign head_from_close = close_event_q && !store_any && head_free;
-  assign head_next       = head_from_store ? close_fifo[close_read_pointer[4:0]] : {close_fill_q, close_entry_q};
-  assign head_next_peer  = head_from_store ? close_fifo_peer[close_read_pointer[4:0]] : close_peer_q;
+  function automatic int pair_index(int first, int second);
+    return first * (2 * ENTRIES - first - 1) / 2 + second - first - 1;
+  endfunction
+
+  logic [ENTRIES-1:0] queue_waiting;
+  logic [PAIRS-1:0]   queue_before;          // lower entry of the pair arrived first
+  logic [1:0]         queue_fill [ENTRIES];
+  logic [ENTRIES-1:0] queue_oldest;
+  logic [ENTRIES-1:0] limit_peer_match;
+  logic               head_valid;
+  logic               head_cancel;
+  logic [4:0]         head_entry;
+  logic [1:0]         head_fill;
+  logic [7:0]         head_peer;
+  logic               head_take;
+  logic               head_free;
+  logic               store_any;
+  logic               head_from_store;
+  logic               head_from_close;
+  logic               close_push_cancel;
+  logic               queue_push;
+  logic [4:0]         oldest_entry;
+  logic [1:0]         oldest_fill;
+  logic [7:0]         oldest_peer;
+  logic               oldest_cancel;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      queue_oldest[e] = queue_waiting[e];
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (j < e && queue_waiting[j] && queue_before[pair_index(j, e)]) begin
+          queue_oldest[e] = 1'b0;
+        end
+        if (j > e && queue_waiting[j] && !queue_before[pair_index(e, j)]) begin
+          queue_oldest[e] = 1'b0;
+        end
+      end
+      limit_peer_match[e] = entry_peer[e] == limit_peer_q;
+    end
+  end
+
+  always_comb begin
+    oldest_entry = 5'd0;
+    oldest_fill  = 2'd0;
+    oldest_peer  = 8'd0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      oldest_entry = oldest_entry | (queue_oldest[e] ? 5'(e) : 5'd0);
+      oldest_fill  = oldest_fill | (queue_oldest[e] ? queue_fill[e] : 2'd0);
+      oldest_peer  = oldest_peer | (queue_oldest[e] ? entry_peer[e] : 8'd0);
+    end
+  end
+
+  assign oldest_cancel     = limit_valid_q && |(queue_oldest & limit_peer_match);
+  assign close_push_cancel = (limit_valid_q || limit_cancel_valid) && close_peer_q == limit_peer_q;
+  assign head_take         = head_valid && !head_cancel && close_ready;
+  assign head_free         = !head_valid || head_cancel || close_ready;
+  assign store_any         = |queue_waiting;
+  assign head_from_store   = store_any && head_free;
+  assign head_from_close   = close_event_q && !store_any && head_free;
+  assign queue_push        = close_event_q && !head_from_close && !close_push_cancel;
 
   always_ff @(posedge clk) begin
-    if (close_event_q && !head_from_close) begin
-      close_fifo[close_write_pointer[4:0]]      <= {close_fill_q, close_entry_q};
-      close_fifo_peer[close_write_pointer[4:0]] <= close_peer_q;
+    if (queue_push) begin
+      queue_fill[close_entry_q] <= close_fill_q;
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (j < 32'(close_entry_q)) begin
+          queue_before[pair_index(j, 32'(close_entry_q))] <= 1'b1;
+        end
+        if (j > 32'(close_entry_q)) begin
+          queue_before[pair_index(32'(close_entry_q), j)] <= 1'b0;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      close_write_pointer <= 6'd0;
-      close_read_pointer  <= 6'd0;
+      queue_waiting <= '0;
     end else begin
-      if (close_event_q && !head_from_close) begin
-        close_write_pointer <= close_write_pointer + 6'd1;
-      end
-      if (head_from_store) begin
-        close_read_pointer <= close_read_pointer + 6'd1;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if ((head_from_store && queue_oldest[e]) || (limit_valid_q && limit_peer_match[e])) begin
+          queue_waiting[e] <= 1'b0;
+        end else if (queue_push && close_entry_q == 5'(e)) begin
+          queue_waiting[e] <= 1'b1;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_valid <= 1'b0;
-      head_entry <= 5'd0;
-      head_fill  <= 2'd0;
-      head_peer  <= 8'd0;
+      head_valid  <= 1'b0;
+      head_cancel <= 1'b0;
+      head_entry  <= 5'd0;
+      head_fill   <= 2'd0;
+      head_peer   <= 8'd0;
     end else begin
       if (head_from_store || head_from_close) begin
-        head_valid <= 1'b1;
-        head_entry <= head_next[4:0];
-        head_fill  <= head_next[6:5];
-        head_peer  <= head_next_peer;
+        head_valid  <= 1'b1;
+        head_cancel <= head_from_store ? oldest_cancel : close_push_cancel;
+        head_entry  <= head_from_store ? oldest_entry : close_entry_q;
+        head_fill   <= head_from_store ? oldest_fill : close_fill_q;
+        head_peer   <= head_from_store ? oldest_peer : close_peer_q;
       end else if (head_take || head_cancel) begin
-        head_valid <= 1'b0;
+        head_valid  <= 1'b0;
+        head_cancel <= 1'b0;
+      end else if (limit_valid_q && head_peer == limit_peer_q) begin
+        head_cancel <= head_valid;
       end
     end
   end
@@ -656,8 +707,6 @@ module lse_replay (
   // The limit takes effect in the cycle after limit_valid_q, for entries and open slots alike. An
   // entry opened in the cycle of limit_valid_q is left open, and the framer gets the peer in the
   // cycle of the effect.
-  logic               limit_valid_q;
-  logic [7:0]         limit_peer_q;
   logic [ENTRIES-1:0] release_limit_q;
   logic [ENTRIES-1:0] release_vector;
 
@@ -668,8 +717,7 @@ module lse_replay (
       limit_cancel_valid <= 1'b0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        release_limit_q[e] <= limit_valid_q && (holds_closed[e] || entry_state[e] == OPEN) &&
-                              entry_peer[e] == limit_peer_q;
+        release_limit_q[e] <= limit_valid_q && (holds_closed[e] || entry_state[e] == OPEN) && limit_peer_match[e];
       end
       for (int i = 0; i < 4; i++) begin
         open_limit[i] <= limit_valid_q && open_valid[i] && open_peer[i] == limit_peer_q &&
@@ -682,70 +730,6 @@ module lse_replay (
   assign limit_cancel_peer = limit_peer_q;
 
   assign release_vector = release_ack_q | release_limit_q;
-
-  // CLOSE QUEUE CANCEL
-  // The retry limit marks the queued elements of its peer one cycle ahead of its effect, so the
-  // framer never takes an element whose entry is freed. The entries are freed at once, and their
-  // marked elements are dropped when they reach the head, by which time the entry may be in use
-  // again.
-  logic close_push_cancel;
-  logic head_next_cancel;
-
-  assign close_push_cancel = (limit_valid_q || limit_cancel_valid) && close_peer_q == limit_peer_q;
-  assign head_next_cancel  = head_from_store ? close_fifo_cancel[close_read_pointer[4:0]] ||
-                                               (limit_valid_q && close_fifo_peer[close_read_pointer[4:0]] == limit_peer_q)
-                                             : close_push_cancel;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      head_cancel <= 1'b0;
-      for (int i = 0; i < 32; i++) begin
-        close_fifo_cancel[i] <= 1'b0;
-      end
-    end else begin
-      for (int i = 0; i < 32; i++) begin
-        if (limit_valid_q && close_fifo_peer[i] == limit_peer_q) begin
-          close_fifo_cancel[i] <= 1'b1;
-        end
-      end
-      if (close_event_q && !head_from_close) begin
-        close_fifo_cancel[close_write_pointer[4:0]] <= close_push_cancel;
-      end
-      if (head_from_store || head_from_close) begin
-        head_cancel <= head_next_cancel;
-      end else if (limit_valid_q && head_peer == limit_peer_q) begin
-        head_cancel <= 1'b1;
-      end
-    end
-  end
-
-  // CLOSE QUEUE ROOM
-  // A cancelled element keeps its place until it reaches the head, which waits for as long as
-  // mac_tx_ stalls. Credits are held back while the queue, with every reserved and open entry that
-  // can still join it, could exceed its 33 places. Without cancelled elements the sum is at most 27.
-  logic [4:0] reserved_count;
-  logic [2:0] open_number;
-  logic [6:0] close_demand;
-
-  always_comb begin
-    open_number = 3'd0;
-    for (int i = 0; i < 4; i++) begin
-      open_number = open_number + 3'(open_valid[i]);
-    end
-  end
-
-  assign close_demand = 7'(6'(close_write_pointer - close_read_pointer)) + 7'(head_valid) + 7'(close_event_q) +
-                        7'(reserved_count) + 7'(open_number);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      reserved_count <= 5'd0;
-      grant_hold     <= 1'b0;
-    end else begin
-      reserved_count <= reserved_count + 5'(|grant_onehot) - 5'(first_beat && reserved_any);
-      grant_hold     <= close_demand >= 7'd32;
-    end
-  end
 
   // TIMEOUT SCAN
   // Transmissions are stamped with a count of 64-cycle periods, and one entry is examined a cycle.
@@ -867,14 +851,12 @@ module lse_replay (
   assign resend_peer  = entry_peer[resend_entry];
 
   // ENTRY STATE UPDATE
-  // A release by the retry limit or an acknowledgement frees an entry at once unless the framer
-  // holds it. One that is being numbered or encrypted is freed when the framer hands it back
-  // unsealed, and one whose first beat has been offered is freed when its last beat has been taken.
-  // Only the retry limit finds entries that wait in the close queue.
+  // A release by the retry limit or an acknowledgement frees an entry at once, wherever it waits,
+  // unless its first beat has been offered; such an entry is freed when its last beat has been
+  // taken. The framer is told in the same cycle and never reads or writes a released entry again.
   logic [ENTRIES-1:0] sent_vector;
   logic [ENTRIES-1:0] numbered_vector;
   logic [ENTRIES-1:0] closed_vector;
-  logic [ENTRIES-1:0] taken_vector;
   logic [ENTRIES-1:0] resend_vector;
   logic [ENTRIES-1:0] sealed_vector;
   logic [ENTRIES-1:0] offer_vector;
@@ -884,7 +866,6 @@ module lse_replay (
       sent_vector[e]     = sent_valid && sent_entry == 5'(e);
       numbered_vector[e] = numbered_valid && numbered_entry == 5'(e);
       closed_vector[e]   = close_event_q && close_entry_q == 5'(e);
-      taken_vector[e]    = head_take && head_entry == 5'(e);
       resend_vector[e]   = resend_onehot[e] && due_vector[e] && resend_ready;
       sealed_vector[e]   = sealed_valid && sealed_entry == 5'(e);
       offer_vector[e]    = offer_valid && offer_entry == 5'(e);
@@ -897,9 +878,7 @@ module lse_replay (
         entry_state[e]    <= FREE;
         entry_numbered[e] <= 1'b0;
         entry_release[e]  <= 1'b0;
-        entry_cancel[e]   <= 1'b0;
         entry_offered[e]  <= 1'b0;
-        entry_queued[e]   <= 1'b0;
         entry_retries[e]  <= 4'd0;
       end
     end else begin
@@ -908,9 +887,7 @@ module lse_replay (
           FREE: begin
             entry_numbered[e] <= 1'b0;
             entry_release[e]  <= 1'b0;
-            entry_cancel[e]   <= 1'b0;
             entry_offered[e]  <= 1'b0;
-            entry_queued[e]   <= 1'b0;
             if (grant_onehot[e]) begin
               entry_state[e] <= RESERVED;
             end
@@ -926,27 +903,18 @@ module lse_replay (
             if (release_limit_q[e]) begin
               entry_state[e] <= FREE;
             end else if (closed_vector[e]) begin
-              entry_state[e]  <= FRAMING;
-              entry_queued[e] <= 1'b1;
+              entry_state[e] <= FRAMING;
             end
           end
           FRAMING: begin
-            if (taken_vector[e]) begin
-              entry_queued[e] <= 1'b0;
-            end
-            if (release_vector[e]) begin
-              entry_cancel[e] <= 1'b1;
-            end
             if (numbered_vector[e] && numbered_ok) begin
               entry_numbered[e] <= 1'b1;
               entry_retries[e]  <= 4'd0;
             end
-            if (release_limit_q[e] && entry_queued[e]) begin
-              entry_state[e] <= FREE;
-            end else if (numbered_vector[e] && !numbered_ok) begin
+            if (release_vector[e] || (numbered_vector[e] && !numbered_ok)) begin
               entry_state[e] <= FREE;
             end else if (sealed_vector[e]) begin
-              entry_state[e] <= (entry_cancel[e] || release_vector[e]) ? FREE : SENDING;
+              entry_state[e] <= SENDING;
             end
           end
           SENDING: begin
@@ -1171,10 +1139,12 @@ module lse_replay (
       assert (!(ack_valid && ack_waiting && !ack_start));
       assert (!(word_load && write_pending && !write_grant));
       assert (!(store_any && !head_valid));
-      assert (6'(close_write_pointer - close_read_pointer) <= 6'd32);
-      assert (close_demand <= 7'd33);
-      assert (reserved_count == 5'($countones(reserved_vector)));
-      assert (!(head_take && !(entry_state[head_entry] == FRAMING && entry_queued[head_entry])));
+      assert (!(head_take && entry_state[head_entry] != FRAMING));
+      for (int e = 0; e < ENTRIES; e++) begin
+        assert (!(queue_waiting[e] && entry_state[e] != FRAMING));
+        assert (!(queue_waiting[e] && head_valid && !head_cancel && head_entry == 5'(e)));
+      end
+      assert ($countones(queue_oldest) == (store_any ? 1 : 0));
       assert (!(numbered_valid && numbered_ok && entry_state[numbered_entry] != FRAMING));
     end
   end

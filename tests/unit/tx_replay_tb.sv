@@ -657,12 +657,10 @@ module tx_replay_tb;
       fail("peer disable held after it was taken");
     end
     disable_ready = 1'b1;
-    expect_credits(25, "retry limit frees the waiting, queued, open and closed entries");
+    expect_credits(26, "retry limit frees the waiting, queued, open, closed and encrypted entries");
     if (close_valid) begin
       fail("entry e offered to the framer after the retry limit freed it");
     end
-    seal_frame(entry_b);
-    expect_credits(26, "retry limit frees the entry in encryption when it is sealed");
     send_done(entry_d);
     expect_credits(27, "retry limit frees the offered entry at its end");
     if (resend_valid) begin
