@@ -12,6 +12,6 @@ lse_slice,max_delays_ns,1
 lse_slice,period_ns,1
 lse_slice,power_mw,65.449
 lse_slice,setup_slack_ns,0.007943
-lse_slice,synth_cells,90643
+lse_slice,synth_cells,89022
 lse_slice,timed_endpoints,72388
 lse_slice,wire_length_um,1.08606e+06
