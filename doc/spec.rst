@@ -3,7 +3,7 @@ lse_slice specification
 
 ``lse_slice`` encrypts and authenticates memory flits for one share of a 400GbE port with AES-256-GCM, and drops replayed frames. Thirty-two slices share the port, with frames spread across them by peer. The block is one flat level on the ASAP7 kit at 1.0 GHz, built from the restricted cell list. The ports, registers and every externally visible rule are in *Interface of lse_slice*. This note gives the organisation behind them, the rates, memories, clocks and resets, the timing budget, the floorplan and the power grid.
 
-RTL freeze: the RTL was frozen at commit ``dd2adf0``, declared after the whole sign-off run on run K's routed layout. Any later change under ``rtl/`` needs a reason from a report, a review or a failing test, given in its commit message. Three changes followed, each with failing bench cases. The first is review finding V10 (``test=stale_ack``, commits ``784988a`` and ``70c103a``: the deframer drops the acknowledgement of a frame whose peer was written after its header lookup). The second mends the retry limit (open and queued entries), the read-tag retire, the verdict of a short frame, the credit wait of a dropped response and the send of an acknowledgement-only frame, and restores two replay assertions (``test=retry_open``, ``retry_queued``, ``tag_reissue``, ``verdict_short``, ``response_credit``, ``ack_disabled`` and ``ack_invalid``, merged at ``7e9f88e``), with the port register of the response judgement and three shorter paths that the clock stage of ``7e9f88e`` asked for, and a fourth, the sequence unit's word capture selected by its step and operation registers, that the clock stage of ``49f3e82`` asked for (``runs/trial_repaired_rtl.rst``). A third frees at once, with its credit, an entry whose frame an acknowledgement releases while it is picked for ``mac_tx_`` but not offered, and an entry that waits to be numbered when its peer reaches the retry limit (``test=ack_queued``, ``retry_numbering`` and ``retry_framing``, commit ``1eea48e``). The frozen RTL is now that of ``1eea48e``.
+RTL freeze: the RTL was frozen at commit ``dd2adf0``, declared after the whole sign-off run on run K's routed layout. Any later change under ``rtl/`` needs a reason from a report, a review or a failing test, given in its commit message. Four changes followed, each with failing bench cases. The first is review finding V10 (``test=stale_ack``, commits ``784988a`` and ``70c103a``: the deframer drops the acknowledgement of a frame whose peer was written after its header lookup). The second mends the retry limit (open and queued entries), the read-tag retire, the verdict of a short frame, the credit wait of a dropped response and the send of an acknowledgement-only frame, and restores two replay assertions (``test=retry_open``, ``retry_queued``, ``tag_reissue``, ``verdict_short``, ``response_credit``, ``ack_disabled`` and ``ack_invalid``, merged at ``7e9f88e``), with the port register of the response judgement and three shorter paths that the clock stage of ``7e9f88e`` asked for, and a fourth, the sequence unit's word capture selected by its step and operation registers, that the clock stage of ``49f3e82`` asked for (``runs/trial_repaired_rtl.rst``). A third frees at once, with its credit, an entry whose frame an acknowledgement releases while it is picked for ``mac_tx_`` but not offered, and an entry that waits to be numbered when its peer reaches the retry limit (``test=ack_queued``, ``retry_numbering`` and ``retry_framing``, commit ``1eea48e``). A fourth frees at once every entry that the retry limit or an acknowledgement releases before its first beat is offered, wherever it waits (the close queue, the numbering stage or an encryption context), so that no freed entry keeps its credit while ``mac_tx_`` stalls; the close queue keeps a waiting flag and an arrival order for each entry in place of 32 places, and holds back no credit (``test=retry_marked`` and ``retry_context``, commit ``3e0cbac``). The frozen RTL is now that of ``3e0cbac``.
 
 Units
 -----
@@ -194,7 +194,7 @@ The grid reaches M9. Standard-cell rails on M1 and M2 join straps on the lower l
 Cell budget
 -----------
 
-The plan allowed about 49,000 synthesized cells at N = 3. The first synthesis of the full RTL gave 93,700, and the current RTL gives 90,643 (``runs/synth_cells.txt``). A fourth round unit would add about 5,150 cells, so N = 3 stays, being nearer the plan. The planned size is corrected to about 91,000 cells for these reasons:
+The plan allowed about 49,000 synthesized cells at N = 3. The first synthesis of the full RTL gave 93,700, and the current RTL gives 89,022 (``runs/synth_cells.txt``). A fourth round unit would add about 5,150 cells, so N = 3 stays, being nearer the plan. The planned size is corrected to about 91,000 cells for these reasons:
 
 * The read-tag scoreboard holds 256 tags, each with a valid bit and an 8-bit peer, in flip-flops (2,300 flops and their select), since no eighth SRAM is planned.
 * Each of the 28 replay entries keeps its 48-bit packet number, peer, slot, age and retry count in flip-flops, so that an acknowledgement can be compared without reading the buffers.
@@ -206,14 +206,14 @@ The plan allowed about 49,000 synthesized cells at N = 3. The first synthesis of
 Unit                          Cells (plan)  Synthesized
 ============================= ============= ==========
 round units, 3                13,500        13,613
-keystream ring                2,500         4,868
+keystream ring                2,500         4,859
 hash                          9,000         12,772
-framer                        4,000         8,751
-deframer                      7,000         14,245
-sequence                      2,500         7,552
-replay                        8,000         24,707
+framer                        4,000         8,775
+deframer                      7,000         13,989
+sequence                      2,500         7,546
+replay                        8,000         23,333
 registers                     2,500         4,018
-total                         49,000        90,643
+total                         49,000        89,022
 ============================= ============= ==========
 
 Hold buffers, scan hold and the clock tree add about 13,000 cells in the tree database of run h (99,291 instances after repair at global route).

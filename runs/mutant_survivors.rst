@@ -236,3 +236,18 @@ Mutant      Answer                                                 Failure on th
 Each new case passes on the RTL and with no mutant selected. The function run of ``1cedb41``, which carries them, passed: bench 16 of 16, 99.4% of lines and 99.3% of branches, 29 of 30 mutants caught over all modules and 17 of 20 in control, one more in each draw classed as equivalent (31 and 106). Mutants 27 and 101 are caught. Four survived, each with the answer given above for the same text: 21 by the sequence unit bench, 100 and 110 by their proofs, and 103 by an argument without a proof.
 
 The cases aim at one entry each through the order in which entries are granted and the framer's speed. Their guards on the ports catch a shift of about one frame time, and a smaller change to either could move the release out of its window without a failure.
+
+Run at 3e0cbac
+==============
+
+The function run of ``3e0cbac`` (``signoff run signoff/lse_slice.toml --only lock,design,bench,coverage,mutants -j 4`` on a clean clone), whose RTL frees an entry at once at the retry limit or an acknowledgement wherever it waits and replaces the close queue's 32 places by a waiting flag and an arrival order per entry, passed its bars: bench 16 of 16 (27,453 Mb/s, verdict 9 cycles, 41 s of simulation in all), 99.4% of lines (2,114 of 2,126) and 99.3% of branches (974 of 981), 29 of 30 mutants caught over all modules and 16 of 20 in control logic, with one more in each draw classed as equivalent (30, ``body_take`` stuck at 1 in the term that feeds ``hash_high``, the text of the former 31; and 105, ``!output_free`` stuck at 1 in the framer's skid buffer, the former 106). Mutants 15 and 19 were set aside by rule. Five survived::
+
+    survivor 21 (all): rtl/lse_sequence.sv:710: u_core_reset.stage_last inverted in 'ack_state[peer] <= ACK_NONE', in the logic of u_sequence.ack_state
+    survivor 99 (control): rtl/lse_keystream_ring.sv:334: u_regs.u_file.g_counters[0].u_counter.rst stuck at 0 in '(selected & capture_round_key0) | rst', in the logic of u_ring.g_context[2].u_round_key0_gate.enable
+    survivor 100 (control): rtl/lse_replay.sv:877: the value after 'if (release_vector[e]) begin' stuck at 0 in 'for (int e = 0; e < ENTRIES; e++) begin', in the logic of u_replay.entry_state
+    survivor 102 (control): rtl/lse_deframer.sv:643: 'engine == ENGINE_MODE' stuck at 1 in '(engine == ENGINE_MODE) & key_ready', in the logic of u_deframer.cut_leave
+    survivor 109 (control): rtl/lse_deframer.sv:624: '~beat_last' stuck at 1, in the logic of u_deframer.plain_write
+
+Mutants 21, 99, 102 and 109 carry the texts of 21, 100, 103 and 110 of the run at ``1cedb41`` and keep their answers: 21 the sequence unit bench, 99 and 109 their proofs, 102 an argument without a proof. The text of mutant 100 names a release branch, but in the mutated netlist (``mutants/mutated.v``) the signal it cuts enables ``entry_state[17] <= 3'h0`` only when that state matches none of the codes 0 to 6, which is the ``default`` arm of the state case; the second draw's mutant 101 above was the same arm of the same entry, and its argument (the arm is unreachable after the first reset) answers this one. No proof was run for it.
+
+Lines and branches that the bench leaves uncovered include two of the new RTL: the numbering stage's return to idle when the retry limit falls while its number request waits (``lse_framer``, NUMBER_REQUEST), and an acknowledgement that cancels a frame held in an encryption context. Neither is reached by a case of the bench; the coverage bars are met without them.
