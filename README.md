@@ -8,12 +8,12 @@ The release build's routed layout of the RTL of `70c103a` (stages to the detaile
 
 ## Targets and results
 
-**The current commit is not signed off.** Its RTL (`1eea48e`, *RTL freeze* in the specification) adds to the RTL of `70c103a` the repairs of the retry limit (open entries, queued frames and entries waiting to be numbered), the read-tag retire, the verdict of a short frame, the credit wait of a dropped response, the send of an acknowledgement-only frame and the cancel of a picked retransmission by an acknowledgement, each with a failing bench case, two restored replay assertions, and four shorter paths that trial clock stages asked for. That RTL has been laid out only as a trial, routed clean in detail with no ECO stage or sign-off after it (`runs/trial_1eea48e.rst`). The last whole build, of `d9f8757`, ended in SIGNOFF FAIL on hold at SS, port-register skew, one clock leaf's slew and the record (`runs/build_d9f8757.rst`); the flow now carries a fix for each, and the clean build of the current commit is the next step. The bench, coverage, mutant and synthesis figures below are the current RTL's own (`signoff run --only lock,design,bench,coverage,mutants` at `1cedb41`, and the synthesis of `1eea48e`). Every layout figure, and the SIGNOFF PASS below, belong to the release build of the RTL of `70c103a`, which differs from the first freeze (`dd2adf0`) only by the fix of review finding V10. Layout figures come from the release build (`runs/release.rst`): a clean clone of `ec974d9` with an empty build folder, built by `make signoff FLOW_THREADS=14` through its detailed route (4 h 07 min, 0 markers), whose ECO stage then failed three times; after the fixes of `48d049e`, `676684d` and `eca1801` the same build ran `make signoff` again with the stages before the ECO kept by their input hashes, and the ECO stage (356 nets routed clean in seven rounds, `runs/eco_route.rst`), finish and the sign-off run of `eca1801` passed on 2026-12-28. Paths through the SRAMs rest on the kit's typical-only SRAM views derated by 10%, and power and IR drop on the SRAM power that Liberty and the locked configuration give, so those figures are estimates.
+**The current commit is not signed off.** Its RTL (`3e0cbac`, *RTL freeze* in the specification) adds to the RTL of `70c103a` the repairs of the retry limit (open entries, queued frames, entries waiting to be numbered, entries in the close queue and in an encryption context), the read-tag retire, the verdict of a short frame, the credit wait of a dropped response, the send of an acknowledgement-only frame and the cancel of a picked or queued retransmission by an acknowledgement, each with a bench case that failed before its repair, two restored replay assertions, and four shorter paths that trial clock stages asked for. That RTL has not been placed yet. The last whole build, of `d9f8757` (an earlier RTL), ended in SIGNOFF FAIL on hold at SS, port-register skew, one clock leaf's slew and the record (`runs/build_d9f8757.rst`); the flow now carries a fix for each, and a trial of `1eea48e` (also an earlier RTL) with the clock stage's fix was routed clean in detail without an ECO stage or sign-off (`runs/trial_1eea48e.rst`). The bench, coverage, mutant and synthesis figures below are the current RTL's own (`signoff run --only lock,design,bench,coverage,mutants` and `make synth` at `3e0cbac`). Every layout figure, and the SIGNOFF PASS below, belong to the release build of the RTL of `70c103a`, which differs from the first freeze (`dd2adf0`) only by the fix of review finding V10. Layout figures come from the release build (`runs/release.rst`): a clean clone of `ec974d9` with an empty build folder, built by `make signoff FLOW_THREADS=14` through its detailed route (4 h 07 min, 0 markers), whose ECO stage then failed three times; after the fixes of `48d049e`, `676684d` and `eca1801` the same build ran `make signoff` again with the stages before the ECO kept by their input hashes, and the ECO stage (356 nets routed clean in seven rounds, `runs/eco_route.rst`), finish and the sign-off run of `eca1801` passed on 2026-12-28. Paths through the SRAMs rest on the kit's typical-only SRAM views derated by 10%, and power and IR drop on the SRAM power that Liberty and the locked configuration give, so those figures are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| sustained keystream, full duplex | at least 27,000 Mb/s | 27,453 Mb/s | bench `test=workload` at `1cedb41` (same at `eca1801`) |
-| uncontended verdict latency | at most 12 cycles | 9 cycles | bench `test=verdict` at `1cedb41` |
+| sustained keystream, full duplex | at least 27,000 Mb/s | 27,453 Mb/s | bench `test=workload` at `3e0cbac` (same at `eca1801`) |
+| uncontended verdict latency | at most 12 cycles | 9 cycles | bench `test=verdict` at `3e0cbac` |
 | core clock, func mode, SS | 1.0 GHz, setup slack at least 0 | met: +3.4 ps at SS, +163.3 ps at TT, +221.7 ps at FF | sign-off `slack` |
 | hold, func mode | slack at least 0 | met: SS +10.3 ps, TT +7.5 ps, FF +1.4 ps | sign-off `slack` |
 | hold, shift mode | slack at least 0 | met: SS +10.3 ps, TT +7.5 ps, FF +1.4 ps; shift setup +379.0 ps at SS | sign-off `slack` |
@@ -32,28 +32,28 @@ The release build's routed layout of the RTL of `70c103a` (stages to the detaile
 | instances not on the cell list | 0 | 0 | cell report (`make signoff-own`), CI; removed cells and their rules in `runs/removed_cells.tsv` |
 | scan | eight chains, within one flop | 2,164 and 2,165 flops; every chain shifts a pattern | `make signoff-own` (`check-scan`) |
 | keep-out, pin sides, macro orientation, layers | as specified | pass | `make signoff-own` floorplan check on `6_final.odb` |
-| bench coverage | 90% of lines and branches | pass at `1cedb41`: 99.4% of lines, 99.3% of branches | sign-off `coverage`, CI |
-| mutants | 26 of 30, 14 of 20 in control | pass, 29 of 30 and 17 of 20 (2 set aside by rule, one classed equivalent in each draw); every survivor answered by a test, a proof or an argument | sign-off `mutants` at `1cedb41`, CI; `runs/mutant_survivors.rst` |
+| bench coverage | 90% of lines and branches | pass at `3e0cbac`: 99.4% of lines (2,114 of 2,126), 99.3% of branches (974 of 981) | sign-off `coverage`, CI |
+| mutants | 26 of 30, 14 of 20 in control | pass, 29 of 30 and 16 of 20 (2 set aside by rule, one classed equivalent in each draw); every survivor answered by a test, a proof or an argument | sign-off `mutants` at `3e0cbac`, CI; `runs/mutant_survivors.rst` |
 | gate-level runs, equivalence, RTL match, crossings, structure | pass | all pass on the final netlist | sign-off `gatesim`, `equiv`, `rtl`, `crossings`, `structure` |
-| synthesized size | about 50,000 cells | 90,643 cells at three round units at `1eea48e` (`runs/synth_cells.txt`); the release build's RTL gave 86,179 and 95,823 instances in its routed layout | synthesis; sign-off `size` |
+| synthesized size | about 50,000 cells | 89,022 cells at three round units at `3e0cbac` (`runs/synth_cells.txt`); the release build's RTL gave 86,179 and 95,823 instances in its routed layout | synthesis; sign-off `size` |
 
 Insertion delay (mean arrival at the port registers) at SS, TT and FF: `clk_core` 430.6, 314.6 and 249.0 ps; `clk_ahb` 470.1, 338.3 and 261.3 ps (sign-off `clocks`). Sink span of `clk_core`'s registers 115.5, 84.5 and 75.3 ps, of `clk_ahb`'s 21.8, 15.6 and 11.7 ps (`runs/clock_report_release.txt`).
 
 ## Status
 
-Closed: the specification and interface (`doc/`), the two Murphi protocol models (`make model`), the Python reference model, the whole RTL at full size with its own unit benches, the top-level bench, coverage and mutants, the restricted cell list and its report, the SDC of both modes, the sign-off configuration, the flow from synthesis to GDS with scan chains, clock tree, routing, the ECO stage, fill and the stream, and the hand-off views with their read-back (`make views-check`, `doc/integration.rst`). Review finding V10 is fixed in the RTL and covered by the bench (`test=stale_ack`, run with `test=ack`), and so are the repairs now in the RTL of `1eea48e` (`test=retry_open`, `retry_queued`, `retry_numbering`, `retry_framing`, `retry_backlog`, `tag_reissue`, `response_credit`, `verdict_short`, `ack_disabled`, `ack_invalid`, `ack_queued`, `ack_backlog`). The release build's layout of the RTL of `70c103a` is **SIGNOFF PASS** in `make signoff` of `eca1801` (every check passed, the views were written and read back, the project's own checks passed); run N's layout was SIGNOFF PASS before it. CI (`.ci/run`) runs the bench, coverage and mutants, the flow through global placement with its checks, `signoff run --early`, the placement stage with the floorplan check on its legalised database, and the cell-list self-test; it passed on `402352e` in 22 minutes, after the floorplan check moved to the legalised placement (it had failed on `c38aef1`, where global placement left 11 cells across the keep-out's edge). The register unit bench (`make -f tests/unit/regs.mk`) passes all seven runs since its `KEY_BUSY` model follows *Interface of lse_slice*, Keys (a current-phase slot is busy only while valid).
+Closed: the specification and interface (`doc/`), the two Murphi protocol models (`make model`), the Python reference model, the whole RTL at full size with its own unit benches, the top-level bench, coverage and mutants, the restricted cell list and its report, the SDC of both modes, the sign-off configuration, the flow from synthesis to GDS with scan chains, clock tree, routing, the ECO stage, fill and the stream, and the hand-off views with their read-back (`make views-check`, `doc/integration.rst`). Review finding V10 is fixed in the RTL and covered by the bench (`test=stale_ack`, run with `test=ack`), and so are the repairs now in the RTL of `3e0cbac` (`test=retry_open`, `retry_queued`, `retry_numbering`, `retry_framing`, `retry_backlog`, `retry_marked`, `retry_context`, `tag_reissue`, `response_credit`, `verdict_short`, `ack_disabled`, `ack_invalid`, `ack_queued`, `ack_backlog`). The release build's layout of the RTL of `70c103a` is **SIGNOFF PASS** in `make signoff` of `eca1801` (every check passed, the views were written and read back, the project's own checks passed); run N's layout was SIGNOFF PASS before it. CI (`.ci/run`) runs the bench, coverage and mutants, the flow through global placement with its checks, `signoff run --early`, the placement stage with the floorplan check on its legalised database, and the cell-list self-test; it passed on `402352e` in 22 minutes, after the floorplan check moved to the legalised placement (it had failed on `c38aef1`, where global placement left 11 cells across the keep-out's edge). The register unit bench (`make -f tests/unit/regs.mk`) passes all seven runs since its `KEY_BUSY` model follows *Interface of lse_slice*, Keys (a current-phase slot is busy only while valid).
 
 Open:
 
-* Layout and sign-off of the current RTL. The clean build of `d9f8757` (6 h 10 min, `runs/build_d9f8757.rst`) met setup (+4.8 ps) and routed clean, and failed on three items: hold of `scan_in[2]` at -10.4 ps at SS, because the ECO stage read the SDC before the parasitics and took another reference register for the port budgets than sign-off; `clk_core` port-register skew of 53.5 ps at SS (limit 50 ps), from a late chain chosen on estimated wire; and 124.1 ps of clock slew at TT (limit 60 ps) on a leaf of the ring's exit clock whose buffer stood 27 um from its registers. The ECO stage now reads the SDC after the parasitics and trims the late chains of port registers; rerun on that build's routed database it gave hold +0.2 ps and port skew 45.3 ps. The clock stage now moves each leaf buffer to its sinks; on the trial of the current RTL (`runs/trial_1eea48e.rst`) the repaired global route shows 60.2 ps of clock slew at SS, -20.7 ps of setup and -19.1 ps of hold for the ECO stage to repair. Neither fix has yet been through a whole build. These misses stand in `signoff/pending`.
+* Layout and sign-off of the current RTL. The RTL of `3e0cbac` has been synthesized (89,022 cells) and not placed. The last whole build, of `d9f8757` (6 h 10 min, `runs/build_d9f8757.rst`), met setup (+4.8 ps) and routed clean, and failed on three items: hold of `scan_in[2]` at -10.4 ps at SS, because the ECO stage read the SDC before the parasitics and took another reference register for the port budgets than sign-off; `clk_core` port-register skew of 53.5 ps at SS (limit 50 ps), from a late chain chosen on estimated wire; and 124.1 ps of clock slew at TT (limit 60 ps) on a leaf of the ring's exit clock whose buffer stood 27 um from its registers. The ECO stage now reads the SDC after the parasitics and trims the late chains of port registers; rerun on that build's routed database it gave hold +0.2 ps and port skew 45.3 ps. The clock stage now moves each leaf buffer to its sinks; on the trial of `1eea48e` (`runs/trial_1eea48e.rst`) the repaired global route shows 60.2 ps of clock slew at SS, -20.7 ps of setup and -19.1 ps of hold for the ECO stage to repair. Neither fix has yet been through a whole build. `signoff/pending` is empty: it lists what the current commit's last build missed, and the current commit has no build yet.
 * The release as asked: one uninterrupted `make signoff` from an empty build of the release commit. The release build's stages to the detailed route are those of `ec974d9` and its ECO stage onwards those of `eca1801`, run again in the same build after three ECO failures (`runs/release.rst`); no commit between them changed an input of the earlier stages, but the single run of `eca1801` from an empty build has not been made. `signoff run --release` on this layout, on its own output folder, is SIGNOFF PASS (29 passed) with the same figures.
 * Route time: one uninterrupted `make signoff` of `d9f8757` took 6 h 10 min (detailed route 3 h 45 min 51 s, of which 33 min went to one marker through six stubborn-tiles iterations; ECO stage 1 h, sign-off run 24 min), over the five-hour target. The release build took about 5 h 54 min in its parts. Most of the router's cost comes with the clock stage, not with the placement or its cell padding, and merging the tree's non-default rules (`b993547`) took about a tenth off the detailed route (`runs/route_time.rst`). The cause of the rest is not found.
-* The synthesized size is 90,643 cells against about 50,000 planned (reasons in the specification); the locked size limit is met.
+* The synthesized size is 89,022 cells against about 50,000 planned (reasons in the specification); the locked size limit is met.
 * The locked IR configuration charges 3.0 mW to every 256x128 macro, while the requirements give 3.0 mW only to the round-key stores and 1.5 mW to the other macros. The locked figure is the more severe one and is kept.
 * Review finding V13 is recorded without a fix.
 * The register unit bench is in neither CI nor the sign-off.
-* Mutant 31 (`hash_high` in the deframer) survived the run at `2b23ad6` and was classed equivalent by the sign-off at `d9f8757` and `1cedb41`; the project has neither a test nor a proof of its own for it. Mutant 103 is answered by an argument without a proof. The cases that catch mutants 27 and 101 aim at one entry each by timing (`runs/mutant_survivors.rst`).
-* Weaknesses found and left alone: a numbering granted in the cycle of the limit uses up a packet number that is never sent; a frame abandoned in the body after its key fetch was accepted may let the stale fetch completion mark the next frame's key ready early (suspected from the RTL, not shown by a test); an entry whose frame is being encrypted when its peer reaches the retry limit is freed when the framer hands it back, about 100 cycles later; a cancelled element keeps its place in the close queue until it reaches the head, and while `mac_tx_` stalls, with more than six such elements and nearly every entry in use, the credits of freed entries are held back until the queue drains (found by reasoning, not by a test); *Interface of lse_slice* states no bound on how soon an acknowledgement frees an entry, and the bench allows 16 cycles, 43 for entry 18.
+* The mutant that cuts the term feeding `hash_high` in the deframer (31 at `2b23ad6` and `1cedb41`, 30 at `3e0cbac`) is classed equivalent by the sign-off; the project has neither a test nor a proof of its own for it. At `3e0cbac`, survivor 102 is answered by an argument without a proof, and survivor 100 (the unreachable `default` arm of entry 17's state) by an argument without a proof. The cases that catch mutants 27 and 101 of `1eea48e` aim at one entry each by timing (`runs/mutant_survivors.rst`).
+* Weaknesses found and left alone: a numbering granted in the cycle of the limit uses up a packet number that is never sent; a frame abandoned in the body after its key fetch was accepted may let the stale fetch completion mark the next frame's key ready early (suspected from the RTL, not shown by a test); the bench reaches neither the numbering stage's return to idle when the retry limit falls while its number request waits, nor an acknowledgement that cancels a frame held in an encryption context (lines of `lse_framer` left uncovered at `3e0cbac`); *Interface of lse_slice* states no bound on how soon an acknowledgement frees an entry, and the bench allows 16 cycles, 43 for entry 18.
 
 ## Sign-off run
 
