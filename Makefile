@@ -101,7 +101,9 @@ ECO_PASS = env ECO_MODE=$(1) $(OPENROAD) flow/lse_slice/eco.tcl
 eco: route
 	$(call stage,eco,$(BUILD)/5_eco.odb,$(BUILD)/5_route.odb flow/lse_slice/eco.tcl flow/lse_slice/eco_route.py flow/lse_slice/eco_wires.py $(SETUP) $(FLOW_LIB) $(FUNC_SDC) $(SHIFT_SDC),\
 	  $(call ECO_PASS,extract) && $(call ECO_PASS,func) && $(call ECO_PASS,shift) && \
-	  openroad -python -exit flow/lse_slice/eco_route.py $(BUILD)/5_eco_placed.odb $(BUILD)/5_eco.odb $(BUILD)/reports/5_eco_drc.rpt && \
+	  openroad -python -exit flow/lse_slice/eco_route.py $(BUILD)/5_eco_placed.odb $(BUILD)/5_eco_first.odb $(BUILD)/reports/5_eco_first_drc.rpt && \
+	  $(call ECO_PASS,extract_first) && $(call ECO_PASS,hold_func) && $(call ECO_PASS,hold_shift) && \
+	  openroad -python -exit flow/lse_slice/eco_route.py $(BUILD)/5_eco_hold_placed.odb $(BUILD)/5_eco.odb $(BUILD)/reports/5_eco_drc.rpt && \
 	  $(call ECO_PASS,report) && $(call ECO_PASS,report_shift),$(LAYOUT_SETTINGS) ECO_REPAIR=$(ECO_REPAIR))
 	@cat $(BUILD)/reports/5_5_eco.metrics
 

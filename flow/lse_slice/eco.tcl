@@ -15,18 +15,31 @@ source flow/lib/report.tcl
 #                     changed nets lose their wires
 #   ECO_MODE=shift    5_eco_func.odb -> 5_eco_placed.odb: hold in shift mode (scan chains, and the
 #                     crossings from clk_ahb to clk_core, which only shift mode times for hold)
-#   eco_route.py      5_eco_placed.odb -> 5_eco.odb: the detailed router routes the nets without
-#                     wires, every other net held as fixed shapes
+#   eco_route.py      5_eco_placed.odb -> 5_eco_first.odb: the detailed router routes the nets
+#                     without wires, every other net held as fixed shapes
+#   ECO_MODE=extract_first  5_eco_first.odb -> eco/5_eco_first.spef and the report 5_5_eco_first
+#   ECO_MODE=hold_func   5_eco_first.odb -> 5_eco_hold_func.odb: threshold-voltage swaps for setup
+#                     and hold repair on the first pass's routed wires
+#   ECO_MODE=hold_shift  5_eco_hold_func.odb -> 5_eco_hold_placed.odb: hold in shift mode, the same
+#   eco_route.py      5_eco_hold_placed.odb -> 5_eco.odb
 #   ECO_MODE=report   5_eco.odb -> eco/5_eco.spef and the functional report 5_5_eco
 #   ECO_MODE=report_shift  the shift-mode report 5_5_eco_shift on the same parasitics
+# The second repair is there because a pass times the nets that it changed on the parasitics of
+# their old wires. On the clean build of 59bacd5, repair_design split the 27 fF net of
+# u_sequence.g_582; the pass still saw its 131 ps slew, and with it 34 ps of hold on
+# u_sequence.u_rx_window.u_ram/wd_in[87] at FF, where the routed split gave 21.8 ps of slew and
+# -6.0 ps of hold, which sign-off found. The second repair sees the routed wires of every change.
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : ""}]
 switch $mode {
   extract { lassign [list 5_route "" $sdc_func] input output sdc }
   func { lassign [list 5_route 5_eco_func $sdc_func] input output sdc }
   shift { lassign [list 5_eco_func 5_eco_placed $sdc_shift] input output sdc }
+  extract_first { lassign [list 5_eco_first "" $sdc_func] input output sdc }
+  hold_func { lassign [list 5_eco_first 5_eco_hold_func $sdc_func] input output sdc }
+  hold_shift { lassign [list 5_eco_hold_func 5_eco_hold_placed $sdc_shift] input output sdc }
   report { lassign [list 5_eco "" $sdc_func] input output sdc }
   report_shift { lassign [list 5_eco "" $sdc_shift] input output sdc }
-  default { error "eco: ECO_MODE must be extract, func, shift, report or report_shift, not '$mode'" }
+  default { error "eco: ECO_MODE must be extract, func, shift, extract_first, hold_func, hold_shift, report or report_shift, not '$mode'" }
 }
 set repair [expr {!([info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0")}]
 
@@ -42,6 +55,7 @@ if {[info exists ::env(FLOW_THREADS)] && $::env(FLOW_THREADS) ne ""} {
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 file mkdir $build_dir/eco
 
 # The SDC is read only after the routed parasitics. Its port budgets count from the register
@@ -68,6 +82,14 @@ switch $mode {
     report_clock_pin_slew 5_4_eco_before
     exit 0
   }
+  extract_first {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/eco/5_eco_first.spef
+    read_parasitics $build_dir/eco/5_eco_first.spef
+    report_stage 5_5_eco_first
+    exit 0
+  }
   report {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -85,8 +107,13 @@ switch $mode {
 }
 
 # REPAIR PASSES
-# The routed wires' parasitics, extracted from 5_route.odb; nets that a pass adds have none.
-read_parasitics $build_dir/eco/5_route.spef
+# The routed wires' parasitics, extracted from 5_route.odb for the first repair and from
+# 5_eco_first.odb for the second; nets that a pass adds have none.
+if {$mode in {func shift}} {
+  read_parasitics $build_dir/eco/5_route.spef
+} else {
+  read_parasitics $build_dir/eco/5_eco_first.spef
+}
 
 if {!$repair} {
   puts "eco: ECO_REPAIR=0, no repair"
@@ -330,6 +357,7 @@ if {$mode eq "func"} {
   foreach pin $port_pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
   set port_mean [expr {[llength $port_pins] ? $sum / [llength $port_pins] : 0.0}]
   set late_leaves [dict create]
+  set late_pins [dict create]
   foreach pin $port_pins {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival <= $port_mean + 40.0} continue
@@ -338,8 +366,10 @@ if {$mode eq "func"} {
     if {![dict exists $late_leaves [$leaf getName]] || [dict get $late_leaves [$leaf getName]] < $arrival} {
       dict set late_leaves [$leaf getName] $arrival
     }
+    dict lappend late_pins [$leaf getName] $pin
   }
   set stages_out 0
+  set lifted 0
   dict for {name arrival} $late_leaves {
     set excess [expr {$arrival - $port_mean - 35.0}]
     set net [input_net [$block findInst $name]]
@@ -360,13 +390,29 @@ if {$mode eq "func"} {
       set excess [expr {$excess - $delay}]
       incr stages_out
     }
-    if {$excess > 0} {
+    # With no BUFx2 stage left, the late port registers themselves go up one level, onto the net
+    # that feeds their leaf buffer. On the clean build of 59bacd5 the leaf of the gated clock of
+    # u_deframer.g_buffer[26] brought the chain end g_buffer[26].stored[44] 57.7 ps after the mean
+    # here, and sign-off read 49.4 ps against its 50 ps.
+    set leaf [$block findInst $name]
+    set parent [input_net $leaf]
+    if {$excess > 0 && $parent ne "NULL" && [string match BUF* [[$leaf getMaster] getName]]} {
+      foreach pin [dict get $late_pins $name] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set late [expr {[get_property $pin arrival_max_rise] - $port_mean}]
+        $iterm disconnect
+        $iterm connect $parent
+        incr lifted
+        puts [format "eco: port register %s, %.1f ps after the mean, moved from the leaf of %s onto %s" \
+          [[$iterm getInst] getName] $late $name [$parent getName]]
+      }
+    } elseif {$excess > 0} {
       puts [format "eco: port registers of %s at %.1f ps, %.1f ps after their mean, with no BUFx2 stage left to take out" \
         $name $arrival [expr {$arrival - $port_mean}]]
     }
   }
-  puts [format "eco: %d clk_core port registers, mean %.1f ps at SS; %d leaves over 40 ps after it, %d BUFx2 stages taken out" \
-    [llength $port_pins] $port_mean [dict size $late_leaves] $stages_out]
+  puts [format "eco: %d clk_core port registers, mean %.1f ps at SS; %d leaves over 40 ps after it, %d BUFx2 stages taken out, %d registers moved up a level" \
+    [llength $port_pins] $port_mean [dict size $late_leaves] $stages_out $lifted]
 
   # The scan_en tree is repaired too, with its case analysis lifted for the step. The clock tree's
   # buffers are held, so that repair leaves the balance just set.
@@ -386,10 +432,85 @@ if {$mode eq "func"} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 20
   repair_timing -hold -hold_margin $hold_margin
   release_clock_tree $held
+} elseif {$mode eq "hold_func"} {
+  # Swaps between threshold voltages keep each cell's layout and wires, so setup is mended here
+  # only by them, ahead of the hold repair that they may call for.
+  set held [hold_clock_tree]
+  repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -skip_last_gasp
+  repair_timing -hold -hold_margin $hold_margin
+  release_clock_tree $held
 } else {
   set held [hold_clock_tree]
   repair_timing -hold -hold_margin $hold_margin
   release_clock_tree $held
+}
+
+# CLOCK BUFFERS AT THE OPEN END OF A ROW
+# The power grid feeds the M1 and M2 rails from the M7 straps, 10.8 um apart for each net, so no
+# cell of a row that spans the straps lies more than 5.4 um along its rails from a VDD strap. The
+# rows east of the replay buffers run 12 um from the macros' halo to the core's edge and cross one
+# strap pair, 9 um from their west end. On the clean build of 59bacd5 the clock stage's split
+# buffers, placed toward sinks on both sides of the macro, were legalised onto those west ends:
+# three BUFx12 at x = 157.1 um with a leaf buffer and a delay buffer beside them, whose current
+# crossed 9 um of rail, and sign-off read 19.0 mV (2.72%) of VDD drop at clkbuf_split_64 against
+# 2.5%. In the first pass, a clock-tree buffer, which switches in every cycle, that lies more than
+# 5.4 um along its row from the nearest VDD strap over that row is moved toward the strap to 5.0 um
+# from it; legalisation seats it there and its nets are routed again.
+set rail_limit [expr {round(5.4 * $dbu)}]
+set rail_target [expr {round(5.0 * $dbu)}]
+set rail_moves {}
+if {$mode eq "func"} {
+  set straps {}
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+      lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+    }
+  }
+  if {[llength $straps] == 0} { error "eco: no M7 strap of VDD" }
+  set rows [dict create]
+  foreach row [$block getRows] {
+    dict lappend rows [[$row getBBox] yMin] $row
+  }
+  set far 0
+  foreach inst [clock_tree_buffers] {
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set centre [expr {$x + $width / 2}]
+    set found ""
+    if {[dict exists $rows $y]} {
+      foreach row [dict get $rows $y] {
+        set box [$row getBBox]
+        if {$x >= [$box xMin] && $x + $width <= [$box xMax]} { set found $row }
+      }
+    }
+    if {$found eq ""} { error "eco: clock buffer [$inst getName] lies on no row" }
+    set box [$found getBBox]
+    set nearest ""
+    foreach strap $straps {
+      lassign $strap sx sy0 sy1
+      if {$sx < [$box xMin] || $sx > [$box xMax] || $sy0 > $y || $sy1 < [$box yMax]} continue
+      if {$nearest eq "" || abs($sx - $centre) < abs($nearest - $centre)} { set nearest $sx }
+    }
+    if {$nearest eq ""} {
+      puts "eco: rail: [$inst getName] on a row that no VDD strap crosses, left in place"
+      continue
+    }
+    if {abs($nearest - $centre) <= $rail_limit} continue
+    incr far
+    set site [[$found getSite] getWidth]
+    set origin [lindex [$found getOrigin] 0]
+    set side [expr {$centre > $nearest ? 1 : -1}]
+    set new_x [expr {$nearest + $side * $rail_target - $width / 2}]
+    set new_x [expr {$origin + round(double($new_x - $origin) / $site) * $site}]
+    set new_x [expr {max([$box xMin], min([$box xMax] - $width, $new_x))}]
+    puts [format "eco: rail: %s (%s) %.2f um from the VDD strap at x = %.3f um, moved from x = %.3f to %.3f um" \
+      [$inst getName] [[$inst getMaster] getName] [expr {abs($nearest - $centre) / double($dbu)}] \
+      [expr {$nearest / double($dbu)}] [expr {$x / double($dbu)}] [expr {$new_x / double($dbu)}]]
+    $inst setLocation $new_x $y
+    lappend rail_moves [list $inst $nearest]
+  }
+  puts "eco: rail: $far clock buffers more than 5.4 um from a VDD strap along their row"
 }
 
 # A master's layout: its size and every pin shape.
@@ -426,6 +547,13 @@ foreach inst [$block getInsts] {
   lappend changed $inst
   dict set changed_names $name 1
 }
+foreach move $rail_moves {
+  set inst [lindex $move 0]
+  if {![dict exists $changed_names [$inst getName]]} {
+    lappend changed $inst
+    dict set changed_names [$inst getName] 1
+  }
+}
 puts "eco: $mode: $swaps cells swapped to a master of the same layout"
 set locked {}
 foreach inst [$block getInsts] {
@@ -436,6 +564,12 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach move $rail_moves {
+  lassign $move inst nearest
+  set centre [expr {[lindex [$inst getLocation] 0] + [[$inst getMaster] getWidth] / 2}]
+  puts [format "eco: rail: %s seated at x = %.3f um, %.2f um from the strap" [$inst getName] \
+    [expr {[lindex [$inst getLocation] 0] / double($dbu)}] [expr {abs($nearest - $centre) / double($dbu)}]]
+}
 
 # Wires of every net on a changed or moved instance are taken up, to be routed again.
 set nets [dict create]
@@ -492,7 +626,7 @@ dict for {name pair} $kept {
 puts "eco: $mode: wires of [dict size $kept] nets of swapped cells kept"
 
 # The nets left without wires, by this pass and the one before, go to the ECO route (eco_route.py).
-if {$mode eq "shift"} {
+if {$mode in {shift hold_shift}} {
   set unrouted 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
