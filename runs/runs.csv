@@ -136,3 +136,8 @@ trial_1eea48e_place,3_place of the RTL of 1eea48e (scratch clone; synthesis 9064
 trial_1eea48e_cts,4_2_cts_func of the same with the clock stage of 704bae6 (111 leaf buffers moved): worst u_ring.u_inject_gate.u_icg/ENA,-76.6,-883.6,7.6,,,,55.3,99936,1eea48e
 trial_1eea48e_grt,5_2 repaired global route of the same (3 leaves split; worst clock pin slew 60.2 ps at SS): worst u_ring.u_inject_gate.u_icg/ENA; hold u_deframer.write_data[11],-20.7,-21.3,-19.1,0,,,55.5,100602,1eea48e
 trial_1eea48e_route,5_3 detailed route of the trial of 1eea48e (3 h 08 min 36 s beside other runs; markers 27039 2738 1295 63 9 8 8 0),,,,0,0,,55.5,100602,1eea48e
+build_59bacd5_place,3_place of the clean build of 59bacd5 (RTL of 3e0cbac; synthesis 89022 cells),-391.1,-339454.0,34.1,,,,52.7,91415,59bacd5
+build_59bacd5_cts,4_2 clock stage of the same,-82.1,-7873.0,9.9,,,,,98070,59bacd5
+build_59bacd5_grt,5_2 repaired global route of the same,-20.3,-53.4,-17.1,0,,,,98941,59bacd5
+build_59bacd5_route,5_3 detailed route of the same (1 h 28 min 20 s on fourteen threads; markers 16626 1949 1117 34 10 10 0),-63.5,-321.9,-22.9,0,0,,,98941,59bacd5
+build_59bacd5_eco,5_5 after the ECO stage (116 nets routed in one round); sign-off FAIL on hold at FF (-6.0 ps) and VDD drop (2.72%) and the record,2.2,0.0,-6.0,0,0,15626.6,,98997,59bacd5

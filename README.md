@@ -8,7 +8,7 @@ The release build's routed layout of the RTL of `70c103a` (stages to the detaile
 
 ## Targets and results
 
-**The current commit is not signed off.** Its RTL (`3e0cbac`, *RTL freeze* in the specification) adds to the RTL of `70c103a` the repairs of the retry limit (open entries, queued frames, entries waiting to be numbered, entries in the close queue and in an encryption context), the read-tag retire, the verdict of a short frame, the credit wait of a dropped response, the send of an acknowledgement-only frame and the cancel of a picked or queued retransmission by an acknowledgement, each with a bench case that failed before its repair, two restored replay assertions, and four shorter paths that trial clock stages asked for. That RTL has not been placed yet. The last whole build, of `d9f8757` (an earlier RTL), ended in SIGNOFF FAIL on hold at SS, port-register skew, one clock leaf's slew and the record (`runs/build_d9f8757.rst`); the flow now carries a fix for each, and a trial of `1eea48e` (also an earlier RTL) with the clock stage's fix was routed clean in detail without an ECO stage or sign-off (`runs/trial_1eea48e.rst`). The bench, coverage, mutant and synthesis figures below are the current RTL's own (`signoff run --only lock,design,bench,coverage,mutants` and `make synth` at `3e0cbac`). Every layout figure, and the SIGNOFF PASS below, belong to the release build of the RTL of `70c103a`, which differs from the first freeze (`dd2adf0`) only by the fix of review finding V10. Layout figures come from the release build (`runs/release.rst`): a clean clone of `ec974d9` with an empty build folder, built by `make signoff FLOW_THREADS=14` through its detailed route (4 h 07 min, 0 markers), whose ECO stage then failed three times; after the fixes of `48d049e`, `676684d` and `eca1801` the same build ran `make signoff` again with the stages before the ECO kept by their input hashes, and the ECO stage (356 nets routed clean in seven rounds, `runs/eco_route.rst`), finish and the sign-off run of `eca1801` passed on 2026-12-28. Paths through the SRAMs rest on the kit's typical-only SRAM views derated by 10%, and power and IR drop on the SRAM power that Liberty and the locked configuration give, so those figures are estimates.
+**The current commit is not signed off.** Its RTL (`3e0cbac`, *RTL freeze* in the specification) adds to the RTL of `70c103a` the repairs of the retry limit (open entries, queued frames, entries waiting to be numbered, entries in the close queue and in an encryption context), the read-tag retire, the verdict of a short frame, the credit wait of a dropped response, the send of an acknowledgement-only frame and the cancel of a picked or queued retransmission by an acknowledgement, each with a bench case that failed before its repair, two restored replay assertions, and four shorter paths that trial clock stages asked for. The last whole build is a clean build of `59bacd5`, which carries that RTL: it was placed, routed clean in detail and run through sign-off, and ended in SIGNOFF FAIL on hold at FF (-6.0 ps), on VDD static IR drop (2.72% against 2.5%) and on the record check (`runs/build_59bacd5.rst`). The change to the ECO stage made for those misses (`f308871`) has not yet been through a whole build. The bench, coverage, mutant and synthesis figures below are the current RTL's own (`signoff run --only lock,design,bench,coverage,mutants` and `make synth` at `3e0cbac`). Every layout figure, and the SIGNOFF PASS below, belong to the release build of the RTL of `70c103a`, which differs from the first freeze (`dd2adf0`) only by the fix of review finding V10. Layout figures come from the release build (`runs/release.rst`): a clean clone of `ec974d9` with an empty build folder, built by `make signoff FLOW_THREADS=14` through its detailed route (4 h 07 min, 0 markers), whose ECO stage then failed three times; after the fixes of `48d049e`, `676684d` and `eca1801` the same build ran `make signoff` again with the stages before the ECO kept by their input hashes, and the ECO stage (356 nets routed clean in seven rounds, `runs/eco_route.rst`), finish and the sign-off run of `eca1801` passed on 2026-12-28. Paths through the SRAMs rest on the kit's typical-only SRAM views derated by 10%, and power and IR drop on the SRAM power that Liberty and the locked configuration give, so those figures are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -45,9 +45,9 @@ Closed: the specification and interface (`doc/`), the two Murphi protocol models
 
 Open:
 
-* Layout and sign-off of the current RTL. The RTL of `3e0cbac` has been synthesized (89,022 cells) and not placed. The last whole build, of `d9f8757` (6 h 10 min, `runs/build_d9f8757.rst`), met setup (+4.8 ps) and routed clean, and failed on three items: hold of `scan_in[2]` at -10.4 ps at SS, because the ECO stage read the SDC before the parasitics and took another reference register for the port budgets than sign-off; `clk_core` port-register skew of 53.5 ps at SS (limit 50 ps), from a late chain chosen on estimated wire; and 124.1 ps of clock slew at TT (limit 60 ps) on a leaf of the ring's exit clock whose buffer stood 27 um from its registers. The ECO stage now reads the SDC after the parasitics and trims the late chains of port registers; rerun on that build's routed database it gave hold +0.2 ps and port skew 45.3 ps. The clock stage now moves each leaf buffer to its sinks; on the trial of `1eea48e` (`runs/trial_1eea48e.rst`) the repaired global route shows 60.2 ps of clock slew at SS, -20.7 ps of setup and -19.1 ps of hold for the ECO stage to repair. Neither fix has yet been through a whole build. `signoff/pending` is empty: it lists what the current commit's last build missed, and the current commit has no build yet.
+* Layout and sign-off of the current RTL. The last whole build, a clean build of `59bacd5` (RTL of `3e0cbac`, `make signoff FLOW_THREADS=14`, 2 h 40 min, `runs/build_59bacd5.rst`), met setup (+2.2 ps at SS), port-register skew (49.4 ps at SS, limit 50 ps), clock-pin slew (33.4 ps) and VSS drop (2.14%), routed clean (0 markers) and passed every other check except three: hold at FF in both modes at -6.0 ps into `u_sequence.u_rx_window.u_ram/wd_in[87]`, behind a net that the ECO stage's slew repair split and its hold pass then timed on the old wire; VDD static IR drop of 2.72% (limit 2.5%) at `clkbuf_split_73`, one of three BUFx12 clock buffers at the west end of the rows east of the replay buffers, 9 um from their only VDD strap; and the record check, since `runs/signoff.csv` held the cell area and endpoint count of the RTL of `70c103a`. The ECO stage of `f308871` repairs a second time on the extracted wires of its first route and moves clock-tree buffers to within 5.0 um of a VDD strap; it has not yet been through a whole build. `runs/signoff.csv` took that build's cell area and timed endpoints (`3df2b1c`) and keeps the other figures of an earlier build, so it matches no one build. The three misses stand in `signoff/pending` with their figures.
 * The release as asked: one uninterrupted `make signoff` from an empty build of the release commit. The release build's stages to the detailed route are those of `ec974d9` and its ECO stage onwards those of `eca1801`, run again in the same build after three ECO failures (`runs/release.rst`); no commit between them changed an input of the earlier stages, but the single run of `eca1801` from an empty build has not been made. `signoff run --release` on this layout, on its own output folder, is SIGNOFF PASS (29 passed) with the same figures.
-* Route time: one uninterrupted `make signoff` of `d9f8757` took 6 h 10 min (detailed route 3 h 45 min 51 s, of which 33 min went to one marker through six stubborn-tiles iterations; ECO stage 1 h, sign-off run 24 min), over the five-hour target. The release build took about 5 h 54 min in its parts. Most of the router's cost comes with the clock stage, not with the placement or its cell padding, and merging the tree's non-default rules (`b993547`) took about a tenth off the detailed route (`runs/route_time.rst`). The cause of the rest is not found.
+* Route time: the last uninterrupted `make signoff`, the clean build of `59bacd5`, took 2 h 40 min (detailed route 1 h 28 min 20 s on fourteen threads, ECO stage 20 min, sign-off run about 16 min), within the five-hour target, but it did not sign off; the ECO stage of `f308871` routes twice and has not been timed in a whole build. The build of `d9f8757` took 6 h 10 min, and the cause of the difference is not found (`runs/route_time.rst`).
 * The synthesized size is 89,022 cells against about 50,000 planned (reasons in the specification); the locked size limit is met.
 * The locked IR configuration charges 3.0 mW to every 256x128 macro, while the requirements give 3.0 mW only to the round-key stores and 1.5 mW to the other macros. The locked figure is the more severe one and is kept.
 * Review finding V13 is recorded without a fix.
