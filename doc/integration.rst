@@ -53,7 +53,7 @@ The west edge carries 169 pins, the east edge 167 and the north edge 89.
 Supplies
 --------
 
-``VDD`` and ``VSS`` are block pins on the M9 straps, 13 of each, 1.6 um wide and running from y = 1.07 um to 270.82 um. Each net repeats every 12.8 um, ``VSS`` at x = 4.08 + 12.8 k um and ``VDD`` 3.2 um east of it. Below them the grid has M8 straps of the same width and pitch, M7 straps (0.288 um on a 10.8 um pitch) and the M1 and M2 rails. The chip connects its bumps or its own grid to the M9 straps. Signals are routed on M2 to M7 and clocks on M4 to M7, so M8 and M9 carry power only.
+``VDD`` and ``VSS`` are block pins on the M9 straps, 13 of each, 1.6 um wide and running from y = 1.07 um to 270.82 um. Each net repeats every 12.8 um, ``VSS`` at x = 4.08 + 12.8 k um and ``VDD`` 3.2 um east of it. Below them the grid has M8 straps of the same width and pitch, M7 straps (0.288 um on a 10.8 um pitch, with one more pair, ``VDD`` at x = 20.37, 70.65, 126.05 and 157.42 um and ``VSS`` 0.96 um east of it, at the west ends of the rows east of the SRAMs) and the M1 and M2 rails. The chip connects its bumps or its own grid to the M9 straps. Signals are routed on M2 to M7 and clocks on M4 to M7, so M8 and M9 carry power only.
 
 Static IR drop
 ~~~~~~~~~~~~~~

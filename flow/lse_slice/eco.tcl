@@ -446,16 +446,16 @@ if {$mode eq "func"} {
 }
 
 # CLOCK BUFFERS AT THE OPEN END OF A ROW
-# The power grid feeds the M1 and M2 rails from the M7 straps, 10.8 um apart for each net, so no
-# cell of a row that spans the straps lies more than 5.4 um along its rails from a VDD strap. The
-# rows east of the replay buffers run 12 um from the macros' halo to the core's edge and cross one
-# strap pair, 9 um from their west end. On the clean build of 59bacd5 the clock stage's split
-# buffers, placed toward sinks on both sides of the macro, were legalised onto those west ends:
-# three BUFx12 at x = 157.1 um with a leaf buffer and a delay buffer beside them, whose current
-# crossed 9 um of rail, and sign-off read 19.0 mV (2.72%) of VDD drop at clkbuf_split_64 against
-# 2.5%. In the first pass, a clock-tree buffer, which switches in every cycle, that lies more than
-# 5.4 um along its row from the nearest VDD strap over that row is moved toward the strap to 5.0 um
-# from it; legalisation seats it there and its nets are routed again.
+# The power grid feeds the M1 and M2 rails from the M7 straps, 10.8 um apart for each net, and
+# puts one more strap pair at the west end of each group of rows that starts just east of an SRAM
+# (flow/lse_slice/pdn.tcl), so that no point of a row lies more than 5.4 um along its rails from a
+# VDD strap. On the clean build of 59bacd5, whose grid had no such pairs, the clock stage's split
+# buffers were legalised onto the west ends of the rows east of the replay buffers, 9.1 um from
+# their VDD strap: three BUFx12 with a leaf buffer and a delay buffer beside them, and sign-off
+# read 19.0 mV (2.72%) of VDD drop at clkbuf_split_73 against 2.5%. In the first pass, a
+# clock-tree buffer, which switches in every cycle, that still lies more than 5.4 um along its row
+# from the nearest VDD strap over that row is moved toward the strap to 5.0 um from it;
+# legalisation seats it there and its nets are routed again.
 set rail_limit [expr {round(5.4 * $dbu)}]
 set rail_target [expr {round(5.0 * $dbu)}]
 set rail_moves {}
