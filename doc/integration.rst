@@ -3,7 +3,7 @@ Integration notes
 
 ``lse_slice`` is a hard block of 170 um by 272 um on the ASAP7 kit. It is one flat level built from the restricted cell list, with a 1.0 GHz core clock, a 400 MHz AHB clock and seven SRAM macros. These notes give what the chip team needs to place, connect, time and power it. What the ports do is in *Interface of lse_slice*, and the reasons behind the design are in *lse_slice specification*.
 
-Every layout figure below belongs to the RTL of ``70c103a``. The current RTL changes how ``flit_rx_valid`` and ``tag_retire_valid`` are driven and has not been laid out, so its port timing and views will differ. Unless a passage names another source, the figures come from run N's final layout with its ECO: floorplan to detailed route by the flow of commit ``13d13da`` on the synthesis of the frozen RTL, then the ECO stage of commit ``4e5649f`` (repair on the extracted wires, the changed nets routed alone), fill and stream. Sign-off figures come from the whole sign-off run on that layout (flow of commit ``4e5649f``, SIGNOFF PASS). View figures come from the views written from its final database by ``make views`` and read back by ``make views-check`` in the same run (all pass: 625 arcs at 425 ports, every compared Liberty value within 2 ps of flat timing at SS and FF). Where a passage gives run N's figures without ECO, it says so. Run N was built stage by stage. The release build (a clean clone of ``ec974d9`` through its detailed route, then the ECO stage, finish and sign-off of ``eca1801`` in the same build; SIGNOFF PASS) has the same floorplan, pins, placement and clock stage, and differs slightly in the figures below, which a chip team should take from it:
+Every layout figure below belongs to the RTL of ``70c103a``. The current RTL changes how ``flit_rx_valid`` and ``tag_retire_valid`` are driven and has no signed-off layout yet, so its port timing and views will differ. The current flow's power grid also has one more M7 strap pair at the west end of each group of rows east of an SRAM (``VDD`` at x = 20.37, 70.65, 126.05 and 157.42 um, ``VSS`` 0.96 um east of it), which the layout described here does not have. Unless a passage names another source, the figures come from run N's final layout with its ECO: floorplan to detailed route by the flow of commit ``13d13da`` on the synthesis of the frozen RTL, then the ECO stage of commit ``4e5649f`` (repair on the extracted wires, the changed nets routed alone), fill and stream. Sign-off figures come from the whole sign-off run on that layout (flow of commit ``4e5649f``, SIGNOFF PASS). View figures come from the views written from its final database by ``make views`` and read back by ``make views-check`` in the same run (all pass: 625 arcs at 425 ports, every compared Liberty value within 2 ps of flat timing at SS and FF). Where a passage gives run N's figures without ECO, it says so. Run N was built stage by stage. The release build (a clean clone of ``ec974d9`` through its detailed route, then the ECO stage, finish and sign-off of ``eca1801`` in the same build; SIGNOFF PASS) has the same floorplan, pins, placement and clock stage, and differs slightly in the figures below, which a chip team should take from it:
 
 ================================== ============================== ==============================
 Figure                             Run N                          Release build
@@ -53,7 +53,7 @@ The west edge carries 169 pins, the east edge 167 and the north edge 89.
 Supplies
 --------
 
-``VDD`` and ``VSS`` are block pins on the M9 straps, 13 of each, 1.6 um wide and running from y = 1.07 um to 270.82 um. Each net repeats every 12.8 um, ``VSS`` at x = 4.08 + 12.8 k um and ``VDD`` 3.2 um east of it. Below them the grid has M8 straps of the same width and pitch, M7 straps (0.288 um on a 10.8 um pitch, with one more pair, ``VDD`` at x = 20.37, 70.65, 126.05 and 157.42 um and ``VSS`` 0.96 um east of it, at the west ends of the rows east of the SRAMs) and the M1 and M2 rails. The chip connects its bumps or its own grid to the M9 straps. Signals are routed on M2 to M7 and clocks on M4 to M7, so M8 and M9 carry power only.
+``VDD`` and ``VSS`` are block pins on the M9 straps, 13 of each, 1.6 um wide and running from y = 1.07 um to 270.82 um. Each net repeats every 12.8 um, ``VSS`` at x = 4.08 + 12.8 k um and ``VDD`` 3.2 um east of it. Below them the grid has M8 straps of the same width and pitch, M7 straps (0.288 um on a 10.8 um pitch) and the M1 and M2 rails. The chip connects its bumps or its own grid to the M9 straps. Signals are routed on M2 to M7 and clocks on M4 to M7, so M8 and M9 carry power only.
 
 Static IR drop
 ~~~~~~~~~~~~~~

@@ -141,3 +141,5 @@ build_59bacd5_cts,4_2 clock stage of the same,-82.1,-7873.0,9.9,,,,,98070,59bacd
 build_59bacd5_grt,5_2 repaired global route of the same,-20.3,-53.4,-17.1,0,,,,98941,59bacd5
 build_59bacd5_route,5_3 detailed route of the same (1 h 28 min 20 s on fourteen threads; markers 16626 1949 1117 34 10 10 0),-63.5,-321.9,-22.9,0,0,,,98941,59bacd5
 build_59bacd5_eco,5_5 after the ECO stage (116 nets routed in one round); sign-off FAIL on hold at FF (-6.0 ps) and VDD drop (2.72%) and the record,2.2,0.0,-6.0,0,0,15626.6,,98997,59bacd5
+build_2df252e_grt,5_2 repaired global route of the clean build of 2df252e (grid with strap pairs at the rows' west ends; place and clock stage equal to build_59bacd5),-0.6,-0.6,-19.1,0,,,55.1,98996,2df252e
+build_2df252e_route,5_4 extracted ECO input after the detailed route of the same (3 h 56 min 55 s on fourteen threads; markers 27484 2935 1549 42 then 6 to 1 and 0 at iteration 17); stopped in the ECO route,-45.0,-701.7,-22.9,0,0,,55.1,98996,2df252e

@@ -8,7 +8,7 @@ The release build's routed layout of the RTL of `70c103a` (stages to the detaile
 
 ## Targets and results
 
-**The current commit is not signed off.** Its RTL (`3e0cbac`, *RTL freeze* in the specification) adds to the RTL of `70c103a` the repairs of the retry limit (open entries, queued frames, entries waiting to be numbered, entries in the close queue and in an encryption context), the read-tag retire, the verdict of a short frame, the credit wait of a dropped response, the send of an acknowledgement-only frame and the cancel of a picked or queued retransmission by an acknowledgement, each with a bench case that failed before its repair, two restored replay assertions, and four shorter paths that trial clock stages asked for. The last whole build is a clean build of `59bacd5`, which carries that RTL: it was placed, routed clean in detail and run through sign-off, and ended in SIGNOFF FAIL on hold at FF (-6.0 ps), on VDD static IR drop (2.72% against 2.5%) and on the record check (`runs/build_59bacd5.rst`). The change to the ECO stage made for those misses (`f308871`) has not yet been through a whole build. The bench, coverage, mutant and synthesis figures below are the current RTL's own (`signoff run --only lock,design,bench,coverage,mutants` and `make synth` at `3e0cbac`). Every layout figure, and the SIGNOFF PASS below, belong to the release build of the RTL of `70c103a`, which differs from the first freeze (`dd2adf0`) only by the fix of review finding V10. Layout figures come from the release build (`runs/release.rst`): a clean clone of `ec974d9` with an empty build folder, built by `make signoff FLOW_THREADS=14` through its detailed route (4 h 07 min, 0 markers), whose ECO stage then failed three times; after the fixes of `48d049e`, `676684d` and `eca1801` the same build ran `make signoff` again with the stages before the ECO kept by their input hashes, and the ECO stage (356 nets routed clean in seven rounds, `runs/eco_route.rst`), finish and the sign-off run of `eca1801` passed on 2026-12-28. Paths through the SRAMs rest on the kit's typical-only SRAM views derated by 10%, and power and IR drop on the SRAM power that Liberty and the locked configuration give, so those figures are estimates.
+**The current commit is not signed off.** Its RTL (`3e0cbac`, *RTL freeze* in the specification) adds to the RTL of `70c103a` the repairs of the retry limit (open entries, queued frames, entries waiting to be numbered, entries in the close queue and in an encryption context), the read-tag retire, the verdict of a short frame, the credit wait of a dropped response, the send of an acknowledgement-only frame and the cancel of a picked or queued retransmission by an acknowledgement, each with a bench case that failed before its repair, two restored replay assertions, and four shorter paths that trial clock stages asked for. The last whole build is a clean build of `59bacd5`, which carries that RTL: it was placed, routed clean in detail and run through sign-off, and ended in SIGNOFF FAIL on hold at FF (-6.0 ps), on VDD static IR drop (2.72% against 2.5%) and on the record check (`runs/build_59bacd5.rst`). The current commit carries a fix for each: a second ECO repair on routed wires (`f308871`), one more M7 strap pair at the west end of each group of rows east of an SRAM (`41671d3`), and `runs/signoff.csv` renewed for the record. Its clean build (`runs/build_2df252e.rst`) routed clean in detail in 3 h 56 min 55 s and was stopped in the first route of its ECO stage, so none of those fixes has been judged by sign-off. The bench, coverage, mutant and synthesis figures below are the current RTL's own (`signoff run --only lock,design,bench,coverage,mutants` and `make synth` at `3e0cbac`). Every layout figure, and the SIGNOFF PASS below, belong to the release build of the RTL of `70c103a`, which differs from the first freeze (`dd2adf0`) only by the fix of review finding V10. That layout is the last finished one, and it has none of the repairs of `3e0cbac`, so it keeps every fault they mend: at the retry limit the peer's open entry and its frames queued for `mac_tx_` are not freed and those frames are sent to the disabled peer, and entries waiting to be numbered, in the close queue or in an encryption context keep their credits while `mac_tx_` stalls; a read response is delivered and retires its tag after the tag was requested again from another peer; a short frame's verdict can come 13 cycles after its last beat; a dropped response waits for a `flit_rx_` credit; an acknowledgement-only frame can be sent after its peer is disabled or its slot made invalid; and an acknowledgement does not cancel a retransmission that is picked or queued. Layout figures come from the release build (`runs/release.rst`): a clean clone of `ec974d9` with an empty build folder, built by `make signoff FLOW_THREADS=14` through its detailed route (4 h 07 min, 0 markers), whose ECO stage then failed three times; after the fixes of `48d049e`, `676684d` and `eca1801` the same build ran `make signoff` again with the stages before the ECO kept by their input hashes, and the ECO stage (356 nets routed clean in seven rounds, `runs/eco_route.rst`), finish and the sign-off run of `eca1801` passed on 2026-12-28. Paths through the SRAMs rest on the kit's typical-only SRAM views derated by 10%, and power and IR drop on the SRAM power that Liberty and the locked configuration give, so those figures are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -45,9 +45,9 @@ Closed: the specification and interface (`doc/`), the two Murphi protocol models
 
 Open:
 
-* Layout and sign-off of the current RTL. The last whole build, a clean build of `59bacd5` (RTL of `3e0cbac`, `make signoff FLOW_THREADS=14`, 2 h 40 min, `runs/build_59bacd5.rst`), met setup (+2.2 ps at SS), port-register skew (49.4 ps at SS, limit 50 ps), clock-pin slew (33.4 ps) and VSS drop (2.14%), routed clean (0 markers) and passed every other check except three: hold at FF in both modes at -6.0 ps into `u_sequence.u_rx_window.u_ram/wd_in[87]`, behind a net that the ECO stage's slew repair split and its hold pass then timed on the old wire; VDD static IR drop of 2.72% (limit 2.5%) at `clkbuf_split_73`, one of three BUFx12 clock buffers at the west end of the rows east of the replay buffers, 9 um from their only VDD strap; and the record check, since `runs/signoff.csv` held the cell area and endpoint count of the RTL of `70c103a`. The ECO stage of `f308871` repairs a second time on the extracted wires of its first route and moves clock-tree buffers to within 5.0 um of a VDD strap; it has not yet been through a whole build. `runs/signoff.csv` took that build's cell area and timed endpoints (`3df2b1c`) and keeps the other figures of an earlier build, so it matches no one build. The three misses stand in `signoff/pending` with their figures.
+* Layout and sign-off of the current RTL. The last whole build, a clean build of `59bacd5` (RTL of `3e0cbac`, `make signoff FLOW_THREADS=14`, 2 h 40 min, `runs/build_59bacd5.rst`), met setup (+2.2 ps at SS), port-register skew (49.4 ps at SS, limit 50 ps), clock-pin slew (33.4 ps) and VSS drop (2.14%), routed clean (0 markers) and passed every other check except three: hold at FF in both modes at -6.0 ps into `u_sequence.u_rx_window.u_ram/wd_in[87]`, behind a net that the ECO stage's slew repair split and its hold pass then timed on the old wire; VDD static IR drop of 2.72% (limit 2.5%) at `clkbuf_split_73`, one of three BUFx12 clock buffers at the west end of the rows east of the replay buffers, 9.1 um from their only VDD strap; and the record check, since `runs/signoff.csv` held the cell area and endpoint count of the RTL of `70c103a`. The ECO stage of `f308871` repairs a second time on the extracted wires of its first route, and the grid of `41671d3` puts a strap pair at each of those west ends, so that no point of a row lies more than 5.4 um along its rails from a VDD strap. The clean build of `2df252e`, which carries both, had placement and clock stage equal to those of `59bacd5`, routed clean in detail, found no clock buffer for the ECO stage's rail move, and was stopped in the ECO stage's first route (three rounds, 8 corner pairs left) with no sign-off (`runs/build_2df252e.rst`). `runs/signoff.csv` took the cell area and timed endpoints of the build of `59bacd5` (`3df2b1c`) and keeps the other figures of an earlier build, so it matches no one build. The three misses stand in `signoff/pending` with their figures.
 * The release as asked: one uninterrupted `make signoff` from an empty build of the release commit. The release build's stages to the detailed route are those of `ec974d9` and its ECO stage onwards those of `eca1801`, run again in the same build after three ECO failures (`runs/release.rst`); no commit between them changed an input of the earlier stages, but the single run of `eca1801` from an empty build has not been made. `signoff run --release` on this layout, on its own output folder, is SIGNOFF PASS (29 passed) with the same figures.
-* Route time: the last uninterrupted `make signoff`, the clean build of `59bacd5`, took 2 h 40 min (detailed route 1 h 28 min 20 s on fourteen threads, ECO stage 20 min, sign-off run about 16 min), within the five-hour target, but it did not sign off; the ECO stage of `f308871` routes twice and has not been timed in a whole build. The build of `d9f8757` took 6 h 10 min, and the cause of the difference is not found (`runs/route_time.rst`).
+* Route time: the clean build of `59bacd5` took 2 h 40 min uninterrupted (detailed route 1 h 28 min 20 s on fourteen threads), within the five-hour target, but did not sign off. The clean build of `2df252e` spent 3 h 56 min 55 s in the detailed route, with 27,484 markers after the first iteration against 16,626; its clock stage took 1.4 times as long on the same input, so part of that is the machine, and the markers lie more often by the new strap pairs, whose via stacks from M2 to M7 cross the whole core height (`runs/build_2df252e.rst`). A whole build of the current commit would not finish within five hours on that machine. The build of `d9f8757` took 6 h 10 min (`runs/route_time.rst`).
 * The synthesized size is 89,022 cells against about 50,000 planned (reasons in the specification); the locked size limit is met.
 * The locked IR configuration charges 3.0 mW to every 256x128 macro, while the requirements give 3.0 mW only to the round-key stores and 1.5 mW to the other macros. The locked figure is the more severe one and is kept.
 * Review finding V13 is recorded without a fix.
